@@ -1,0 +1,338 @@
+Interface
+=========
+
+sugarbird-EQ takes received samples on one stream and returns one equalized
+vector of eight layers for every complete resource element. The channel slices
+that the equalizer uses are loaded through a separate update port and held in
+eight on-chip SRAMs. Settings live in a small register bank on the
+configuration clock. A pass-through bus crosses the block without being used by
+it.
+
+All ports except ``reg_*``, ``cfg_rst_n`` and ``rst_n`` are synchronous to
+``clk`` (SDC clock ``core_clk``). The ``reg_*`` ports are synchronous to
+``cfg_clk``. A transfer on a valid/ready port takes place in a cycle in which
+both are high at the rising edge of ``clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 8 12 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - cfg_clk
+     - in
+     - 1
+     -
+     - configuration clock, 5 ns, asynchronous to clk
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - cfg_rst_n
+     - in
+     - 1
+     - async
+     - configuration reset, active low
+   * - bus_in_lo_data, bus_in_lo_valid
+     - in
+     - 128, 1
+     - clk
+     - pass-through bus, lower half
+   * - bus_in_hi_data, bus_in_hi_valid
+     - in
+     - 128, 1
+     - clk
+     - pass-through bus, upper half
+   * - bus_out_lo_data, bus_out_lo_valid
+     - out
+     - 128, 1
+     - clk
+     - lower half, 10 cycles after its input
+   * - bus_out_hi_data, bus_out_hi_valid
+     - out
+     - 128, 1
+     - clk
+     - upper half, 10 cycles after its input
+   * - smp_tdata
+     - in
+     - 64
+     - clk
+     - two antennas a beat
+   * - smp_tuser
+     - in
+     - 5
+     - clk
+     - resource block of the element
+   * - smp_tlast
+     - in
+     - 1
+     - clk
+     - last beat of an element
+   * - smp_tvalid, smp_tready
+     - in, out
+     - 1, 1
+     - clk
+     - sample handshake
+   * - chn_data
+     - in
+     - 128
+     - clk
+     - one antenna row of a channel slice
+   * - chn_addr
+     - in
+     - 11
+     - clk
+     - cluster [10:8], block [7:3], row [2:0]
+   * - chn_last
+     - in
+     - 1
+     - clk
+     - last beat of an update
+   * - chn_valid, chn_ready
+     - in, out
+     - 1, 1
+     - clk
+     - update handshake
+   * - res_tdata
+     - out
+     - 64
+     - clk
+     - two layers a beat
+   * - res_tuser
+     - out
+     - 5
+     - clk
+     - resource block of the element
+   * - res_tlast
+     - out
+     - 1
+     - clk
+     - last beat of an element
+   * - res_tvalid, res_tready
+     - out, in
+     - 1, 1
+     - clk
+     - result handshake
+   * - reg_req, reg_we
+     - in
+     - 1, 1
+     - cfg_clk
+     - register request and write enable
+   * - reg_addr, reg_wdata
+     - in
+     - 8, 32
+     - cfg_clk
+     - word address and write data
+   * - reg_ack, reg_rdata
+     - out
+     - 1, 32
+     - cfg_clk
+     - acknowledge and read data
+   * - scan_en
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - scan_in, scan_out
+     - in, out
+     - 37, 37
+     - both
+     - scan chains
+
+Word formats
+------------
+
+A 32-bit complex word holds I in bits 15 to 0 and Q in bits 31 to 16. A sample
+beat holds antenna ``2j`` in bits 31 to 0 and antenna ``2j+1`` in bits 63 to 32,
+where ``j`` is the beat's index in its element (0 to 31). A result beat holds
+layer ``2j`` in bits 31 to 0 and layer ``2j+1`` in bits 63 to 32, for beat
+``j`` (0 to 3). A channel row holds layer ``l`` in bits ``16l+15`` to ``16l``,
+with I in the low byte and Q in the high byte.
+
+Samples
+-------
+
+An element is the run of accepted beats that ends with the beat on which
+``smp_tlast`` is high. Its resource block is ``smp_tuser`` of its first beat.
+An element of exactly 32 beats is kept. An element of any other length is
+discarded whole, and the count of discarded elements in register DROPPED rises
+by one. Beats past the 32nd are accepted and dropped until ``smp_tlast``.
+
+The sample buffer holds one element. While it holds a complete element that has
+not been admitted, ``smp_tready`` is low. An element is admitted when all of
+these hold:
+
+* a thread is free at the start of its slot,
+* a place in the result buffer can be reserved,
+* its block is valid (see Channel updates) and has no update open,
+* the core's copy of the settings has been loaded since the last core reset.
+
+An admitted element takes a snapshot of the settings and keeps it to its end.
+
+Results
+-------
+
+Results leave in the order in which elements were admitted, four beats an
+element, with ``res_tuser`` equal to the element's block on every beat and
+``res_tlast`` on the fourth. The result buffer holds four elements. A place is
+reserved at admission, so a full buffer stops admission and never an element in
+flight. While ``res_tvalid`` is high and ``res_tready`` is low, ``res_tdata``,
+``res_tuser`` and ``res_tlast`` hold.
+
+With ``res_tready`` held high, no update open on its block and the settings
+loaded, the last beat of an element leaves at most 12 slot lengths after the
+element's last sample beat (384 cycles at four lanes, 576 at three). This bound
+holds when the samples stop after the element, because a thread with a third
+iteration pending runs it in its next slot whether or not a new element is
+admitted.
+
+Channel updates
+---------------
+
+The SRAM of cluster ``c`` holds block ``k``, row ``r`` at address ``8k + r``.
+Each accepted beat writes ``chn_data`` to the row that ``chn_addr`` names. An
+update is the run of accepted beats from the first beat after the previous
+``chn_last`` up to and including the next beat with ``chn_last`` high. The
+update's block is the block field of its first beat, and the block field of its
+later beats is ignored.
+
+Each block has a valid bit. Every valid bit is cleared by a core reset. A bit is
+set when an update of its block ends with exactly 64 beats, which is one beat
+for each cluster and row. An update of another length writes its rows and
+leaves the bit as it was. The sender must give the 64 beats of a full update 64
+different addresses. Elements of an invalid block wait for admission.
+
+While an update is open, no element of its block is admitted. The first beat of
+an update for a block that is used by an element in flight waits, with
+``chn_ready`` low, until that element has read its last row. An element is in
+flight from its admission until its last row has been read from the SRAMs. When
+an update's first beat and an element of the same block are both waiting in the
+same cycle, the update goes first, and the element sees the new slice.
+``chn_ready`` can also be low for a few cycles while an SRAM is busy with a
+read, because writes use the cycles between reads.
+
+Registers
+---------
+
+Registers are 32 bits wide and addressed by word. Unused bits read as zero.
+Writes to read-only registers and to unused addresses are ignored, and reads of
+unused addresses return zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 14 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ID
+     - RO
+     - 0x5342_4551
+     - block identifier
+   * - 0x01
+     - LANES
+     - RO
+     - LANES
+     - lane count of the tiles
+   * - 0x02
+     - SIGMA2
+     - RW
+     - 0x0000_0100
+     - bits 15:0, noise variance sigma2 (value/256)
+   * - 0x03
+     - MF_SHIFT
+     - RW
+     - 0x0000_0008
+     - bits 4:0, matched-filter shift
+   * - 0x04
+     - DROPPED
+     - RO
+     - 0
+     - bits 15:0, elements discarded for a wrong length, saturating
+
+An access is a four-phase handshake. The requester sets ``reg_we``,
+``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds them until
+``reg_ack`` is high. The block raises ``reg_ack`` at least one cycle later and
+performs a write in that cycle. For a read, ``reg_rdata`` is valid while
+``reg_ack`` is high and zero otherwise. The requester then lowers ``reg_req``,
+and the block lowers ``reg_ack`` one cycle after it sees ``reg_req`` low.
+
+DROPPED is counted in the core domain and read through a synchronizer, so a
+read can trail the event by a few configuration cycles.
+
+Settings crossing
+-----------------
+
+The core keeps a copy of SIGMA2 and MF_SHIFT. The copy is refreshed by a
+request and acknowledge crossing after each register write, after a
+configuration reset ends and after a core reset ends. An element admitted
+before the write's ``reg_ack`` rises uses the old value. An element admitted
+more than 16 ``cfg_clk`` cycles after it uses the new value. In between either
+can be used, but once an element uses the new value every later element does.
+
+Resets
+------
+
+Both resets are asynchronous inputs, each followed by a two-flop synchronizer in
+its own domain, and act synchronously inside the block.
+
+A core reset alone discards every element in flight, the sample buffer and the
+result buffer, closes any open update and clears every block's valid bit. While
+it lasts, and until two cycles after ``rst_n`` rises, ``smp_tready``,
+``chn_ready`` and ``res_tvalid`` are low. The registers keep their values, and
+register accesses go on as usual. The SRAM contents are kept, but no element
+uses a block until a full update has made it valid again. After the core reset
+no element is admitted until the settings copy has been refreshed, which waits
+for the configuration domain if it is itself in reset.
+
+A configuration reset alone returns the registers to their reset values and
+holds ``reg_ack`` low. A request that is still high when the reset ends is then
+served. Elements in flight keep their snapshots, and admission goes on with the
+core's current copy until the refresh after the reset replaces it with the
+reset values.
+
+The pass-through bus has no reset and no ready, and keeps running through
+either reset. Each output is its input delayed by exactly 10 cycles. The data of
+a stage is loaded only when its valid is high, so an output's data holds while
+its valid is low. After power-up, 10 cycles with both valids low flush the
+stages.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - update's first beat and an element of the same block, same cycle
+     - the update is accepted first and the element waits for its end
+   * - update beat for a block in use by an element in flight
+     - the beat waits until the element has read its last row
+   * - element of a block with an open update
+     - waits until the update ends
+   * - register write while elements are in flight
+     - elements in flight keep their snapshot; see Settings crossing
+   * - sample and result back-pressure
+     - independent; a full result buffer stops admission, which then stops
+       samples
+   * - register access during a core reset
+     - served as usual
+   * - register access during a configuration reset
+     - not acknowledged until the reset ends

@@ -1,0 +1,2 @@
+include = "signoff/sugarbird_eq.limits.toml"
+design = "design.json"
