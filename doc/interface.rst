@@ -202,11 +202,11 @@ Channel updates
 ---------------
 
 The SRAM of cluster ``c`` holds block ``k``, row ``r`` at address ``8k + r``.
-Each accepted beat writes ``chn_data`` to the row that ``chn_addr`` names. An
-update is the run of accepted beats from the first beat after the previous
+An update is the run of accepted beats from the first beat after the previous
 ``chn_last`` up to and including the next beat with ``chn_last`` high. The
-update's block is the block field of its first beat, and the block field of its
-later beats is ignored.
+update's block is the block field of its first beat. Each accepted beat writes
+``chn_data`` to the cluster and row that its ``chn_addr`` names, in the
+update's block, so the block field of later beats is ignored.
 
 Each block has a valid bit. Every valid bit is cleared by a core reset. A bit is
 set when an update of its block ends with exactly 64 beats, which is one beat
