@@ -214,9 +214,11 @@ for each cluster and row. An update of another length writes its rows and
 leaves the bit as it was. The sender must give the 64 beats of a full update 64
 different addresses. Elements of an invalid block wait for admission.
 
-While an update is open, no element of its block is admitted. The first beat of
-an update for a block that is used by an element in flight waits, with
-``chn_ready`` low, until that element has read its last row. An element is in
+While an update is open, no element of its block is admitted. The port holds
+one beat in a register until it is written, so it takes at most one beat every
+two cycles. The first beat of an update is taken into that register and is not
+written while its block is used by an element in flight, and ``chn_ready``
+stays low until that element has read its last row and the beat is written. An element is in
 flight from its admission until its last row has been read from the SRAMs. When
 an update's first beat and an element of the same block are both waiting in the
 same cycle, the update goes first, and the element sees the new slice.
@@ -291,10 +293,12 @@ Resets
 Both resets are asynchronous inputs, each followed by a two-flop synchronizer in
 its own domain, and act synchronously inside the block.
 
-A core reset alone discards every element in flight, the sample buffer and the
-result buffer, closes any open update and clears every block's valid bit. While
-it lasts, and until two cycles after ``rst_n`` rises, ``smp_tready``,
-``chn_ready`` and ``res_tvalid`` are low. The registers keep their values, and
+A core reset takes effect two cycles after ``rst_n`` falls and ends two cycles
+after it rises, which is the delay of its synchronizer. While it is in effect,
+``smp_tready``, ``chn_ready`` and ``res_tvalid`` are low and no transfer is
+taken. A core reset alone discards every element in flight, the sample buffer
+and the result buffer, closes any open update and clears every block's valid
+bit. The registers keep their values, and
 register accesses go on as usual. The SRAM contents are kept, but no element
 uses a block until a full update has made it valid again. After the core reset
 no element is admitted until the settings copy has been refreshed, which waits
