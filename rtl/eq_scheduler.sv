@@ -1,0 +1,296 @@
+module eq_scheduler #(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        element_ready,
+  input  logic [4:0]  element_block,
+  output logic        element_release,
+  output logic [4:0]  read_beat,
+  input  logic [63:0] read_data,
+  input  logic        reserve_ready,
+  output logic        reserve,
+  output logic [4:0]  reserve_block,
+  input  logic [1:0]  reserve_index,
+  input  logic [31:0] block_valid,
+  input  logic        update_open,
+  input  logic [4:0]  open_block,
+  input  logic        first_request,
+  input  logic [4:0]  first_block,
+  output logic        first_grant,
+  input  logic [15:0] sigma2,
+  input  logic [4:0]  mf_shift,
+  input  logic        settings_loaded,
+  output logic        cmd_valid,
+  output logic [1:0]  cmd_phase,
+  output logic        cmd_thread,
+  output logic        read_enable,
+  output logic [7:0]  read_address,
+  output logic [63:0] smp_data,
+  output logic [7:0]  smp_valid,
+  output logic [1:0]  smp_pair,
+  output logic        op_push,
+  output logic [1:0]  op_kind,
+  output logic        op_thread,
+  output logic [1:0]  op_iteration,
+  output logic [15:0] op_sigma2,
+  output logic [4:0]  op_mf_shift,
+  output logic [1:0]  op_index,
+  input  logic        direction_done,
+  input  logic        direction_thread
+);
+
+  localparam int ROW_CYCLES = (8 + LANES - 1) / LANES;
+  localparam int HALF = 8 * ROW_CYCLES;
+  localparam int SLOT = 16 * ROW_CYCLES;
+  localparam logic [1:0] PHASE_MF = 2'd0;
+  localparam logic [1:0] PHASE_P1 = 2'd1;
+  localparam logic [1:0] PHASE_P2 = 2'd2;
+  localparam int COMMAND_OFFSET = 4;
+  localparam int READ_OFFSET = 1;
+  localparam int SAMPLE_HOLD = SLOT + 4;
+
+  // the last row read reaches the SRAM four cycles after its flop, so the
+  // tail of a finished element protects its block until then
+  localparam int TAIL_MARGIN = 4;
+
+  typedef struct packed {
+    logic [4:0]  block;
+    logic [15:0] sigma2;
+    logic [4:0]  mf_shift;
+    logic [1:0]  index;
+  } element_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] phase;
+    logic [1:0] iteration;
+    element_t   element;
+  } phase_t;
+
+  logic [6:0] slot_cycle;
+  logic       slot_thread;
+  logic       slot_start;
+  logic [1:0]  stage [2];
+  logic [4:0]  record_block [2];
+  logic [15:0] record_sigma2 [2];
+  logic [4:0]  record_mf_shift [2];
+  logic [1:0]  record_index [2];
+  element_t    current;
+  phase_t      plan_first;
+  phase_t      plan_second;
+  logic       plan_thread;
+  logic       tail_valid;
+  logic [4:0] tail_block;
+
+  assign slot_start = slot_cycle == 7'd0;
+
+  // slots, A and B in turn
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_cycle <= 7'd0;
+      slot_thread <= 1'b0;
+    end else if (slot_cycle == 7'(SLOT - 1)) begin
+      slot_cycle <= 7'd0;
+      slot_thread <= ~slot_thread;
+    end else begin
+      slot_cycle <= slot_cycle + 7'd1;
+    end
+  end
+
+  // admission and update arbitration, the update first
+  logic       staged;
+  logic       thread_free;
+  logic       first_in_flight;
+  logic       admit;
+  element_t   admitted;
+
+  assign thread_free = stage[slot_thread] == 2'd0 || stage[slot_thread] == 2'd3;
+
+  always_comb begin
+    first_in_flight = 1'b0;
+    for (int t = 0; t < 2; t++) begin
+      if (stage[t] != 2'd0 && record_block[t] == first_block) begin
+        first_in_flight = 1'b1;
+      end
+    end
+    if (tail_valid && tail_block == first_block) begin
+      first_in_flight = 1'b1;
+    end
+  end
+
+  assign admit = slot_start && thread_free && staged && reserve_ready && settings_loaded && block_valid[element_block] && !(update_open && open_block == element_block) && !(first_request && first_block == element_block);
+  assign first_grant = first_request && !first_in_flight && !(admit && first_block == element_block);
+  assign admitted = '{element_block, sigma2, mf_shift, reserve_index};
+  assign current = '{record_block[slot_thread], record_sigma2[slot_thread], record_mf_shift[slot_thread], record_index[slot_thread]};
+
+  assign element_release = admit;
+  assign reserve = admit;
+  assign reserve_block = element_block;
+
+  // slot plan, fixed at the slot start
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage[0] <= 2'd0;
+      stage[1] <= 2'd0;
+      plan_first.valid <= 1'b0;
+      plan_second.valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else if (slot_start) begin
+      plan_first.valid <= stage[slot_thread] != 2'd0;
+      plan_first.phase <= PHASE_P1;
+      plan_first.iteration <= stage[slot_thread];
+      plan_first.element <= current;
+      tail_valid <= stage[slot_thread] == 2'd3;
+      tail_block <= current.block;
+      if (stage[slot_thread] == 2'd1 || stage[slot_thread] == 2'd2) begin
+        plan_second.valid <= 1'b1;
+        plan_second.phase <= PHASE_P2;
+        plan_second.iteration <= stage[slot_thread];
+        plan_second.element <= current;
+        stage[slot_thread] <= stage[slot_thread] + 2'd1;
+      end else if (admit) begin
+        plan_second.valid <= 1'b1;
+        plan_second.phase <= PHASE_MF;
+        plan_second.iteration <= 2'd0;
+        plan_second.element <= admitted;
+        stage[slot_thread] <= 2'd1;
+        record_block[slot_thread] <= element_block;
+        record_sigma2[slot_thread] <= sigma2;
+        record_mf_shift[slot_thread] <= mf_shift;
+        record_index[slot_thread] <= reserve_index;
+      end else begin
+        plan_second.valid <= 1'b0;
+        stage[slot_thread] <= 2'd0;
+      end
+    end else if (slot_cycle == 7'(READ_OFFSET + 7 * ROW_CYCLES + TAIL_MARGIN)) begin
+      tail_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_start) begin
+      plan_thread <= slot_thread;
+    end
+  end
+
+  // tile commands and SRAM reads of the running half
+  logic       second_half;
+  logic [6:0] offset;
+  phase_t     running;
+  logic       read_now;
+  logic [2:0] read_row;
+
+  assign second_half = slot_cycle >= 7'(HALF);
+  assign offset = second_half ? slot_cycle - 7'(HALF) : slot_cycle;
+  assign running = second_half ? plan_second : plan_first;
+
+  always_comb begin
+    read_now = 1'b0;
+    read_row = 3'd0;
+    for (int a = 0; a < 8; a++) begin
+      if (offset == 7'(READ_OFFSET + ROW_CYCLES * a)) begin
+        read_now = running.valid;
+        read_row = 3'(a);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cmd_valid <= 1'b0;
+      read_enable <= 1'b0;
+      op_push <= 1'b0;
+    end else begin
+      cmd_valid <= running.valid && offset == 7'(COMMAND_OFFSET);
+      read_enable <= read_now;
+      op_push <= running.valid && offset == 7'(COMMAND_OFFSET);
+    end
+    cmd_phase <= running.phase;
+    cmd_thread <= plan_thread;
+    read_address <= {running.element.block, read_row};
+    op_kind <= running.phase;
+    op_thread <= plan_thread;
+    op_iteration <= running.iteration;
+    op_sigma2 <= running.element.sigma2;
+    op_mf_shift <= running.element.mf_shift;
+    op_index <= running.element.index;
+  end
+
+  // sample loading, one beat a cycle, each tile every eighth cycle
+  logic       loading;
+  logic [4:0] load_count;
+  logic [6:0] sample_hold;
+  logic       load_valid;
+  logic [2:0] load_tile;
+  logic [1:0] load_pair;
+
+  assign read_beat = {load_count[2:0], load_count[4:3]};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      loading <= 1'b0;
+      load_count <= 5'd0;
+      staged <= 1'b0;
+      sample_hold <= 7'd0;
+    end else begin
+      if (admit) begin
+        staged <= 1'b0;
+        sample_hold <= 7'(SAMPLE_HOLD);
+      end else if (sample_hold != 7'd0) begin
+        sample_hold <= sample_hold - 7'd1;
+      end
+      if (!loading && !staged && element_ready && sample_hold == 7'd0 && !admit) begin
+        loading <= 1'b1;
+        load_count <= 5'd0;
+      end else if (loading) begin
+        load_count <= load_count + 5'd1;
+        if (load_count == 5'd31) begin
+          loading <= 1'b0;
+          staged <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= loading;
+    end
+    load_tile <= load_count[2:0];
+    load_pair <= load_count[4:3];
+    smp_data <= read_data;
+  end
+
+  assign smp_pair = load_pair;
+
+  for (genvar k = 0; k < 8; k++) begin : g_sample_valid
+    assign smp_valid[k] = load_valid && load_tile == 3'(k);
+  end
+
+  // directions of a thread written before its next P1
+  logic [1:0] direction_fresh;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      direction_fresh <= 2'd0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        if (direction_done && direction_thread == t[0]) begin
+          direction_fresh[t] <= 1'b1;
+        end else if (op_push && op_kind == PHASE_P1 && op_thread == t[0]) begin
+          direction_fresh[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  direction_before_p1 : assert property (@(posedge clk) disable iff (reset) (!(op_push && op_kind == PHASE_P1) || (direction_fresh[op_thread])));
+  release_when_staged : assert property (@(posedge clk) disable iff (reset) (!(element_release) || (staged && element_ready)));
+  no_grant_in_flight : assert property (@(posedge clk) disable iff (reset) (!(first_grant) || (!first_in_flight)));
+  admission_not_in_update : assert property (@(posedge clk) disable iff (reset) (!(admit) || (!(update_open && open_block == element_block))));
+  element_block_in_flight : assert property (@(posedge clk) disable iff (reset) (!(admit) || (!(first_grant && first_block == element_block))));
+
+endmodule
