@@ -1,5 +1,5 @@
 module eq_lane_sum #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                          clk,
   input  logic                          reset,

@@ -1,5 +1,5 @@
 module eq_regs #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        cfg_clk,
   input  logic        cfg_rst,

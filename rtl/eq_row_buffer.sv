@@ -1,5 +1,5 @@
 module eq_row_buffer #(
-  parameter int LANES = 4,
+  parameter int LANES = 3,
   parameter int ROW_CYCLES = 2
 ) (
   input  logic                   clk,
