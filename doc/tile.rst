@@ -188,9 +188,10 @@ Directions
 A direction on dir_* in cycle D is written to entry dir_index, and reads
 addressed in cycle D + 1 or later return it. P1 first reads layer l in cycle
 t(0, ⌊l/LANES⌋), so the direction of layer l must be on the port no later than
-cycle C + ⌊l/LANES⌋. The entries of the running thread must not be written
-during cycles C to C + 8R − 1 of a P1. Directions can be written at any other
-time, one a cycle, including while the other thread's P1 runs.
+cycle C + ⌊l/LANES⌋. After that, an entry of the running thread must not be
+written again before cycle C + 8R, because every row reads it. Directions can
+be written at any other time, one a cycle, including while the other thread's
+P1 runs.
 
 Samples
 -------
@@ -202,7 +203,7 @@ port 0 is busy only with the u writes of P1, which come every R cycles, so both
 samples are written by cycle S + 4 and reads addressed in cycle S + 5 or later
 return them. Two sample beats must be at least four cycles apart.
 
-The u writes of a P1 with command C are presented in cycles C + R·(a + 1) + 5
+The u writes of a P1 with command C are presented in cycles C + R·(a + 1) + 6
 for a = 0 to 7, and take write port 0 first. Samples therefore never delay a u
 write, and a sample beat waits at most one cycle for each of its two writes.
 
@@ -234,11 +235,17 @@ Outputs
 
 sum_valid is 1 in exactly these cycles. sum_data keeps its last value while
 sum_valid is 0. A P1 writes the u entries before the next phase reads them,
-because its last u write is presented in cycle C + 8R + 5 and a P2 commanded
+because its last u write is presented in cycle C + 8R + 6 and a P2 commanded
 in cycle C + 8R first reads entry 23 in cycle C + 15R + 1.
 
 Internal pipeline
 -----------------
+
+No stage holds more than one product reduced to carry-save form, or one
+carry-propagate add with a few carry-save levels and a multiplexer ahead of it.
+The lanes recode the channel entry into four radix-4 Booth digits and
+leave the complex product in carry-save form, without a constant that every
+sum adds back. The conjugate of MF and P2 negates the digits of the Q part.
 
 .. list-table::
    :header-rows: 1
@@ -250,19 +257,21 @@ Internal pipeline
      - read address into the register file, row a into the row buffer's
        current row at the first cycle of the row
    * - t + 1
-     - register-file read with bypass and channel entry selection, into the
-       lane operand flops
+     - register-file read with bypass, channel entry selection and Booth
+       recoding, into the lane operand flops
    * - t + 2
-     - complex 8 by 16 bit product
+     - complex 8 by 16 bit product as a sum and a carry
    * - t + 3
-     - MF and P2: accumulation of the layer. P1: sum across the lanes and
-       over the row
+     - MF and P2: accumulation of the layer. P1: sum across the lanes and over
+       the row as a sum and a carry
    * - t + 4
-     - P1: u = rq(row sum, 7)
+     - P1: carry-propagate add of the row sum
    * - t + 5
-     - P1: u presented to write port 0, I² and Q² formed
+     - P1: u = rq(row sum, 7)
    * - t + 6
-     - P1: energy accumulated
+     - P1: u presented to write port 0, I² and Q² as sums and carries
+   * - t + 7
+     - P1: energy accumulated, at the last row into the output register
 
 Pass-through bus
 ----------------

@@ -49,8 +49,10 @@ module eq_tile #(
   logic [2:0]                          row_sum_row;
   logic                                beat0_load;
   logic                                beat1_load;
-  logic [LANES-1:0][24:0]              product_i;
-  logic [LANES-1:0][24:0]              product_q;
+  logic [LANES-1:0][24:0]              product_sum_i;
+  logic [LANES-1:0][24:0]              product_carry_i;
+  logic [LANES-1:0][24:0]              product_sum_q;
+  logic [LANES-1:0][24:0]              product_carry_q;
   logic [LANES-1:0][ROW_CYCLES-1:0][27:0] lane_sum_i;
   logic [LANES-1:0][ROW_CYCLES-1:0][27:0] lane_sum_q;
   logic [7:0][55:0]                    layer_sum;
@@ -133,35 +135,39 @@ module eq_tile #(
     eq_lane #(
       .ROW_CYCLES (ROW_CYCLES)
     ) u_lane (
-      .clk        (clk),
-      .channel    (channel[j]),
-      .vector     (read_data[j]),
-      .active     (lane_active[j]),
-      .conjugate  (lane_conjugate),
-      .accumulate (accumulate),
-      .first_row  (first_row),
-      .slot       (accumulate_slot),
-      .product_i  (product_i[j]),
-      .product_q  (product_q[j]),
-      .sum_i      (lane_sum_i[j]),
-      .sum_q      (lane_sum_q[j])
+      .clk             (clk),
+      .channel         (channel[j]),
+      .vector          (read_data[j]),
+      .active          (lane_active[j]),
+      .conjugate       (lane_conjugate),
+      .accumulate      (accumulate),
+      .first_row       (first_row),
+      .slot            (accumulate_slot),
+      .product_sum_i   (product_sum_i[j]),
+      .product_carry_i (product_carry_i[j]),
+      .product_sum_q   (product_sum_q[j]),
+      .product_carry_q (product_carry_q[j]),
+      .sum_i           (lane_sum_i[j]),
+      .sum_q           (lane_sum_q[j])
     );
   end
 
   eq_lane_sum #(
     .LANES (LANES)
   ) u_lane_sum (
-    .clk       (clk),
-    .reset     (reset),
-    .product_i (product_i),
-    .product_q (product_q),
-    .enable    (row_sum_enable),
-    .first     (row_sum_first),
-    .last      (row_sum_last),
-    .row       (row_sum_row),
-    .u_valid   (u_valid),
-    .u_row     (u_row),
-    .u_data    (u_data)
+    .clk             (clk),
+    .reset           (reset),
+    .product_sum_i   (product_sum_i),
+    .product_carry_i (product_carry_i),
+    .product_sum_q   (product_sum_q),
+    .product_carry_q (product_carry_q),
+    .enable          (row_sum_enable),
+    .first           (row_sum_first),
+    .last            (row_sum_last),
+    .row             (row_sum_row),
+    .u_valid         (u_valid),
+    .u_row           (u_row),
+    .u_data          (u_data)
   );
 
   eq_energy u_energy (
@@ -272,7 +278,9 @@ module eq_tile #(
     end
   end
 
-  sample_beats_apart : assert property (@(posedge clk) disable iff (reset) (!(smp_valid) || (!(low_pending || high_wait))));
+  // the next beat may arrive in the cycle of the last write, which still
+  // reads the held beat
+  sample_beats_apart : assert property (@(posedge clk) disable iff (reset) (!(smp_valid) || (!low_pending && (!high_wait || write_high))));
   one_output_a_cycle : assert property (@(posedge clk) disable iff (reset) ($onehot0({beat0_load, beat1_load, energy_valid})));
 
 endmodule

@@ -138,14 +138,15 @@ module eq_tile_ctrl #(
     assign lane_active[j] = LANES * int'(stage_slot[1]) + j < 8;
   end
 
-  // accumulation stage
-  assign accumulate = stage_valid[3] && stage_phase[3] != PHASE_P1;
-  assign first_row = stage_row[3] == 3'd0;
-  assign accumulate_slot = stage_slot[3];
-  assign row_sum_enable = stage_valid[3] && stage_phase[3] == PHASE_P1;
-  assign row_sum_first = stage_slot[3] == 2'd0;
-  assign row_sum_last = stage_slot[3] == 2'(ROW_CYCLES - 1);
-  assign row_sum_row = stage_row[3];
+  // accumulation stage, a cycle ahead: the lanes and the lane sum register
+  // these controls beside their accumulators to keep the fanout local
+  assign accumulate = !reset && stage_valid[2] && stage_phase[2] != PHASE_P1;
+  assign first_row = stage_row[2] == 3'd0;
+  assign accumulate_slot = stage_slot[2];
+  assign row_sum_enable = !reset && stage_valid[2] && stage_phase[2] == PHASE_P1;
+  assign row_sum_first = stage_slot[2] == 2'd0;
+  assign row_sum_last = stage_slot[2] == 2'(ROW_CYCLES - 1);
+  assign row_sum_row = stage_row[2];
 
   // output beats after the last accumulation
   assign beat0_load = stage_valid[3] && stage_phase[3] != PHASE_P1 && stage_row[3] == 3'd7 && stage_slot[3] == 2'(ROW_CYCLES - 1);
