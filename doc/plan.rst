@@ -208,37 +208,46 @@ partial-sum beat on a tile's output port to the last direction entry written.
      - 1
    * - adder tree, four column sums to one
      - 2
-   * - q from the sum and σ²p, requantized
-     - 2
-   * - r ← r − αq, requantized and saturated
+   * - q from the sum and σ²p, requantized, one layer a cycle to layer 7
+     - 7
+   * - r ← r − αq for layer 7, requantized and saturated
      - 3
    * - ρ' = ‖r‖²
-     - 2
+     - 1
    * - β = ρ' · (1/ρ)
-     - 2
-   * - p ← r + βp for layer 0, requantized and saturated
+     - 3
+   * - p ← r + βp for layer 0, requantized and saturated, into the column hub
      - 3
    * - the seven further layers, one a cycle
      - 7
-   * - column hub register to the tile port
-     - 1
    * - tile input register and register-file write
      - 2
    * - total
-     - 25
+     - 29
 
-The steps do not depend on LANES, so the loop takes 25 of the 32 cycles of a
-slot at four lanes and 25 of 48 at three. The tile's pipeline ahead of its
+The steps do not depend on LANES, so the loop takes 29 of the 32 cycles of a
+slot at four lanes and 29 of 48 at three. The tile's pipeline ahead of its
 output port and the order in which P1 reads the layers take part of the slot.
 The cycle of every step and the margin left for each layer are derived in
 :doc:`tile` (Fusion loop). The top testbench measures the loop latency and
 prints it in test=workload.
 
+The recursion unit handles one layer a cycle. Both threads share its
+arithmetic at fixed steps: a pair of scale multipliers (σ²p, αq, β and βp, I
+and Q side by side), a scalar multiplier (the reciprocal's Newton step, α, and
+αp one part a cycle), a pair of squarers (‖r‖² and ‖p‖²), one normalizer and
+one wide adder (γ and σ²π). σ²p of a P2 is formed during its P1 and held in an
+eight-entry buffer, and x, r and p of each thread are eight-entry shift
+registers. Every product leaves its multiplier in carry-save form and is added
+in the next step.
+
 The step size has a shorter path of its own. The energy of P1 is on the tile's
 output port 8 cycles after P1's last address, and γ is formed at the centre 4
-cycles later. The reciprocal of γ and α then have 13 cycles at four lanes
-before the first q of the same iteration arrives. An assertion in eq_recursion
-checks that α is valid when that q arrives.
+cycles later. The normalization of γ, the two products of the reciprocal's
+Newton step and the product for α take 8 more cycles, so α is ready 3 cycles
+before the first q of the same iteration needs it at four lanes and 11 cycles
+before at three. An assertion in eq_recursion checks that α is valid when that
+q arrives.
 
 Formats and ordering
 --------------------

@@ -295,8 +295,9 @@ Fusion loop
 -----------
 
 The loop runs from the last partial-sum beat of a P2 on sum_* to the last
-direction entry written in every register file. The top gives each step a
-fixed number of cycles.
+direction entry written in every register file. The recursion handles one
+layer a cycle and keeps every product in carry-save form until the next step.
+The top gives each step a fixed number of cycles.
 
 .. list-table::
    :header-rows: 1
@@ -308,48 +309,45 @@ fixed number of cycles.
      - 1
    * - adder tree, two register stages
      - 2
-   * - 2V + σ²p (σ²p formed beside the tree)
+   * - q = rq(2V + σ²p, 8), one layer a cycle from layer 0 of the first beat
+       to layer 7 of the last (σ²p formed during P1)
+     - 7
+   * - α · q in carry-save form
      - 1
-   * - q = rq(·, 8)
+   * - carry-propagate add, rq(α · q) shifted, rounded and saturated
      - 1
-   * - α · q
+   * - r − rq(α·q), saturated, and its I² and Q² in carry-save form
      - 1
-   * - rq(α · q)
+   * - ρ' as the sum over the layers
      - 1
-   * - r − α·q, saturated
+   * - norm(ρ'), into the factor of the scale multipliers
      - 1
-   * - I² and Q² of four layers of r
+   * - β mantissa, a · (1/ρ) in carry-save form
      - 1
-   * - ρ' as the sum over the layers and both beats
+   * - carry-propagate add and >> 15, into the factor
      - 1
-   * - norm(ρ')
+   * - β · p of layer 0 in carry-save form
      - 1
-   * - β mantissa, (a · 1/ρ) >> 15
+   * - carry-propagate add, rq(β · p) shifted, rounded and saturated
      - 1
-   * - β · p of layer 0
-     - 1
-   * - rq(β · p)
-     - 1
-   * - r + β·p, saturated, into the broadcast register
+   * - r + rq(β·p), saturated, into the column hub register
      - 1
    * - the seven further layers, one a cycle
      - 7
-   * - column hub register, then on the tile's dir_* port
-     - 1
    * - tile input register, presented to write port 1
      - 1
    * - register-file enable and data registers, entry written
      - 1
    * - total
-     - 25
+     - 29
 
 With P2 commanded in cycle C, its last beat is on sum_* in cycle C + 8R + 5 and
-the direction of layer l is on dir_* in cycle C + 8R + 21 + l. The thread's
+the direction of layer l is on dir_* in cycle C + 8R + 25 + l. The thread's
 next P1 is commanded in cycle C + 24R and needs layer l on dir_* by cycle
-C + 24R + ⌊l/LANES⌋. At four lanes layer 7 therefore has 5 cycles in hand and
-at three lanes 22.
+C + 24R + ⌊l/LANES⌋. At four lanes layer 7 therefore has 1 cycle in hand and
+at three lanes 18.
 
 The step size α comes from the P1 energy, which is on sum_* in cycle C + 8 for
 the P2 commanded in cycle C. The top forms γ, its reciprocal and α by cycle
-C + 20, and the first q of the P2 needs α in cycle C + 8R + 9, so α has 5
+C + 20, and the first q of the P2 needs α in cycle C + 8R + 7, so α has 3
 cycles in hand at four lanes.

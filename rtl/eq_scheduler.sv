@@ -270,24 +270,49 @@ module eq_scheduler #(
     assign smp_valid[k] = load_valid && load_tile == 3'(k);
   end
 
-  // directions of a thread written before its next P1
-  logic [1:0] direction_fresh;
+  // directions of a thread in time for its next P1. The tile command follows
+  // op_push by a cycle and reads layer l from its first read plus l/LANES,
+  // and the recursion sends the layers in order, one a cycle, so the last
+  // one (direction_done) may come up to 7/LANES cycles after op_push.
+  localparam int DIRECTION_SLACK = 7 / LANES;
+
+  logic [1:0]      direction_fresh;
+  logic [1:0]      direction_wait;
+  logic [1:0][2:0] direction_late;
+  logic [1:0]      direction_now;
+
+  for (genvar t = 0; t < 2; t++) begin : g_direction
+    assign direction_now[t] = direction_done && direction_thread == t;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       direction_fresh <= 2'd0;
+      direction_wait <= 2'd0;
     end else begin
       for (int t = 0; t < 2; t++) begin
-        if (direction_done && direction_thread == t[0]) begin
-          direction_fresh[t] <= 1'b1;
-        end else if (op_push && op_kind == PHASE_P1 && op_thread == t[0]) begin
+        if (op_push && op_kind == PHASE_P1 && op_thread == t[0]) begin
           direction_fresh[t] <= 1'b0;
+          direction_wait[t] <= !direction_fresh[t] && !direction_now[t];
+        end else if (direction_wait[t]) begin
+          direction_wait[t] <= !direction_now[t];
+        end else if (direction_now[t]) begin
+          direction_fresh[t] <= 1'b1;
         end
+      end
+    end
+    for (int t = 0; t < 2; t++) begin
+      if (op_push && op_kind == PHASE_P1 && op_thread == t[0]) begin
+        direction_late[t] <= 3'd0;
+      end else if (direction_wait[t]) begin
+        direction_late[t] <= direction_late[t] + 3'd1;
       end
     end
   end
 
-  direction_before_p1 : assert property (@(posedge clk) disable iff (reset) (!(op_push && op_kind == PHASE_P1) || (direction_fresh[op_thread])));
+  direction_for_p1 : assert property (@(posedge clk) disable iff (reset) (!(op_push && op_kind == PHASE_P1) || (direction_fresh[op_thread] || direction_now[op_thread] || !direction_wait[op_thread])));
+  direction_in_time_0 : assert property (@(posedge clk) disable iff (reset) (!(direction_wait[0] && !direction_now[0]) || (32'(direction_late[0]) + 32'd1 < 32'(DIRECTION_SLACK))));
+  direction_in_time_1 : assert property (@(posedge clk) disable iff (reset) (!(direction_wait[1] && !direction_now[1]) || (32'(direction_late[1]) + 32'd1 < 32'(DIRECTION_SLACK))));
   release_when_staged : assert property (@(posedge clk) disable iff (reset) (!(element_release) || (staged && element_ready)));
   no_grant_in_flight : assert property (@(posedge clk) disable iff (reset) (!(first_grant) || (!first_in_flight)));
   admission_not_in_update : assert property (@(posedge clk) disable iff (reset) (!(admit) || (!(update_open && open_block == element_block))));

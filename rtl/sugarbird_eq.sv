@@ -291,6 +291,7 @@ module sugarbird_eq #(
   ) u_recursion (
     .clk              (clk),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .op_push          (op_push),
     .op_kind          (op_kind),
     .op_thread        (op_thread),
