@@ -1,2 +1,94 @@
 include = "signoff/sugarbird_eq.limits.toml"
 design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sugarbird_eq/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sugarbird_eq/shift.sdc"]
+
+[files]
+synth = "build/sugarbird_eq/synth.v"
+odb = "build/sugarbird_eq/3_place.odb"
+
+# scan ports in func: the tiles' scan pins keep 660 ps outside a tile, of
+# which the top's ports take 377 ps
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# clocks and resets
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# every port in shift, half the 10 ns period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "eq_tile"
+lef = "build/eq_tile/eq_tile.lef"
+gds = "build/eq_tile/eq_tile.gds"
+lib = { slow = "build/eq_tile/eq_tile_slow.lib", typical = "build/eq_tile/eq_tile_typical.lib", fast = "build/eq_tile/eq_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis, the top's five chains are stitched after global placement and the tiles' chains are joined to their ports then"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each through a two-flop eq_sync in its own domain and synchronous after it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift every flop takes its scan input, so the reset synchronizers shift like any other register"
+
+# settings refresh, configuration to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.push_request", "u_regs.push_ack", "u_regs.settings_loaded"]
+reason = "four-phase request and acknowledge of the settings copy, and the level that asks for a refresh after a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.push_sigma2", "u_regs.push_mf_shift"]
+to = ["u_regs.sigma2", "u_regs.mf_shift"]
+gated_by = ["u_regs.u_push_request_sync"]
+reason = "settings words held in the configuration domain from the request until its acknowledge, loaded on the synchronized request"
+
+# dropped-element count, core to configuration
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.clear_request", "u_regs.count_request", "u_regs.count_ack"]
+reason = "clear of the core-side count during a configuration reset, and four-phase request and acknowledge of the DROPPED transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.count_held"]
+to = ["u_regs.dropped_reg"]
+gated_by = ["u_regs.u_count_request_sync"]
+reason = "DROPPED value held in the core domain from the request until its acknowledge, loaded on the synchronized request"

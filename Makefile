@@ -1,0 +1,76 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+THREADS ?= 8
+LEVEL ?= eq_tile
+STAGES = $(MAKE) --no-print-directory -f flow/stages.mk
+
+.PHONY: all synth place tile top bench early check-floorplan ci clean
+.PHONY: ci-model ci-tile-signoff ci-top-signoff ci-tile ci-top ci-top-synth
+
+# both levels through detailed placement; the top needs the tile's views
+all: top
+
+tile:
+	$(STAGES) LEVEL=eq_tile THREADS=$(THREADS) place abstract
+
+top: tile
+	$(STAGES) LEVEL=sugarbird_eq THREADS=$(THREADS) place
+
+synth:
+	$(STAGES) LEVEL=$(LEVEL) THREADS=$(THREADS) synth
+
+place:
+ifeq ($(LEVEL),sugarbird_eq)
+	$(MAKE) --no-print-directory top
+else
+	$(MAKE) --no-print-directory tile
+endif
+
+bench:
+	signoff run signoff/eq_tile.toml --only design,bench
+	signoff run signoff/sugarbird_eq.toml --only design,bench
+
+# constraints and taps before routing: the tile placed, the top synthesized
+early:
+	signoff run signoff/eq_tile.toml --early build/eq_tile/3_place.odb
+	signoff run signoff/sugarbird_eq.toml --early build/sugarbird_eq/synth.v
+
+# the floorplan check and the flow's checks, each also on its damaged cases
+check-floorplan:
+	$(STAGES) LEVEL=eq_tile check-floorplan check-floorplan-cases check-flow-cases
+	$(STAGES) LEVEL=sugarbird_eq check-floorplan check-floorplan-cases check-flow-cases
+
+# CI: the model's tests, both benches with mutants, the tile through global
+# placement with its checks, the top through macro placement on the tile's
+# views, and early sign-off of both levels
+ci:
+	$(MAKE) --no-print-directory -j5 ci-model ci-tile-signoff ci-top-signoff ci-top
+
+ci-model:
+	python3 -m pytest -q tests/model
+
+ci-tile-signoff:
+	signoff run signoff/eq_tile.toml --only lock,design,bench,mutants -j 2
+
+ci-top-signoff:
+	signoff run signoff/sugarbird_eq.toml --only lock,design,bench,mutants -j 2
+
+ci-tile:
+	$(STAGES) LEVEL=eq_tile THREADS=4 build/eq_tile/3_1_global.odb
+	$(STAGES) LEVEL=eq_tile THREADS=4 check-flow-cases
+	$(STAGES) LEVEL=eq_tile CHECK_ODB=build/eq_tile/3_1_global.odb check-floorplan check-floorplan-cases
+	signoff run signoff/eq_tile.toml --early build/eq_tile/3_1_global.odb
+	$(STAGES) LEVEL=eq_tile THREADS=4 place build/eq_tile/eq_tile.lef build/eq_tile/eq_tile_slow.lib
+
+ci-top-synth:
+	$(STAGES) LEVEL=sugarbird_eq THREADS=2 synth
+	signoff run signoff/sugarbird_eq.toml --early build/sugarbird_eq/synth.v
+
+# the macros wait for the tile's views, which ci-tile builds last
+ci-top: ci-top-synth ci-tile
+	$(STAGES) LEVEL=sugarbird_eq THREADS=2 build/sugarbird_eq/2_floorplan.odb
+	$(STAGES) LEVEL=sugarbird_eq FLOW_CASE_ODB=build/sugarbird_eq/2_floorplan.odb check-flow-cases
+
+clean:
+	rm -rf build/eq_tile build/sugarbird_eq

@@ -1,0 +1,35 @@
+export PLATFORM = asap7
+export DESIGN_NAME = eq_tile
+export DESIGN_NICKNAME = eq_tile
+
+# sources and constraints
+export VERILOG_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/eq_tile.json'))['files']))")
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/eq_tile/func.sdc
+export SDC_SHIFT = constraints/eq_tile/shift.sdc
+
+# synthesis
+# The stock adder map leaves 8 by 16 bit products short of the clock at this
+# size, so Yosys maps the adders and ABC runs once at the end with its delay
+# script. With SLVT on offer ABC chose it for 36% of the cells, against the
+# specification's 25%, for no fewer cells, so the tile uses LVT and RVT.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# scan
+export SCAN_CHAINS = clk:0-3
+
+# floorplan
+export TILE_UTILIZATION = 58
+export TILE_ASPECT = 2
+export CORE_MARGIN = 1.08
+
+# placement
+export PLACE_DENSITY = 0.70
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

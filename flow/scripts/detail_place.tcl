@@ -1,0 +1,33 @@
+source flow/scripts/kit.tcl
+source flow/scripts/checks.tcl
+
+open_stage $::env(STAGE_IN) slow
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# slew, capacitance and fanout, then legal rows
+repair_design
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_constraints
+check_macros
+check_supplies
+
+# placed timing, ideal clocks
+set reports $::env(REPORTS)
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/3_place_hold.rpt
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+tee -quiet -file $reports/3_place_cells.rpt {report_cell_usage -verbose}
+
+save_stage $::env(STAGE_OUT)

@@ -1,0 +1,71 @@
+source flow/scripts/kit.tcl
+
+open_stage $::env(STAGE_IN) slow
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc micron {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# index k of tile and SRAM k, from the instance name
+proc cluster {inst} {
+  if {![regexp {(\d+)} [$inst getName] -> index]} {
+    error "[$inst getName] carries no cluster index"
+  }
+  return $index
+}
+
+set tiles {}
+set srams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    eq_tile { dict set tiles [cluster $inst] $inst }
+    fakeram_256x128 { dict set srams [cluster $inst] $inst }
+  }
+}
+if {[dict size $tiles] != 8 || [dict size $srams] != 8} {
+  error "found [dict size $tiles] tiles and [dict size $srams] SRAMs, expected 8 of each"
+}
+
+set tile_master [$db findMaster eq_tile]
+set tile_width [micron [$tile_master getWidth]]
+set tile_height [micron [$tile_master getHeight]]
+set sram_master [$db findMaster fakeram_256x128]
+set sram_width [micron [$sram_master getWidth]]
+set sram_height [micron [$sram_master getHeight]]
+
+set lower_row [micron [[$block getCoreArea] yMin]]
+set spine_bottom [expr {$lower_row + $tile_height + $::env(SPINE_CLEARANCE)}]
+set spine_centre [expr {$spine_bottom + $::env(SPINE_HEIGHT) / 2.0}]
+set upper_row [expr {$spine_bottom + $::env(SPINE_HEIGHT) + $::env(SPINE_CLEARANCE)}]
+
+# Tiles 0 to 3 form the lower row from the west, mirrored (MX) so that their
+# south edges face the spine, and tiles 4 to 7 the upper row in R0.
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$::env(EDGE_STRIP) + $column * ($tile_width + $::env(TILE_SPACING))}]
+  place_macro -macro_name [[dict get $tiles $column] getName] -location [list $x $lower_row] -orientation MX
+  place_macro -macro_name [[dict get $tiles [expr {$column + 4}]] getName] -location [list $x $upper_row] -orientation R0
+
+  # SRAM pair under the column, pins facing the feeder gap at its centre: the
+  # lower tile's SRAM to the west in MY, the upper tile's to the east in R0
+  set centre [expr {$x + $tile_width / 2}]
+  set y [expr {$spine_centre - $sram_height / 2}]
+  place_macro -macro_name [[dict get $srams $column] getName] \
+    -location [list [expr {$centre - $::env(FEEDER_GAP) / 2.0 - $sram_width}] $y] -orientation MY
+  place_macro -macro_name [[dict get $srams [expr {$column + 4}]] getName] \
+    -location [list [expr {$centre + $::env(FEEDER_GAP) / 2.0}] $y] -orientation R0
+}
+
+foreach inst [concat [dict values $tiles] [dict values $srams]] {
+  $inst setPlacementStatus FIRM
+}
+
+# rows stop 1 um short of every macro; well taps in what is left
+cut_rows -halo_width_x 1 -halo_width_y 1
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L
+
+save_stage $::env(STAGE_OUT)

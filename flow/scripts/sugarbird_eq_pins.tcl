@@ -1,0 +1,58 @@
+source flow/scripts/kit.tcl
+
+open_stage $::env(STAGE_IN) slow
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die xMax] / double($dbu)}]
+set tile [$db findMaster eq_tile]
+set tile_width [expr {[$tile getWidth] / double($dbu)}]
+set tile_height [expr {[$tile getHeight] / double($dbu)}]
+set spacing $::env(TILE_SPACING)
+set lower_row [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set spine_bottom [expr {$lower_row + $tile_height + $::env(SPINE_CLEARANCE)}]
+set spine_top [expr {$spine_bottom + $::env(SPINE_HEIGHT)}]
+set upper_row [expr {$spine_top + $::env(SPINE_CLEARANCE)}]
+
+# the channel after tile column k, on the south edge
+proc channel {column} {
+  set left [expr {$::env(EDGE_STRIP) + ($column + 1) * $::tile_width + $column * $::spacing}]
+  return [format "bottom:%.3f-%.3f" [expr {$left + 0.5}] [expr {$left + $::spacing - 0.5}]]
+}
+
+# clock at the centre of the south edge, in the channel between tiles 1 and 2
+set clock_x [expr {0.012 + round(($width / 2 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0.15] -pin_size {0.024 0.3} -force_to_die_boundary
+
+# pass-through bus: each half enters and leaves beside its row
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$lower_row + 1}] [expr {$lower_row + $tile_height - 1}]] -pin_names {bus_in_lo_*}
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$upper_row + 1}] [expr {$upper_row + $tile_height - 1}]] -pin_names {bus_in_hi_*}
+set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$lower_row + 1}] [expr {$lower_row + $tile_height - 1}]] -pin_names {bus_out_lo_*}
+set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$upper_row + 1}] [expr {$upper_row + $tile_height - 1}]] -pin_names {bus_out_hi_*}
+
+# samples at the west end of the spine, channel updates at the east end
+set_io_pin_constraint -region [format "left:%.3f-%.3f" $spine_bottom $spine_top] -pin_names {smp_*}
+set_io_pin_constraint -region [format "right:%.3f-%.3f" $spine_bottom $spine_top] -pin_names {chn_*}
+
+# results, register port, clocks and resets between tiles 1 and 2; scan in the
+# channels beside them
+set_io_pin_constraint -region [channel 1] -pin_names {res_* reg_* cfg_clk rst_n cfg_rst_n}
+set_io_pin_constraint -region [channel 0] -pin_names {scan_en scan_in*}
+set_io_pin_constraint -region [channel 2] -pin_names {scan_out*}
+
+# no pin in line with an M7 supply strap
+set excludes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend excludes -exclude [format "bottom:%.3f-%.3f" [expr {[$box xMin] / double($dbu) - 0.05}] [expr {[$box xMax] / double($dbu) + 0.05}]]
+      }
+    }
+  }
+}
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks -corner_avoidance 1 {*}$excludes
+
+save_stage $::env(STAGE_OUT)

@@ -1,0 +1,128 @@
+# stages of one level
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/$(LEVEL)/config.mk
+
+OUT ?= build/$(LEVEL)
+THREADS ?= 8
+ORFS_RESULTS = $(OUT)/orfs/results/asap7/$(LEVEL)/base
+ORFS_REPORTS = $(OUT)/orfs/reports/asap7/$(LEVEL)/base
+
+# DFFHQx4 has no scan twin; the platform sets this list, so it goes on the command line
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+export THREADS
+export REPORTS = $(OUT)/reports
+export SDC_FLOW = $(SDC_FILE)
+OPENROAD = nice openroad -exit -no_init -no_splash -threads $(THREADS)
+STAGE = mkdir -p $(OUT)/logs && STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD)
+
+# Stages follow the content of their inputs, not their dates: each input has
+# a checksum file that is rewritten only when the content changes, so a fresh
+# checkout over a kept build folder rebuilds only what changed.
+STAMPS = build/stamps
+hashed = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
+.PHONY: FORCE
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sum=$$(sha256sum $< | cut -d' ' -f1); test -f $@ && test "$$(cat $@)" = "$$sum" || echo $$sum > $@
+
+# every stage also rests on the hardened tile's views, at the top
+MACRO_VIEWS = $(filter build/%,$(MACRO_LEFS) $(subst %CORNER%,slow,$(MACRO_LIBS)))
+STAGE_INPUTS = $(call hashed,flow/scripts/kit.tcl flow/$(LEVEL)/config.mk $(SDC_FILE) $(MACRO_VIEWS))
+
+.PHONY: synth scan floorplan place abstract
+synth: $(OUT)/synth.v
+scan: $(OUT)/1_scan.odb
+floorplan: $(OUT)/2_floorplan.odb
+place: $(OUT)/3_place.odb
+
+# synthesis by the stock flow
+# A black-boxed tile keeps the RTL's parameters on its instances, which
+# OpenSTA's netlist reader refuses, so they are dropped.
+$(OUT)/synth.v: $(call hashed,$(VERILOG_FILES)) $(call hashed,flow/$(LEVEL)/config.mk)
+	rm -rf $(OUT)/orfs
+	nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(LEVEL)/config.mk \
+	  WORK_HOME=$(OUT)/orfs DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(THREADS) $(ORFS_RESULTS)/1_2_yosys.v
+	python3 flow/scripts/strip_block_parameters.py $(ORFS_RESULTS)/1_2_yosys.v $@ $(SYNTH_BLACKBOXES)
+	cp $(ORFS_REPORTS)/synth_stat.txt $(OUT)/synth_stat.txt
+
+$(OUT)/1_scan.odb: $(OUT)/synth.v $(call hashed,flow/scripts/scan_replace.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/scan_replace.tcl 2>&1 | tee $(OUT)/logs/1_scan.log
+
+$(OUT)/2_1_floorplan.odb: $(OUT)/1_scan.odb $(call hashed,flow/scripts/$(LEVEL)_floorplan.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/$(LEVEL)_floorplan.tcl 2>&1 | tee $(OUT)/logs/2_1_floorplan.log
+
+# only the top has macros
+ifneq ($(wildcard flow/scripts/$(LEVEL)_macros.tcl),)
+$(OUT)/2_2_macros.odb: $(OUT)/2_1_floorplan.odb $(call hashed,flow/scripts/$(LEVEL)_macros.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/$(LEVEL)_macros.tcl 2>&1 | tee $(OUT)/logs/2_2_macros.log
+PDN_IN = $(OUT)/2_2_macros.odb
+else
+PDN_IN = $(OUT)/2_1_floorplan.odb
+endif
+
+$(OUT)/2_3_pdn.odb: $(PDN_IN) $(call hashed,flow/scripts/$(LEVEL)_pdn.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/$(LEVEL)_pdn.tcl 2>&1 | tee $(OUT)/logs/2_3_pdn.log
+
+$(OUT)/2_floorplan.odb: $(OUT)/2_3_pdn.odb $(call hashed,flow/scripts/$(LEVEL)_pins.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/$(LEVEL)_pins.tcl 2>&1 | tee $(OUT)/logs/2_4_pins.log
+
+$(OUT)/3_1_global.odb: $(OUT)/2_floorplan.odb $(call hashed,flow/scripts/global_place.tcl) $(call hashed,flow/scripts/scan_stitch.tcl) $(call hashed,flow/scripts/scan_trace.tcl) $(call hashed,flow/scripts/checks.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/global_place.tcl 2>&1 | tee $(OUT)/logs/3_1_global.log
+
+$(OUT)/3_place.odb: $(OUT)/3_1_global.odb $(call hashed,flow/scripts/detail_place.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/detail_place.tcl 2>&1 | tee $(OUT)/logs/3_2_detail.log
+
+# timing views of the placed block, one corner a session
+abstract: $(OUT)/$(LEVEL).lef $(foreach corner,slow typical fast,$(OUT)/$(LEVEL)_$(corner).lib)
+
+$(OUT)/$(LEVEL).lef: $(OUT)/3_place.odb $(call hashed,flow/scripts/abstract.tcl) $(STAGE_INPUTS)
+	STAGE_IN=$< STAGE_OUT=$@ CORNER_VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(OUT)/logs/4_abstract_lef.log
+
+$(OUT)/$(LEVEL)_%.lib: $(OUT)/3_place.odb $(call hashed,flow/scripts/abstract.tcl) $(STAGE_INPUTS)
+	STAGE_IN=$< STAGE_OUT=$@ CORNER_VIEW=$* $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(OUT)/logs/4_abstract_$*.log
+
+# floorplan and scan targets on a placed database, and the same check failing
+# on each damaged copy under tests/cases/floorplan
+CHECK_ODB ?= $(OUT)/3_place.odb
+CHECK = LEVEL=$(LEVEL) ODB=$(CHECK_ODB) nice openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+CASES = $(wildcard tests/cases/floorplan/$(LEVEL)_*.tcl)
+
+.PHONY: check-floorplan check-floorplan-cases
+check-floorplan: $(CHECK_ODB)
+	$(CHECK) 2>&1 | tee $(OUT)/logs/check_floorplan.log
+
+check-floorplan-cases: $(CHECK_ODB)
+	@test -n "$(CASES)" || { echo "no floorplan cases for $(LEVEL)"; exit 1; }
+	@for case in $(CASES); do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expected" || { echo "$$case: no expect line"; exit 1; }; \
+	  if CASE=$$case $(CHECK) > $(OUT)/logs/$$(basename $$case .tcl).log 2>&1; then \
+	    echo "$$case: the check passed a damaged design"; exit 1; \
+	  fi; \
+	  grep -qF -- "$$expected" $(OUT)/logs/$$(basename $$case .tcl).log || { echo "$$case: the check failed without '$$expected'"; exit 1; }; \
+	  echo "$$case: failed as expected ($$expected)"; \
+	done
+
+# the flow's own checks failing on each damaged copy under tests/cases/flow
+FLOW_CASES = $(wildcard tests/cases/flow/$(LEVEL)_*)
+FLOW_CASE_ODB ?= $(OUT)/3_1_global.odb
+
+.PHONY: check-flow-cases
+check-flow-cases: $(FLOW_CASE_ODB)
+	@test -n "$(FLOW_CASES)" || { echo "no flow cases for $(LEVEL)"; exit 1; }
+	@for case in $(FLOW_CASES); do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  log=$(OUT)/logs/$$(basename $$case).log; \
+	  test -n "$$expected" || { echo "$$case: no expect line"; exit 1; }; \
+	  if CASE=$$case STAGE_IN=$< $(OPENROAD) flow/scripts/check_case.tcl > $$log 2>&1; then \
+	    echo "$$case: the flow's checks passed a damaged design"; exit 1; \
+	  fi; \
+	  grep -qF -- "$$expected" $$log || { echo "$$case: the checks failed without '$$expected'"; exit 1; }; \
+	  echo "$$case: failed as expected ($$expected)"; \
+	done

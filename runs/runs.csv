@@ -1,0 +1,14 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,result
+synth-vt-slvt,eq_tile,synthesis,,,,,,4666,38762,SLVT 35.8% of cells; over the 25% limit
+synth-vt,eq_tile,synthesis,,,,,,4650,38770,LVT and RVT only; kept
+synth-top-1,sugarbird_eq,synthesis,,,,,,16400,134021,own cells (SRAM area left out); eq_recursion 95263 of them
+place-chains,eq_tile,global placement,,,,,,,,failed: SCAN_CHAINS named the clock and not its port; no flop on a chain
+place-supply,eq_tile,global placement,,,,,,,,failed: 15398 supply pins of placer buffers on no net; global_connect added
+place-grid,eq_tile,global placement,,,,,,,,failed: check_power_grid on unlegalized cells (PSM-0069); grid shapes only before legalization
+place-scan-en,eq_tile,detailed placement,-1602.1,-2348366.2,-7.3,,,5318,,LANES = 4; scan_en timed at 943 ps through a chain of 32 buffers
+place-1,eq_tile,detailed placement,-273.8,-34385.7,-7.3,,,5318,44910,LANES = 4; scan_en at the shift period; repair_design only; ideal clocks
+place-2,eq_tile,detailed placement,25.2,0.0,-9.5,,,3838,28133,LANES = 3 RTL; repair_design only; ideal clocks; 58% of a 115.4 x 57.8 um core
+place-top-0,sugarbird_eq,global placement,,,,,,,133243,stopped by hand after 35 min in timing-driven repair: netlist and tile views out of date
+place-3,eq_tile,detailed placement,10.4,0.0,-7.3,,,3867,28270,later LANES = 3 RTL; repair_design only; ideal clocks; 58% of a 116.2 x 57.8 um core; views written from it
+synth-top-2,sugarbird_eq,synthesis,,,,,,7374,53301,own cells (SRAM area left out) after the recursion unit's rework; eq_recursion 18428
+place-4,eq_tile,detailed placement,38.1,0.0,-7.3,,,3868,28260,cef1f1b RTL from a clean build folder; repair_design only; ideal clocks; 57.6% of a 116.3 x 57.8 um core; views written from it
