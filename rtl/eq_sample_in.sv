@@ -10,7 +10,8 @@ module eq_sample_in (
   output logic        element_ready,
   output logic [4:0]  element_block,
   input  logic        element_release,
-  input  logic [4:0]  read_beat,
+  input  logic        read_shift,
+  input  logic [1:0]  read_chain,
   output logic [63:0] read_data,
   output logic        dropped
 );
@@ -26,7 +27,7 @@ module eq_sample_in (
   logic        write_pending;
   logic [4:0]  write_slot;
   logic [63:0] write_word;
-  logic [63:0] beat_word [32];
+  logic [63:0] chain_head [4];
 
   // gated by the reset itself, so that no transfer is taken in its first cycle
   logic ready_flop;
@@ -84,28 +85,38 @@ module eq_sample_in (
     write_word <= smp_tdata;
   end
 
-  // element buffer, one clock gate a beat
-  for (genvar beat = 0; beat < 32; beat++) begin : g_beat
-    logic        word_clk;
-    logic [63:0] word;
+  // element buffer
+  // Beat b goes to chain b mod 4, an eight-word shift register. The core reads
+  // the chains one after the other, each from its oldest word, which is the
+  // order in which the tiles take their beats, so no wide read mux is needed.
+  // A read shifts the chain as a write does and the element is read once.
+  for (genvar chain = 0; chain < 4; chain++) begin : g_chain
+    logic        chain_clk;
+    logic [63:0] word [8];
 
     eq_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_pending && write_slot == 5'(beat)),
+      .enable    ((write_pending && write_slot[1:0] == 2'(chain)) || (read_shift && read_chain == 2'(chain))),
       .scan_en   (scan_en),
-      .gated_clk (word_clk)
+      .gated_clk (chain_clk)
     );
 
-    always_ff @(posedge word_clk) begin
-      word <= write_word;
+    // ASAP7's scan flop has an inverted output only, so every other word is
+    // kept inverted, which saves an inverter a bit between the stages
+    always_ff @(posedge chain_clk) begin
+      word[0] <= write_word;
+      for (int position = 1; position < 8; position++) begin
+        word[position] <= ~word[position - 1];
+      end
     end
 
-    assign beat_word[beat] = word;
+    assign chain_head[chain] = ~word[7];
   end
 
-  assign read_data = beat_word[read_beat];
+  assign read_data = chain_head[read_chain];
 
   release_when_ready : assert property (@(posedge clk) disable iff (rst) !element_release || element_ready);
   no_write_while_ready : assert property (@(posedge clk) disable iff (rst) !element_ready || !write_pending);
+  read_only_when_ready : assert property (@(posedge clk) disable iff (rst) !read_shift || element_ready);
 
 endmodule

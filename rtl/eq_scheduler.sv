@@ -6,7 +6,8 @@ module eq_scheduler #(
   input  logic        element_ready,
   input  logic [4:0]  element_block,
   output logic        element_release,
-  output logic [4:0]  read_beat,
+  output logic        read_shift,
+  output logic [1:0]  read_chain,
   input  logic [63:0] read_data,
   input  logic        reserve_ready,
   output logic        reserve,
@@ -225,7 +226,9 @@ module eq_scheduler #(
   logic [2:0] load_tile;
   logic [1:0] load_pair;
 
-  assign read_beat = {load_count[2:0], load_count[4:3]};
+  // beat 4 * (count mod 8) + count / 8, so chain count / 8 of the sample buffer
+  assign read_shift = loading;
+  assign read_chain = load_count[4:3];
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -109,7 +109,8 @@ module sugarbird_eq #(
   logic        element_ready;
   logic [4:0]  element_block;
   logic        element_release;
-  logic [4:0]  read_beat;
+  logic        read_shift;
+  logic [1:0]  read_chain;
   logic [63:0] read_data;
 
   eq_sample_in u_sample_in (
@@ -124,7 +125,8 @@ module sugarbird_eq #(
     .element_ready   (element_ready),
     .element_block   (element_block),
     .element_release (element_release),
-    .read_beat       (read_beat),
+    .read_shift      (read_shift),
+    .read_chain      (read_chain),
     .read_data       (read_data),
     .dropped         (dropped)
   );
@@ -220,7 +222,8 @@ module sugarbird_eq #(
     .element_ready    (element_ready),
     .element_block    (element_block),
     .element_release  (element_release),
-    .read_beat        (read_beat),
+    .read_shift       (read_shift),
+    .read_chain       (read_chain),
     .read_data        (read_data),
     .reserve_ready    (reserve_ready),
     .reserve          (reserve),

@@ -12,3 +12,4 @@ place-top-0,sugarbird_eq,global placement,,,,,,,133243,stopped by hand after 35 
 place-3,eq_tile,detailed placement,10.4,0.0,-7.3,,,3867,28270,later LANES = 3 RTL; repair_design only; ideal clocks; 58% of a 116.2 x 57.8 um core; views written from it
 synth-top-2,sugarbird_eq,synthesis,,,,,,7374,53301,own cells (SRAM area left out) after the recursion unit's rework; eq_recursion 18428
 place-4,eq_tile,detailed placement,38.1,0.0,-7.3,,,3868,28260,cef1f1b RTL from a clean build folder; repair_design only; ideal clocks; 57.6% of a 116.3 x 57.8 um core; views written from it
+synth-top-3,sugarbird_eq,synthesis,,,,,,,52556,378ab9e RTL plus the sample buffer as four shift chains; 52312 cells by the size check (at most 54000); eq_recursion 21335
