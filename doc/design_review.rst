@@ -5,13 +5,15 @@ Before design work the specification was checked by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 the levels and corners, the clock and power plans, and the design's own
 hazards. Each row is a fault that a failing case showed, with its severity,
-the fix now in the specification and the run or test that covers it. Rows R-1
-to R-3 came from a second reading of the corrected specification. Runs named
-test=... are those of the Verification section of :doc:`plan`.
+the fix now in the specification and the run or check that covers it. Rows R-1
+to R-3 came from a second reading of the corrected specification. A name
+test=... is a run of the top testbench, and tile test=... a run of the tile
+testbench, as listed in the Verification section of :doc:`plan`. A row that
+no run covers yet names the run that will.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 9 29 18
+   :widths: 6 30 8 26 30
 
    * - ID
      - Failing case
@@ -26,7 +28,10 @@ test=... are those of the Verification section of :doc:`plan`.
      - serious
      - A pending third-iteration P1 runs in the thread's next slot whether or
        not an element is admitted.
-     - test=burst_stop
+     - test=drain sends bursts of one to six elements, each followed by
+       silence, and requires every result within 12 slots. In test=hazard an
+       update of a block whose element has just been admitted, with no samples
+       behind it, must be taken within 4,000 cycles.
    * - DR-2
      - The bus has valid and no ready. A 16-cycle core reset in mid-traffic
        cleared the ten stages of each half and lost every beat presented
@@ -34,7 +39,11 @@ test=... are those of the Verification section of :doc:`plan`.
      - serious
      - The bus stages have no reset and run through a core reset. After
        power-up, 10 cycles of invalid input flush them.
-     - test=core_reset
+     - test=core_reset resets the core for 12 to 30 cycles in mid-traffic
+       while the bus carries a counting pattern, and checks every beat 10
+       cycles later. Every top run checks the bus from its tenth cycle, while
+       power-up holds the inputs invalid. Tile test=reset keeps the bus
+       running at 50% through its resets.
    * - DR-3
      - Settings read at each element's start reached an element already in
        flight through its thread's copy. σ² written at cycle 100 changed x₃ of
@@ -44,7 +53,11 @@ test=... are those of the Verification section of :doc:`plan`.
      - Each element takes a snapshot of the settings at admission and keeps it
        to its end. The core's copy is refreshed by a crossing, and admission
        does not wait for that crossing.
-     - test=registers, test=cfg_reset
+     - test=settings rewrites SIGMA2 and MF_SHIFT in the middle of the
+       settings case and checks every element against the model at one
+       version of the settings. test=config_reset holds the configuration
+       reset for 150 cfg_clk cycles in mid-traffic and requires at least
+       three elements to be accepted meanwhile.
    * - DR-4
      - At a slot boundary an element of block 7 was admitted because no
        update of block 7 was open, and in the same cycle the first update
@@ -53,7 +66,11 @@ test=... are those of the Verification section of :doc:`plan`.
      - serious
      - One arbiter in eq_scheduler decides admission and an update's first
        beat, and the update goes first.
-     - test=update_race
+     - test=hazard presents an update's first beat and the last sample beat
+       of an element of the same block in one cycle, eight times (half of
+       them behind an element of that block in flight), and requires the new
+       slice in each element. It also runs the update case, whose new slice
+       arrives while its elements are sent.
    * - DR-5
      - In MF and P2 every row adds to all eight layer sums. At three lanes,
        two accumulators a lane held only six sums, and a row took 3 cycles,
@@ -61,8 +78,10 @@ test=... are those of the Verification section of :doc:`plan`.
      - serious at three lanes
      - Each lane has ⌈8/LANES⌉ accumulators. At three lanes an element takes
        144 cycles against the required 149.3.
-     - trial synthesis at LANES = 4 and 3, and the top testbench built with
-       LANES = 3
+     - Trial synthesis at both lane counts (run synth-vt and its run record
+       on the lane count). LANES is 3 in the RTL, so every run of both
+       testbenches uses three lanes, and test=workload checks the element
+       interval against 448/LANES.
    * - DR-6
      - With the lower row in R0 and the upper row in MX, the south pins of the
        lower row lay on the die's south boundary and those of the upper row on
@@ -70,7 +89,12 @@ test=... are those of the Verification section of :doc:`plan`.
      - serious
      - The lower row is in MX and the upper row in R0, so every south edge
        faces the spine.
-     - floorplan check in CI
+     - The floorplan check fails on a tile in the wrong orientation or with
+       its clock pin away from the spine (damaged case
+       sugarbird_eq_upper_tile_mirrored). It needs a placed top and has not
+       run on the top yet, and CI runs it on the tile only. The macro
+       placement of run place-top-1 put the lower row in MX and the upper
+       row in R0.
    * - DR-7
      - Over an SRAM only M6 routes horizontally. About 1,184 wires crossed the
        eastern SRAM of column 1 toward the centre, against about 1,385 usable
@@ -80,8 +104,8 @@ test=... are those of the Verification section of :doc:`plan`.
        energies share the product wires, which brings the worst crossing to
        about 750 wires. The spine is 100 µm tall, which leaves 8 µm of
        full-stack routing above and below every SRAM.
-     - the top's global route without overflow, with its congestion map in
-       the run record
+     - No run yet. The top's first global route will cover it, with its
+       overflow and congestion map in its run record.
    * - DR-8
      - A row's eight P1 products are spread over the lanes, so u needs a sum
        across the lanes before write port 0 and the energy. With those stages
@@ -89,15 +113,17 @@ test=... are those of the Verification section of :doc:`plan`.
      - minor
      - eq_lane_sum forms and requantizes u in P1 and feeds eq_energy. The
        reciprocal and α are budgeted at 13 cycles.
-     - assertion in eq_recursion that α is valid when the first q arrives,
-       active in every top run
+     - Assertion alpha_before_q in eq_recursion, which fails any top run in
+       which the first q of a P2 meets no valid α of its thread and
+       iteration.
    * - DR-9
      - A count of 384 products for each lane would mean 384 cycles an
        element.
      - minor
      - The count is 384 products for each tile, which is 384/LANES cycles at
        four lanes.
-     - element interval printed by test=workload
+     - test=workload prints the element interval and LANES, and fails when
+       their product exceeds 448.
    * - DR-10
      - One feed point for each 50 µm bump puts a bump's whole current into
        one via stack. At about 1.6 W/mm² this is estimated to read 2.7% of
@@ -106,15 +132,21 @@ test=... are those of the Verification section of :doc:`plan`.
      - minor
      - Each bump is modelled as several feed points on the M9 straps of its
        net under its pad.
-     - the top's IR run with bump feed points
+     - No run yet. The top's static IR run, with several feed points for
+       each bump, will cover it.
    * - R-1
      - After power-up the core's copy of the settings has no defined value,
        and after a core reset it may be stale. An element admitted before the
        first crossing ran with that copy.
      - serious
      - The copy is refreshed after every core reset, and admission is held
-       until the first refresh.
-     - test=power_up
+       until the first refresh (settings_loaded from eq_regs).
+     - test=config_reset resets the core inside a held configuration reset.
+       An element of a valid block must then not be admitted for 100 cfg_clk
+       cycles and, once the reset ends, must match the model at the reset
+       settings. In test=core_reset the elements after the reset must use the
+       SIGMA2 written before it. Power-up alone is not covered, because every
+       run sends its first element after the first refresh.
    * - R-2
      - A core reset in the middle of a channel update closed it with some rows
        of the slice new and the rest old, and a later element of that block
@@ -122,7 +154,9 @@ test=... are those of the Verification section of :doc:`plan`.
      - serious
      - Each block has a valid bit, which a core reset clears and only a full
        update of 64 beats sets. Elements of an invalid block wait.
-     - test=core_reset_update
+     - test=reset_mid cuts an update by a core reset after 30 beats and after
+       one, sends the rest as a short update, and requires an element of that
+       block to wait 30 slots and finish only after a full update.
    * - R-3
      - A core reset in the middle of an element discarded its first beats, and
        the sample buffer took the remaining beats as the start of the next
@@ -130,4 +164,8 @@ test=... are those of the Verification section of :doc:`plan`.
      - serious
      - smp_tlast ends every element, and an element of any length other than
        32 beats is discarded and counted in DROPPED.
-     - test=element_length
+     - test=reset_mid cuts an element by a core reset after 12 beats and
+       after 31, requires its remainder to be discarded and counted in
+       DROPPED, and checks the elements that follow. test=lengths sends the
+       lengths case and elements of 1 to 96 beats, and reads DROPPED after
+       each group.

@@ -12,7 +12,7 @@ placed around a spine of eight SRAMs in the top level (sugarbird_eq).
 Every width, shift and rounding is fixed in :doc:`arithmetic`, and everything
 seen at the ports and registers in :doc:`interface`. The tile's ports and
 internal pipeline are described in :doc:`tile`. The faults found in this
-specification before design work (DR-1 to DR-10 and R-1 to R-3 below) are
+specification before design work (DR-1 to DR-10 and R-1 to R-3) are
 listed with their fixes and covering runs in :doc:`design_review`.
 
 Algorithm
@@ -117,7 +117,7 @@ Units
 
 Clock gates (ICGx1) are instantiated only through eq_clock_gate, synchronizers
 through eq_sync and each SRAM through eq_sram. LANES is the one sizing
-parameter. It is 4 unless the trial synthesis rules it out (see LANES).
+parameter, and the trial synthesis set it to 3 (see LANES).
 
 The register file holds the directions of both threads, the product u and
 the samples. Write port 0 takes u from the lanes and the samples from the top,
@@ -229,8 +229,11 @@ The steps do not depend on LANES, so the loop takes 29 of the 32 cycles of a
 slot at four lanes and 29 of 48 at three. The tile's pipeline ahead of its
 output port and the order in which P1 reads the layers take part of the slot.
 The cycle of every step and the margin left for each layer are derived in
-:doc:`tile` (Fusion loop). The top testbench measures the loop latency and
-prints it in test=workload.
+:doc:`tile` (Fusion loop). The assertion fusion_loop_in_slot in eq_recursion
+counts the loop from the last P2 beat at the adder tree output to the
+direction of layer 7, adds the six cycles of the loop outside the unit, and
+fails any top run in which the total exceeds a slot. No run prints the
+measured latency yet.
 
 The recursion unit handles one layer a cycle. Both threads share its
 arithmetic at fixed steps: a pair of scale multipliers (σ²p, αq, β and βp, I
@@ -279,33 +282,43 @@ Tile
 ~~~~
 
 The tile is a 2:1 rectangle, twice as wide as tall, whose core is sized for
-58% utilization from the cell area A of its first synthesis with scan flops.
-Its die equals its core, so that the top's channels are measured from the
-tile's cells.
+58% utilization from the cell area A of the synthesized netlist with scan
+flops. The floorplan script measures A in every run. The core height is
+rounded to an even number of rows, so that the same rail runs along the top
+and the bottom edge, and the width takes up the rounding. The utilization
+therefore stays at 58% and the aspect ratio becomes 2.01. The die adds a
+margin of 1.08 µm (four rows) on every side of the core, and the top's
+channels are measured between tile dies.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 35 25
+   :widths: 25 45 30
 
    * - Quantity
      - Formula
-     - Estimate
+     - Value (run place-4)
    * - cell area A
-     - from synthesis
-     - 3,100 µm²
+     - synthesized netlist with scan flops
+     - 3,895.3 µm²
    * - core area
      - A / 0.58
-     - 5,345 µm²
-   * - width W
-     - √(2 A / 0.58)
-     - 103.4 µm, taken as 104 µm
-   * - height H
-     - W / 2
-     - 51.7 µm, taken as 52 µm
+     - 6,716 µm²
+   * - core height
+     - √(A / 0.58 / 2), rounded to an even number of 0.27 µm rows
+     - 57.95 µm, taken as 214 rows (57.780 µm)
+   * - core width
+     - A / 0.58 over the core height, rounded to whole 0.054 µm sites
+     - 116.262 µm (2,153 sites)
+   * - utilization
+     - A over the core area
+     - 58.0%
+   * - die W × H
+     - core plus 2 · 1.08 µm
+     - 118.422 × 59.940 µm
 
-The estimated cell area follows from the planned cell count and holds only
-until the first synthesis, whose cell area then sets W and H, rounded up to
-whole placement sites and rows.
+The planned 27,000 cells had been estimated at 3,100 µm², which gave a core of
+about 104 by 52 µm before the first synthesis.
+
 The lanes and the register file sit at the middle of the tile and the row
 buffer near the middle of the south edge. The two bus stages sit at the first
 and last quarter of the width, and the bus runs on M6 over the datapath.
@@ -326,13 +339,19 @@ pair under each column, centred on it, with their pin edges facing a 14 µm
 gap. The gap holds the column's two feeders and its hub, which reach both tiles
 of the column directly.
 
+The die follows from the tile's die (W × H above), the edge strips, the
+channels between tile columns, the spine and its clearances. The core keeps
+0.54 µm (two rows) from the die edge, where the outer rails would lose their
+vias. The tiles must lie in the core, so the die grows by that margin above
+and below the tile rows. Both sides are then rounded up to the site grid.
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 40 25
+   :widths: 25 45 30
 
    * - Quantity
      - Formula
-     - Estimate
+     - Value
    * - spine height
      - 84 + 2 · 8
      - 100 µm
@@ -340,11 +359,17 @@ of the column directly.
      - 2 · 16.72 + 14
      - 47.44 µm
    * - die width
-     - 2 · 10 + 4 W + 3 · 8
-     - 460 µm
+     - 2 · 10 + 4 W + 3 · 8, rounded up to whole 0.054 µm sites
+     - 517.688 µm, taken as 517.698 µm
    * - die height
-     - 2 H + 2 · 3 + 100
-     - 210 µm
+     - 2 H + 2 · 3 + 100 + 2 · 0.54, rounded up to whole 0.27 µm rows
+     - 226.960 µm, taken as 227.070 µm
+
+The floorplan of run place-top-1 prints this die::
+
+    tile 118.422 x 59.940 um, die 517.698 x 227.070 um
+
+The first estimate of the tile's outline gave a die of about 460 by 210 µm.
 
 The adder tree, recursion unit, scheduler, result buffer and registers sit in
 the spine between the SRAM pairs of columns 1 and 2. The sample buffer sits at
@@ -558,32 +583,96 @@ signals on M1 to M7, and M8 and M9 carry only power.
 LANES
 -----
 
-LANES is set from the trial synthesis of the tile with scan flops at LANES = 4
-and LANES = 3. It stays 4 when the four-lane tile fits in 27,000 cells, and
-becomes 3 otherwise. The three-lane tile is also built and run on the top
-testbench before the choice (DR-5).
+LANES was set from the first synthesis of the tile at four and at three lanes
+(SS corner, LVT and RVT, before scan replacement). A tile was planned at
+27,000 placed cells, with three lanes allowed if the four-lane tile overran.
+Both counts overran, and three lanes come nearest to 27,000, so LANES is 3.
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
      - Tile cells
-     - Cell area (µm²)
-     - Register-file area (µm²)
-     - Worst setup slack (ps)
-     - Commit and run
+     - eq_regfile cells
+     - Source
    * - 4
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 38,770
+     - 8,998
+     - run synth-vt
    * - 3
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 33,380
+     - 6,886
+     - scratch synthesis of the same RTL, in the run record on the lane count
+
+At three lanes the placed tile (run place-4, commit cef1f1b) has 28,260
+cells, of which 860 are well taps. Its 27,400 other cells are 1.5% over the
+planned 27,000.
+
+Top logic
+---------
+
+The top's own logic was planned at about 18,000 cells. Its synthesis in run
+synth-top-3 (commit 378ab9e with the sample buffer as four shift chains) gives
+52,556 cells without the tiles and SRAMs, and the sign-off size check counts
+52,312 of them, leaving out buffers and ties. The check allows 1.5 times the
+specification's 36,000 cells, that is 54,000, so the top stays under its bar,
+but it is about three times the plan's estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells each
+     - Flops each
+   * - eq_recursion
+     - 1
+     - 21,335
+     - 3,426
+   * - eq_adder_tree
+     - 1
+     - 6,009
+     - 734
+   * - eq_col_hub
+     - 4
+     - 2,424
+     - 354
+   * - eq_result_out
+     - 1
+     - 3,888
+     - 1,197
+   * - eq_sample_in
+     - 1
+     - 2,703
+     - 2,130
+   * - eq_scheduler
+     - 1
+     - 1,218
+     - 256
+   * - eq_sram_feeder
+     - 8
+     - 580
+     - 269
+   * - eq_chan_in, eq_regs, four eq_bus_edge and the glue between units
+     -
+     - 3,067 in all
+     - 888 in all
+   * - total
+     -
+     - 52,556
+     - 12,199
+
+Most of the difference lies in storage and wide registers, whose 12,199
+flops alone are two thirds of the estimate. eq_recursion keeps x, r and p of
+both threads as eight-entry shift registers of 32-bit words, σ²p of the coming
+P2 as eight 64-bit words and a beat from the tree, beside its scale
+multipliers, scalar multiplier, squarers, normalizer, rounding shifters and
+reciprocal. eq_sample_in holds a whole element of 32 beats of 64 bits, and
+eq_result_out four elements of eight 32-bit words. eq_adder_tree registers
+eight complex sums of 30 and 31 bits in each of its two stages. Each
+eq_col_hub adds the 224-bit beats of its two tiles into a register and
+registers the commands, samples and directions on their way to the tiles,
+and each eq_sram_feeder registers a 128-bit row on each side of its SRAM.
 
 Verification
 ------------
@@ -599,9 +688,13 @@ wrong lengths. The testbenches read the cases with $readmemh and compare every
 result word.
 
 The top testbench is written from this specification and :doc:`interface`, and
-drives the whole block with the tiles as RTL. Every
-run checks every result and every bus beat, and the assertion of the Fusion
-loop section is active in all of them.
+drives the whole block with the tiles as RTL. Every run checks every result
+against the bench's own copy of the arithmetic at the slice and settings that
+the element may have used, checks every bus beat 10 cycles after it entered,
+and holds each element to the 12-slot bound of :doc:`interface` unless result
+back-pressure, a recent reset or an update of its block came between. The
+assertions in the RTL, among them those of the Fusion loop section, are active
+in every run.
 
 .. list-table::
    :header-rows: 1
@@ -610,48 +703,63 @@ loop section is active in all of them.
    * - Top run
      - Covers
    * - test=workload
-     - sustained elements on all 32 blocks at full rate, printing the element
-       interval, the lane count and the fusion-loop latency, and giving the
-       activity for power
-   * - test=stalls
-     - random gaps on smp_tvalid and res_tready, with updates of other blocks
-       interleaved
-   * - test=burst_stop
-     - a burst of elements and then no samples, with every result required
-       within the bound of :doc:`interface` (DR-1)
-   * - test=update_race
-     - an update's first beat and an element of the same block in one cycle,
-       an update of a block in use and an element of a block being updated
-       (DR-4)
-   * - test=block_valid
-     - updates shorter and longer than 64 beats, and elements of an invalid
-       block waiting until a full update
-   * - test=registers
-     - every register address read and written, and SIGMA2 and MF_SHIFT
-       written in mid-traffic with each element checked at its own settings
-       (DR-3)
-   * - test=cfg_reset
-     - a configuration reset held in mid-traffic, and a register access in
-       the first cycle after it ends (DR-3)
+     - the workload case, all 32 blocks loaded and then 64 elements at full
+       rate, printing the element interval and LANES and failing when their
+       product exceeds 448 (DR-9), and giving the activity for power
    * - test=core_reset
-     - a core reset in mid-traffic with a counting pattern on the bus checked
-       10 cycles later, and a sample, update and register access in the
-       first cycle after it ends (DR-2)
-   * - test=power_up
-     - elements presented from the first cycle after power-up and after a
-       core reset while the configuration reset is held, none admitted before
-       the settings copy is loaded (R-1)
-   * - test=core_reset_update
-     - a core reset in the middle of a channel update, with the block's
-       elements waiting until a full update (R-2)
-   * - test=element_length
-     - a core reset in the middle of an element, elements of 31 and 33 beats,
-       and the DROPPED count (R-3)
+     - a core reset of 12 to 30 cycles in mid-traffic, with updates of other
+       blocks moving, res_tready at 80% and a counting pattern on the bus
+       (DR-2), a register read during the reset and an update, an element and
+       a register read in the first cycle after it, and SIGMA2 and DROPPED
+       kept through it (R-1)
+   * - test=config_reset
+     - a configuration reset held for 150 cfg_clk cycles in mid-traffic, with
+       elements still accepted (DR-3) and a request held across it, the
+       register reset values, a SIGMA2 write in the first cycle after a short
+       reset, and a core reset inside a held configuration reset, after which
+       no element is admitted until the settings copy is refreshed (R-1)
+   * - test=settings
+     - the settings case three times, with SIGMA2 and MF_SHIFT rewritten in
+       the second pass and every element checked at one version of the
+       settings (DR-3)
+   * - test=back_pressure
+     - random res_tready and long result stalls, during which smp_tready must
+       stay low and at most five elements may be accepted
+   * - test=drain
+     - bursts of one to six elements, each followed by silence, with every
+       result required within 12 slots (DR-1)
+   * - test=hazard
+     - the update case, an update's first beat and an element of its block
+       in one cycle (DR-4), an update of a block in flight, an element of a
+       block whose update is open, and mixed traffic with updates
    * - test=extremes
-     - the model's extreme cases, including zero steps
+     - the extremes case, and full-scale and most negative slices and samples
+       with σ² and MF_SHIFT at their limits
+   * - test=bus
+     - the bus alone at densities from 0 to 100%, and a counting pattern with
+       and without gaps
+   * - test=registers
+     - reset values, field masks, read-only registers, unused addresses and
+       120 random accesses, then settings carried into the core and the basic
+       case
+   * - test=lengths
+     - the lengths case, elements of 1 to 96 beats and 300 single-beat
+       elements, with DROPPED read after each group (R-3)
+   * - test=reset_mid
+     - an element cut after 12 or 31 beats and an update cut after 30 beats
+       or one by a core reset, the rest of each sent after it, DROPPED, the
+       block of the cut update waiting for a full update (R-2, R-3), and the
+       alignment of later elements
+
+No top run presents an element before the first settings refresh after
+power-up, or sends an update of other than 64 beats apart from the rest of one
+cut by a reset. None prints the fusion-loop latency.
 
 The tile testbench drives one eq_tile through the tile ports described in
-:doc:`tile`, so that its gate-level runs and mutants stay short.
+:doc:`tile`, so that its gate-level runs and mutants stay short. Every run
+compares each output beat with the bench's own copy of the arithmetic in the
+cycle that :doc:`tile` gives, and checks the bus half two cycles after its
+input, with the data held while valid is low.
 
 .. list-table::
    :header-rows: 1
@@ -659,24 +767,37 @@ The tile testbench drives one eq_tile through the tile ports described in
 
    * - Tile run
      - Covers
-   * - test=phases
-     - MF, P1 and P2 of both threads on random slices against the model,
-       back to back and with a phase cut short by a new command
-   * - test=regfile
-     - every entry on every read port, bypass of a write in the address cycle,
-       both write ports in one cycle
+   * - test=mf
+     - 80 MF phases with random gaps, one in four at full-scale samples
+   * - test=p1_p2
+     - 60 P1 and P2 pairs of both threads, with energies and full-range rows
+   * - test=schedule
+     - the top's slot pattern of both threads for 240 slots, phases back to
+       back
+   * - test=gaps
+     - the slot pattern with random gaps of up to five cycles between phases
+   * - test=bypass
+     - the slot pattern with the directions on the port as late as P1
+       allows, so that they reach the reads through the bypass
+   * - test=cut
+     - phases ended by the next command, among them a P1 ended six cycles
+       after its command by a P2 that reads each finished u in the cycle of
+       its write
    * - test=extremes
-     - saturation and ties in u, the largest partial sums and energies
-   * - test=bus
-     - two-cycle delay of the bus half, data held while valid is low, and
-       running through a core reset
+     - the slot pattern with full-scale, most negative and alternating
+       entries and samples
    * - test=reset
-     - a core reset in the middle of a phase, sample and direction writes in
-       the first cycle after it ends, and a command in the first cycle that
-       allows one
+     - a reset of one to six cycles in the middle of each phase, with the bus
+       running, then the next command in one of the first four cycles that
+       allow one, and
+       register-file entries written before the reset read after it
+   * - test=bus
+     - the bus at densities of 0, 100, 3, 97 and 50% beside a few MF phases
 
-The top testbench is also built with LANES = 3 and runs test=workload and
-test=extremes in that build (DR-5).
+LANES is 3 in the RTL, so every run of both testbenches is at three lanes
+(DR-5). Both benches find the lane count themselves, the top from register
+LANES and the tile from the timing of its first MF, but no four-lane build
+is run.
 
 Both levels are signed off with ``signoff`` against the specification's
 limits, the tile first and then the top: the benches on RTL and netlists,
@@ -697,9 +818,13 @@ grid, static IR drop, DRC and LVS. The project's own scripts cover the rest.
    * - flat timing
      - the top with each tile's final netlist and parasitics in place of its
        abstract
-   * - floorplan check (CI)
+   * - floorplan check
      - utilization, keep-outs, pin sides, macro and tile orientation, chains
-       and routing layers of the placed design and the flow's settings
+       and routing layers of the placed design and the flow's settings, run
+       in CI on the tile after global placement
    * - cell and clock figures
      - SLVT share, skew within a tile and across the levels, register-file
        area and its worst read and write slacks at both corners
+
+Of these, only the floorplan check has been written so far, and it has not yet
+run on a placed top.
