@@ -42,7 +42,8 @@
       "+test=bypass +seed=5",
       "+test=extremes +seed=6",
       "+test=reset +seed=7",
-      "+test=bus +seed=8"
+      "+test=bus +seed=8",
+      "+test=cut +seed=9"
     ]
   },
   "spec": "doc/tile.rst",

@@ -240,9 +240,11 @@ module eq_tile_tb;
         plan_end = at + 1;
     endfunction
 
-    // a phase with its rows; the outputs are left out when a reset ends the phase
-    function automatic void plan_phase(int command_cycle, int phase, int thread, slice_t rows, bit ended = 0);
+    // a phase with its rows; the outputs are left out when a reset or the next command (cut) ends the phase
+    function automatic void plan_phase(int command_cycle, int phase, int thread, slice_t rows, bit ended = 0,
+                                       int cut = 0);
       int c;
+      int rows_done;
       longint sum_i[8];
       longint sum_q[8];
       longint energy;
@@ -254,8 +256,22 @@ module eq_tile_tb;
       plan_cmd_thread[c] = thread[0];
       commands++;
       for (int a = 0; a < 8; a++) begin
+        if (cut > 0 && c + rows_per_cycle * a >= cut)
+          break;
         plan_row_valid[c + rows_per_cycle * a] = 1;
         plan_row_data[c + rows_per_cycle * a] = rows[a];
+      end
+
+      // a cut phase keeps the rows whose reads were all addressed before the next command took over
+      rows_done = 8;
+      if (cut > 0) begin
+        if (cut <= c || cut >= last_cycle(c))
+          fail($sformatf("plan cuts the phase of cycle %0d at cycle %0d", c, cut));
+        rows_done = (cut - c) / rows_per_cycle;
+        if (phase == P1 && (cut - c) % rows_per_cycle != 0)
+          fail($sformatf("plan cuts the P1 of cycle %0d inside a row", c));
+        if (phase != P1)
+          rows_done = 0;
       end
       if (phase == MF)
         for (int n = c - 3; n < c + 8 * rows_per_cycle; n++)
@@ -266,7 +282,7 @@ module eq_tile_tb;
         sum_q[l] = 0;
       end
       energy = 0;
-      for (int a = 0; a < 8; a++) begin
+      for (int a = 0; a < rows_done; a++) begin
         if (phase == P1) begin
           longint u_i;
           longint u_q;
@@ -283,15 +299,18 @@ module eq_tile_tb;
           energy += u_i * u_i + u_q * u_q;
           entry_write(16 + a, c + rows_per_cycle * (a + 1) + 6, word(u_i, u_q), !ended);
         end else begin
-          logic [31:0] w;
-          w = entry_read(phase == MF ? 24 + a : 16 + a, c + 1 + rows_per_cycle * a, phase == MF ? "MF sample" : "P2 product");
+          // each cycle of the row reads the entry again, so a write landing inside the row reaches its later layers
+          logic [31:0] w[3];
+          for (int s = 0; s < rows_per_cycle; s++)
+            w[s] = entry_read(phase == MF ? 24 + a : 16 + a, c + 1 + rows_per_cycle * a + s,
+                              phase == MF ? "MF sample" : "P2 product");
           for (int l = 0; l < 8; l++) begin
-            sum_i[l] += entry_i(rows[a], l) * part_i(w) + entry_q(rows[a], l) * part_q(w);
-            sum_q[l] += entry_i(rows[a], l) * part_q(w) - entry_q(rows[a], l) * part_i(w);
+            sum_i[l] += entry_i(rows[a], l) * part_i(w[l / lanes]) + entry_q(rows[a], l) * part_q(w[l / lanes]);
+            sum_q[l] += entry_i(rows[a], l) * part_q(w[l / lanes]) - entry_q(rows[a], l) * part_i(w[l / lanes]);
           end
         end
       end
-      if (ended)
+      if (ended || cut > 0)
         return;
       if (phase == P1)
         expect_beat_at(last_cycle(c) + 8, 0, 1, {189'd0, 35'(energy)});
@@ -460,6 +479,45 @@ module eq_tile_tb;
 
         // directions on the port at the last allowed cycle, samples at C - 4
         "bypass": c = plan_schedule(c, 160, 0, 1);
+
+        // phases ended by the next command
+        "cut": begin
+          plan_directions(0, c - 40, 8000);
+          plan_directions(1, c - 30, 8000);
+          random_rows(rows, 60);
+          plan_phase(c, P1, 0, rows);
+          c = last_cycle(c) + 40;
+          for (int n = 0; n < 48; n++) begin
+            int thread;
+            int cut;
+            int next;
+            thread = n % 2;
+            plan_directions(thread, c - 30, n % 4 == 0 ? 32767 : 8000);
+            random_rows(rows, n % 4 == 0 ? 128 : 60);
+
+            // a P2 six cycles after the P1 reads each finished u in the cycle of its write, through the bypass
+            cut = c + (n % 2 == 0 ? 6 : rows_per_cycle * $urandom_range(7, 1));
+            next = n % 6 == 4 ? MF : (n % 6 == 5 ? P1 : P2);
+            if (next == MF) begin
+              random_samples(samples, 8000);
+              plan_samples(c - 10, samples);
+            end
+            plan_phase(c, P1, thread, rows, 0, cut);
+            c = cut;
+
+            // the following phase is sometimes cut as well, by a P2 of the same thread
+            random_rows(rows, 60);
+            if (n % 4 == 3) begin
+              cut = c + (next == P1 ? rows_per_cycle * $urandom_range(7, 1) : $urandom_range(8 * rows_per_cycle - 1, 1));
+              plan_phase(c, next, next == P1 ? 1 - thread : thread, rows, 0, cut);
+              c = cut;
+              random_rows(rows, 60);
+              plan_phase(c, P2, thread, rows);
+            end else
+              plan_phase(c, next, next == P1 ? 1 - thread : thread, rows);
+            c = last_cycle(c) + 40;
+          end
+        end
 
         // full-scale and most negative entries
         "extremes": begin

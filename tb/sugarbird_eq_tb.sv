@@ -881,6 +881,8 @@ module sugarbird_eq_tb;
   logic [31:0] reg_rdata_sampled;
   realtime reg_ack_time;
   logic reg_ack_before;
+  bit reg_read_acked;
+  logic [31:0] reg_rdata_acked;
 
   always @(posedge cfg_clk) begin
     if (trace_registers)
@@ -892,6 +894,14 @@ module sugarbird_eq_tb;
       fail("reg_ack high during a configuration reset");
     if (reg_ack && !reg_ack_before && !reg_req_before)
       fail("reg_ack rose with no request");
+
+    // read data holds for as long as reg_ack is high, also after reg_req falls
+    if (reg_ack && reg_ack_before && reg_read_acked && reg_rdata !== reg_rdata_acked)
+      fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", reg_rdata_acked, reg_rdata));
+    if (reg_ack && !reg_ack_before) begin
+      reg_read_acked = !reg_we;
+      reg_rdata_acked = reg_rdata;
+    end
     reg_req_before = reg_req;
     reg_ack_before = reg_ack;
     reg_ack_sampled = reg_ack;
@@ -1358,9 +1368,12 @@ module sugarbird_eq_tb;
       mf_shift = 7;
       write_settings(sigma2, mf_shift);
       load_random_blocks(0, 6, 60, 0);
+      queue_raw_element(2, 31, 1);
+      queue_raw_element(3, 33, 1);
       for (int e = 0; e < 40; e++)
         queue_random_element($urandom_range(5, 0), 3000, 1);
       wait (results_checked >= 4);
+      check_dropped("DROPPED before a configuration reset");
 
       // configuration reset held while elements keep flowing
       @(negedge cfg_clk);
@@ -1400,6 +1413,11 @@ module sugarbird_eq_tb;
       reg_expect(8'h04, 32'h0, "DROPPED after a configuration reset");
       wait_streams(20000);
 
+      // the core's count restarts from zero, so the next wrong-length element reads as one
+      queue_raw_element(4, 30, 1);
+      wait_streams(4000);
+      check_dropped("DROPPED counts again from zero after a configuration reset");
+
       // a short reset and a write in the first cycle after it
       @(negedge cfg_clk);
       cfg_rst_n = 0;
@@ -1414,6 +1432,7 @@ module sugarbird_eq_tb;
         version.sigma2 = 'h100;
         version.mf_shift = 8;
         settings_versions.push_back(version);
+        dropped_expected = 0;
       end
       sigma2 = $urandom_range(9000, 3000);
       fork
