@@ -1,7 +1,7 @@
 Integration
 ===========
 
-sugarbird_eq is delivered as one hard block of about 460 by 210 µm (see
+sugarbird_eq is delivered as one hard block of 517.698 by 227.070 µm (see
 :doc:`plan`, Floorplan) with its eight eq_tile partitions and eight SRAMs
 inside. It needs a core clock, a configuration clock, two resets, the four
 streams and the register port of :doc:`interface`, and supply from bumps over

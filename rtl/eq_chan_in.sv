@@ -17,7 +17,9 @@ module eq_chan_in (
   output logic [2:0]   write_cluster,
   output logic [7:0]   write_address,
   output logic [127:0] write_data,
-  input  logic [7:0]   write_accept
+  output logic         write_taken,
+  input  logic         feeder_reset,
+  input  logic         read_enable
 );
 
   localparam logic [6:0] FULL_UPDATE = 7'd64;
@@ -38,6 +40,7 @@ module eq_chan_in (
   logic [6:0]   beat_count;
   logic         update_open;
   logic [4:0]   update_block;
+  logic         read_busy;
 
   // gated by the reset itself, so that no transfer is taken in its first cycle
   logic ready_flop;
@@ -45,8 +48,19 @@ module eq_chan_in (
 
   assign accept = chn_valid & chn_ready;
   assign grant = first_grant & first_request;
-  assign write_done = write_valid & write_accept[hold_cluster];
+  assign write_done = write_valid & ~read_busy;
   assign hold_valid_next = accept | (hold_valid & ~write_done);
+
+  // The feeders take a write in any cycle without a read, and register their
+  // read enable from the same source and reset as this copy. Keeping the copy
+  // here saves the handshake a trip out to the feeders and back.
+  always_ff @(posedge clk) begin
+    if (feeder_reset) begin
+      read_busy <= 1'b0;
+    end else begin
+      read_busy <= read_enable;
+    end
+  end
 
   // port ready from a flop, so the port takes a beat only into an empty hold register
   always_ff @(posedge clk) begin
@@ -143,6 +157,7 @@ module eq_chan_in (
   assign write_cluster = hold_cluster;
   assign write_address = {update_block, hold_row};
   assign write_data = hold_data;
+  assign write_taken = write_done;
 
   grant_only_on_request : assert property (@(posedge clk) disable iff (rst) !first_grant || first_request);
   write_inside_update : assert property (@(posedge clk) disable iff (rst) !write_valid || update_open);

@@ -101,6 +101,7 @@ module eq_scheduler #(
 
   // admission and update arbitration, the update first
   logic       staged;
+  logic [4:0] staged_block;
   logic       thread_free;
   logic       first_in_flight;
   logic       admit;
@@ -120,14 +121,24 @@ module eq_scheduler #(
     end
   end
 
-  assign admit = slot_start && thread_free && staged && reserve_ready && settings_loaded && block_valid[element_block] && !(update_open && open_block == element_block) && !(first_request && first_block == element_block);
-  assign first_grant = first_request && !first_in_flight && !(admit && first_block == element_block);
-  assign admitted = '{element_block, sigma2, mf_shift, reserve_index};
+  assign admit = slot_start && thread_free && staged && reserve_ready && settings_loaded && block_valid[staged_block] && !(update_open && open_block == staged_block) && !(first_request && first_block == staged_block);
+  assign first_grant = first_request && !first_in_flight && !(admit && first_block == staged_block);
+  assign admitted = '{staged_block, sigma2, mf_shift, reserve_index};
   assign current = '{record_block[slot_thread], record_sigma2[slot_thread], record_mf_shift[slot_thread], record_index[slot_thread]};
 
-  assign element_release = admit;
   assign reserve = admit;
-  assign reserve_block = element_block;
+  assign reserve_block = staged_block;
+
+  // The sample buffer sits at the west end of the spine, so the release goes
+  // out from a flop. The element stays ready one cycle after its admission,
+  // when the sample hold below already keeps it from loading again.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      element_release <= 1'b0;
+    end else begin
+      element_release <= admit;
+    end
+  end
 
   // slot plan, fixed at the slot start
   always_ff @(posedge clk) begin
@@ -156,7 +167,7 @@ module eq_scheduler #(
         plan_second.iteration <= 2'd0;
         plan_second.element <= admitted;
         stage[slot_thread] <= 2'd1;
-        record_block[slot_thread] <= element_block;
+        record_block[slot_thread] <= staged_block;
         record_sigma2[slot_thread] <= sigma2;
         record_mf_shift[slot_thread] <= mf_shift;
         record_index[slot_thread] <= reserve_index;
@@ -256,6 +267,13 @@ module eq_scheduler #(
     end
   end
 
+  // the held element's block is stable from its first beat to its release
+  always_ff @(posedge clk) begin
+    if (loading && load_count == 5'd31) begin
+      staged_block <= element_block;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       load_valid <= 1'b0;
@@ -316,9 +334,9 @@ module eq_scheduler #(
   direction_for_p1 : assert property (@(posedge clk) disable iff (reset) (!(op_push && op_kind == PHASE_P1) || (direction_fresh[op_thread] || direction_now[op_thread] || !direction_wait[op_thread])));
   direction_in_time_0 : assert property (@(posedge clk) disable iff (reset) (!(direction_wait[0] && !direction_now[0]) || (32'(direction_late[0]) + 32'd1 < 32'(DIRECTION_SLACK))));
   direction_in_time_1 : assert property (@(posedge clk) disable iff (reset) (!(direction_wait[1] && !direction_now[1]) || (32'(direction_late[1]) + 32'd1 < 32'(DIRECTION_SLACK))));
-  release_when_staged : assert property (@(posedge clk) disable iff (reset) (!(element_release) || (staged && element_ready)));
+  admit_when_staged : assert property (@(posedge clk) disable iff (reset) (!(admit) || (staged && element_ready && staged_block == element_block)));
   no_grant_in_flight : assert property (@(posedge clk) disable iff (reset) (!(first_grant) || (!first_in_flight)));
-  admission_not_in_update : assert property (@(posedge clk) disable iff (reset) (!(admit) || (!(update_open && open_block == element_block))));
-  element_block_in_flight : assert property (@(posedge clk) disable iff (reset) (!(admit) || (!(first_grant && first_block == element_block))));
+  admission_not_in_update : assert property (@(posedge clk) disable iff (reset) (!(admit) || (!(update_open && open_block == staged_block))));
+  element_block_in_flight : assert property (@(posedge clk) disable iff (reset) (!(admit) || (!(first_grant && first_block == staged_block))));
 
 endmodule

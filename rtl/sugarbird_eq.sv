@@ -172,6 +172,8 @@ module sugarbird_eq #(
   logic [7:0]   slice_write_address;
   logic [127:0] slice_write_data;
   logic [7:0]   slice_write_accept;
+  logic         slice_write_taken;
+  logic         read_enable;
 
   eq_chan_in u_chan_in (
     .clk           (clk),
@@ -192,14 +194,17 @@ module sugarbird_eq #(
     .write_cluster (slice_write_cluster),
     .write_address (slice_write_address),
     .write_data    (slice_write_data),
-    .write_accept  (slice_write_accept)
+    .write_taken   (slice_write_taken),
+    .feeder_reset  (core_reset),
+    .read_enable   (read_enable)
   );
+
+  write_taken_by_feeder : assert property (@(posedge clk) disable iff (core_reset) (slice_write_taken == (slice_write_valid && slice_write_accept[slice_write_cluster])));
 
   // scheduler
   logic        cmd_valid;
   logic [1:0]  cmd_phase;
   logic        cmd_thread;
-  logic        read_enable;
   logic [7:0]  read_address;
   logic [63:0] smp_data;
   logic [7:0]  smp_valid;
