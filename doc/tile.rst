@@ -145,6 +145,9 @@ the third cycle of a row has only layers 6 and 7, and lane 2 is idle. The last
 address of a phase is t(7, R − 1) = C + 8R. The next command can be given in
 that cycle or later, and phases then follow each other without a gap. A
 command given while a phase is running ends that phase and starts the new one.
+A P1 that is ended this way still writes u for every row whose reads were all
+issued before the new command, and writes nothing for the later rows. The
+tile testbench run test=cut relies on this rule for cuts at row boundaries.
 
 .. list-table::
    :header-rows: 1

@@ -132,10 +132,19 @@ module eq_result_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      res_tdata <= {place_word[head][{beat, 1'b1}], place_word[head][{beat, 1'b0}]};
-    end
+  // res_tready arrives late from the south edge, so the data register takes
+  // it through one clock gate and not through 64 load enables
+  logic data_clk;
+
+  eq_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    res_tdata <= {place_word[head][{beat, 1'b1}], place_word[head][{beat, 1'b0}]};
   end
 
   reserve_when_ready : assert property (@(posedge clk) disable iff (rst) !reserve || reserve_ready);
