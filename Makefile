@@ -5,7 +5,7 @@ THREADS ?= 8
 LEVEL ?= eq_tile
 STAGES = $(MAKE) --no-print-directory -f flow/stages.mk
 
-.PHONY: all synth place tile top bench early check-floorplan ci clean
+.PHONY: all synth place tile top bench early check-floorplan pictures ci clean
 .PHONY: ci-model ci-tile-signoff ci-top-signoff ci-tile ci-top ci-top-synth
 
 # both levels through detailed placement; the top needs the tile's views
@@ -19,6 +19,11 @@ top: tile
 
 synth:
 	$(STAGES) LEVEL=$(LEVEL) THREADS=$(THREADS) synth
+
+# layout pictures of both placed levels into runs/img
+pictures: top
+	$(STAGES) LEVEL=eq_tile picture
+	$(STAGES) LEVEL=sugarbird_eq picture
 
 place:
 ifeq ($(LEVEL),sugarbird_eq)

@@ -126,3 +126,14 @@ check-flow-cases: $(FLOW_CASE_ODB)
 	  grep -qF -- "$$expected" $$log || { echo "$$case: the checks failed without '$$expected'"; exit 1; }; \
 	  echo "$$case: failed as expected ($$expected)"; \
 	done
+
+# layout picture of the placed level, committed under runs/img
+.PHONY: picture
+picture: runs/img/$(LEVEL)_placed.png
+
+$(OUT)/3_place.boxes: $(OUT)/3_place.odb $(call hashed,flow/scripts/picture.tcl)
+	STAGE_IN=$< STAGE_OUT=$@ nice openroad -exit -no_init -no_splash flow/scripts/picture.tcl
+
+runs/img/$(LEVEL)_placed.png: $(OUT)/3_place.boxes $(call hashed,flow/scripts/picture.py)
+	mkdir -p runs/img
+	python3 flow/scripts/picture.py $< $@ 600

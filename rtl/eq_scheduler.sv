@@ -126,8 +126,17 @@ module eq_scheduler #(
   assign admitted = '{staged_block, sigma2, mf_shift, reserve_index};
   assign current = '{record_block[slot_thread], record_sigma2[slot_thread], record_mf_shift[slot_thread], record_index[slot_thread]};
 
-  assign reserve = admit;
-  assign reserve_block = staged_block;
+  // Admission depends on the channel port at the east end, so the result
+  // buffer takes its reservation from a flop. Admissions are a slot apart,
+  // so reserve_ready cannot change its answer in between.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserve <= 1'b0;
+    end else begin
+      reserve <= admit;
+    end
+    reserve_block <= staged_block;
+  end
 
   // The sample buffer sits at the west end of the spine, so the release goes
   // out from a flop. The element stays ready one cycle after its admission,

@@ -12,4 +12,8 @@ place-top-0,sugarbird_eq,global placement,,,,,,,133243,stopped by hand after 35 
 place-3,eq_tile,detailed placement,10.4,0.0,-7.3,,,3867,28270,later LANES = 3 RTL; repair_design only; ideal clocks; 58% of a 116.2 x 57.8 um core; views written from it
 synth-top-2,sugarbird_eq,synthesis,,,,,,7374,53301,own cells (SRAM area left out) after the recursion unit's rework; eq_recursion 18428
 place-4,eq_tile,detailed placement,38.1,0.0,-7.3,,,3868,28260,cef1f1b RTL from a clean build folder; repair_design only; ideal clocks; 57.6% of a 116.3 x 57.8 um core; views written from it
-synth-top-3,sugarbird_eq,synthesis,,,,,,,52556,378ab9e RTL plus the sample buffer as four shift chains; 52312 cells by the size check (at most 54000); eq_recursion 21335
+synth-top-3,sugarbird_eq,synthesis,,,,,,,52556,96e609e RTL (the sample buffer as four shift chains); 52312 cells by the size check (at most 54000); eq_recursion 21335
+place-top-1,sugarbird_eq,detailed placement,-381.1,-101738.0,-7.4,,,77405,70162,96e609e RTL; repair_design only; ideal clocks; 819 failing endpoints (476 in eq_recursion); area and cells with the 16 macros
+place-top-2,sugarbird_eq,detailed placement,-219.0,-58559.8,-7.4,,,77431,70340,96e609e RTL; place-top-1 followed by repair_timing for setup (35 min); 693 failing endpoints, 385 in eq_recursion; the port and reset paths unchanged
+place-top-3,sugarbird_eq,detailed placement,-244.5,-65303.8,-7.4,,,77409,,5960445 RTL; repair_timing at placement; scan ports beside their tiles; 658 failing endpoints; outside eq_recursion only res_tready (-151.7) and the reset into res_tvalid (-62.2) and the admission into the result buffer (-52.2)
+place-top-4,sugarbird_eq,detailed placement,-326.7,-63484.0,-7.4,,,77312,69260,49c97cf RTL with the reservation from a flop; outside eq_recursion only the pair stage of the adder tree (-114.2) and the results port (-16.0)

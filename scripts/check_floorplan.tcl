@@ -365,8 +365,24 @@ if {$level eq "eq_tile"} {
   expect_pins bus_out_hi_* east {M4 M6} $upper [expr {$upper + $tile_height}]
   expect_pins smp_* west {M4 M6} $spine_low $spine_high
   expect_pins chn_* east {M4 M6} $spine_low $spine_high
-  foreach pattern {res_* reg_* clk cfg_clk rst_n cfg_rst_n scan_*} {
+  foreach pattern {res_* reg_* clk cfg_clk rst_n cfg_rst_n scan_en} {
     expect_pins $pattern south {M5 M7}
+  }
+
+  # a tile's chain ports on the die edge beside it, the top's own chains south
+  dict for {index inst} $tiles {
+    set edge [expr {$index < 4 ? "south" : "north"}]
+    set box [$inst getBBox]
+    for {set chain [expr {4 * $index}]} {$chain < 4 * $index + 4} {incr chain} {
+      foreach pattern [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"] {
+        expect_pins $pattern $edge {M5 M7} [micron [$box xMin]] [micron [$box xMax]]
+      }
+    }
+  }
+  for {set chain 32} {$chain < 37} {incr chain} {
+    foreach pattern [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"] {
+      expect_pins $pattern south {M5 M7}
+    }
   }
 
   # chains: the top's own, and four through each tile, whose wires repair may

@@ -11,7 +11,16 @@ if {[file extension $case] eq ".sdc"} {
   source $case
 }
 
-check_constraints
-check_macros
-check_supplies 0
+# every check runs, so that a case is judged by its own check even where an
+# earlier one also fails on the stage it damages
+set failed 0
+foreach check {check_constraints check_macros {check_supplies 0}} {
+  if {[catch $check message]} {
+    puts "Error: $message"
+    incr failed
+  }
+}
+if {$failed} {
+  error "$failed of the flow's checks failed"
+}
 puts "flow checks passed"

@@ -10,6 +10,13 @@ estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement
+
+# setup repair on placement parasitics, mainly the buffering of long wires
+# and wide fanouts; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization 80
+global_connect
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_constraints

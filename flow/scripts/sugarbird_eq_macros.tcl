@@ -1,4 +1,5 @@
 source flow/scripts/kit.tcl
+source flow/scripts/checks.tcl
 
 open_stage $::env(STAGE_IN) slow
 set db [ord::get_db]
@@ -61,6 +62,7 @@ for {set column 0} {$column < 4} {incr column} {
 foreach inst [concat [dict values $tiles] [dict values $srams]] {
   $inst setPlacementStatus FIRM
 }
+check_macros
 
 # rows stop 1 um short of every macro; well taps in what is left
 cut_rows -halo_width_x 1 -halo_width_y 1

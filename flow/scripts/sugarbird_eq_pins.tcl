@@ -35,11 +35,28 @@ set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$upper_row + 1}] 
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $spine_bottom $spine_top] -pin_names {smp_*}
 set_io_pin_constraint -region [format "right:%.3f-%.3f" $spine_bottom $spine_top] -pin_names {chn_*}
 
-# results, register port, clocks and resets between tiles 1 and 2; scan in the
-# channels beside them
+# results, register port, clocks and resets between tiles 1 and 2
 set_io_pin_constraint -region [channel 1] -pin_names {res_* reg_* cfg_clk rst_n cfg_rst_n}
-set_io_pin_constraint -region [channel 0] -pin_names {scan_en scan_in*}
-set_io_pin_constraint -region [channel 2] -pin_names {scan_out*}
+
+# scan: each tile's four chains on the die edge beside that tile, the lower
+# row's on the south edge and the upper row's on the north edge, because a
+# chain port across the die is a path of over 600 ps in func; the top's own
+# chains and scan_en in the channels beside tiles 1 and 2
+for {set tile 0} {$tile < 8} {incr tile} {
+  set left [expr {$::env(EDGE_STRIP) + ($tile % 4) * ($tile_width + $spacing) + 1}]
+  set edge [expr {$tile < 4 ? "bottom" : "top"}]
+  set names {}
+  for {set chain [expr {4 * $tile}]} {$chain < 4 * $tile + 4} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set_io_pin_constraint -region [format "%s:%.3f-%.3f" $edge $left [expr {$left + $tile_width - 2}]] -pin_names $names
+}
+set top_chains {}
+for {set chain 32} {$chain < 37} {incr chain} {
+  lappend top_chains "scan_in\[$chain\]"
+}
+set_io_pin_constraint -region [channel 0] -pin_names [concat scan_en $top_chains]
+set_io_pin_constraint -region [channel 2] -pin_names [lmap name $top_chains {string map {scan_in scan_out} $name}]
 
 # no pin in line with an M7 supply strap
 set excludes {}
@@ -47,7 +64,9 @@ foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
-        lappend excludes -exclude [format "bottom:%.3f-%.3f" [expr {[$box xMin] / double($dbu) - 0.05}] [expr {[$box xMax] / double($dbu) + 0.05}]]
+        foreach edge {bottom top} {
+          lappend excludes -exclude [format "%s:%.3f-%.3f" $edge [expr {[$box xMin] / double($dbu) - 0.05}] [expr {[$box xMax] / double($dbu) + 0.05}]]
+        }
       }
     }
   }
