@@ -212,8 +212,8 @@ partial-sum beat on a tile's output port to the last direction entry written.
      - 7
    * - r ← r − αq for layer 7, requantized and saturated
      - 3
-   * - ρ' = ‖r‖²
-     - 1
+   * - ρ' = ‖r‖², the squares of layer 7 and the sum over the layers
+     - 2
    * - β = ρ' · (1/ρ)
      - 3
    * - p ← r + βp for layer 0, requantized and saturated, into the column hub
@@ -223,16 +223,17 @@ partial-sum beat on a tile's output port to the last direction entry written.
    * - tile input register and register-file write
      - 2
    * - total
-     - 29
+     - 30
 
-The steps do not depend on LANES, so the loop takes 29 of the 32 cycles of a
-slot at four lanes and 29 of 48 at three. The tile's pipeline ahead of its
-output port and the order in which P1 reads the layers take part of the slot.
-The cycle of every step and the margin left for each layer are derived in
-:doc:`tile` (Fusion loop). The assertion fusion_loop_in_slot in eq_recursion
-counts the loop from the last P2 beat at the adder tree output to the
-direction of layer 7, adds the six cycles of the loop outside the unit, and
-fails any top run in which the total exceeds a slot. No run prints the
+The steps do not depend on LANES, so the loop takes 30 of the 32 cycles of a
+slot at four lanes and 30 of 48 at three. The tile's pipeline ahead of its
+output port and the order in which P1 reads the layers take the rest of the
+slot at four lanes, so the direction of layer 7 arrives in the last cycle that
+P1 allows. The cycle of every step and the margin left for each layer are
+derived in :doc:`tile` (Fusion loop). The assertion fusion_loop_in_slot in
+eq_recursion counts the loop from the last P2 beat at the adder tree output to
+the direction of layer 7, adds the six cycles of the loop outside the unit,
+and fails any top run in which the total exceeds a slot. No run prints the
 measured latency yet.
 
 The recursion unit handles one layer a cycle. Both threads share its
@@ -241,8 +242,12 @@ and Q side by side), a scalar multiplier (the reciprocal's Newton step, α, and
 αp one part a cycle), a pair of squarers (‖r‖² and ‖p‖²), one normalizer and
 one wide adder (γ and σ²π). σ²p of a P2 is formed during its P1 and held in an
 eight-entry buffer, and x, r and p of each thread are eight-entry shift
-registers. Every product leaves its multiplier in carry-save form and is added
-in the next step.
+registers. Every product leaves its multiplier in carry-save form, the next
+step adds and rounds it, and the step after that adds it to the word that it
+updates. The squares of a pass are summed in carry-save form and added up in
+a step of their own. The scale multipliers hold their factor as Booth digits,
+which are formed as the factor is loaded, and the saturation of q and the
+correction of its exact negative half are applied in the product step.
 
 The step size has a shorter path of its own. The energy of P1 is on the tile's
 output port 8 cycles after P1's last address, and γ is formed at the centre 4

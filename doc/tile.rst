@@ -299,8 +299,9 @@ Fusion loop
 
 The loop runs from the last partial-sum beat of a P2 on sum_* to the last
 direction entry written in every register file. The recursion handles one
-layer a cycle and keeps every product in carry-save form until the next step.
-The top gives each step a fixed number of cycles.
+layer a cycle. Every product stays in carry-save form until the next step,
+which adds and rounds it, and the step after that adds the rounded product to
+the word that it updates. The top gives each step a fixed number of cycles.
 
 .. list-table::
    :header-rows: 1
@@ -312,28 +313,35 @@ The top gives each step a fixed number of cycles.
      - 1
    * - adder tree, two register stages
      - 2
-   * - q = rq(2V + σ²p, 8), one layer a cycle from layer 0 of the first beat
-       to layer 7 of the last (σ²p formed during P1)
+   * - 2V + σ²p + 128 with the saturation and exact-half flags of q, one layer
+       a cycle from layer 0 of the first beat to layer 7 of the last (σ²p
+       formed during P1)
      - 7
-   * - α · q in carry-save form
+   * - α · q in carry-save form, with q saturated and an exact negative half
+       taken off as a row of −α
      - 1
-   * - carry-propagate add, rq(α · q) shifted, rounded and saturated
+   * - carry-propagate add, rq(α · q) shifted and rounded, its saturation
+       flagged
      - 1
-   * - r − rq(α·q), saturated, and its I² and Q² in carry-save form
+   * - r − rq(α·q), with rq and the result saturated
+     - 1
+   * - I² + Q² of layer 7 in carry-save form
      - 1
    * - ρ' as the sum over the layers
      - 1
-   * - norm(ρ'), into the factor of the scale multipliers
+   * - norm(ρ'), mantissa registered
      - 1
    * - β mantissa, a · (1/ρ) in carry-save form
      - 1
-   * - carry-propagate add and >> 15, into the factor
+   * - carry-propagate add and >> 15, Booth digits into the factor
      - 1
    * - β · p of layer 0 in carry-save form
      - 1
-   * - carry-propagate add, rq(β · p) shifted, rounded and saturated
+   * - carry-propagate add, rq(β · p) shifted and rounded, its saturation
+       flagged
      - 1
-   * - r + rq(β·p), saturated, into the column hub register
+   * - r + rq(β·p), with rq and the result saturated, into the column hub
+       register
      - 1
    * - the seven further layers, one a cycle
      - 7
@@ -342,13 +350,15 @@ The top gives each step a fixed number of cycles.
    * - register-file enable and data registers, entry written
      - 1
    * - total
-     - 29
+     - 30
 
 With P2 commanded in cycle C, its last beat is on sum_* in cycle C + 8R + 5 and
-the direction of layer l is on dir_* in cycle C + 8R + 25 + l. The thread's
+the direction of layer l is on dir_* in cycle C + 8R + 26 + l. The thread's
 next P1 is commanded in cycle C + 24R and needs layer l on dir_* by cycle
-C + 24R + ⌊l/LANES⌋. At four lanes layer 7 therefore has 1 cycle in hand and
-at three lanes 18.
+C + 24R + ⌊l/LANES⌋. At four lanes layer 7 therefore arrives in the last cycle
+that P1 allows, which the assertions direction_in_time_0 and
+direction_in_time_1 in eq_scheduler check, and at three lanes it has 17
+cycles in hand.
 
 The step size α comes from the P1 energy, which is on sum_* in cycle C + 8 for
 the P2 commanded in cycle C. The top forms γ, its reciprocal and α by cycle

@@ -38,25 +38,30 @@ module eq_recursion #(
   // The two threads' jobs share the arithmetic at fixed steps. An energy job
   // starts with a P1 energy at the tree output, cycle E, a vector job with
   // the first beat of an MF or P2, cycle V = E + 8R - 4 in the same slot, and
-  // a pi job 26 cycles after V. The other thread's jobs run 16R cycles
+  // a pi job 28 cycles after V. The other thread's jobs run 16R cycles
   // earlier and later. A multiplier takes its operands from registers loaded
-  // in the step before and leaves its product in carry-save form, which the
-  // next step adds.
+  // in the step before and leaves its product in carry-save form. The next
+  // step adds it and rounds it, and the step after that adds the rounded
+  // product to the word it updates.
   //
   //   unit                 energy job (E + step)         vector job (V + step)
-  //   scale pair           3-10 sigma2*p                 1-8 alpha*q, 13 beta, 15-22 beta*p,
+  //   scale pair           4-11 sigma2*p                 1-8 alpha*q, 14 beta, 16-23 beta*p,
   //                                                      41-42 sigma2*pi (pi job)
-  //   scalar multiplier    3, 5 reciprocal, 7 alpha,     15, 17 reciprocal of rho
-  //                        11-26 alpha*p, a part a step
-  //   square pair          -                             3-10 |r|^2, 17-24 |p|^2
-  //   normalizer           1                             12
+  //   scalar multiplier    3, 5 reciprocal, 7 alpha,     16, 18 reciprocal of rho
+  //                        12-27 alpha*p, a part a step
+  //   square pair          -                             4-11 |r|^2, 19-26 |p|^2
+  //   normalizer           1                             13
   //   wide adder           0 gamma                       43-44 sigma2*pi (pi job)
   //
   // The steps do not collide for R = 2 and R = 3 (LANES = 4 and 3), which the
   // unit assertions at the end check in every cycle.
-  localparam int ENERGY_LAST = 28;
-  localparam int VECTOR_LAST = 25;
-  localparam int PI_LAST = 18;
+  localparam int ENERGY_LAST = 29;
+  localparam int VECTOR_LAST = 27;
+  localparam int PI_LAST = 16;
+
+  // At R = 2 the last sigma2*p of P1 enters the product bank in the cycle
+  // that P2 reads its first layer, so the coming layer sits one entry higher.
+  localparam int PRODUCT_ENTRY = ROW_CYCLES == 2 ? 1 : 0;
 
   typedef struct packed {
     logic [1:0]  kind;
@@ -66,24 +71,6 @@ module eq_recursion #(
     logic [4:0]  mf_shift;
     logic [1:0]  index;
   } op_t;
-
-  // a shift of rq() in the forms the shifter uses, decoded where the shift is
-  // loaded: shift + 1, shift + 15, the shift when positive, and whether it is
-  typedef struct packed {
-    logic [5:0] plus_one;
-    logic [5:0] plus_fifteen;
-    logic [5:0] right;
-    logic       positive;
-  } shift_code_t;
-
-  function automatic shift_code_t shift_code(input logic signed [6:0] shift);
-    shift_code_t code;
-    code.plus_one = 6'(shift + 7'sd1);
-    code.plus_fifteen = 6'(shift + 7'sd15);
-    code.right = shift[6] ? 6'd0 : 6'(shift);
-    code.positive = !shift[6] && shift != 7'sd0;
-    return code;
-  endfunction
 
   // shift of scale(m, e, w), 15 - e clamped without changing the result. A
   // non-zero step-size mantissa is at least 2^14, since recip() never
@@ -98,35 +85,52 @@ module eq_recursion #(
     return 7'(shift);
   endfunction
 
-  // rq(v, shift) for shifts from -1 to 32 as a 16-bit base and a rounding
-  // bit, with rq = base + bit: the floor shift, saturated, and one more for
-  // a half or more, except for an exact negative half. The bit is never set
-  // on a saturated base, so the add that follows cannot overflow.
-  function automatic logic [16:0] scale_step(input logic [33:0] value, input shift_code_t code);
+  // rq(v, shift) for shifts from -1 to 32, given as amount = shift + 1, in
+  // parts: outside (saturate), the sign, the rounding bit and the floor
+  // shift. The bit is never set on 7fff, so the add that follows cannot
+  // overflow. Every mask comes from the amount register alone, so it is ready
+  // before the sum.
+  function automatic logic [18:0] round_step(input logic [33:0] value, input logic [5:0] amount);
+    logic [34:0] frame;
+    logic [34:0] onehot;
+    logic [34:0] lower;
+    logic [33:0] outside_mask;
+    logic [33:0] window;
     logic [15:0] shifted;
-    logic [34:0] below;
-    logic [33:0] outside;
     logic        half;
+    logic        sticky;
+    logic        clip;
+    logic        outside;
     logic        round_up;
-    shifted = 16'($signed({value, 1'b0}) >>> code.plus_one);
-    below = {value, 1'b0} & ~({35{1'b1}} << code.plus_one);
-    half = |(below & ({35{1'b1}} << code.right));
-    round_up = code.positive && half && (!value[33] || |(below & ~({35{1'b1}} << code.right)));
-    // the floor fits when v lies in [-2^(15+shift), 2^(15+shift))
-    outside = {34{1'b1}} << code.plus_fifteen;
-    if (((value ^ {34{value[33]}}) & outside) != '0) begin
-      return {1'b0, value[33], {15{~value[33]}}};
+    frame = {value, 1'b0};
+    for (int k = 0; k < 35; k++) begin
+      onehot[k] = amount == 6'(k);
+      lower[k] = 6'(k) < amount;
     end
-    return {round_up && shifted != 16'h7fff, shifted};
+    for (int k = 0; k < 34; k++) begin
+      outside_mask[k] = 7'(k) >= 7'(amount) + 7'd14;
+      window[k] = 7'(k) + 7'd1 >= 7'(amount) && 7'(k) + 7'd1 < 7'(amount) + 7'd15;
+    end
+    shifted = 16'($signed(frame) >>> amount);
+    half = |(frame & (onehot >> 1));
+    sticky = |(frame & (lower >> 1));
+    clip = &(value | ~window) && !value[33];
+    outside = ((value ^ {34{value[33]}}) & outside_mask) != '0;
+    round_up = amount >= 6'd2 && half && (!value[33] || sticky);
+    return {outside, value[33], round_up && !clip, shifted};
   endfunction
 
-  // base + bit, or base - bit subtracted, added to a 16-bit word and saturated
-  function automatic logic [15:0] step_add(input logic [15:0] word, input logic [16:0] step, input logic subtract);
+  // a word plus or minus a rounded step, saturated
+  function automatic logic [15:0] step_add(input logic [15:0] word, input logic [18:0] step, input logic subtract);
+    logic [15:0] part;
+    logic        round_bit;
     logic [16:0] total;
+    part = step[18] ? {step[17], {15{~step[17]}}} : step[15:0];
+    round_bit = !step[18] && step[16];
     if (subtract) begin
-      total = 17'(signed'(word)) + ~17'(signed'(step[15:0])) + 17'(!step[16]);
+      total = 17'(signed'(word)) + ~17'(signed'(part)) + 17'(!round_bit);
     end else begin
-      total = 17'(signed'(word)) + 17'(signed'(step[15:0])) + 17'(step[16]);
+      total = 17'(signed'(word)) + 17'(signed'(part)) + 17'(round_bit);
     end
     if (total[16] != total[15]) begin
       return {total[16], {15{~total[16]}}};
@@ -134,26 +138,89 @@ module eq_recursion #(
     return total[15:0];
   endfunction
 
-  // Rows are kept 35 bits wide, side by side in one vector, row k in bits
-  // 35k + 34 to 35k.
+  // radix-4 Booth digits of a 17-bit two's complement value, one, two and
+  // negative for each of the nine digits
+  function automatic logic [26:0] booth(input logic [16:0] value);
+    logic [18:0] bits;
+    logic [26:0] digits;
+    bits = {value[16], value, 1'b0};
+    for (int d = 0; d < 9; d++) begin
+      digits[3*d] = bits[2*d+1] ^ bits[2*d];
+      digits[3*d+1] = (bits[2*d+2] & ~bits[2*d+1] & ~bits[2*d]) | (~bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      digits[3*d+2] = bits[2*d+2];
+    end
+    return digits;
+  endfunction
+
+  // The scale pair keeps its rows 34 bits wide, row k in bits 34k + 33 to
+  // 34k, and the sums modulo 2^34.
+  localparam int SCALE_ROW = 34;
+
+  // the constant that the inverted sign bits of the nine digit rows add
+  localparam logic [33:0] BOOTH_CONSTANT = 34'h1_5556_0000;
+
+  // Booth rows of w * factor from the factor's digits, w 17-bit two's
+  // complement. The negation ones go into the low bits of the constant row.
+  // With pass set, every row is zero and the constant row carries the word.
+  function automatic logic [11*SCALE_ROW-1:0] scale_rows(input logic [26:0] digits, input logic [16:0] w, input logic pass, input logic [33:0] constant);
+    logic [11*SCALE_ROW-1:0] rows;
+    logic [17:0]             multiple;
+    logic [17:0]             flipped;
+    logic [16:0]             ones;
+    rows = '0;
+    ones = '0;
+    for (int d = 0; d < 9; d++) begin
+      multiple = digits[3*d] ? {w[16], w} : (digits[3*d+1] ? {w, 1'b0} : 18'd0);
+      flipped = multiple ^ {18{digits[3*d+2]}};
+      rows[SCALE_ROW*d +: SCALE_ROW] = SCALE_ROW'({~flipped[17] & ~pass, flipped[16:0]}) << (2 * d);
+      ones[2*d] = digits[3*d+2];
+    end
+    rows[SCALE_ROW*9 +: SCALE_ROW] = constant | 34'(ones);
+    return rows;
+  endfunction
+
+  function automatic logic [2*SCALE_ROW-1:0] scale_reduce(input logic [11*SCALE_ROW-1:0] rows);
+    logic [11*SCALE_ROW-1:0] level;
+    logic [SCALE_ROW-1:0]    a;
+    logic [SCALE_ROW-1:0]    b;
+    logic [SCALE_ROW-1:0]    c;
+    int                      count;
+    level = rows;
+    count = 11;
+    while (count > 2) begin
+      for (int g = 0; g < count / 3; g++) begin
+        a = level[SCALE_ROW*(3*g) +: SCALE_ROW];
+        b = level[SCALE_ROW*(3*g+1) +: SCALE_ROW];
+        c = level[SCALE_ROW*(3*g+2) +: SCALE_ROW];
+        level[SCALE_ROW*(2*g) +: SCALE_ROW] = a ^ b ^ c;
+        level[SCALE_ROW*(2*g+1) +: SCALE_ROW] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+      for (int k = 3 * (count / 3); k < count; k++) begin
+        level[SCALE_ROW*(k - count / 3) +: SCALE_ROW] = level[SCALE_ROW*k +: SCALE_ROW];
+      end
+      count = count - count / 3;
+    end
+    return level[2*SCALE_ROW-1:0];
+  endfunction
+
+  // Rows of the scalar multiplier and the squarers are kept 35 bits wide,
+  // side by side in one vector, row k in bits 35k + 34 to 35k.
   localparam int ROW = 35;
 
-  // radix-4 Booth rows of x * m, x unsigned and m 17-bit two's complement,
+  // radix-4 Booth rows of x * m, x unsigned and m given as its digits,
   // modulo 2^34: nine digit rows with inverted sign bits, their negation
   // ones, and the constant that the inverted sign bits add
-  function automatic logic [18*ROW-1:0] product_rows(input logic [15:0] x, input logic [16:0] m);
+  function automatic logic [18*ROW-1:0] product_rows(input logic [15:0] x, input logic [26:0] digits);
     logic [18*ROW-1:0] rows;
-    logic [18:0]       bits;
     logic              one;
     logic              two;
     logic              negative;
     logic [16:0]       multiple;
-    bits = {m[16], m, 1'b0};
     rows = '0;
     for (int d = 0; d < 9; d++) begin
-      one = bits[2*d+1] ^ bits[2*d];
-      two = (bits[2*d+2] & ~bits[2*d+1] & ~bits[2*d]) | (~bits[2*d+2] & bits[2*d+1] & bits[2*d]);
-      negative = bits[2*d+2];
+      one = digits[3*d];
+      two = digits[3*d+1];
+      negative = digits[3*d+2];
       multiple = ({17{one}} & {1'b0, x}) | ({17{two}} & {x, 1'b0});
       multiple = multiple ^ {17{negative}};
       rows[ROW*d +: ROW] = 35'({~negative, multiple}) << (2 * d);
@@ -208,27 +275,22 @@ module eq_recursion #(
     return level[2*ROW-1:0];
   endfunction
 
-  // rq(2V + sigma2 p, 8) from w = 2V + sigma2 p + 128: w >> 8, one less for
-  // an exact negative half, saturated
-  function automatic logic [15:0] requantize8(input logic [33:0] value);
+  // rq(2V + sigma2 p, 8) from w = 2V + sigma2 p + 128 in parts: w >> 8 as
+  // 17 bits, positive and negative saturation, and whether an exact negative
+  // half makes it one less, which the product step subtracts
+  function automatic logic [19:0] q_code(input logic [33:0] value);
     logic [25:0] high;
+    logic        saturate;
+    logic        less;
     high = 26'($signed(value) >>> 8);
-    if (high[25:15] != '0 && high[25:15] != '1) begin
-      return {high[25], {15{~high[25]}}};
-    end else if (value[7:0] == 8'd0 && (high[25] || high == '0) && high[15:0] != 16'h8000) begin
-      return high[15:0] - 16'd1;
-    end
-    return high[15:0];
+    saturate = high[25:15] != '0 && high[25:15] != '1;
+    less = !saturate && value[7:0] == 8'd0 && (high[25] || high == '0) && high[15:0] != 16'h8000;
+    return {high[16:0], saturate && !high[25], saturate && high[25], less};
   endfunction
 
-  // limit of recip(), zero for a zero divisor
-  function automatic logic [16:0] recip_limit(input logic [16:0] value, input logic zero);
-    if (zero) begin
-      return '0;
-    end else if (value[16] || (value[15] && value[14:0] != '0)) begin
-      return 17'h08000;
-    end
-    return value;
+  // limit of recip(), which never returns more than 2^15
+  function automatic logic over_limit(input logic [16:0] value);
+    return value[16] || (value[15] && value[14:0] != '0);
   endfunction
 
   function automatic logic [31:0] steps(input int first, input int last);
@@ -304,7 +366,7 @@ module eq_recursion #(
 
   assign energy_start = early_valid && early_energy;
   assign vector_start = early_valid && !early_energy && !early_beat;
-  assign pi_start = at(vector_active, vector_step, steps(25, 25));
+  assign pi_start = at(vector_active, vector_step, steps(VECTOR_LAST, VECTOR_LAST));
 
   always_comb begin
     energy_active_next = energy_active && energy_step != 5'(ENERGY_LAST);
@@ -386,7 +448,11 @@ module eq_recursion #(
     end
   end
 
-  // step flags and bank clock enables, decoded a cycle ahead
+  // step flags and bank clock enables, decoded a cycle ahead. Flags of the
+  // same step that drive wide selects are built from different signals (the
+  // decoded step, the start signal with or without its operation's kind, or
+  // the flag of the step before), so that synthesis keeps them apart and no
+  // single flop drives every select.
   logic       gamma_step;
   logic       gamma_norm_step;
   logic       recip_first_load;
@@ -394,45 +460,46 @@ module eq_recursion #(
   logic       scalar_plus_factor;
   logic       alpha_load;
   logic       alpha_step;
+  logic       fill_factor_load;
   logic       fill_load;
+  logic       fill_product;
+  logic       product_shift;
   logic       direction_load;
-  logic       x_step_first;
-  logic       x_update_step;
+  logic       x_low_step;
   logic       x_write_step;
-  logic       entry_step;
-  logic       entry_first;
+  logic [1:0] layer_tree;
+  logic       entry_q;
+  logic       entry_s;
+  logic       beat_load;
   logic       beat_fill;
   logic       beat_second;
   logic       alpha_factor_load;
   logic       entry_pass;
-  logic       r_step_first;
+  logic       update_subtract;
   logic       square_first;
   logic       square_add;
-  logic       rho_norm_step;
   logic       rho_last;
+  logic       rho_norm_step;
   logic       beta_load;
   logic       beta_step;
+  logic       beta_multiply;
   logic       beta_factor_step;
-  logic       rho_recip_store;
   logic       p_read_step;
   logic [1:0] p_read_entry;
-  logic       p_step_first;
   logic       p_update_step;
-  logic       update_load;
-  logic       update_subtract;
   logic       p_last;
   logic [2:0] p_layer;
+  logic       rho_recip_store;
   logic       pi_hold_step;
   logic       pi_load_first;
   logic       pi_load_second;
   logic       pi_take_high;
   logic       pi_take_low;
-  logic       pi_sum_step;
+  logic       pi_sum_first;
+  logic       pi_sum_last;
   logic [1:0] x_shift;
   logic [1:0] r_shift;
   logic [1:0] p_shift;
-  logic       product_shift;
-  logic       beat_load;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -445,57 +512,59 @@ module eq_recursion #(
       p_last <= 1'b0;
     end else begin
       for (int t = 0; t < 2; t++) begin
-        x_shift[t] <= at(energy_active_next, energy_step_next, parity_steps(14, 28, 0)) && energy_thread_next == t[0];
-        r_shift[t] <= (at(vector_active_next, vector_step_next, steps(3, 10)) || at(vector_active_next, vector_step_next, steps(17, 24))) && vector_thread_next == t[0];
-        p_shift[t] <= ((at(energy_active_next, energy_step_next, steps(2, 9)) && energy_fill_next) || at(energy_active_next, energy_step_next, parity_steps(11, 25, 1))) && energy_thread_next == t[0] || at(vector_active_next, vector_step_next, steps(17, 24)) && vector_thread_next == t[0];
+        x_shift[t] <= at(energy_active_next, energy_step_next, parity_steps(15, 29, 1)) && energy_thread_next == t[0];
+        r_shift[t] <= (at(vector_active_next, vector_step_next, steps(3, 10)) || at(vector_active_next, vector_step_next, steps(18, 25))) && vector_thread_next == t[0];
+        p_shift[t] <= ((at(energy_active_next, energy_step_next, steps(3, 10)) && energy_fill_next) || at(energy_active_next, energy_step_next, parity_steps(12, 26, 0))) && energy_thread_next == t[0] || at(vector_active_next, vector_step_next, steps(18, 25)) && vector_thread_next == t[0];
       end
-      product_shift <= (at(energy_active_next, energy_step_next, steps(4, 11)) && energy_fill_next) || at(vector_active_next, vector_step_next, steps(0, 7));
+      product_shift <= (at(energy_active_next, energy_step_next, steps(5, 12)) && energy_fill_next) || at(vector_active_next, vector_step_next, steps(0, 6));
       beat_load <= at(vector_active_next, vector_step_next, steps(0, 6));
-      p_update_step <= at(vector_active_next, vector_step_next, steps(17, 24));
-      p_last <= at(vector_active_next, vector_step_next, steps(24, 24));
+      p_update_step <= at(vector_active_next, vector_step_next, steps(18, 25));
+      p_last <= at(vector_active_next, vector_step_next, steps(25, 25));
     end
   end
 
   always_ff @(posedge clk) begin
     gamma_step <= at(energy_active_next, energy_step_next, steps(0, 0));
-    gamma_norm_step <= at(energy_active_next, energy_step_next, steps(1, 1));
-    recip_first_load <= at(energy_active_next, energy_step_next, steps(2, 2)) || at(vector_active_next, vector_step_next, steps(14, 14));
-    recip_second_load <= at(energy_active_next, energy_step_next, steps(4, 4)) || at(vector_active_next, vector_step_next, steps(16, 16));
+    gamma_norm_step <= gamma_step;
+    recip_first_load <= at(energy_active_next, energy_step_next, steps(2, 2)) || at(vector_active_next, vector_step_next, steps(15, 15));
+    recip_second_load <= at(energy_active_next, energy_step_next, steps(4, 4)) || at(vector_active_next, vector_step_next, steps(17, 17));
+    scalar_plus_factor <= recip_second_load;
     alpha_load <= at(energy_active_next, energy_step_next, steps(6, 6));
-    scalar_plus_factor <= at(energy_active_next, energy_step_next, steps(5, 5)) || at(vector_active_next, vector_step_next, steps(17, 17));
     alpha_step <= at(energy_active_next, energy_step_next, steps(8, 8));
-    fill_load <= at(energy_active_next, energy_step_next, steps(2, 9)) && energy_fill_next;
-    direction_load <= at(energy_active_next, energy_step_next, steps(10, 25));
-    x_step_first <= at(energy_active_next, energy_step_next, steps(12, 27));
-    x_update_step <= at(energy_active_next, energy_step_next, steps(13, 28));
-    x_write_step <= at(energy_active_next, energy_step_next, parity_steps(14, 28, 0));
-    entry_step <= at(vector_active_next, vector_step_next, steps(0, 7));
-    entry_first <= at(vector_active_next, vector_step_next, steps(0, 0));
-    beat_fill <= at(vector_active_next, vector_step_next, steps(0, 0));
+    fill_factor_load <= at(energy_active_next, energy_step_next, steps(3, 3)) && energy_fill_next;
+    fill_load <= at(energy_active_next, energy_step_next, steps(3, 10)) && energy_fill_next;
+    fill_product <= at(energy_active_next, energy_step_next, steps(4, 11)) && energy_fill_next;
+    direction_load <= at(energy_active_next, energy_step_next, steps(11, 26));
+    x_low_step <= at(energy_active_next, energy_step_next, parity_steps(14, 28, 0));
+    x_write_step <= at(energy_active_next, energy_step_next, parity_steps(15, 29, 1));
+    layer_tree[0] <= at(vector_active_next, vector_step_next, steps(0, 0));
+    layer_tree[1] <= vector_start;
+    entry_q <= at(vector_active_next, vector_step_next, steps(0, 7)) && !vector_mf_next;
+    entry_s <= at(vector_active_next, vector_step_next, steps(0, 7)) && vector_mf_next;
+    beat_fill <= vector_start && head.kind != KIND_P1;
     beat_second <= at(vector_active_next, vector_step_next, steps(3, 3));
-    alpha_factor_load <= at(vector_active_next, vector_step_next, steps(0, 0));
+    alpha_factor_load <= vector_start && head.kind != KIND_P1;
     entry_pass <= at(vector_active_next, vector_step_next, steps(1, 8)) && vector_mf_next;
-    r_step_first <= at(vector_active_next, vector_step_next, steps(2, 9));
-    square_first <= at(vector_active_next, vector_step_next, steps(4, 4)) || at(vector_active_next, vector_step_next, steps(18, 18));
-    square_add <= at(vector_active_next, vector_step_next, steps(5, 11)) || at(vector_active_next, vector_step_next, steps(19, 25));
-    rho_norm_step <= at(vector_active_next, vector_step_next, steps(12, 12));
-    rho_last <= at(vector_active_next, vector_step_next, steps(11, 11));
-    beta_load <= at(vector_active_next, vector_step_next, steps(12, 12));
-    beta_step <= at(vector_active_next, vector_step_next, steps(13, 13));
-    beta_factor_step <= at(vector_active_next, vector_step_next, steps(14, 14));
-    rho_recip_store <= at(vector_active_next, vector_step_next, steps(18, 18));
-    p_read_step <= at(vector_active_next, vector_step_next, steps(14, 21));
-    p_read_entry <= 2'(vector_step_next > 5'd17 ? 5'd3 : vector_step_next - 5'd14);
-    p_step_first <= at(vector_active_next, vector_step_next, steps(16, 23));
-    update_load <= vector_mf_next && !at(vector_active_next, vector_step_next, steps(17, 24));
-    update_subtract <= !vector_mf_next && !at(vector_active_next, vector_step_next, steps(17, 24));
-    p_layer <= 3'(vector_step_next - 5'd17);
-    pi_hold_step <= at(pi_active_next, pi_step_next, steps(0, 0));
-    pi_load_first <= at(pi_active_next, pi_step_next, steps(14, 14));
-    pi_load_second <= at(pi_active_next, pi_step_next, steps(15, 15));
-    pi_take_high <= at(pi_active_next, pi_step_next, steps(16, 16));
-    pi_take_low <= at(pi_active_next, pi_step_next, steps(17, 17));
-    pi_sum_step <= at(pi_active_next, pi_step_next, steps(17, 18));
+    update_subtract <= at(vector_active_next, vector_step_next, steps(3, 10)) && !vector_mf_next;
+    square_first <= at(vector_active_next, vector_step_next, steps(5, 5)) || at(vector_active_next, vector_step_next, steps(20, 20));
+    square_add <= at(vector_active_next, vector_step_next, steps(6, 11)) || at(vector_active_next, vector_step_next, steps(21, 26));
+    rho_last <= at(vector_active_next, vector_step_next, steps(12, 12));
+    rho_norm_step <= rho_last;
+    beta_load <= at(vector_active_next, vector_step_next, steps(13, 13));
+    beta_step <= at(vector_active_next, vector_step_next, steps(14, 14));
+    beta_multiply <= beta_load;
+    beta_factor_step <= at(vector_active_next, vector_step_next, steps(15, 15));
+    p_read_step <= at(vector_active_next, vector_step_next, steps(15, 22));
+    p_read_entry <= 2'(vector_step_next > 5'd18 ? 5'd3 : vector_step_next - 5'd15);
+    p_layer <= 3'(vector_step_next - 5'd18);
+    rho_recip_store <= at(vector_active_next, vector_step_next, steps(19, 19));
+    pi_hold_step <= at(vector_active_next, vector_step_next, steps(27, 27));
+    pi_load_first <= at(pi_active_next, pi_step_next, steps(12, 12));
+    pi_load_second <= pi_load_first;
+    pi_take_high <= at(pi_active_next, pi_step_next, steps(14, 14));
+    pi_take_low <= pi_take_high;
+    pi_sum_first <= at(pi_active_next, pi_step_next, steps(15, 15));
+    pi_sum_last <= pi_sum_first;
   end
 
   // thread banks of x, r and p, shifted towards entry 0, which is the layer
@@ -504,6 +573,7 @@ module eq_recursion #(
   // which the kit's flop, with only an inverted output, makes without an
   // inverter cell.
   logic [31:0] x_bank [2];
+  logic [31:0] x_next [2];
   logic [31:0] r_bank [2];
   logic [31:0] r_next [2];
   logic [31:0] p_bank [2][4];
@@ -553,6 +623,7 @@ module eq_recursion #(
     end
 
     assign x_bank[t] = x_entries[0];
+    assign x_next[t] = ~x_entries[1];
     assign r_bank[t] = r_entries[0];
     assign r_next[t] = ~r_entries[1];
     assign p_bank[t][0] = p_entries[0];
@@ -562,25 +633,33 @@ module eq_recursion #(
   end
 
   logic [31:0] energy_p;
-  logic [31:0] energy_x;
   logic [31:0] vector_r;
   logic [31:0] vector_p;
+  logic        base_zero;
 
   assign energy_p = p_bank[energy_thread][0];
-  assign energy_x = x_bank[energy_thread];
 
-  // the r word of the next step, taken from its bank a cycle ahead
+  // The r word of the next step is taken from its bank a cycle ahead. MF
+  // forms r = b from nothing, so its word is zero.
+  assign base_zero = at(vector_active_next, vector_step_next, steps(3, 10)) && vector_mf_next;
+
   always_ff @(posedge clk) begin
-    vector_r <= r_shift[vector_thread_next] ? r_next[vector_thread_next] : r_bank[vector_thread_next];
+    if (base_zero) begin
+      vector_r <= '0;
+    end else begin
+      vector_r <= r_shift[vector_thread_next] ? r_next[vector_thread_next] : r_bank[vector_thread_next];
+    end
   end
 
   // The p pass writes each new layer three cycles after reading the old one,
   // so the old layer l is read from entry min(l, 3).
   assign vector_p = p_bank[vector_thread][p_read_entry];
 
-  // sigma2 * p of the coming P2, formed during its P1, in alternating polarity
+  // sigma2 * p + 128 of the coming P2, formed during its P1, in alternating
+  // polarity
   logic             product_clk;
   logic [7:0][63:0] product_bank;
+  logic [63:0]      product_entry;
   logic [33:0]      scale_total [2];
 
   eq_clock_gate u_product_gate (
@@ -593,6 +672,8 @@ module eq_recursion #(
   always_ff @(posedge product_clk) begin
     product_bank <= ~{{scale_total[1][31:0], scale_total[0][31:0]}, product_bank[7:1]};
   end
+
+  assign product_entry = PRODUCT_ENTRY % 2 == 1 ? ~product_bank[PRODUCT_ENTRY] : product_bank[PRODUCT_ENTRY];
 
   // both beats of the tree, read one layer a step; layer 0 comes straight
   // from the tree
@@ -619,13 +700,15 @@ module eq_recursion #(
     end
   end
 
-  assign layer_sum = entry_first ? tree_data[61:0] : beat_bank[0];
+  for (genvar i = 0; i < 2; i++) begin : g_layer
+    assign layer_sum[31*i +: 31] = layer_tree[i] ? tree_data[31*i +: 31] : beat_bank[0][31*i +: 31];
+  end
 
-  // q = rq(2V + sigma2 p, 8), or S for MF, into the scale pair's operand
-  logic [15:0] entry_q [2];
+  // q = rq(2V + sigma2 p, 8) in parts for the scale pair, or S for MF
+  logic [19:0] entry_q_code [2];
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
-    assign entry_q[i] = requantize8(34'(signed'({layer_sum[31*i +: 31], 1'b0})) + 34'(signed'(product_bank[0][32*i +: 32])) + 34'd128);
+    assign entry_q_code[i] = q_code(34'(signed'({layer_sum[31*i +: 31], 1'b0})) + 34'(signed'(product_entry[32*i +: 32])));
   end
 
   // step sizes and scalars
@@ -635,104 +718,143 @@ module eq_recursion #(
   logic             norm_zero;
   logic [14:0]      seed;
   logic [15:0]      alpha_mantissa;
-  shift_code_t      alpha_shift;
+  logic [5:0]       alpha_amount;
   logic             alpha_valid;
   logic             alpha_thread;
   logic [1:0]       alpha_iteration;
   logic [15:0]      rho_mantissa [2];
   logic [5:0]       rho_top [2];
   logic [15:0]      rho_recip [2];
+  logic [1:0]       rho_recip_limit;
+  logic [1:0]       rho_recip_zero;
+  logic [15:0]      rho_recip_value;
   logic [50:0]      sigma_pi [2];
   logic [34:0]      pi_hold;
   logic [51:0]      gamma;
   logic [34:0]      square_total;
 
-  // scale pair: sigma2*p, alpha*q, beta and beta*p, I and Q side by side;
-  // the operand of each side also holds S of an MF, which passes to the
-  // product unchanged
-  logic [15:0] scale_factor;
-  logic [30:0] scale_operand [2];
-  logic [33:0] scale_sum [2];
-  logic [33:0] scale_carry [2];
+  assign rho_recip_value = rho_recip_zero[vector_thread] ? 16'd0 : (rho_recip_limit[vector_thread] ? 16'h8000 : rho_recip[vector_thread]);
 
-  logic        factor_load;
-  logic [15:0] factor_early;
+  // scale pair: sigma2*p, alpha*q, beta and beta*p, I and Q side by side.
+  // The factor is held as its Booth digits. Each side's operand holds a
+  // multiplicand with the saturation and exact-half flags of q, or S of an
+  // MF, which passes to the product unchanged.
+  logic             factor_clk;
+  logic             factor_load;
+  logic [15:0]      factor_source;
+  logic [26:0]      scale_digits;
+  logic [16:0]      minus_alpha;
+  logic [15:0]      beta_operand;
+  logic [5:0]       update_amount;
+  logic [33:0]      scale_operand [2];
+  logic [33:0]      scale_sum [2];
+  logic [33:0]      scale_carry [2];
 
-  assign factor_load = fill_load || alpha_factor_load || pi_load_first;
-  assign factor_early = fill_load ? energy_sigma2 : (alpha_factor_load ? alpha_mantissa : pi_sigma2);
+  assign factor_load = fill_factor_load || alpha_factor_load || beta_load || beta_factor_step || pi_load_first;
+  assign factor_source = ({16{fill_factor_load}} & energy_sigma2) | ({16{alpha_factor_load && !vector_mf}} & alpha_mantissa) | ({16{beta_load}} & rho_recip_value) | ({16{beta_factor_step && !vector_mf}} & scale_total[0][30:15]) | ({16{pi_load_first}} & pi_sigma2);
 
+  eq_clock_gate u_factor_gate (
+    .clk       (clk),
+    .enable    (factor_load),
+    .scan_en   (scan_en),
+    .gated_clk (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    scale_digits <= booth(17'(factor_source));
+  end
+
+  // -alpha for the exact negative half of q, and the rounding of each pass.
+  // The mantissa of rho' for beta is registered here as well as in the
+  // normalizer, whose register also drives the scalar multiplier and the
+  // seed table.
   always_ff @(posedge clk) begin
-    // beta = (rho' * 1/rho) >> 15 goes from the added product back into the
-    // factor for beta*p, zero for MF, where p = b
-    if (beta_factor_step) begin
-      scale_factor <= vector_mf ? 16'd0 : scale_total[0][30:15];
-    end else if (beta_load) begin
-      scale_factor <= norm_next_mantissa;
-    end else if (factor_load) begin
-      scale_factor <= factor_early;
+    beta_operand <= norm_next_mantissa;
+    if (alpha_factor_load) begin
+      minus_alpha <= -17'(alpha_mantissa);
+      update_amount <= vector_mf ? 6'(vector_mf_shift) + 6'd1 : alpha_amount;
+    end else if (beta_step) begin
+      update_amount <= vector_mf ? 6'd1 : 6'(clamp_shift(8'sd15 - 8'(norm_top) + 8'(rho_top[vector_thread])) + 7'sd1);
     end
   end
 
   // operands of each side: p for sigma2*p and beta*p, q (or S) from the
-  // first step, 1/rho for beta and the pieces of pi
+  // first step and the pieces of pi
   for (genvar i = 0; i < 2; i++) begin : g_operand
-    always_ff @(posedge clk) begin
-      if (fill_load) begin
-        scale_operand[i] <= 31'(signed'(energy_p[16*i +: 16]));
-      end else if (entry_step) begin
-        scale_operand[i] <= vector_mf ? layer_sum[31*i +: 31] : 31'(signed'(entry_q[i]));
-      end else if (p_read_step) begin
-        scale_operand[i] <= 31'(signed'(vector_p[16*i +: 16]));
-      end else if (beta_load && i == 0) begin
-        scale_operand[i] <= 31'(rho_recip[vector_thread]);
-      end else if (pi_load_first) begin
-        scale_operand[i] <= i == 0 ? 31'(pi_hold[34:30]) : 31'(pi_hold[29:15]);
-      end else if (pi_load_second && i == 0) begin
-        scale_operand[i] <= 31'(pi_hold[14:0]);
-      end
+    logic        operand_clk;
+    logic        operand_load;
+    logic [33:0] operand_source;
+    logic [33:0] operand;
+
+    assign operand_load = fill_load || entry_q || entry_s || p_read_step || pi_load_first || (pi_load_second && i == 0);
+
+    always_comb begin
+      operand_source = '0;
+      operand_source |= {34{fill_load}} & {3'b0, 31'(signed'(energy_p[16*i +: 16]))};
+      operand_source |= {34{entry_q}} & {entry_q_code[i][2:0], 14'(signed'(entry_q_code[i][19])), entry_q_code[i][19:3]};
+      operand_source |= {34{entry_s}} & {3'b0, layer_sum[31*i +: 31]};
+      operand_source |= {34{p_read_step}} & {3'b0, 31'(signed'(vector_p[16*i +: 16]))};
+      operand_source |= {34{pi_load_first}} & (i == 0 ? 34'(pi_hold[34:30]) : 34'(pi_hold[29:15]));
+      operand_source |= {34{pi_load_second && i == 0}} & 34'(pi_hold[14:0]);
     end
+
+    eq_clock_gate u_operand_gate (
+      .clk       (clk),
+      .enable    (operand_load),
+      .scan_en   (scan_en),
+      .gated_clk (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      operand <= operand_source;
+    end
+
+    assign scale_operand[i] = operand;
   end
 
+  // Beta takes side 0 while its operand still holds the flags of the last
+  // q, so the flags are ignored in that step.
   for (genvar i = 0; i < 2; i++) begin : g_scale
-    // the top bit of each row is zero by range
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [2*ROW-1:0] pair;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic                      use_beta;
+    logic                      saturate_high;
+    logic                      saturate_low;
+    logic                      less;
+    logic [16:0]               multiplicand;
+    logic [33:0]               constant;
+    logic [11*SCALE_ROW-1:0]   rows;
+    logic [2*SCALE_ROW-1:0]    pair;
 
-    assign pair = reduce(product_rows(scale_factor, scale_operand[i][16:0]), 11);
+    always_comb begin
+      use_beta = i == 0 && beta_multiply;
+      saturate_high = scale_operand[i][33] && !use_beta;
+      saturate_low = scale_operand[i][32] && !use_beta;
+      less = scale_operand[i][31] && !use_beta;
+      multiplicand = ({17{!(scale_operand[i][33] || scale_operand[i][32] || use_beta)}} & scale_operand[i][16:0]) | ({17{use_beta}} & 17'(beta_operand)) | ({17{saturate_high}} & 17'h07fff) | ({17{saturate_low}} & 17'h18000);
+      constant = entry_pass ? 34'(signed'(scale_operand[i][30:0])) : BOOTH_CONSTANT | (34'(fill_product) << 7);
+      rows = scale_rows(scale_digits, multiplicand, entry_pass, constant);
+      rows[SCALE_ROW*10 +: SCALE_ROW] = less ? 34'(signed'(minus_alpha)) : 34'd0;
+      pair = scale_reduce(rows);
+    end
 
     always_ff @(posedge clk) begin
-      if (entry_pass) begin
-        scale_sum[i] <= 34'(signed'(scale_operand[i]));
-        scale_carry[i] <= 34'd0;
-      end else begin
-        scale_sum[i] <= pair[33:0];
-        scale_carry[i] <= pair[ROW +: 34];
-      end
+      scale_sum[i] <= pair[SCALE_ROW-1:0];
+      scale_carry[i] <= pair[SCALE_ROW +: SCALE_ROW];
     end
 
     assign scale_total[i] = scale_sum[i] + scale_carry[i];
   end
 
-  // r <- r - rq(alpha q) (or b for MF), then p <- r + rq(beta p)
-  shift_code_t update_shift;
-  logic [16:0] update_step [2];
+  // r <- r - rq(alpha q) (or b for MF), then p <- r + rq(beta p); the
+  // rounded product is registered first and added in the next step
+  logic [18:0] update_step [2];
   logic [31:0] update_word;
-
-  always_ff @(posedge clk) begin
-    if (alpha_factor_load) begin
-      update_shift <= vector_mf ? shift_code(7'(vector_mf_shift)) : alpha_shift;
-    end else if (beta_step) begin
-      update_shift <= shift_code(vector_mf ? 7'sd0 : clamp_shift(8'sd15 - 8'(norm_top) + 8'(rho_top[vector_thread])));
-    end
-  end
 
   for (genvar i = 0; i < 2; i++) begin : g_update
     always_ff @(posedge clk) begin
-      update_step[i] <= scale_step(scale_total[i], update_shift);
+      update_step[i] <= round_step(scale_total[i], update_amount);
     end
 
-    assign update_word[16*i +: 16] = step_add(update_load ? 16'd0 : vector_r[16*i +: 16], update_step[i], update_subtract);
+    assign update_word[16*i +: 16] = step_add(vector_r[16*i +: 16], update_step[i], update_subtract);
   end
 
   assign r_tail = p_update_step ? vector_r : update_word;
@@ -751,22 +873,39 @@ module eq_recursion #(
   assign direction_done = p_last;
   assign direction_thread = vector_thread;
 
-  // rho' = |r|^2 and pi = |p|^2 over the layers
-  logic [1:0][31:0] square_word;
+  // rho' = |r|^2 and pi = |p|^2 over the layers: each word is squared in
+  // carry-save form a step after it forms, and added to the running pair the
+  // step after that; the last layer's add ends in a carry-propagate add
+  logic [31:0]      square_word;
   // the top bits of each row of these are zero by range
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2*ROW-1:0] square_pair;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [34:0]      square_next;
+  logic [34:0]      square_sum;
+  logic [34:0]      square_carry;
+  logic [34:0]      total_sum;
+  logic [34:0]      total_carry;
+  logic [34:0]      partial_sum;
+  logic [34:0]      partial_carry;
 
-  assign square_next = (square_first ? 35'd0 : square_total) + 35'(square_word[0]) + 35'(square_word[1]);
+  always_comb begin
+    partial_sum = total_sum ^ total_carry ^ square_sum;
+    partial_carry = ((total_sum & total_carry) | (total_sum & square_sum) | (total_carry & square_sum)) << 1;
+  end
 
-  assign square_pair = reduce(square_rows(update_word), 18);
+  assign square_pair = reduce(square_rows(square_word), 18);
+  assign square_total = (partial_sum ^ partial_carry ^ square_carry) + (((partial_sum & partial_carry) | (partial_sum & square_carry) | (partial_carry & square_carry)) << 1);
 
   always_ff @(posedge clk) begin
-    square_word <= {square_pair[ROW +: 32], square_pair[31:0]};
-    if (square_first || square_add) begin
-      square_total <= square_next;
+    square_word <= update_word;
+    square_sum <= square_pair[ROW-1:0];
+    square_carry <= square_pair[ROW +: ROW];
+    if (square_first) begin
+      total_sum <= square_sum;
+      total_carry <= square_carry;
+    end else if (square_add) begin
+      total_sum <= partial_sum ^ partial_carry ^ square_carry;
+      total_carry <= ((partial_sum & partial_carry) | (partial_sum & square_carry) | (partial_carry & square_carry)) << 1;
     end
     if (pi_hold_step) begin
       pi_hold <= square_total;
@@ -774,31 +913,40 @@ module eq_recursion #(
   end
 
   // gamma = (E << 8) + sigma2 * pi, and sigma2 * pi from its three pieces,
-  // the highest first; each piece waits a step in a register, so that the
-  // wide adder only takes registers
+  // the highest first; every input of the wide adder is a register, sigma2 *
+  // pi of the energy's thread taken as the energy job starts
   logic [51:0] wide_sum;
+  logic [50:0] gamma_base;
+  logic [35:0] pi_accum;
   logic [30:0] pi_piece;
 
-  assign wide_sum = (pi_sum_step ? 52'({sigma_pi[pi_thread], 15'd0}) : 52'(sigma_pi[energy_thread])) + (pi_sum_step ? 52'(pi_piece) : 52'({tree_data[37:0], 8'd0}));
+  assign wide_sum = (gamma_step ? 52'(gamma_base) : 52'({pi_accum, 15'd0})) + (gamma_step ? 52'({tree_data[37:0], 8'd0}) : 52'(pi_piece));
 
   always_ff @(posedge clk) begin
-    gamma <= gamma_step ? wide_sum : 52'(square_next & {35{rho_last}});
+    if (energy_start) begin
+      gamma_base <= sigma_pi[head.thread];
+    end
+    if (gamma_step) begin
+      gamma <= wide_sum;
+    end else if (rho_last) begin
+      gamma <= 52'(square_total);
+    end
     if (pi_take_high) begin
       pi_piece <= scale_total[1][30:0];
+      pi_accum <= 36'(scale_total[0]);
     end else if (pi_take_low) begin
       pi_piece <= scale_total[0][30:0];
     end
-    for (int t = 0; t < 2; t++) begin
-      if (pi_take_high && pi_thread == t[0]) begin
-        sigma_pi[t] <= 51'(scale_total[0]);
-      end else if (pi_sum_step && pi_thread == t[0]) begin
-        sigma_pi[t] <= 51'(wide_sum);
-      end
+    if (pi_sum_first) begin
+      pi_accum <= 36'(wide_sum);
+    end
+    if (pi_sum_last) begin
+      sigma_pi[pi_thread] <= 51'(wide_sum);
     end
   end
 
   // normalized gamma or rho', which each reach the normalizer's input register
-  // only in their own step; rho' also goes straight to the scale pair for beta
+  // only in their own step
   eq_reciprocal u_reciprocal (
     .clk           (clk),
     .load          (gamma_norm_step || rho_norm_step),
@@ -810,31 +958,37 @@ module eq_recursion #(
     .seed          (seed)
   );
 
-  // scalar multiplier: the reciprocal's Newton step, alpha and alpha*p
+  // scalar multiplier: the reciprocal's Newton step, alpha and alpha*p, its
+  // operand held as Booth digits. The reciprocal goes on unlimited, and the
+  // limit and a zero divisor are applied where it is used.
   logic [15:0]      scalar_factor;
-  logic [16:0]      scalar_operand;
+  logic [26:0]      scalar_operand;
   logic [1:0][33:0] scalar_product;
   logic [33:0]      scalar_total;
-  logic [16:0]      recip_value;
+  logic             recip_limit;
+  logic             recip_zero;
 
   assign scalar_total = scalar_product[0] + scalar_product[1];
-  assign recip_value = recip_limit(scalar_total[31:15], norm_zero);
 
   always_ff @(posedge clk) begin
     if (recip_first_load) begin
       // t = d * s
       scalar_factor <= norm_mantissa;
-      scalar_operand <= {2'b0, seed};
+      scalar_operand <= booth({2'b0, seed});
     end else if (recip_second_load) begin
       // s * (2^16 - t) as s * ~t + s
-      scalar_factor <= 16'(scalar_operand);
-      scalar_operand <= {1'b0, ~scalar_total[30:15]};
+      scalar_factor <= 16'(seed);
+      scalar_operand <= booth({1'b0, ~scalar_total[30:15]});
     end else if (alpha_load) begin
       scalar_factor <= rho_mantissa[energy_thread];
-      scalar_operand <= recip_value;
+      scalar_operand <= booth({1'b0, scalar_total[30:15]});
     end else if (direction_load) begin
       scalar_factor <= alpha_mantissa;
-      scalar_operand <= 17'(signed'(energy_p[16*energy_step[0] +: 16]));
+      scalar_operand <= booth(17'(signed'(energy_step[0] ? energy_p[15:0] : energy_p[31:16])));
+    end
+    if (alpha_load) begin
+      recip_limit <= over_limit(scalar_total[31:15]);
+      recip_zero <= norm_zero;
     end
   end
 
@@ -853,7 +1007,8 @@ module eq_recursion #(
     scalar_product <= {scalar_pair[ROW +: 34], scalar_pair[33:0]};
   end
 
-  // alpha = (rho * 1/gamma) >> 15, exponent rho_top - gamma_top + 8
+  // alpha = (rho * 1/gamma) >> 15, exponent rho_top - gamma_top + 8; a
+  // limited reciprocal of 2^15 leaves the mantissa of rho as it is
   always_ff @(posedge clk) begin
     if (reset) begin
       alpha_valid <= 1'b0;
@@ -861,41 +1016,46 @@ module eq_recursion #(
       alpha_valid <= 1'b1;
     end
     if (alpha_step) begin
-      alpha_mantissa <= scalar_total[30:15];
-      alpha_shift <= shift_code(clamp_shift(8'sd7 - 8'(rho_top[energy_thread]) + 8'(norm_top)));
+      alpha_mantissa <= recip_zero ? 16'd0 : (recip_limit ? scalar_factor : scalar_total[30:15]);
+      alpha_amount <= 6'(clamp_shift(8'sd7 - 8'(rho_top[energy_thread]) + 8'(norm_top)) + 7'sd1);
       alpha_thread <= energy_thread;
       alpha_iteration <= energy_iteration;
     end
   end
 
-  // rho takes rho' once beta is formed
+  // rho takes rho' once beta is formed, and its reciprocal four steps later
   always_ff @(posedge clk) begin
     if (beta_step) begin
       rho_mantissa[vector_thread] <= norm_mantissa;
       rho_top[vector_thread] <= norm_top;
     end
     if (rho_recip_store) begin
-      rho_recip[vector_thread] <= recip_value[15:0];
+      rho_recip[vector_thread] <= scalar_total[30:15];
+      rho_recip_limit[vector_thread] <= over_limit(scalar_total[31:15]);
+      rho_recip_zero[vector_thread] <= norm_zero;
     end
   end
 
   // x <- x + rq(alpha p), I then Q of each layer; the third iteration's x is
-  // the result
-  logic [16:0] x_step;
+  // the result. The x word of the next step is taken a cycle ahead, like r.
+  logic [18:0] x_step;
   logic [15:0] x_base;
   logic [15:0] x_part;
   logic [15:0] x_low;
+  logic [31:0] x_word;
+
+  assign x_word = x_shift[energy_thread] ? x_next[energy_thread] : x_bank[energy_thread];
 
   always_ff @(posedge clk) begin
-    x_step <= scale_step(scalar_total, alpha_shift);
+    x_step <= round_step(scalar_total, alpha_amount);
+    x_base <= energy_iteration == 2'd1 ? 16'd0 : (energy_step_next[0] ? x_word[31:16] : x_word[15:0]);
   end
 
-  assign x_base = energy_iteration == 2'd1 ? 16'd0 : energy_x[16*(1 - energy_step[0]) +: 16];
   assign x_part = step_add(x_base, x_step, 1'b0);
   assign x_tail = {x_part, x_low};
 
   always_ff @(posedge clk) begin
-    if (x_update_step && energy_step[0]) begin
+    if (x_low_step) begin
       x_low <= x_part;
     end
   end
@@ -907,7 +1067,7 @@ module eq_recursion #(
       write_valid <= x_write_step && energy_iteration == 2'd3;
     end
     write_index <= energy_index;
-    write_layer <= 3'((energy_step - 5'd14) >> 1);
+    write_layer <= 3'((energy_step - 5'd15) >> 1);
     write_data <= x_tail;
   end
 
@@ -931,10 +1091,10 @@ module eq_recursion #(
   logic [3:0] scale_users;
   logic [3:0] scale_total_users;
 
-  assign scale_factor_users = 4'(fill_load) + 4'(alpha_factor_load) + 4'(beta_load) + 4'(beta_factor_step) + 4'(pi_load_first);
-  assign scale_operand_users = 4'(fill_load) + 4'(entry_step) + 4'(beta_load) + 4'(p_read_step) + 4'(pi_load_first) + 4'(pi_load_second);
-  assign scale_users = 4'(at(energy_active, energy_step, steps(3, 10)) && energy_fill) + 4'(at(vector_active, vector_step, steps(1, 8))) + 4'(at(vector_active, vector_step, steps(13, 13))) + 4'(at(vector_active, vector_step, steps(15, 22))) + 4'(at(pi_active, pi_step, steps(15, 16)));
-  assign scale_total_users = 4'(at(energy_active, energy_step, steps(4, 11)) && energy_fill) + 4'(r_step_first) + 4'(beta_factor_step) + 4'(p_step_first) + 4'(pi_take_high) + 4'(pi_take_low);
+  assign scale_factor_users = 4'(fill_factor_load) + 4'(alpha_factor_load) + 4'(beta_load) + 4'(beta_factor_step) + 4'(pi_load_first);
+  assign scale_operand_users = 4'(fill_load) + 4'(entry_q) + 4'(entry_s) + 4'(p_read_step) + 4'(pi_load_first) + 4'(pi_load_second);
+  assign scale_users = 4'(at(energy_active, energy_step, steps(4, 11)) && energy_fill) + 4'(at(vector_active, vector_step, steps(1, 8))) + 4'(at(vector_active, vector_step, steps(14, 14))) + 4'(at(vector_active, vector_step, steps(16, 23))) + 4'(at(pi_active, pi_step, steps(13, 14)));
+  assign scale_total_users = 4'(at(energy_active, energy_step, steps(5, 12)) && energy_fill) + 4'(at(vector_active, vector_step, steps(2, 9))) + 4'(beta_factor_step) + 4'(at(vector_active, vector_step, steps(17, 24))) + 4'(pi_take_high) + 4'(pi_take_low);
   logic scalar_load_by_energy;
   logic scalar_load_by_vector;
   logic scalar_by_energy;
@@ -943,11 +1103,11 @@ module eq_recursion #(
   logic scalar_total_by_vector;
 
   assign scalar_load_by_energy = at(energy_active, energy_step, steps(2, 2)) || at(energy_active, energy_step, steps(4, 4)) || at(energy_active, energy_step, steps(6, 6)) || direction_load;
-  assign scalar_load_by_vector = at(vector_active, vector_step, steps(14, 14)) || at(vector_active, vector_step, steps(16, 16));
-  assign scalar_by_energy = at(energy_active, energy_step, steps(3, 3)) || at(energy_active, energy_step, steps(5, 5)) || at(energy_active, energy_step, steps(7, 7)) || at(energy_active, energy_step, steps(11, 26));
-  assign scalar_by_vector = at(vector_active, vector_step, steps(15, 15)) || at(vector_active, vector_step, steps(17, 17));
-  assign scalar_total_by_energy = at(energy_active, energy_step, steps(4, 4)) || at(energy_active, energy_step, steps(6, 6)) || alpha_step || x_step_first;
-  assign scalar_total_by_vector = at(vector_active, vector_step, steps(16, 16)) || rho_recip_store;
+  assign scalar_load_by_vector = at(vector_active, vector_step, steps(15, 15)) || at(vector_active, vector_step, steps(17, 17));
+  assign scalar_by_energy = at(energy_active, energy_step, steps(3, 3)) || at(energy_active, energy_step, steps(5, 5)) || at(energy_active, energy_step, steps(7, 7)) || at(energy_active, energy_step, steps(12, 27));
+  assign scalar_by_vector = at(vector_active, vector_step, steps(16, 16)) || at(vector_active, vector_step, steps(18, 18));
+  assign scalar_total_by_energy = at(energy_active, energy_step, steps(4, 4)) || at(energy_active, energy_step, steps(6, 6)) || alpha_step || at(energy_active, energy_step, steps(13, 28));
+  assign scalar_total_by_vector = at(vector_active, vector_step, steps(17, 17)) || rho_recip_store;
 
   lanes_supported : assert property (@(posedge clk) disable iff (reset) (ROW_CYCLES >= 2));
   queue_in_range : assert property (@(posedge clk) disable iff (reset) (queue_count <= 3'd4 && !(queue_pop && queue_count == 3'd0)));
@@ -967,11 +1127,11 @@ module eq_recursion #(
   scalar_operands_free : assert property (@(posedge clk) disable iff (reset) (!(scalar_load_by_energy && scalar_load_by_vector)));
   scalar_free : assert property (@(posedge clk) disable iff (reset) (!(scalar_by_energy && scalar_by_vector)));
   scalar_total_free : assert property (@(posedge clk) disable iff (reset) (!(scalar_total_by_energy && scalar_total_by_vector)));
-  normalizer_free : assert property (@(posedge clk) disable iff (reset) (!(at(energy_active, energy_step, steps(1, 8)) && at(vector_active, vector_step, steps(12, 18)))));
+  normalizer_free : assert property (@(posedge clk) disable iff (reset) (!(at(energy_active, energy_step, steps(1, 8)) && at(vector_active, vector_step, steps(13, 19)))));
   normalizer_input_free : assert property (@(posedge clk) disable iff (reset) (!(gamma_step && rho_last)));
-  wide_adder_free : assert property (@(posedge clk) disable iff (reset) (!(gamma_step && pi_sum_step)));
-  product_bank_free : assert property (@(posedge clk) disable iff (reset) (!(at(energy_active, energy_step, steps(4, 11)) && energy_fill && at(vector_active, vector_step, steps(0, 7)))));
-  p_bank_free : assert property (@(posedge clk) disable iff (reset) (!(at(energy_active, energy_step, steps(2, 25)) && at(vector_active, vector_step, steps(14, 24)) && energy_thread == vector_thread)));
+  wide_adder_free : assert property (@(posedge clk) disable iff (reset) (!(gamma_step && (pi_sum_first || pi_sum_last))));
+  product_bank_free : assert property (@(posedge clk) disable iff (reset) (!(at(energy_active, energy_step, steps(5, 11)) && energy_fill && at(vector_active, vector_step, steps(0, 6)))));
+  p_bank_free : assert property (@(posedge clk) disable iff (reset) (!(at(energy_active, energy_step, steps(3, 26)) && at(vector_active, vector_step, steps(15, 25)) && energy_thread == vector_thread)));
   pi_free : assert property (@(posedge clk) disable iff (reset) (!(at(pi_active, pi_step, steps(0, 15)) && pi_start)));
   alpha_before_q : assert property (@(posedge clk) disable iff (reset) (!(at(vector_active, vector_step, steps(0, 0)) && !vector_mf) || (alpha_valid && alpha_thread == vector_thread && alpha_iteration == vector_iteration)));
   fusion_loop_in_slot : assert property (@(posedge clk) disable iff (reset) (!(dir_valid && dir_index[2:0] == 3'd7 && loop_count != 6'd0) || (32'(loop_count) + 32'd6 <= 32'(SLOT))));
