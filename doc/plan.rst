@@ -617,11 +617,11 @@ Top logic
 ---------
 
 The top's own logic was planned at about 18,000 cells. Its synthesis in run
-synth-top-3 (commit 378ab9e with the sample buffer as four shift chains) gives
-52,556 cells without the tiles and SRAMs, and the sign-off size check counts
-52,312 of them, leaving out buffers and ties. The check allows 1.5 times the
-specification's 36,000 cells, that is 54,000, so the top stays under its bar,
-but it is about three times the plan's estimate.
+synth-top-4 (commit 258238c) gives 50,376 cells without the tiles and SRAMs,
+and the sign-off size check counts 48,433 of them, leaving out buffers and
+ties. The check allows 1.5 times the specification's 36,000 cells, that is
+54,000, so the top stays under its bar, but it is close to three times the
+plan's estimate.
 
 .. list-table::
    :header-rows: 1
@@ -632,8 +632,8 @@ but it is about three times the plan's estimate.
      - Flops each
    * - eq_recursion
      - 1
-     - 21,335
-     - 3,426
+     - 19,299
+     - 3,648
    * - eq_adder_tree
      - 1
      - 6,009
@@ -644,7 +644,7 @@ but it is about three times the plan's estimate.
      - 354
    * - eq_result_out
      - 1
-     - 3,888
+     - 3,809
      - 1,197
    * - eq_sample_in
      - 1
@@ -652,22 +652,23 @@ but it is about three times the plan's estimate.
      - 2,130
    * - eq_scheduler
      - 1
-     - 1,218
-     - 256
+     - 1,209
+     - 267
    * - eq_sram_feeder
      - 8
      - 580
      - 269
-   * - eq_chan_in, eq_regs, four eq_bus_edge and the glue between units
+   * - eq_reciprocal, eq_chan_in, eq_regs, four eq_bus_edge and the glue
+       between units
      -
-     - 3,067 in all
-     - 888 in all
+     - 3,011 in all
+     - 889 in all
    * - total
      -
-     - 52,556
-     - 12,199
+     - 50,376
+     - 12,433
 
-Most of the difference lies in storage and wide registers, whose 12,199
+Most of the difference lies in storage and wide registers, whose 12,433
 flops alone are two thirds of the estimate. eq_recursion keeps x, r and p of
 both threads as eight-entry shift registers of 32-bit words, σ²p of the coming
 P2 as eight 64-bit words and a beat from the tree, beside its scale

@@ -102,8 +102,9 @@ Fixes that followed
 * The scheduler admits on the block captured when the samples were loaded,
   and sends the release to the sample buffer from a flop (commit 5960445).
 * Detailed placement now runs repair_timing for setup after legalization,
-  which buffers the long wires and splits wide fanouts.
-* eq_recursion is re-pipelined so that no step holds a carry-propagate add
-  and the shift or saturation after it, and wide step flags are split.
+  which buffers the long wires and splits wide fanouts (run place-top-2).
+* eq_recursion was re-pipelined so that no step holds a carry-propagate add
+  and the shift or saturation after it, and wide step flags are decoded from
+  the next state (commit 258238c, run place-top-5).
 
 Not run: the clock tree, hold repair, the fast corner and routing.

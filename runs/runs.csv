@@ -17,3 +17,6 @@ place-top-1,sugarbird_eq,detailed placement,-381.1,-101738.0,-7.4,,,77405,70162,
 place-top-2,sugarbird_eq,detailed placement,-219.0,-58559.8,-7.4,,,77431,70340,96e609e RTL; place-top-1 followed by repair_timing for setup (35 min); 693 failing endpoints, 385 in eq_recursion; the port and reset paths unchanged
 place-top-3,sugarbird_eq,detailed placement,-244.5,-65303.8,-7.4,,,77409,,5960445 RTL; repair_timing at placement; scan ports beside their tiles; 658 failing endpoints; outside eq_recursion only res_tready (-151.7) and the reset into res_tvalid (-62.2) and the admission into the result buffer (-52.2)
 place-top-4,sugarbird_eq,detailed placement,-326.7,-63484.0,-7.4,,,77312,69260,49c97cf RTL with the reservation from a flop; outside eq_recursion only the pair stage of the adder tree (-114.2) and the results port (-16.0)
+place-5,eq_tile,detailed placement,38.1,0.0,-7.3,,,3868,28260,0d478b7 RTL; f61ec66 flow with repair_timing at placement (nothing to repair); views for place-top-5
+synth-top-4,sugarbird_eq,synthesis,,,,,,,50376,258238c RTL; 48433 cells by the size check (at most 54000); eq_recursion 19299
+place-top-5,sugarbird_eq,detailed placement,2.3,0.0,-7.4,,,77073,65499,258238c RTL and f61ec66 flow on the views of place-5; before repair_timing -87.2 ps at 154 endpoints; area and cells with the 16 macros
