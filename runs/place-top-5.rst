@@ -56,5 +56,11 @@ the sum of the squares (+2.3 ps), the scalar product into the x update
 (+2.6 ps) and the new direction into the hub of column 3 (+3.3 ps). The margin
 is small, and clock skew, hold repair and routed parasitics will move it.
 
+The top was built a second time by ``make top`` in a fresh clone of commit
+258238c, with the tile's build folder copied in, at the same eight threads.
+It gave the same figures (+2.3 ps, 77,073 µm², 65,499 cells), and its
+floorplan and scan check passed with the chains of 3,086 flops on core_clk
+and 89 on cfg_clk. The layout picture in the README comes from that build.
+
 Not run: the clock tree, hold repair (ideal-clock hold slack is -7.4 ps),
 the fast corner, global and detailed routing.
