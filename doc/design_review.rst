@@ -91,10 +91,9 @@ no run covers yet names the run that will.
        faces the spine.
      - The floorplan check fails on a tile in the wrong orientation or with
        its clock pin away from the spine (damaged case
-       sugarbird_eq_upper_tile_mirrored). It needs a placed top and has not
-       run on the top yet, and CI runs it on the tile only. The macro
-       placement of run place-top-1 put the lower row in MX and the upper
-       row in R0.
+       sugarbird_eq_upper_tile_mirrored). It passed on the placed top of
+       run place-top-5 and failed as expected on the damaged case. CI runs
+       it on the tile only, because CI does not place the top.
    * - DR-7
      - Over an SRAM only M6 routes horizontally. About 1,184 wires crossed the
        eastern SRAM of column 1 toward the centre, against about 1,385 usable
