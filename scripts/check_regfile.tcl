@@ -58,11 +58,25 @@ figure "u_regfile cells" $count "" 0
 figure "u_regfile cell area" [expr {$area / $dbu / $dbu}] um2
 
 # Reads run from the register file's flops (address, enable, data and the
-# entries) into the lanes' operand flops. Writes are every path that ends in
-# it, the entry clock gates included, except at the read address flops.
+# entries) into the lanes' operand flops. Writes are every path into its
+# flops and entry clock gates, except at the read address flops. Scan paths
+# are left out, so only D and ENA pins are endpoints.
+proc data_pins {cells name} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq $name} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 set storage {}
 set lanes {}
 set written {}
+set gates {}
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
   if {[string match u_regfile/* $name]} {
@@ -76,12 +90,17 @@ foreach cell [all_registers -cells] {
 }
 foreach cell [get_cells u_regfile/*] {
   if {[string match ICG* [get_property $cell ref_name]]} {
-    lappend written $cell
+    lappend gates $cell
   }
 }
-if {![llength $storage] || ![llength $lanes] || ![llength $written]} {
-  stop "found [llength $storage] register-file flops, [llength $lanes] lane flops and [llength $written] write endpoints"
+set operands [data_pins $lanes D]
+set written [concat [data_pins $written D] [data_pins $gates ENA]]
+if {![llength $storage] || ![llength $operands] || ![llength $written]} {
+  stop "found [llength $storage] register-file flops, [llength $operands] lane operand pins and [llength $written] write endpoints"
 }
+figure "read start points" [llength $storage] "" 0
+figure "read end points" [llength $operands] "" 0
+figure "write end points" [llength $written] "" 0
 
 proc worst {label side arguments} {
   set paths [find_timing_paths {*}$arguments -path_delay $side -group_path_count 1]
@@ -96,9 +115,9 @@ proc worst {label side arguments} {
 set reports [env_value CHECK_REPORTS]
 file mkdir $reports
 foreach {check side} {setup max hold min} {
-  worst "read $check slack" $side [list -from $storage -to $lanes]
+  worst "read $check slack" $side [list -from $storage -to $operands]
   worst "write $check slack" $side [list -to $written]
-  report_checks -from $storage -to $lanes -path_delay $side -format full_clock_expanded -digits 1 > $reports/regfile_${corner}_read_$check.rpt
+  report_checks -from $storage -to $operands -path_delay $side -format full_clock_expanded -digits 1 > $reports/regfile_${corner}_read_$check.rpt
   report_checks -to $written -path_delay $side -format full_clock_expanded -digits 1 > $reports/regfile_${corner}_write_$check.rpt
 }
 
