@@ -5,32 +5,44 @@ THREADS ?= 8
 LEVEL ?= eq_tile
 STAGES = $(MAKE) --no-print-directory -f flow/stages.mk
 
-.PHONY: all synth place tile top bench early check-floorplan pictures ci clean
+.PHONY: all synth place placed tile top signoff signoff-tile signoff-top bench early check-floorplan pictures ci clean
 .PHONY: ci-model ci-tile-signoff ci-top-signoff ci-tile ci-top ci-top-synth
 
-# both levels through detailed placement; the top needs the tile's views
+# both levels to GDS and hand-off views; the top takes the routed tile's views
 all: top
 
 tile:
-	$(STAGES) LEVEL=eq_tile THREADS=$(THREADS) place abstract
+	$(STAGES) LEVEL=eq_tile THREADS=$(THREADS) gds handoff
 
 top: tile
+	$(STAGES) LEVEL=sugarbird_eq THREADS=$(THREADS) gds handoff
+
+# both levels through detailed placement, the top on the placed tile's views
+placed:
+	$(STAGES) LEVEL=eq_tile THREADS=$(THREADS) ABSTRACT_SOURCE=3_place place views
 	$(STAGES) LEVEL=sugarbird_eq THREADS=$(THREADS) place
+
+# every level built from this checkout, then sign-off of each in full with
+# its figures recorded, then the project's own checks
+signoff: top
+	$(MAKE) --no-print-directory signoff-tile signoff-top
+
+signoff-tile:
+	signoff run signoff/eq_tile.toml --record -j $(THREADS)
+
+signoff-top:
+	signoff run signoff/sugarbird_eq.toml --record -j $(THREADS)
 
 synth:
 	$(STAGES) LEVEL=$(LEVEL) THREADS=$(THREADS) synth
 
 # layout pictures of both placed levels into runs/img
-pictures: top
+pictures: placed
 	$(STAGES) LEVEL=eq_tile picture
 	$(STAGES) LEVEL=sugarbird_eq picture
 
 place:
-ifeq ($(LEVEL),sugarbird_eq)
-	$(MAKE) --no-print-directory top
-else
-	$(MAKE) --no-print-directory tile
-endif
+	$(STAGES) LEVEL=$(LEVEL) THREADS=$(THREADS) place
 
 bench:
 	signoff run signoff/eq_tile.toml --only design,bench
@@ -66,7 +78,7 @@ ci-tile:
 	$(STAGES) LEVEL=eq_tile THREADS=4 check-flow-cases
 	$(STAGES) LEVEL=eq_tile CHECK_ODB=build/eq_tile/3_1_global.odb check-floorplan check-floorplan-cases
 	signoff run signoff/eq_tile.toml --early build/eq_tile/3_1_global.odb
-	$(STAGES) LEVEL=eq_tile THREADS=4 place build/eq_tile/eq_tile.lef build/eq_tile/eq_tile_slow.lib
+	$(STAGES) LEVEL=eq_tile THREADS=4 ABSTRACT_SOURCE=3_place place views
 
 ci-top-synth:
 	$(STAGES) LEVEL=sugarbird_eq THREADS=2 synth

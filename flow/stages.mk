@@ -32,7 +32,7 @@ $(STAMPS)/%.sha: % FORCE
 	@sum=$$(sha256sum $< | cut -d' ' -f1); test -f $@ && test "$$(cat $@)" = "$$sum" || echo $$sum > $@
 
 # every stage also rests on the hardened tile's views, at the top
-MACRO_VIEWS = $(filter build/%,$(MACRO_LEFS) $(subst %CORNER%,slow,$(MACRO_LIBS)))
+MACRO_VIEWS = $(filter build/%,$(MACRO_LEFS) $(subst %CORNER%,slow,$(MACRO_LIBS)) $(subst %MASTER%,eq_tile,$(MACRO_INSERTION)))
 STAGE_INPUTS = $(call hashed,flow/scripts/kit.tcl flow/$(LEVEL)/config.mk $(SDC_FILE) $(MACRO_VIEWS))
 
 .PHONY: synth scan floorplan place abstract
@@ -78,14 +78,70 @@ $(OUT)/3_1_global.odb: $(OUT)/2_floorplan.odb $(call hashed,flow/scripts/global_
 $(OUT)/3_place.odb: $(OUT)/3_1_global.odb $(call hashed,flow/scripts/detail_place.tcl) $(STAGE_INPUTS)
 	$(STAGE) flow/scripts/detail_place.tcl 2>&1 | tee $(OUT)/logs/3_2_detail.log
 
-# timing views of the placed block, one corner a session
-abstract: $(OUT)/$(LEVEL).lef $(foreach corner,slow typical fast,$(OUT)/$(LEVEL)_$(corner).lib)
+# clock tree, routing and the repair round on extracted parasitics
+.PHONY: cts route final gds views handoff
+cts: $(OUT)/4_cts.odb
+route: $(OUT)/5_2_route.odb
+final: $(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def
+gds: $(OUT)/$(LEVEL).gds
 
-$(OUT)/$(LEVEL).lef: $(OUT)/3_place.odb $(call hashed,flow/scripts/abstract.tcl) $(STAGE_INPUTS)
-	STAGE_IN=$< STAGE_OUT=$@ CORNER_VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(OUT)/logs/4_abstract_lef.log
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call hashed,flow/scripts/clock_tree.tcl flow/scripts/macro_clocks.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/clock_tree.tcl 2>&1 | tee $(OUT)/logs/4_cts.log
 
-$(OUT)/$(LEVEL)_%.lib: $(OUT)/3_place.odb $(call hashed,flow/scripts/abstract.tcl) $(STAGE_INPUTS)
-	STAGE_IN=$< STAGE_OUT=$@ CORNER_VIEW=$* $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(OUT)/logs/4_abstract_$*.log
+$(OUT)/5_1_route.odb: $(OUT)/4_cts.odb $(call hashed,flow/scripts/global_route.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/global_route.tcl 2>&1 | tee $(OUT)/logs/5_1_global_route.log
+
+$(OUT)/5_2_route.odb: $(OUT)/5_1_route.odb $(call hashed,flow/scripts/detail_route.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/detail_route.tcl 2>&1 | tee $(OUT)/logs/5_2_detail_route.log
+
+$(OUT)/6_final.odb: $(OUT)/5_2_route.odb $(call hashed,flow/scripts/eco.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
+
+$(OUT)/6_final.v $(OUT)/6_final.def &: $(OUT)/6_final.odb $(call hashed,flow/scripts/write_outputs.tcl)
+	STAGE_IN=$< STAGE_OUT=$(OUT)/6_final $(OPENROAD) flow/scripts/write_outputs.tcl 2>&1 | tee $(OUT)/logs/6_outputs.log
+
+# GDS: the DEF merged with the cells' and the hardened blocks' layouts
+# The technology file finds its LEFs relative to the DEF's folder.
+KIT = $(FLOW_HOME)/platforms/asap7
+VT_TAGS = $(patsubst %VT,%,$(ASAP7_USE_VT))
+CELL_LEFS = $(foreach vt,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,$(VT_TAGS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(OUT)/$(LEVEL).gds: $(OUT)/6_final.def $(MACRO_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(OUT)/klayout.lyt --lef-files $(abspath $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)) \
+	  --reference-dir $(abspath $(OUT))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(abspath $<) \
+	  -rd in_files="$(abspath $(CELL_GDS) $(MACRO_GDS))" -rd seal_file= -rd out_file=$(abspath $@).part \
+	  -rd tech_file=$(abspath $(OUT))/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(OUT)/logs/7_gds.log
+	mv $@.part $@
+
+# timing views, one corner a session, and the clock insertion delay that the
+# top's tree allows for; CI takes them from the placed block
+ABSTRACT_SOURCE ?= 6_final
+views: $(OUT)/$(LEVEL).lef $(foreach corner,slow typical fast,$(OUT)/$(LEVEL)_$(corner).lib) $(OUT)/$(LEVEL).insertion
+abstract: views
+
+$(OUT)/$(LEVEL).lef: $(OUT)/$(ABSTRACT_SOURCE).odb $(call hashed,flow/scripts/abstract.tcl) $(STAGE_INPUTS)
+	STAGE_IN=$< STAGE_OUT=$@ CORNER_VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(OUT)/logs/8_abstract_lef.log
+
+$(OUT)/$(LEVEL)_%.lib: $(OUT)/$(ABSTRACT_SOURCE).odb $(call hashed,flow/scripts/abstract.tcl) $(STAGE_INPUTS)
+	STAGE_IN=$< STAGE_OUT=$@ CORNER_VIEW=$* $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(OUT)/logs/8_abstract_$*.log
+
+$(OUT)/$(LEVEL).insertion: $(OUT)/$(ABSTRACT_SOURCE).odb $(call hashed,flow/scripts/abstract.tcl) $(STAGE_INPUTS)
+	STAGE_IN=$< STAGE_OUT=$@ CORNER_VIEW=insertion $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(OUT)/logs/8_insertion.log
+
+# hand-off: layout, views, netlist, parasitics by corner and constraints by mode
+HANDOFF = $(OUT)/handoff
+handoff: $(OUT)/$(LEVEL).gds views $(OUT)/6_final.v
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(OUT)/$(LEVEL).gds $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_slow.lib $(OUT)/$(LEVEL)_typical.lib $(OUT)/$(LEVEL)_fast.lib $(HANDOFF)/
+	cp $(OUT)/6_final.v $(HANDOFF)/$(LEVEL).v
+	for corner in slow typical fast; do cp $(OUT)/6_final.spef $(HANDOFF)/$(LEVEL)_$$corner.spef; done
+	cp $(SDC_FILE) $(HANDOFF)/$(LEVEL)_func.sdc
+	cp $(SDC_SHIFT) $(HANDOFF)/$(LEVEL)_shift.sdc
+	ls -l $(HANDOFF)
 
 # floorplan and scan targets on a placed database, and the same check failing
 # on each damaged copy under tests/cases/floorplan
@@ -137,3 +193,8 @@ $(OUT)/3_place.boxes: $(OUT)/3_place.odb $(call hashed,flow/scripts/picture.tcl)
 runs/img/$(LEVEL)_placed.png: $(OUT)/3_place.boxes $(call hashed,flow/scripts/picture.py)
 	mkdir -p runs/img
 	python3 flow/scripts/picture.py $< $@ 600
+
+# layout picture of the routed level from its GDS
+runs/img/$(LEVEL)_routed.png: $(OUT)/$(LEVEL).gds $(call hashed,flow/scripts/gds_picture.py)
+	mkdir -p runs/img
+	klayout -zz -rd gds=$< -rd lyp=$(KIT)/KLayout/asap7.lyp -rd png=$@ -rd width=800 -r flow/scripts/gds_picture.py

@@ -11,7 +11,8 @@ sdc = ["constraints/eq_tile/shift.sdc"]
 
 [files]
 synth = "build/eq_tile/synth.v"
-odb = "build/eq_tile/3_place.odb"
+odb = "build/eq_tile/6_final.odb"
+gds = "build/eq_tile/eq_tile.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -11,7 +11,8 @@ sdc = ["constraints/sugarbird_eq/shift.sdc"]
 
 [files]
 synth = "build/sugarbird_eq/synth.v"
-odb = "build/sugarbird_eq/3_place.odb"
+odb = "build/sugarbird_eq/6_final.odb"
+gds = "build/sugarbird_eq/sugarbird_eq.gds"
 
 # scan ports in func: the tiles' scan pins keep 660 ps outside a tile, of
 # which the top's ports take 377 ps

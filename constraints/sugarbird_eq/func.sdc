@@ -39,7 +39,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # electrical
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk}]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

@@ -33,3 +33,21 @@ export CORE_MARGIN = 1.08
 export PLACE_DENSITY = 0.70
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# clock tree
+# The tree takes M4 to M6, where the wire estimate is that of M5.
+export CLOCK_LAYERS = M4-M6
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+
+# repair margins in ps
+# Hold keeps 10 ps for routing and for flat timing at the top, where a tile's
+# hold reads a few ps worse than alone.
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 5
+
+# fill
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L

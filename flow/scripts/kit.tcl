@@ -24,14 +24,15 @@ proc kit_liberty_files {corner} {
 }
 
 # one corner a session, so that every view and report sees one set of tables
-proc read_kit_liberty {corner} {
+proc read_kit_liberty {corner {scene {}}} {
   source $::kit_dir/liberty_suppressions.tcl
-  foreach file [kit_liberty_files $corner] {
-    read_liberty $file
-  }
   set macro_libs [string map [list %CORNER% $corner] [env_or_empty MACRO_LIBS]]
-  foreach file $macro_libs {
-    read_liberty $file
+  foreach file [concat [kit_liberty_files $corner] $macro_libs] {
+    if {$scene eq ""} {
+      read_liberty $file
+    } else {
+      read_liberty -corner $scene $file
+    }
   }
 }
 
@@ -69,6 +70,19 @@ proc set_parasitic_models {} {
 proc open_stage {odb corner {sdc ""}} {
   set_thread_count $::env(THREADS)
   read_kit_liberty $corner
+  read_db $odb
+  read_constraints [expr {$sdc eq "" ? $::env(SDC_FLOW) : $sdc}]
+  set_parasitic_models
+}
+
+# Repair after the tree needs hold at the fast corner and setup at the slow
+# one in the same session.
+proc open_stage_corners {odb {sdc ""}} {
+  set_thread_count $::env(THREADS)
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_kit_liberty $corner $corner
+  }
   read_db $odb
   read_constraints [expr {$sdc eq "" ? $::env(SDC_FLOW) : $sdc}]
   set_parasitic_models

@@ -41,3 +41,23 @@ export FEEDER_GAP = 14
 export PLACE_DENSITY = 0.50
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+# The SRAMs and tiles join the tree after it is built, each tile at the node
+# whose arrival leads the top's registers by the tile's own insertion delay.
+export CLOCK_LAYERS = M4-M7
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MACRO_SINKS = fakeram_256x128 eq_tile
+export MACRO_INSERTION = build/eq_tile/%MASTER%.insertion
+
+# repair margins in ps
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 5
+
+# fill, and the tiles' layouts for the GDS
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+export MACRO_GDS = build/eq_tile/eq_tile.gds

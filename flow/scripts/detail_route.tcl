@@ -1,0 +1,23 @@
+source flow/scripts/kit.tcl
+source flow/scripts/checks.tcl
+
+set ::clock_tree_built 1
+open_stage_corners $::env(STAGE_IN)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+set reports $::env(REPORTS)
+
+detailed_route \
+  -or_seed 42 \
+  -droute_end_iter 64 \
+  -output_drc $reports/5_2_route_drc.rpt \
+  -verbose 1
+
+check_antennas -report_file $reports/5_2_antennas.rpt
+
+# fill after routing, on the rows that the cells left free
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+
+save_stage $::env(STAGE_OUT)
