@@ -1,12 +1,16 @@
-# fusion-loop latency on the RTL, failing on its bad inputs in tests/cases/sim
+# fusion-loop latency on the RTL and four-state reset on the netlists, each
+# failing on its bad inputs in tests/cases/sim
 
 SIM = build/sim
 SIM_TIMEOUT ?= 3600
+TILE_NETLIST ?= build/signoff/eq_tile/layout/final.v
+TOP_NETLIST ?= build/signoff/sugarbird_eq/layout/final.v
 FUSION_LIMIT ?= 32
-SIM_CASES = $(wildcard tests/cases/sim/*.args)
+SIM_CASES = $(wildcard tests/cases/sim/fusion_* tests/cases/sim/four_state_*)
 VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 3
 
-.PHONY: check-fusion-latency check-sim-cases sim-always
+.PHONY: check-fusion-latency check-four-state check-sim-cases sim-always
+.PHONY: four-state-eq_tile four-state-sugarbird_eq
 
 sim-always:
 
@@ -38,19 +42,67 @@ check-fusion-latency: $(patsubst %,$(SIM)/fusion/%.log,$(FUSION_RUNS))
 	  END { if (passed != runs || loops == 0) { print "FUSION LOOP FAIL: " passed " of " runs " runs passed"; exit 1 } \
 	        print "FUSION LOOP PASS: worst " worst " cycles over " loops " loops in " runs " runs of the top testbench, limit " limit }'
 
+# cells for the netlists
+# The kit has behavioural models of its RVT cells only. The LVT and SLVT
+# cells have the same functions, so their models are the RVT ones renamed,
+# without a second copy of the primitives.
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+$(SIM)/cells/kit_cells.v:
+	@mkdir -p $(dir $@)
+	{ cat $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_VERILOG)/empty.v; \
+	  for vt in L SL; do cat $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_VERILOG)/empty.v | \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; done; } > $@.part
+	mv $@.part $@
+
+# netlists of the placed levels, to run the netlist checks before sign-off
+$(SIM)/%_place.v: build/%/3_place.odb
+	@mkdir -p $(SIM)
+	ODB=$< NETLIST=$@ openroad -exit -no_init -no_splash scripts/sim_netlist.tcl > $(SIM)/$*_place.log 2>&1
+
+# four-state reset, in Icarus
+# four_state: level, netlists, folder, plusargs
+four_state = for netlist in $(2); do test -f $$netlist || { echo "FOUR-STATE FAIL: $(1), no netlist $$netlist"; exit 1; }; done; \
+  mkdir -p $(3) && \
+  { iverilog -g2012 -o $(3)/sim.vvp -s $(1)_reset_tb $(SIM)/cells/kit_cells.v tb/sim/fakeram_256x128.sv $(2) tb/sim/$(1)_reset_tb.sv > $(3)/compile.log 2>&1 || \
+    { grep -v 'sorry: ifnone' $(3)/compile.log | head -20; echo "FOUR-STATE FAIL: $(1), the netlist did not compile"; exit 1; }; } && \
+  timeout $(SIM_TIMEOUT) vvp -n $(3)/sim.vvp $(4) > $(3)/run.log 2>&1; status=$$?; \
+  grep -h '^four-state\|^FOUR-STATE' $(3)/run.log; \
+  test $$status -eq 0 && grep -q '^FOUR-STATE PASS' $(3)/run.log || { echo "FOUR-STATE FAIL: $(1) ended with exit $$status, see $(3)/run.log"; exit 1; }
+
+four-state-eq_tile: $(SIM)/cells/kit_cells.v
+	@$(call four_state,eq_tile,$(TILE_NETLIST),$(SIM)/four_state/eq_tile)
+
+four-state-sugarbird_eq: $(SIM)/cells/kit_cells.v
+	@$(call four_state,sugarbird_eq,$(TOP_NETLIST) $(TILE_NETLIST),$(SIM)/four_state/sugarbird_eq)
+
+check-four-state: four-state-eq_tile four-state-sugarbird_eq
+
 # bad inputs
-# A .args case is a run of the fusion probe, which must fail with the text of
-# its expect line.
+# A .args case is a run of the fusion probe. A .sed case edits the netlist of
+# the level in its name before the four-state run. Each must fail
+# with the text of its expect line.
 expect_failure = expected=$$(sed -n 's/^\# expect: //p' $(1)); \
   test -n "$$expected" || { echo "$(1): no expect line"; exit 1; }; \
   if ( $(2) ) > $(3) 2>&1; then echo "$(1): the check passed a bad input"; exit 1; fi; \
   grep -qF -- "$$expected" $(3) || { echo "$(1): the check failed without '$$expected', see $(3)"; exit 1; }; \
   echo "$(1): failed as expected ($$expected)"
 
+# edited: case, netlist, copy
+edited = test -f $(2) || { echo "$(1): no netlist $(2)"; exit 1; }; \
+  mkdir -p $(dir $(3)) && sed -f $(1) $(2) > $(3) && \
+  { ! cmp -s $(2) $(3) || { echo "$(1): the edit changes nothing in $(2)"; exit 1; }; }
+
 case_name = $(basename $(notdir $(1)))
 
-check-sim-cases: $(FUSION)
+check-sim-cases: $(FUSION) $(SIM)/cells/kit_cells.v
 	@test -n "$(SIM_CASES)" || { echo "no cases in tests/cases/sim"; exit 1; }
 	@mkdir -p $(SIM)/cases
 	@$(foreach case,$(filter %.args,$(SIM_CASES)), \
 	  $(call expect_failure,$(case),$(call fusion_run,$$(grep -v '^#' $(case)),$(SIM)/cases/$(call case_name,$(case)).run),$(SIM)/cases/$(call case_name,$(case)).log) || exit 1;)
+	@$(foreach case,$(filter tests/cases/sim/four_state_eq_tile_%,$(SIM_CASES)), \
+	  $(call edited,$(case),$(TILE_NETLIST),$(SIM)/cases/$(call case_name,$(case)).v) && \
+	  $(call expect_failure,$(case),$(call four_state,eq_tile,$(SIM)/cases/$(call case_name,$(case)).v,$(SIM)/cases/$(call case_name,$(case))),$(SIM)/cases/$(call case_name,$(case)).log) || exit 1;)
+	@$(foreach case,$(filter tests/cases/sim/four_state_sugarbird_eq_%,$(SIM_CASES)), \
+	  $(call edited,$(case),$(TOP_NETLIST),$(SIM)/cases/$(call case_name,$(case)).v) && \
+	  $(call expect_failure,$(case),$(call four_state,sugarbird_eq,$(SIM)/cases/$(call case_name,$(case)).v $(TILE_NETLIST),$(SIM)/cases/$(call case_name,$(case))),$(SIM)/cases/$(call case_name,$(case)).log) || exit 1;)
