@@ -1,16 +1,18 @@
-# fusion-loop latency on the RTL and four-state reset on the netlists, each
-# failing on its bad inputs in tests/cases/sim
+# fusion-loop latency on the RTL, four-state reset and scan shift on the
+# netlists, and each of them failing on its bad inputs in tests/cases/sim
 
 SIM = build/sim
 SIM_TIMEOUT ?= 3600
 TILE_NETLIST ?= build/signoff/eq_tile/layout/final.v
 TOP_NETLIST ?= build/signoff/sugarbird_eq/layout/final.v
+TILE_LEF ?= build/eq_tile/eq_tile.lef
+FAKERAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 FUSION_LIMIT ?= 32
-SIM_CASES = $(wildcard tests/cases/sim/fusion_* tests/cases/sim/four_state_*)
+SIM_CASES = $(wildcard tests/cases/sim/*)
 VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 3
 
-.PHONY: check-fusion-latency check-four-state check-sim-cases sim-always
-.PHONY: four-state-eq_tile four-state-sugarbird_eq
+.PHONY: check-fusion-latency check-four-state check-scan-shift check-sim-cases sim-always
+.PHONY: four-state-eq_tile four-state-sugarbird_eq scan-shift-eq_tile scan-shift-sugarbird_eq
 
 sim-always:
 
@@ -45,14 +47,26 @@ check-fusion-latency: $(patsubst %,$(SIM)/fusion/%.log,$(FUSION_RUNS))
 # cells for the netlists
 # The kit has behavioural models of its RVT cells only. The LVT and SLVT
 # cells have the same functions, so their models are the RVT ones renamed,
-# without a second copy of the primitives.
+# without a second copy of the primitives. Verilator reads no primitives, so
+# its models come from the Liberty files instead, with the clock gate from
+# tb/sim/clock_gates.sv, which Yosys leaves out.
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY_FILES = $(foreach vt,L R SL,$(addprefix $(KIT_LIBERTY)/asap7sc7p5t_, \
+  AO_$(vt)VT_TT_nldm_211120.lib.gz INVBUF_$(vt)VT_TT_nldm_220122.lib.gz OA_$(vt)VT_TT_nldm_211120.lib.gz \
+  SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz SEQ_$(vt)VT_TT_nldm_220123.lib))
 
 $(SIM)/cells/kit_cells.v:
 	@mkdir -p $(dir $@)
 	{ cat $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_VERILOG)/empty.v; \
 	  for vt in L SL; do cat $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_VERILOG)/empty.v | \
 	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; done; } > $@.part
+	mv $@.part $@
+
+$(SIM)/cells/liberty_cells.v:
+	@mkdir -p $(dir $@)
+	yosys -q -p "$(foreach file,$(LIBERTY_FILES),read_liberty -ignore_miss_func $(file);) write_verilog -noattr $@.part"
+	for vt in L R SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_VERILOG)/empty.v; done >> $@.part
 	mv $@.part $@
 
 # netlists of the placed levels, to run the netlist checks before sign-off
@@ -78,9 +92,37 @@ four-state-sugarbird_eq: $(SIM)/cells/kit_cells.v
 
 check-four-state: four-state-eq_tile four-state-sugarbird_eq
 
+# scan shift, in Verilator
+# scan_trace: level, netlist, tile netlist at the top, folder, the tile's
+# trace at the top
+scan_trace = for netlist in $(2) $(3); do test -f $$netlist || { echo "SCAN SHIFT FAIL: $(1), no netlist $$netlist"; exit 1; }; done; \
+  mkdir -p $(4) && \
+  { ASAP7_USE_VT='LVT RVT SLVT' MACRO_LEFS='$(FAKERAM_LEF) $(if $(3),$(TILE_LEF))' BLOCK_MASTERS=eq_tile BLOCK_TRACE=$(5) \
+      NETLIST=$(2) LEVEL=$(1) TRACE=$(4)/chains.txt openroad -exit -no_init -no_splash scripts/scan_chains.tcl > $(4)/trace.log 2>&1; \
+    status=$$?; grep -h '^scan trace' $(4)/trace.log; \
+    test $$status -eq 0 || { echo "SCAN SHIFT FAIL: $(1), the chains do not trace, see $(4)/trace.log"; exit 1; }; }
+
+# scan_shift: as scan_trace, then the flush through every chain
+scan_shift = $(call scan_trace,$(1),$(2),$(3),$(4),$(5)) && \
+  { $(VERILATOR) --Mdir $(4)/obj --top-module $(1)_scan_tb -o scan_tb $(SIM)/cells/liberty_cells.v tb/sim/clock_gates.sv tb/sim/fakeram_256x128.sv \
+      $(2) $(3) tb/sim/scan_flush.sv tb/sim/$(1)_scan_tb.sv > $(4)/build.log 2>&1 || \
+    { tail -20 $(4)/build.log; echo "SCAN SHIFT FAIL: $(1), the netlist did not build"; exit 1; }; } && \
+  timeout $(SIM_TIMEOUT) $(4)/obj/scan_tb +trace=$(4)/chains.hex > $(4)/run.log 2>&1; status=$$?; \
+  grep -h '^scan shift\|^SCAN SHIFT' $(4)/run.log; \
+  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(4)/run.log || { echo "SCAN SHIFT FAIL: $(1) ended with exit $$status, see $(4)/run.log"; exit 1; }
+
+scan-shift-eq_tile: $(SIM)/cells/liberty_cells.v
+	@$(call scan_shift,eq_tile,$(TILE_NETLIST),,$(SIM)/scan/eq_tile)
+
+# the tiles' chains count with the lengths traced in the tile's netlist
+scan-shift-sugarbird_eq: $(SIM)/cells/liberty_cells.v scan-shift-eq_tile
+	@$(call scan_shift,sugarbird_eq,$(TOP_NETLIST),$(TILE_NETLIST),$(SIM)/scan/sugarbird_eq,$(SIM)/scan/eq_tile/chains.txt)
+
+check-scan-shift: scan-shift-eq_tile scan-shift-sugarbird_eq
+
 # bad inputs
 # A .args case is a run of the fusion probe. A .sed case edits the netlist of
-# the level in its name before the four-state run. Each must fail
+# the level in its name before the four-state or scan run. Each must fail
 # with the text of its expect line.
 expect_failure = expected=$$(sed -n 's/^\# expect: //p' $(1)); \
   test -n "$$expected" || { echo "$(1): no expect line"; exit 1; }; \
@@ -95,7 +137,7 @@ edited = test -f $(2) || { echo "$(1): no netlist $(2)"; exit 1; }; \
 
 case_name = $(basename $(notdir $(1)))
 
-check-sim-cases: $(FUSION) $(SIM)/cells/kit_cells.v
+check-sim-cases: $(FUSION) $(SIM)/cells/kit_cells.v $(SIM)/cells/liberty_cells.v
 	@test -n "$(SIM_CASES)" || { echo "no cases in tests/cases/sim"; exit 1; }
 	@mkdir -p $(SIM)/cases
 	@$(foreach case,$(filter %.args,$(SIM_CASES)), \
@@ -106,3 +148,10 @@ check-sim-cases: $(FUSION) $(SIM)/cells/kit_cells.v
 	@$(foreach case,$(filter tests/cases/sim/four_state_sugarbird_eq_%,$(SIM_CASES)), \
 	  $(call edited,$(case),$(TOP_NETLIST),$(SIM)/cases/$(call case_name,$(case)).v) && \
 	  $(call expect_failure,$(case),$(call four_state,sugarbird_eq,$(SIM)/cases/$(call case_name,$(case)).v $(TILE_NETLIST),$(SIM)/cases/$(call case_name,$(case))),$(SIM)/cases/$(call case_name,$(case)).log) || exit 1;)
+	@$(foreach case,$(filter tests/cases/sim/scan_eq_tile_%,$(SIM_CASES)), \
+	  $(call edited,$(case),$(TILE_NETLIST),$(SIM)/cases/$(call case_name,$(case)).v) && \
+	  $(call expect_failure,$(case),$(call scan_shift,eq_tile,$(SIM)/cases/$(call case_name,$(case)).v,,$(SIM)/cases/$(call case_name,$(case))),$(SIM)/cases/$(call case_name,$(case)).log) || exit 1;)
+	@$(foreach case,$(filter tests/cases/sim/scan_sugarbird_eq_%,$(SIM_CASES)), \
+	  $(call edited,$(case),$(TOP_NETLIST),$(SIM)/cases/$(call case_name,$(case)).v) && \
+	  $(call scan_trace,eq_tile,$(TILE_NETLIST),,$(SIM)/cases/$(call case_name,$(case))/eq_tile) && \
+	  $(call expect_failure,$(case),$(call scan_shift,sugarbird_eq,$(SIM)/cases/$(call case_name,$(case)).v,$(TILE_NETLIST),$(SIM)/cases/$(call case_name,$(case)),$(SIM)/cases/$(call case_name,$(case))/eq_tile/chains.txt),$(SIM)/cases/$(call case_name,$(case)).log) || exit 1;)
