@@ -1735,6 +1735,29 @@ module sugarbird_eq_tb;
         queue_element(8 + setting, samples);
         drain(8000);
       end
+
+      // gamma of zero with rho above zero: slices of unit entries give u = 0 while p is small, so
+      // alpha must be zero in those iterations and only the later ones move x
+      for (int a = 0; a < 64; a++)
+        rows[a] = {8{16'h0001}};
+      queue_update(12, rows);
+      for (int a = 0; a < 64; a++)
+        for (int l = 0; l < 8; l++)
+          rows[a][16 * l +: 16] = (a + l) % 3 == 0 ? 16'hff01 : 16'h0001;
+      queue_update(13, rows);
+      wait_channel(2000);
+      write_settings(0, 12);
+      for (int b = 12; b < 14; b++) begin
+        for (int a = 0; a < 64; a++)
+          samples[a] = word(192, 0);
+        queue_element(b, samples);
+        for (int a = 0; a < 64; a++)
+          samples[a] = word(300, 0);
+        queue_element(b, samples);
+        random_samples(samples, 1500);
+        queue_element(b, samples);
+      end
+      drain(8000);
       finish_run();
     endtask
 
@@ -1929,8 +1952,10 @@ module sugarbird_eq_tb;
         if (dropped_expected != dropped_before + 1)
           fail("bench: the remainder of the cut element was not a wrong-length element");
 
-        // block 2 stays unusable until a full update
+        // block 2 stays unusable until a full update; 192 beats would read as 64 to a count that wraps at 128
         earlier = results_checked;
+        random_slice(rows, 60);
+        queue_update(2, rows, 0, 1, 0, round == 0 ? 192 : 65);
         load_random_blocks(0, 2, 60, 0);
         queue_random_element(2, 3000, 0);
         wait_cycles(30 * slot_cycles);
