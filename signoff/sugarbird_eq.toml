@@ -93,3 +93,19 @@ from = ["u_regs.count_held"]
 to = ["u_regs.dropped_reg"]
 gated_by = ["u_regs.u_count_request_sync"]
 reason = "DROPPED value held in the core domain from the request until its acknowledge, loaded on the synchronized request"
+
+# coverage of branches that no input reaches
+[[coverage.exclude]]
+module = "eq_recursion"
+text = ["recip_limit ? scalar_factor", "rho_recip_limit[vector_thread] ? 16'h8000"]
+reason = "with the seed table of the reciprocal, recip() of every non-zero mantissa is at most 32766 (all 32768 mantissas checked against the model), so the limit of 2^15 is reached only by a zero divisor, whose zero select is taken first"
+
+[[coverage.exclude]]
+module = "eq_scheduler"
+text = ["end else if (direction_wait[t]) begin"]
+reason = "at three lanes every direction reaches the tiles 17 cycles before its P1 first reads it, so no P1 waits for a direction. The wait serves four lanes."
+
+[[coverage.exclude]]
+module = "eq_regfile"
+text = ["read_data[j] = address_q[j][4] ? data0_q : data1_q;"]
+reason = "at the top a direction is written during the other thread's slot and read only in its own thread's P1, so no read meets a write on port 1. The tile bench covers that bypass."
