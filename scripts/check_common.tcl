@@ -62,7 +62,7 @@ proc finish_check {} {
     foreach failure $::check_failures {
       puts "miss: $failure"
     }
-    puts "FAIL $::check_name: [llength $::check_failures] of $::check_figures figures out of bounds"
+    puts "FAIL $::check_name: [llength $::check_failures] misses"
     exit 1
   }
   puts "PASS $::check_name: $::check_figures figures within bounds"

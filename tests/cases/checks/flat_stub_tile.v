@@ -1,0 +1,3 @@
+module eq_tile (clk);
+  input clk;
+endmodule
