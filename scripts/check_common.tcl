@@ -62,7 +62,7 @@ proc finish_check {} {
     foreach failure $::check_failures {
       puts "miss: $failure"
     }
-    puts "FAIL $::check_name: [llength $::check_failures] misses"
+    puts "FAIL $::check_name: [llength $::check_failures] figures out of bounds or not measured"
     exit 1
   }
   puts "PASS $::check_name: $::check_figures figures within bounds"

@@ -4,5 +4,5 @@
 proc damage {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
-  $block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] - 54}] [$die yMax]]
+  $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] - 54}] [$die yMax]]
 }
