@@ -1,6 +1,7 @@
 # scan chains of a netlist, traced from each scan_in port to its scan_out
 
 source flow/scripts/kit.tcl
+source flow/scripts/scan_trace.tcl
 
 read_kit_lef
 read_verilog $::env(NETLIST)
@@ -13,7 +14,7 @@ set block_chains {}
 if {[env_or_empty BLOCK_TRACE] ne ""} {
   set file [open $::env(BLOCK_TRACE)]
   foreach line [split [read $file] \n] {
-    if {[regexp {^chain (\d+) length (\d+) inverted (\d)$} $line -> index length inverted]} {
+    if {[regexp {^chain (\d+) length (\d+) inverted (\d)} $line -> index length inverted]} {
       dict set block_chains $index [list $length $inverted]
     }
   }
@@ -72,6 +73,19 @@ if {[llength $scan_ports] == 0} {
   error "no scan_in ports in $::env(NETLIST)"
 }
 
+# the clock port that each chain must keep to, from entries such as clk:0-35
+set chain_clock {}
+foreach entry [env_or_empty CHAIN_CLOCKS] {
+  lassign [split $entry :] port_name indices
+  lassign [split $indices -] first last
+  if {$last eq ""} {
+    set last $first
+  }
+  for {set index $first} {$index <= $last} {incr index} {
+    dict set chain_clock $index $port_name
+  }
+}
+
 set traced {}
 set on_chain {}
 set faults 0
@@ -81,6 +95,7 @@ foreach port_name $scan_ports {
   set length 0
   set parity 0
   set fault ""
+  set clocks {}
   while {$fault eq ""} {
     if {$net eq "NULL"} {
       set fault "stops unconnected after $length stages"
@@ -108,6 +123,7 @@ foreach port_name $scan_ports {
         break
       }
       dict set on_chain $object $index
+      dict set clocks [clock_port [$object findITerm CLK]] 1
       incr length
       set parity [expr {1 - $parity}]
       set net [[$object findITerm QN] getNet]
@@ -118,16 +134,21 @@ foreach port_name $scan_ports {
         break
       }
       lassign [dict get $block_chains $inner] inner_length inner_parity
+      dict set clocks [clock_port [[$object getInst] findITerm clk]] 1
       incr length $inner_length
       set parity [expr {$parity ^ $inner_parity}]
       set net [[[$object getInst] findITerm "scan_out\[$inner\]"] getNet]
     }
   }
+  set clocks [dict keys $clocks]
+  if {$fault eq "" && [dict exists $chain_clock $index] && $clocks ne [list [dict get $chain_clock $index]]} {
+    set fault "is clocked from [join [lmap port $clocks {expr {$port eq "" ? "no port" : $port}}] { and }], not [dict get $chain_clock $index] alone"
+  }
   if {$fault ne ""} {
     puts "scan trace: chain $index $fault"
     incr faults
   } else {
-    dict set traced $index [list $length $parity]
+    dict set traced $index [list $length $parity $clocks]
   }
 }
 
@@ -152,8 +173,8 @@ if {$faults} {
 set text [open $::env(TRACE) w]
 set hex [open [file rootname $::env(TRACE)].hex w]
 foreach index [lsort -integer [dict keys $traced]] {
-  lassign [dict get $traced $index] length parity
-  puts $text "chain $index length $length inverted $parity"
+  lassign [dict get $traced $index] length parity clocks
+  puts $text "chain $index length $length inverted $parity clock $clocks"
   puts $hex [format %08x [expr {($parity << 31) | $length}]]
 }
 close $text

@@ -8,6 +8,8 @@ TOP_NETLIST ?= build/signoff/sugarbird_eq/layout/final.v
 TILE_LEF ?= build/eq_tile/eq_tile.lef
 FAKERAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 FUSION_LIMIT ?= 32
+CHAIN_CLOCKS_eq_tile ?= clk:0-3
+CHAIN_CLOCKS_sugarbird_eq ?= clk:0-35 cfg_clk:36
 SIM_CASES = $(wildcard tests/cases/sim/*)
 VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 3
 
@@ -97,7 +99,7 @@ check-four-state: four-state-eq_tile four-state-sugarbird_eq
 # trace at the top
 scan_trace = for netlist in $(2) $(3); do test -f $$netlist || { echo "SCAN SHIFT FAIL: $(1), no netlist $$netlist"; exit 1; }; done; \
   mkdir -p $(4) && \
-  { ASAP7_USE_VT='LVT RVT SLVT' MACRO_LEFS='$(FAKERAM_LEF) $(if $(3),$(TILE_LEF))' BLOCK_MASTERS=eq_tile BLOCK_TRACE=$(5) \
+  { ASAP7_USE_VT='LVT RVT SLVT' MACRO_LEFS='$(FAKERAM_LEF) $(if $(3),$(TILE_LEF))' BLOCK_MASTERS=eq_tile BLOCK_TRACE=$(5) CHAIN_CLOCKS='$(CHAIN_CLOCKS_$(1))' \
       NETLIST=$(2) LEVEL=$(1) TRACE=$(4)/chains.txt openroad -exit -no_init -no_splash scripts/scan_chains.tcl > $(4)/trace.log 2>&1; \
     status=$$?; grep -h '^scan trace' $(4)/trace.log; \
     test $$status -eq 0 || { echo "SCAN SHIFT FAIL: $(1), the chains do not trace, see $(4)/trace.log"; exit 1; }; }

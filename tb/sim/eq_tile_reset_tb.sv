@@ -1,9 +1,5 @@
 `timescale 1ns/1ps
 
-// Four-state run of the eq_tile netlist from an all-X start. Every flop and
-// data input begins unknown, the valids are low, and rst_n is low from the
-// first edge for reset_cycles cycles. The one-bit control outputs must be 0
-// or 1 from check_from on.
 module eq_tile_reset_tb;
 
   int reset_cycles;
@@ -12,6 +8,7 @@ module eq_tile_reset_tb;
   int cycle;
   int unknown;
 
+  // data inputs are never driven, so they stay unknown
   logic         clk;
   logic         rst_n;
   logic [127:0] bus_in_data;

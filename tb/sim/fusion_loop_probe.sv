@@ -1,15 +1,12 @@
 `timescale 1ns/1ps
 
-// The top testbench drives the design, and this module times every fusion
-// loop inside it: from the edge that takes a tile's last P2 beat off sum_*
-// to the edge that writes the last new direction entry of the thread in the
-// eighth register file.
 module fusion_loop_probe;
 
   localparam int TILES = 8;
   localparam logic [1:0] PHASE_MF = 2'd0;
   localparam logic [1:0] PHASE_P2 = 2'd2;
 
+  // the top testbench drives the design
   sugarbird_eq_tb bench ();
 
   int limit;
@@ -66,7 +63,9 @@ module fusion_loop_probe;
     assign direction_write[k] = bench.dut.g_tile[k].u_tile.u_regfile.enable_q[15:0];
   end
 
-  // loops in flight, one a thread
+  // A loop runs from the edge that takes a tile's last P2 beat off sum_* to
+  // the edge that writes the last new direction entry of its thread in the
+  // eighth register file. One a thread can be in flight.
   bit                      pending [2];
   longint                  start [2];
   longint                  last_write [2];

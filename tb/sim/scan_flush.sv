@@ -1,6 +1,3 @@
-// Drives a random stream into every chain at once and records what leaves
-// it. The trace file gives each chain's length and polarity, one hex word a
-// chain with the polarity in bit 31, as scripts/scan_chains.tcl writes it.
 module scan_flush #(
   parameter int    CHAINS = 4,
   parameter string LEVEL = "eq_tile"
@@ -29,6 +26,8 @@ module scan_flush #(
       $display("SCAN SHIFT FAIL: %s, no +trace file", LEVEL);
       $fatal(1, "no trace");
     end
+    // one word a chain from scripts/scan_chains.tcl, the polarity in bit 31
+    // and the length below it
     for (int c = 0; c < CHAINS; c++) begin
       trace[c] = 32'hffff_ffff;
     end
@@ -50,6 +49,7 @@ module scan_flush #(
       $display("SCAN SHIFT FAIL: %s, a chain of %0d stages is longer than the bench holds", LEVEL, longest);
       $fatal(1, "too long");
     end
+    // a random stream into every chain at once
     for (int c = 0; c < CHAINS; c++) begin
       for (int t = 0; t < cycles; t++) begin
         in_bits[c][t] = 1'($urandom);

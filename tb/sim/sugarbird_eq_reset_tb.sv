@@ -1,10 +1,5 @@
 `timescale 1ns/1ps
 
-// Four-state run of the sugarbird_eq netlist, with the tiles' netlist, from
-// an all-X start. Every flop, SRAM word and data input begins unknown, the
-// valids and requests are low, and both resets are low from the start. After
-// the resets end, one register read checks that reg_ack rises and falls.
-// The one-bit control outputs must be 0 or 1 from check_from on.
 module sugarbird_eq_reset_tb;
 
   int core_reset_cycles;
@@ -17,6 +12,7 @@ module sugarbird_eq_reset_tb;
   int acks;
   bit requested;
 
+  // data inputs are never driven, so they stay unknown
   logic         clk;
   logic         cfg_clk;
   logic         rst_n;
