@@ -473,15 +473,20 @@ eq_sync (single bits) and a request and acknowledge handshake (the settings
 copy and DROPPED). Each crossing is bounded by a set_max_delay of one core_clk
 period with its hold check removed, and the SDC gives the reason beside it.
 
-The core clock enters at the south centre and rises to the spine centre. Two
-matched trunks run west and east along the spine to the four column hubs. At
-each hub one branch feeds the clock pins of the column's two tiles, which lie
-at equal distance at the centres of their south edges, and a later tap feeds
-the SRAMs and the hub's own flops. The top's sinks are delayed by the tile's
-measured insertion delay, so that every register of both levels falls within
-the skew target. The SRAM clock pins are taken off the macro tree before the
-tree is built and joined to the register tree afterwards. The configuration
-clock has a small tree of its own around eq_regs.
+The core clock enters at the south centre. The tile's tree is built by the
+tree builder over the tile's registers, with its clock gates as inner nodes,
+and its mean insertion delay at the slow corner is measured on the routed
+tile and handed to the top's flow. At the top the tree builder builds the tree
+over the top's own registers, which lie in the spine, after the SRAM and tile
+clock pins have been taken off the clock net. Each SRAM then joins the ungated
+part of that tree at the node whose arrival is nearest the mean arrival of the
+top's registers. Each tile joins it at the node nearest that mean less the
+tile's insertion delay, so that the registers of both levels fall within the
+skew target. Wire to a node counts as 0.5 ps a µm in that choice. No macro is
+joined behind a clock gate. The plan's matched trunks from the spine centre to
+the column hubs are not built as such, because the tree builder's own trunk
+over the spine serves the same sinks. The configuration clock has a small
+tree of its own around eq_regs.
 
 .. list-table::
    :header-rows: 1
@@ -739,8 +744,10 @@ in every run.
        in one cycle (DR-4), an update of a block in flight, an element of a
        block whose update is open, and mixed traffic with updates
    * - test=extremes
-     - the extremes case, and full-scale and most negative slices and samples
-       with σ² and MF_SHIFT at their limits
+     - the extremes case, full-scale and most negative slices and samples
+       with σ² and MF_SHIFT at their limits, and slices of unit entries at
+       σ² = 0 and MF_SHIFT 12, where γ is zero while ρ is not, so that α must
+       be zero
    * - test=bus
      - the bus alone at densities from 0 to 100%, and a counting pattern with
        and without gaps
@@ -753,13 +760,17 @@ in every run.
        elements, with DROPPED read after each group (R-3)
    * - test=reset_mid
      - an element cut after 12 or 31 beats and an update cut after 30 beats
-       or one by a core reset, the rest of each sent after it, DROPPED, the
-       block of the cut update waiting for a full update (R-2, R-3), and the
+       or one by a core reset, the rest of each taken from edge 3 after it,
+       DROPPED, the block of the cut update kept invalid by an update of 192
+       or 65 beats and then waiting for a full update (R-2, R-3), and the
        alignment of later elements
 
-No top run presents an element before the first settings refresh after
-power-up, or sends an update of other than 64 beats apart from the rest of one
-cut by a reset. None prints the fusion-loop latency.
+Every run starts with a full update of block 0 and an element of that block,
+both waiting at the ports through the power-up reset and taken from edge 3.
+The element is admitted only after the update, so no top run has an element
+wait for the first settings refresh after power-up. No top run sends an update
+of other than 64 beats apart from test=reset_mid. None prints the fusion-loop
+latency.
 
 The tile testbench drives one eq_tile through the tile ports described in
 :doc:`tile`, so that its gate-level runs and mutants stay short. Every run

@@ -18,12 +18,11 @@ set file [open $view_sdc w]
 puts $file $sdc
 close $file
 
-# extracted parasitics where the block is routed, else placement estimates
+# extracted parasitics where the block is routed, else placement estimates;
+# propagated clocks from the tree's stage on
 set spef [file rootname $::env(STAGE_IN)].spef
 set routed [file exists $spef]
-if {$routed} {
-  set ::clock_tree_built 1
-}
+set ::clock_tree_built [regexp {/[456]_[^/]*\.odb$} $::env(STAGE_IN)]
 set corner [expr {$view eq "insertion" ? "slow" : $view}]
 open_stage $::env(STAGE_IN) $corner $view_sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -31,6 +30,9 @@ if {$routed} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # mean clock arrival at the registers from the clock pin, in ps

@@ -41,7 +41,11 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FLOW)
 estimate_parasitics -placement
+set reports $::env(REPORTS)
+file mkdir $reports
 report_clock_skew -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $reports/4_cts_setup_before_repair.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 1 > $reports/4_cts_hold_before_repair.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -54,7 +58,6 @@ optimize_mirroring
 check_placement -verbose
 check_supplies
 
-set reports $::env(REPORTS)
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
 report_clock_min_period

@@ -8,7 +8,7 @@ set reports $::env(REPORTS)
 
 detailed_route \
   -or_seed 42 \
-  -droute_end_iter 64 \
+  -droute_end_iter $::env(DROUTE_END_ITER) \
   -output_drc $reports/5_2_route_drc.rpt \
   -verbose 1
 

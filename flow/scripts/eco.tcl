@@ -32,9 +32,17 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "extracted: worst setup %.1f ps, worst hold %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 
-# One repair round on extracted parasitics, only where slack is missing. The
-# wires of every net whose pins moved are removed and routed again.
-if {$setup < 0 || $hold < 0} {
+# markers that detailed routing left
+set markers 0
+set drc_report $reports/5_2_route_drc.rpt
+if {[file exists $drc_report]} {
+  set markers [regexp -all -line {^violation type} [read [open $drc_report]]]
+}
+puts "detailed routing left $markers markers"
+
+# One repair round on extracted parasitics, where slack is missing or markers
+# are left. The wires of every net whose pins moved are removed and routed again.
+if {$setup < 0 || $hold < 0 || $markers > 0} {
   remove_fillers
   set before [cell_states]
   global_route -start_incremental
@@ -68,7 +76,7 @@ if {$setup < 0 || $hold < 0} {
   global_route -end_incremental -allow_congestion
   detailed_route \
     -or_seed 42 \
-    -droute_end_iter 64 \
+    -droute_end_iter $::env(DROUTE_END_ITER) \
     -output_drc $reports/6_eco_drc.rpt \
     -verbose 1
   filler_placement $::env(FILL_CELLS)

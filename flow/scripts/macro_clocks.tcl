@@ -70,20 +70,26 @@ proc attach_macro_clocks {detached} {
   set register_mean [expr {[dict get $means slow] * 1e12}]
   puts [format "mean register arrival %.1f ps" $register_mean]
 
-  # candidate tree nodes: outputs of the tree's buffers and of the root
+  # Candidate nodes are the outputs of the tree's buffers between the clock
+  # port and the first clock gate, so that no macro lands behind a gate.
   set nodes {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} {
-      continue
-    }
-    if {[string match clkload* [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set arrival [clock_arrival_ps [$inst getName]/[[$iterm getMTerm] getName] core_clk]
+  set queue [list [[$block findBTerm $::env(CTS_MACRO_CLOCK_PORT)] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        lappend queue [$output getNet]
+        set arrival [clock_arrival_ps [$inst getName]/[[$output getMTerm] getName] core_clk]
         if {$arrival ne ""} {
-          lappend nodes [list [$iterm getNet] $arrival {*}[pin_location $iterm]]
+          lappend nodes [list [$output getNet] $arrival {*}[pin_location $output]]
         }
       }
     }
@@ -91,6 +97,7 @@ proc attach_macro_clocks {detached} {
   if {![llength $nodes]} {
     error "no clock tree buffers found to attach the macros to"
   }
+  puts "[llength $nodes] nodes of the ungated tree"
 
   foreach entry $detached {
     lassign $entry inst pin_name net_name
@@ -99,23 +106,15 @@ proc attach_macro_clocks {detached} {
     set iterm [$inst findITerm $pin_name]
     lassign [pin_location $iterm] x y
 
-    # nearest arrival to the target among nodes within reach, the reach
-    # widening until one is found
+    # nearest arrival to the target, where each um of wire to the node
+    # counts as 0.5 ps
     set best {}
-    foreach reach {40 80 160 400} {
-      foreach node $nodes {
-        lassign $node net arrival node_x node_y
-        set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
-        if {$distance > $reach} {
-          continue
-        }
-        set cost [expr {abs($arrival - $target)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $net $arrival $distance]
-        }
-      }
-      if {$best ne ""} {
-        break
+    foreach node $nodes {
+      lassign $node net arrival node_x node_y
+      set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
+      set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $arrival $distance]
       }
     }
     lassign $best cost net arrival distance

@@ -58,6 +58,12 @@ export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 
+# detailed routing
+# The last few markers can hold the router for dozens of rounds of a minute
+# or more each, so the top stops earlier and the repair round routes again.
+export DROUTE_END_ITER = 30
+
 # fill, and the tiles' layouts for the GDS
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 export MACRO_GDS = build/eq_tile/eq_tile.gds
+export CTS_MACRO_CLOCK_PORT = clk
