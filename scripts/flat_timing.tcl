@@ -38,14 +38,13 @@ read_verilog $top_netlist
 if {![link_design sugarbird_eq]} {
   stop "sugarbird_eq does not link"
 }
-set tiles {}
 set tile_cells {}
 foreach cell [get_cells *] {
   if {[get_property $cell ref_name] eq "eq_tile"} {
-    lappend tiles [get_full_name $cell]
     dict set tile_cells [get_full_name $cell] $cell
   }
 }
+set tiles [dict keys $tile_cells]
 if {[llength $tiles] != 8} {
   stop "found [llength $tiles] eq_tile instances, expected 8"
 }
@@ -193,9 +192,9 @@ foreach level [concat $tiles top] {
   figure "$level insertion delay, least" $low ps
   figure "$level insertion delay, greatest" $high ps
   if {$level eq "top"} {
-    figure "top skew" [expr {$high - $low}] ps
+    figure "skew within the top" [expr {$high - $low}] ps
   } else {
-    judge "$level skew" [expr {$high - $low}] max [env_value TILE_SKEW_PS] ps
+    judge "skew within $level" [expr {$high - $low}] max [env_value TILE_SKEW_PS] ps
   }
 }
 
@@ -245,7 +244,7 @@ foreach tile $tiles {
     stop "no register pair found across the boundary of $tile"
   }
   figure "$tile register pairs across the boundary" $pairs "" 0
-  judge "$tile skew across its boundary" $worst max [env_value LEVEL_SKEW_PS] ps
+  judge "skew across the boundary of $tile" $worst max [env_value LEVEL_SKEW_PS] ps
   if {[llength $worst_pair]} {
     puts "  worst pair: [join $worst_pair { and }]"
   }
