@@ -84,3 +84,35 @@ proc apply_case {} {
     uplevel #0 damage
   }
 }
+
+# Every loaded net must carry the parasitics just read. Drivers with no load,
+# such as the tree's dummy loads and unread port bits, have nothing to annotate.
+proc check_annotation {} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    stop "no parasitic annotation report"
+  }
+  set loaded {}
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+      set driver [get_ports -quiet $name]
+    }
+    if {![llength $driver]} {
+      stop "unannotated driver $name not found"
+    }
+    if {[llength [get_fanout -from $driver -flat -pin_levels 1]] > 1} {
+      lappend loaded $name
+    }
+  }
+  figure "unannotated drivers" $unannotated "" 0
+  figure "unannotated drivers with a load" [llength $loaded] "" 0
+  if {[llength $loaded]} {
+    puts [join [lrange $loaded 0 19] \n]
+    stop "[llength $loaded] loaded nets have no parasitics"
+  }
+}

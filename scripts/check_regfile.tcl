@@ -26,6 +26,7 @@ read_db $odb
 if {[file isfile $spef]} {
   read_spef $spef
   puts "parasitics: $spef"
+  check_annotation
 } else {
   set_parasitic_models
   estimate_parasitics -placement

@@ -74,36 +74,7 @@ foreach tile $tiles {
   read_spef -path $tile $tile_spef
 }
 
-# Drivers with no load, such as the tree's dummy loads and unread port bits,
-# have no net to annotate.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  stop "no parasitic annotation report"
-}
-set loaded {}
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set driver [get_pins -quiet $name]
-  if {![llength $driver]} {
-    set driver [get_ports -quiet $name]
-  }
-  if {![llength $driver]} {
-    stop "unannotated driver $name not found"
-  }
-  set loads [get_fanout -from $driver -flat -pin_levels 1]
-  if {[llength $loads] > 1} {
-    lappend loaded $name
-  }
-}
-figure "unannotated drivers" $unannotated "" 0
-figure "unannotated drivers with a load" [llength $loaded] "" 0
-if {[llength $loaded]} {
-  puts [join [lrange $loaded 0 19] \n]
-  stop "[llength $loaded] loaded nets have no parasitics"
-}
+check_annotation
 
 # constraints as sign-off reads them, with scan_en held by the mode
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
