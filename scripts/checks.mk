@@ -41,8 +41,9 @@ BUMPS_TOML ?= signoff/sugarbird_eq.bumps.toml
 CHECK_VT ?= LVT RVT SLVT
 CHECK_CLOCKS ?= propagated
 CHECK_ENV = ASAP7_USE_VT='$(CHECK_VT)' CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_REPORTS=$(CHECKS)/reports CASE=$(CASE)
+# one core a session, so that -j3 keeps to three
 STA = nice sta -no_splash -exit
-OPENROAD = nice openroad -exit -no_init -no_splash -threads 3
+OPENROAD = nice openroad -exit -no_init -no_splash -threads 1
 
 # The tool's exit code and the verdict line both count, so a crash that
 # exits cleanly is no pass.
