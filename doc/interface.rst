@@ -304,11 +304,25 @@ uses a block until a full update has made it valid again. After the core reset
 no element is admitted until the settings copy has been refreshed, which waits
 for the configuration domain if it is itself in reset.
 
+The cycles after a core reset are counted in rising edges of ``clk``, with edge
+0 the first edge at which ``rst_n`` is high. ``smp_tready`` and ``chn_ready``
+are low at edges 0 to 2 and high at edge 3, after power-up as after a reset in
+mid-traffic, because the reset empties the sample buffer and the update port's
+hold register. A beat that is offered at edge 3 is therefore taken, and none is
+taken at edges 0 to 2. The rest of the core stays in reset up to edge 17, so
+that the tile pipelines have drained before the first slot, and update beats
+are taken as usual meanwhile. An element is admitted only at edge 18 or a whole
+number of slot lengths after it (48 cycles at three lanes, 32 at four), and
+``smp_tready``, which is low while a complete element waits, is high again two
+edges after its admission.
+
 A configuration reset alone returns the registers to their reset values and
-holds ``reg_ack`` low. A request that is still high when the reset ends is then
-served. Elements in flight keep their snapshots, and admission goes on with the
-core's current copy until the refresh after the reset replaces it with the
-reset values.
+holds ``reg_ack`` low. Counted in rising edges of ``cfg_clk`` from the first at
+which ``cfg_rst_n`` is high, ``reg_ack`` is low at edges 0 to 2. A request that
+is high at edge 2, also one held through the reset, is served at that edge, and
+``reg_ack`` is high at edge 3. Elements in flight keep their snapshots, and
+admission goes on with the core's current copy until the refresh after the
+reset replaces it with the reset values.
 
 The pass-through bus has no reset and no ready, and keeps running through
 either reset. Each output is its input delayed by exactly 10 cycles. The data of

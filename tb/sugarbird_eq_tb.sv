@@ -535,6 +535,50 @@ module sugarbird_eq_tb;
     end
   end
 
+  // ports after a core reset, in clk edges from the first that sees rst_n high
+  int core_release_edge;
+  int first_edge_samples;
+  int first_edge_updates;
+  logic smp_tready_before;
+
+  initial begin
+    core_release_edge = -1;
+    first_edge_samples = 0;
+    first_edge_updates = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      core_release_edge = -1;
+    else
+      core_release_edge++;
+
+    if (core_release_edge >= 0 && core_release_edge < 3) begin
+      if (smp_tready !== 1'b0)
+        fail($sformatf("smp_tready high at edge %0d after rst_n rose, before edge 3", core_release_edge));
+      if (chn_ready !== 1'b0)
+        fail($sformatf("chn_ready high at edge %0d after rst_n rose, before edge 3", core_release_edge));
+    end
+    if (core_release_edge == 3) begin
+      if (smp_tready !== 1'b1)
+        fail("smp_tready low at edge 3 after rst_n rose, with the sample buffer emptied by the reset");
+      if (chn_ready !== 1'b1)
+        fail("chn_ready low at edge 3 after rst_n rose, with the hold register emptied by the reset");
+      if (smp_tvalid === 1'b1)
+        first_edge_samples++;
+      if (chn_valid === 1'b1)
+        first_edge_updates++;
+    end
+
+    // smp_tready comes back after a waiting element two edges after its admission, which is at
+    // edge 18 or a whole number of slots later
+    if (core_release_edge > 3 && smp_tready === 1'b1 && smp_tready_before === 1'b0
+        && (core_release_edge < 20 || (core_release_edge - 20) % slot_cycles != 0))
+      fail($sformatf("smp_tready high again at edge %0d after rst_n rose, not at edge 20 or a whole number of %0d-cycle slots later",
+                     core_release_edge, slot_cycles));
+    smp_tready_before = smp_tready;
+  end
+
   // first edge of a core reset clears everything in flight
   always @(posedge clk) begin
     if (!rst_n && core_reset_history[0] === 1'b1) begin
@@ -909,6 +953,32 @@ module sugarbird_eq_tb;
     reg_ack_time = $realtime;
   end
 
+  // register port after a configuration reset, in cfg_clk edges from the first that sees cfg_rst_n high
+  int cfg_release_edge;
+  bit request_at_edge_two;
+  int first_edge_requests;
+
+  initial begin
+    cfg_release_edge = -1;
+    request_at_edge_two = 0;
+    first_edge_requests = 0;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n !== 1'b1)
+      cfg_release_edge = -1;
+    else
+      cfg_release_edge++;
+    if (cfg_release_edge >= 0 && cfg_release_edge < 3 && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack high at edge %0d after cfg_rst_n rose, before edge 3", cfg_release_edge));
+    if (cfg_release_edge == 3 && request_at_edge_two) begin
+      first_edge_requests++;
+      if (reg_ack !== 1'b1)
+        fail("a request high at edge 2 after cfg_rst_n rose has no reg_ack at edge 3");
+    end
+    request_at_edge_two = cfg_release_edge == 2 && reg_req === 1'b1;
+  end
+
   // one register access at a time
   bit reg_busy;
   initial reg_busy = 0;
@@ -1184,17 +1254,50 @@ module sugarbird_eq_tb;
       slot_cycles = 16 * ((8 + lanes - 1) / lanes);
     endtask
 
+    // the stimulus must reach edge 3 after the reset, or the first-cycle rule goes untested
+    function automatic void check_first_edge(int samples_before, int updates_before, string what);
+      if (first_edge_samples == samples_before)
+        fail({"bench: no sample beat offered at edge 3 after ", what});
+      if (first_edge_updates == updates_before)
+        fail({"bench: no update beat offered at edge 3 after ", what});
+    endfunction
+
     // power-up: both resets, then the flush of the pass-through bus
     task automatic power_up();
+      slice_t rows;
+      logic [31:0] samples[64];
       rst_n = 0;
       cfg_rst_n = 0;
-      #(20.0 * period_ns + 0.3 * period_ns);
+
+      // an update and an element of block 0 wait at the ports through the reset, from its third
+      // edge on, because a netlist from a random start may take a beat before the reset has acted
+      wait_cycles(3);
+      random_slice(rows, 60);
+      queue_update(0, rows);
+      random_samples(samples, 3000);
+      queue_element(0, samples);
+      wait_cycles(17);
+      #(0.3 * period_ns);
       cfg_rst_n = 1;
       #(3.0 * period_ns);
       rst_n = 1;
       wait_cfg(8);
       read_lanes();
       wait_cfg(24);
+      drain(4000);
+      check_first_edge(0, 0, "power-up");
+
+      // a design that fails here would otherwise wait for the watchdog in most runs
+      if (errors != 0) begin
+        $display("BENCH FAIL: %0d errors at power-up in test=%s", errors, test_name);
+        $finish;
+      end
+
+      // each run counts its own elements and results
+      kept_elements = 0;
+      results_checked = 0;
+      latency_checked = 0;
+      result_times.delete();
     endtask
 
     // loads every block that a case's channel file names
@@ -1285,6 +1388,8 @@ module sugarbird_eq_tb;
       logic [31:0] samples[64];
       int reset_cycles;
       int dropped_before;
+      int samples_before;
+      int updates_before;
       bus_counting = 1;
       write_settings(int'($urandom_range(1023, 16)), 8);
       load_random_blocks(0, 8, 60, 1);
@@ -1332,6 +1437,8 @@ module sugarbird_eq_tb;
       queue_update(20, rows, 0, 1);
       queue_element(20, samples);
       res_ready_percent = 100;
+      samples_before = first_edge_samples;
+      updates_before = first_edge_updates;
       @(posedge clk);
       #(0.3 * period_ns);
       rst_n = 1;
@@ -1343,6 +1450,7 @@ module sugarbird_eq_tb;
       join_none
       wait_channel(3000);
       drain(4000);
+      check_first_edge(samples_before, updates_before, "a core reset in mid-traffic");
 
       // blocks are invalid after the reset, so reload them before use
       load_random_blocks(0, 4, 60, 0);
@@ -1362,6 +1470,10 @@ module sugarbird_eq_tb;
       int mf_shift;
       int during;
       int earlier;
+      int requests_before;
+      int samples_before;
+      int updates_before;
+      slice_t rows;
       logic [31:0] value;
       bus_valid_percent = 30;
       sigma2 = $urandom_range(4000, 700);
@@ -1404,9 +1516,12 @@ module sugarbird_eq_tb;
         register_mf_shift = 8;
         dropped_expected = 0;
       end
+      requests_before = first_edge_requests;
       #(0.3 * cfg_period_ns);
       cfg_rst_n = 1;
       wait (!reg_busy);
+      if (first_edge_requests != requests_before + 1)
+        fail("bench: the request held across the configuration reset was not high at edge 2");
       reg_expect(8'h00, ID_VALUE, "ID after a configuration reset");
       reg_expect(8'h02, 32'h100, "SIGMA2 after a configuration reset");
       reg_expect(8'h03, 32'h8, "MF_SHIFT after a configuration reset");
@@ -1435,6 +1550,7 @@ module sugarbird_eq_tb;
         dropped_expected = 0;
       end
       sigma2 = $urandom_range(9000, 3000);
+      requests_before = first_edge_requests;
       fork
         reg_write(8'h02, 32'(sigma2));
       join_none
@@ -1442,6 +1558,8 @@ module sugarbird_eq_tb;
       cfg_rst_n = 1;
       wait (reg_busy);
       wait (!reg_busy);
+      if (first_edge_requests != requests_before + 1)
+        fail("bench: the write after the short configuration reset was not high at edge 2");
       reg_expect(8'h02, 32'(sigma2), "write in the first cycle after a configuration reset");
       drain(30000);
 
@@ -1453,13 +1571,23 @@ module sugarbird_eq_tb;
       #(0.37 * period_ns);
       rst_n = 0;
       wait_cycles(12);
+
+      // the reloads and an element wait at the ports for the end of the core reset
+      earlier = results_checked;
+      samples_before = first_edge_samples;
+      updates_before = first_edge_updates;
+      @(negedge clk);
+      for (int b = 0; b < 2; b++) begin
+        random_slice(rows, 60);
+        queue_update(b, rows, 0, $urandom_range(1, 0));
+      end
+      queue_random_element(1, 3000, 0);
+      @(posedge clk);
       #(0.41 * period_ns);
       rst_n = 1;
-      wait_cycles(4);
-      load_random_blocks(0, 2, 60, 0);
-      earlier = results_checked;
-      queue_random_element(1, 3000, 0);
+      wait_channel(2000);
       wait_streams(2000);
+      check_first_edge(samples_before, updates_before, "a core reset inside a configuration reset");
       wait_cfg(100);
       if (results_checked != earlier || !admission_waiting)
         fail("an element was admitted after a core reset while the configuration domain was still in reset");
@@ -1914,6 +2042,8 @@ module sugarbird_eq_tb;
       logic [31:0] samples[64];
       int earlier;
       int dropped_before;
+      int samples_before;
+      int updates_before;
       bus_valid_percent = 50;
       write_settings(int'($urandom_range(900, 32)), 8);
       load_random_blocks(0, 4, 60, 0);
@@ -1936,6 +2066,8 @@ module sugarbird_eq_tb;
         wait (sample_budget == 0 && channel_budget == 0);
         wait_cycles(round);
         dropped_before = dropped_expected;
+        samples_before = first_edge_samples;
+        updates_before = first_edge_updates;
         #(0.29 * period_ns);
         rst_n = 0;
         wait_cycles($urandom_range(20, 6));
@@ -1945,9 +2077,10 @@ module sugarbird_eq_tb;
         sample_budget = -1;
         channel_budget = -1;
 
-        // the remainders arrive after the reset: a short element and a short update
+        // the remainders arrive after the reset, a short element and a short update, from edge 3
         wait_streams(4000);
         wait_channel(4000);
+        check_first_edge(samples_before, updates_before, "a core reset that cuts an element and an update");
         check_dropped("the remainder of a cut element is discarded");
         if (dropped_expected != dropped_before + 1)
           fail("bench: the remainder of the cut element was not a wrong-length element");
