@@ -5,7 +5,7 @@ THREADS ?= 8
 LEVEL ?= eq_tile
 STAGES = $(MAKE) --no-print-directory -f flow/stages.mk
 
-.PHONY: all synth place placed tile top signoff signoff-tile signoff-top bench early check-floorplan pictures ci clean
+.PHONY: all synth place placed tile top signoff signoff-tile signoff-top own-checks bench early check-floorplan pictures ci clean
 .PHONY: ci-model ci-tile-signoff ci-top-signoff ci-tile ci-top ci-top-synth
 
 # both levels to GDS and hand-off views; the top takes the routed tile's views
@@ -23,9 +23,17 @@ placed:
 	$(STAGES) LEVEL=sugarbird_eq THREADS=$(THREADS) place
 
 # every level built from this checkout, then sign-off of each in full with
-# its figures recorded, then the project's own checks
+# its figures recorded, then the project's own checks; -k so that a failing
+# check leaves the others to run
 signoff: top
-	$(MAKE) --no-print-directory signoff-tile signoff-top
+	$(MAKE) --no-print-directory -k signoff-tile signoff-top own-checks
+
+# own checks on the final layouts and netlists, each with its bad inputs
+own-checks:
+	$(STAGES) LEVEL=eq_tile CHECK_ODB=build/eq_tile/6_final.odb check-floorplan check-floorplan-cases
+	$(STAGES) LEVEL=sugarbird_eq CHECK_ODB=build/sugarbird_eq/6_final.odb check-floorplan check-floorplan-cases
+	$(MAKE) --no-print-directory -k -f scripts/sim.mk check-fusion-latency check-four-state check-scan-shift check-sim-cases
+	$(MAKE) --no-print-directory -k -f scripts/checks.mk checks check-layout-cases
 
 signoff-tile:
 	signoff run signoff/eq_tile.toml --record -j $(THREADS)

@@ -475,17 +475,20 @@ period with its hold check removed, and the SDC gives the reason beside it.
 
 The core clock enters at the south centre. The tile's tree is built by the
 tree builder over the tile's registers, with its clock gates as inner nodes,
-and its mean insertion delay at the slow corner is measured on the routed
-tile and handed to the top's flow. At the top the tree builder builds the tree
-over the top's own registers, which lie in the spine, after the SRAM and tile
-clock pins have been taken off the clock net. Each SRAM then joins the ungated
-part of that tree at the node whose arrival is nearest the mean arrival of the
-top's registers. Each tile joins it at the node nearest that mean less the
-tile's insertion delay, so that the registers of both levels fall within the
-skew target. Wire to a node counts as 0.5 ps a µm in that choice. No macro is
-joined behind a clock gate. The plan's matched trunks from the spine centre to
-the column hubs are not built as such, because the tree builder's own trunk
-over the spine serves the same sinks. The configuration clock has a small
+and the tile's mean insertion delay at the slow corner is measured after its
+tree and handed to the top's flow. At the top the tree builder builds the
+tree over the top's own registers, which lie in the spine, after the SRAM and
+tile clock pins have been taken off the clock net. Each SRAM then joins the
+ungated part of that tree at the node whose arrival, with the wire to the
+SRAM's pin, comes nearest the mean arrival of the top's registers. Each tile
+must clock its insertion delay ahead of those registers, earlier than any
+node near the outer columns, so it gets a feed of its own: a chain of
+BUFx12 buffers about 50 µm apart from an early node of the ungated tree
+along the spine to its clock pin. A second pass measures every macro's
+arrival and corrects the choice of node by the error. No macro is joined
+behind a clock gate. The plan's matched trunks from the spine centre to the
+column hubs are not built as such, because the tree builder's own trunk and
+the tile feeds serve the same sinks. The configuration clock has a small
 tree of its own around eq_regs.
 
 .. list-table::

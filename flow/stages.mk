@@ -94,7 +94,10 @@ $(OUT)/5_1_route.odb: $(OUT)/4_cts.odb $(call hashed,flow/scripts/global_route.t
 $(OUT)/5_2_route.odb: $(OUT)/5_1_route.odb $(call hashed,flow/scripts/detail_route.tcl) $(STAGE_INPUTS)
 	$(STAGE) flow/scripts/detail_route.tcl 2>&1 | tee $(OUT)/logs/5_2_detail_route.log
 
-$(OUT)/6_final.odb: $(OUT)/5_2_route.odb $(call hashed,flow/scripts/eco.tcl) $(STAGE_INPUTS)
+$(OUT)/5_3_fill.odb: $(OUT)/5_2_route.odb $(call hashed,flow/scripts/fill.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/fill.tcl 2>&1 | tee $(OUT)/logs/5_3_fill.log
+
+$(OUT)/6_final.odb: $(OUT)/5_3_fill.odb $(call hashed,flow/scripts/eco.tcl) $(STAGE_INPUTS)
 	$(STAGE) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
 
 $(OUT)/6_final.v $(OUT)/6_final.def &: $(OUT)/6_final.odb $(call hashed,flow/scripts/write_outputs.tcl)

@@ -1,4 +1,4 @@
-include = "signoff/sugarbird_eq.limits.toml"
+include = ["signoff/sugarbird_eq.limits.toml", "signoff/sugarbird_eq.bumps.toml"]
 design = "design.json"
 
 [[mode]]

@@ -14,10 +14,4 @@ detailed_route \
 
 check_antennas -report_file $reports/5_2_antennas.rpt
 
-# fill after routing, on the rows that the cells left free
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_supplies
-
 save_stage $::env(STAGE_OUT)

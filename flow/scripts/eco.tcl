@@ -8,6 +8,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 set spef [file rootname $::env(STAGE_OUT)].spef
+set fillers {}
+foreach vt $vt_tags {
+  foreach cell $::env(FILL_CELLS) {
+    lappend fillers ${cell}$vt
+  }
+}
 
 proc extract {spef} {
   define_process_corner -ext_model_index 0 X
@@ -79,7 +85,7 @@ if {$setup < 0 || $hold < 0 || $markers > 0} {
     -droute_end_iter $::env(DROUTE_END_ITER) \
     -output_drc $reports/6_eco_drc.rpt \
     -verbose 1
-  filler_placement $::env(FILL_CELLS)
+  filler_placement $fillers
   global_connect
   check_placement -verbose
   check_supplies

@@ -2,6 +2,9 @@
 # from the registers: the SRAMs then clock well ahead of their feeders and the
 # tiles' own registers after the top's. Their clock pins leave the net while
 # the tree is built and join it afterwards at the tree node whose arrival fits.
+# A tile must clock its insertion delay ahead of the top's registers, earlier
+# than any node near the outer columns, so it gets a buffered feed of its own
+# from an early node.
 
 proc macro_clock_pin {inst} {
   foreach iterm [$inst getITerms] {
@@ -99,27 +102,115 @@ proc attach_macro_clocks {detached} {
   }
   puts "[llength $nodes] nodes of the ungated tree"
 
-  foreach entry $detached {
-    lassign $entry inst pin_name net_name
-    set master [[$inst getMaster] getName]
-    set target [expr {$register_mean - [macro_insertion $master]}]
-    set iterm [$inst findITerm $pin_name]
-    lassign [pin_location $iterm] x y
-
-    # nearest arrival to the target, where each um of wire to the node
-    # counts as 0.5 ps
-    set best {}
-    foreach node $nodes {
-      lassign $node net arrival node_x node_y
-      set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
-      set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $net $arrival $distance]
+  # An SRAM joins the node whose arrival, plus about 0.9 ps a um of wire to
+  # the pin, comes nearest its target, and wire length costs a little more on
+  # its own, so that near nodes win. A tile's feed is taken as 45 ps for each
+  # 50 um. A second pass corrects each target by the error that the first
+  # one measured.
+  set errors {}
+  set feeds {}
+  foreach pass {1 2} {
+    foreach entry $detached {
+      lassign $entry inst pin_name net_name
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set insertion [macro_insertion $master]
+      set target [expr {$register_mean - $insertion}]
+      set iterm [$inst findITerm $pin_name]
+      set aim $target
+      if {$pass == 2} {
+        set error [dict get $errors $name]
+        if {abs($error) <= 10} {
+          continue
+        }
+        set aim [expr {$target - $error}]
+        $iterm disconnect
+        if {[dict exists $feeds $name]} {
+          remove_feed [dict get $feeds $name]
+          dict unset feeds $name
+        }
       }
+      lassign [pin_location $iterm] x y
+      set best {}
+      foreach node $nodes {
+        lassign $node net arrival node_x node_y
+        set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
+        if {$insertion > 0} {
+          set wire [expr {45.0 * ceil($distance / 50.0)}]
+          set cost [expr {abs($arrival + $wire - $aim) + 0.05 * $distance}]
+        } else {
+          set cost [expr {abs($arrival + 0.9 * $distance - $aim) + 0.3 * $distance}]
+        }
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $net $arrival $distance $node_x $node_y]
+        }
+      }
+      lassign $best cost net arrival distance node_x node_y
+      if {$insertion > 0} {
+        dict set feeds $name [build_feed $inst $iterm $net $node_x $node_y]
+      } else {
+        $iterm connect $net
+      }
+      puts [format "pass %d, %s/%s: target %.1f ps, joined %s at %.1f ps, %.1f um away" \
+        $pass $name $pin_name $target [$net getName] $arrival $distance]
     }
-    lassign $best cost net arrival distance
-    $iterm connect $net
-    puts [format "%s/%s: target %.1f ps, joined %s at %.1f ps, %.1f um away" \
-      [$inst getName] $pin_name $target [$net getName] $arrival $distance]
+
+    # arrival at each macro's clock pin with the new wires
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    foreach entry $detached {
+      lassign $entry inst pin_name net_name
+      set target [expr {$register_mean - [macro_insertion [[$inst getMaster] getName]]}]
+      set arrival [clock_arrival_ps [$inst getName]/$pin_name core_clk]
+      if {$arrival eq ""} {
+        error "no clock arrives at [$inst getName]/$pin_name"
+      }
+      dict set errors [$inst getName] [expr {$arrival - $target}]
+      puts [format "pass %d, %s/%s: arrives at %.1f ps, %+.1f ps from its target" \
+        $pass [$inst getName] $pin_name $arrival [expr {$arrival - $target}]]
+    }
+  }
+}
+
+# A chain of clock buffers about 50 um apart, along the spine from the node
+# and then across to the pin, ending next to the pin.
+proc build_feed {inst iterm source x0 y0} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(CTS_FEED_BUF)]
+  lassign [pin_location $iterm] x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {max(1, int(ceil($length / (50.0 * $dbu))))}]
+  regsub -all {[^A-Za-z0-9]+} [$inst getName] _ tag
+  set net $source
+  set created {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {$length * $k / double($count)}]
+    if {$along <= abs($dx)} {
+      set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+    }
+    set buffer [odb::dbInst_create $block $master clkfeed_${tag}_$k]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clkfeed_${tag}_net_$k]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend created $buffer $net
+  }
+  $iterm connect $net
+  return $created
+}
+
+proc remove_feed {created} {
+  foreach {buffer net} $created {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
   }
 }

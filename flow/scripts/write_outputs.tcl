@@ -1,6 +1,5 @@
 source flow/scripts/kit.tcl
 
-read_kit_lef
 read_db $::env(STAGE_IN)
 
 # physical-only cells stay out of the netlist

@@ -43,14 +43,16 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # clock tree
-# The SRAMs and tiles join the tree after it is built, each tile at the node
-# whose arrival leads the top's registers by the tile's own insertion delay.
+# The SRAMs and tiles join the tree after it is built. An SRAM joins the node
+# whose arrival meets the top's registers, and a tile gets a buffered feed
+# from the node that leads them by the tile's own insertion delay.
 export CLOCK_LAYERS = M4-M7
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MACRO_SINKS = fakeram_256x128 eq_tile
+export CTS_FEED_BUF = BUFx12_ASAP7_75t_L
 export MACRO_INSERTION = build/eq_tile/%MASTER%.insertion
 
 # repair margins in ps
@@ -64,6 +66,6 @@ export ECO_HOLD_MARGIN = 5
 export DROUTE_END_ITER = 30
 
 # fill, and the tiles' layouts for the GDS
-export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+export FILL_CELLS = FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_
 export MACRO_GDS = build/eq_tile/eq_tile.gds
 export CTS_MACRO_CLOCK_PORT = clk
