@@ -115,10 +115,9 @@ $(OUT)/$(LEVEL).gds: $(OUT)/6_final.def $(MACRO_GDS)
 	  --output $(OUT)/klayout.lyt --lef-files $(abspath $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)) \
 	  --reference-dir $(abspath $(OUT))
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(abspath $<) \
-	  -rd in_files="$(abspath $(CELL_GDS) $(MACRO_GDS))" -rd seal_file= -rd out_file=$(abspath $@).part \
+	  -rd in_files="$(abspath $(CELL_GDS) $(MACRO_GDS))" -rd seal_file= -rd out_file=$(abspath $@) \
 	  -rd tech_file=$(abspath $(OUT))/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee $(OUT)/logs/7_gds.log
-	mv $@.part $@
 
 # timing views, one corner a session, and the clock insertion delay that the
 # top's tree allows for; CI takes them from the placed block
