@@ -82,7 +82,7 @@ $(OUT)/3_place.odb: $(OUT)/3_1_global.odb $(call hashed,flow/scripts/detail_plac
 .PHONY: cts route final gds views handoff
 cts: $(OUT)/4_cts.odb
 route: $(OUT)/5_2_route.odb
-final: $(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def
+final: $(OUT)/6_final.odb $(OUT)/6_final.spef $(OUT)/6_final.v $(OUT)/6_final.def
 gds: $(OUT)/$(LEVEL).gds
 
 $(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call hashed,flow/scripts/clock_tree.tcl flow/scripts/macro_clocks.tcl) $(STAGE_INPUTS)
@@ -97,8 +97,11 @@ $(OUT)/5_2_route.odb: $(OUT)/5_1_route.odb $(call hashed,flow/scripts/detail_rou
 $(OUT)/5_3_fill.odb: $(OUT)/5_2_route.odb $(call hashed,flow/scripts/fill.tcl) $(STAGE_INPUTS)
 	$(STAGE) flow/scripts/fill.tcl 2>&1 | tee $(OUT)/logs/5_3_fill.log
 
-$(OUT)/6_final.odb: $(OUT)/5_3_fill.odb $(call hashed,flow/scripts/eco.tcl) $(STAGE_INPUTS)
-	$(STAGE) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
+$(OUT)/%.spef: $(OUT)/%.odb $(call hashed,flow/scripts/extract.tcl)
+	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(OUT)/logs/$*_extract.log
+
+$(OUT)/6_final.odb: $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/eco.tcl) $(STAGE_INPUTS)
+	mkdir -p $(OUT)/logs && STAGE_SPEF=$(OUT)/5_3_fill.spef STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
 
 $(OUT)/6_final.v $(OUT)/6_final.def &: $(OUT)/6_final.odb $(call hashed,flow/scripts/write_outputs.tcl)
 	STAGE_IN=$< STAGE_OUT=$(OUT)/6_final $(OPENROAD) flow/scripts/write_outputs.tcl 2>&1 | tee $(OUT)/logs/6_outputs.log
@@ -122,21 +125,22 @@ $(OUT)/$(LEVEL).gds: $(OUT)/6_final.def $(MACRO_GDS)
 # timing views, one corner a session, and the clock insertion delay that the
 # top's tree allows for; CI takes them from the placed block
 ABSTRACT_SOURCE ?= 6_final
+ABSTRACT_SPEF = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(OUT)/6_final.spef)
 views: $(OUT)/$(LEVEL).lef $(foreach corner,slow typical fast,$(OUT)/$(LEVEL)_$(corner).lib) $(OUT)/$(LEVEL).insertion
 abstract: views
 
 $(OUT)/$(LEVEL).lef: $(OUT)/$(ABSTRACT_SOURCE).odb $(call hashed,flow/scripts/abstract.tcl) $(STAGE_INPUTS)
 	STAGE_IN=$< STAGE_OUT=$@ CORNER_VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(OUT)/logs/8_abstract_lef.log
 
-$(OUT)/$(LEVEL)_%.lib: $(OUT)/$(ABSTRACT_SOURCE).odb $(call hashed,flow/scripts/abstract.tcl) $(STAGE_INPUTS)
+$(OUT)/$(LEVEL)_%.lib: $(OUT)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_SPEF) $(call hashed,flow/scripts/abstract.tcl) $(STAGE_INPUTS)
 	STAGE_IN=$< STAGE_OUT=$@ CORNER_VIEW=$* $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(OUT)/logs/8_abstract_$*.log
 
-$(OUT)/$(LEVEL).insertion: $(OUT)/$(ABSTRACT_SOURCE).odb $(call hashed,flow/scripts/abstract.tcl) $(STAGE_INPUTS)
+$(OUT)/$(LEVEL).insertion: $(OUT)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_SPEF) $(call hashed,flow/scripts/abstract.tcl) $(STAGE_INPUTS)
 	STAGE_IN=$< STAGE_OUT=$@ CORNER_VIEW=insertion $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(OUT)/logs/8_insertion.log
 
 # hand-off: layout, views, netlist, parasitics by corner and constraints by mode
 HANDOFF = $(OUT)/handoff
-handoff: $(OUT)/$(LEVEL).gds views $(OUT)/6_final.v
+handoff: $(OUT)/$(LEVEL).gds views $(OUT)/6_final.v $(OUT)/6_final.spef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(OUT)/$(LEVEL).gds $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_slow.lib $(OUT)/$(LEVEL)_typical.lib $(OUT)/$(LEVEL)_fast.lib $(HANDOFF)/
 	cp $(OUT)/6_final.v $(HANDOFF)/$(LEVEL).v

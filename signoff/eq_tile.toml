@@ -36,3 +36,8 @@ input_ns = [0.0, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# merged registers
+[[retimed]]
+registers = ["u_ctrl.stage_phase*", "g_lane*.u_lane.load*"]
+reason = "synthesis merges registers that always hold equal values and keeps one name, here low bits of the controller's stage phases and the lanes' load flags, so these RTL names have no partner in the netlist"

@@ -49,6 +49,9 @@ export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 
+# the repair round puts a buffer on every port that meets logic directly
+export PORT_BUF = BUFx2_ASAP7_75t_L
+
 # detailed routing
 export DROUTE_END_ITER = 64
 

@@ -51,7 +51,11 @@ report_worst_slack -min -digits 1
 
 # setup first, then hold with the margin that routing and flat timing take
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 85
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 85 -max_buffer_percent 20
+# a hold repair that reaches its buffer limit keeps what it inserted, and the
+# misses it leaves stand in the report below
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 85 -max_buffer_percent 20} message]} {
+  puts "hold repair stopped: $message"
+}
 global_connect
 detailed_placement
 optimize_mirroring

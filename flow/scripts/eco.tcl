@@ -7,20 +7,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
-set spef [file rootname $::env(STAGE_OUT)].spef
 set fillers {}
 foreach vt $vt_tags {
   foreach cell $::env(FILL_CELLS) {
     lappend fillers ${cell}$vt
-  }
-}
-
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
   }
 }
 
@@ -33,29 +23,56 @@ proc cell_states {} {
   return $states
 }
 
-extract $spef
+# signal ports whose net reaches a cell other than a buffer
+proc unbuffered_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# slack on the extracted parasitics of the routed stage
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_SPEF)
+}
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "extracted: worst setup %.1f ps, worst hold %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+set ports [unbuffered_ports]
+puts "[llength $ports] ports without a buffer: [lmap port $ports {$port getName}]"
 
 # markers that detailed routing left
-set markers 0
-set drc_report $reports/5_2_route_drc.rpt
-if {[file exists $drc_report]} {
-  set markers [regexp -all -line {^violation type} [read [open $drc_report]]]
-}
+set markers [regexp -all -line {^violation type} [read [open $reports/5_2_route_drc.rpt]]]
 puts "detailed routing left $markers markers"
 
-# One repair round on extracted parasitics, where slack is missing or markers
-# are left. The wires of every net whose pins moved are removed and routed again.
-if {$setup < 0 || $hold < 0 || $markers > 0} {
+# One repair round on extracted parasitics, where slack is missing, markers
+# are left or a port has no buffer of its own. The wires of every net whose pins moved are removed and routed again.
+if {$setup < 0 || $hold < 0 || $markers > 0 || [llength $ports]} {
   remove_fillers
   set before [cell_states]
   global_route -start_incremental
+  set index 0
+  foreach port $ports {
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(PORT_BUF) \
+      -buffer_name portbuf_$index -net_name portbuf_net_$index
+    incr index
+  }
   if {$setup < 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
   }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 90 -max_buffer_percent 5
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 90 -max_buffer_percent 5} message]} {
+    puts "hold repair stopped: $message"
+  }
   detailed_placement
   set after [cell_states]
 
@@ -89,19 +106,6 @@ if {$setup < 0 || $hold < 0 || $markers > 0} {
   global_connect
   check_placement -verbose
   check_supplies
-  extract $spef
 }
-
-# final timing on extracted parasitics, both corners
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/6_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/6_hold.rpt
-report_clock_skew -digits 1 > $reports/6_skew.rpt
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
 
 save_stage $::env(STAGE_OUT)

@@ -20,7 +20,11 @@ global_route -congestion_iterations 100 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 85
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 85 -max_buffer_percent 20
+# a hold repair that reaches its buffer limit keeps what it inserted, and the
+# misses it leaves stand in the report below
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 85 -max_buffer_percent 20} message]} {
+  puts "hold repair stopped: $message"
+}
 global_route -start_incremental
 global_connect
 detailed_placement

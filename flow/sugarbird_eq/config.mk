@@ -47,7 +47,10 @@ export MAX_ROUTING_LAYER = M7
 # whose arrival meets the top's registers, and a tile gets a buffered feed
 # from the node that leads them by the tile's own insertion delay.
 export CLOCK_LAYERS = M4-M7
-export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
+# Every gated net takes the root buffer too, and an ICGx1 driving a BUFx24
+# took 204 ps at the slow corner, which left the bus edge registers 175 ps
+# short of hold against their port budget.
+export CTS_ROOT_BUF = BUFx4_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
@@ -59,6 +62,9 @@ export MACRO_INSERTION = build/eq_tile/%MASTER%.insertion
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
+
+# the repair round puts a buffer on every port that meets logic directly
+export PORT_BUF = BUFx2_ASAP7_75t_L
 
 # detailed routing
 # The last few markers can hold the router for dozens of rounds of a minute
