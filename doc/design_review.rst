@@ -103,8 +103,10 @@ no run covers yet names the run that will.
        energies share the product wires, which brings the worst crossing to
        about 750 wires. The spine is 100 µm tall, which leaves 8 µm of
        full-stack routing above and below every SRAM.
-     - No run yet. The top's first global route will cover it, with its
-       overflow and congestion map in its run record.
+     - Run groute-top-1: the top's global route ends with no overflow on
+       any layer (M6 at 22% of its tracks). With no overflowed gcell no
+       congestion map is written, and the run record keeps the router's
+       table by layer. The usage over each SRAM alone was not measured.
    * - DR-8
      - A row's eight P1 products are spread over the lanes, so u needs a sum
        across the lanes before write port 0 and the energy. With those stages

@@ -20,3 +20,14 @@ place-top-4,sugarbird_eq,detailed placement,-326.7,-63484.0,-7.4,,,77312,69260,4
 place-5,eq_tile,detailed placement,38.1,0.0,-7.3,,,3868,28260,0d478b7 RTL; f61ec66 flow with repair_timing at placement (nothing to repair); views for place-top-5
 synth-top-4,sugarbird_eq,synthesis,,,,,,,50376,258238c RTL; 48433 cells by the size check (at most 54000); eq_recursion 19299
 place-top-5,sugarbird_eq,detailed placement,2.3,0.0,-7.4,,,77073,65499,258238c RTL and f61ec66 flow on the views of place-5; before repair_timing -87.2 ps at 154 endpoints; area and cells with the 16 macros
+cts-tile-1,eq_tile,clock tree,12.6,0.0,8.8,,,4121,,40ffcfe flow on place-5; 2179 hold buffers; both corners in one session
+groute-tile-1,eq_tile,global route,7.6,0.0,7.4,,,4122,,40ffcfe flow; 21 hold buffers; overflow not printed (global_route without -verbose)
+route-tile-1,eq_tile,detailed route,,,,,0,,,failed: clean after 39 rounds (78 min) but filler placement stopped (DPL-0050 no RVT fillers) and the routed database was not saved
+cts-top-1,sugarbird_eq,clock tree,-2147.6,,,,,,,stopped by hand: trial on the placed tile's views; macros joined behind clock gates; tile clock pin of 886 fF
+cts-top-2,sugarbird_eq,clock tree,-157.1,,-138.1,,,,,stopped by hand before repair: macro nodes by arrival and 0.5 ps/um; tile clocks up to 91 ps of wire late
+cts-top-3,sugarbird_eq,clock tree,,,,,,,,failed: arrivals read before the timer was updated (no clock arrives at an SRAM pin)
+cts-top-4,sugarbird_eq,clock tree,-292.0,,-179.4,,,,,stopped by hand before repair: tiles left on the net; the tree builder ignored their insertion delay
+cts-top-5,sugarbird_eq,clock tree,-128.5,,-97.8,,,,,failed: hold repair reached its buffer limit (RSZ-0060) after 13419 buffers; tiles on buffered feeds
+cts-top-6,sugarbird_eq,clock tree,-153.0,,-118.9,,,,,9e1fd16 flow; BUFx4 roots; 13417 hold buffers kept at the buffer limit; bus edge registers 180 ps late
+groute-top-1,sugarbird_eq,global route,-178.2,-46826.4,,0,,,,9e1fd16 flow; no overflow on any layer (18.1% of tracks); first run stopped by hand in hold repair after 25 min
+signoff-tile-1,eq_tile,sign-off,2.5,,5.8,,15737,4097,30099,6e761b6 flow; SIGNOFF FAIL: 11355 router markers from patches that extraction dropped; 8 unbuffered ports; rtl on merged registers; 2 M2 wires missing from the GDS

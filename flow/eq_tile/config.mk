@@ -48,6 +48,7 @@ export CTS_CLUSTER_DIAMETER = 40
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
+export ROUTE_HOLD_REPAIR = 1
 
 # the repair round puts a buffer on every port that meets logic directly
 export PORT_BUF = BUFx2_ASAP7_75t_L

@@ -22,8 +22,10 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 85
 # a hold repair that reaches its buffer limit keeps what it inserted, and the
 # misses it leaves stand in the report below
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 85 -max_buffer_percent 20} message]} {
-  puts "hold repair stopped: $message"
+if {$::env(ROUTE_HOLD_REPAIR)} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 85 -max_buffer_percent 20} message]} {
+    puts "hold repair stopped: $message"
+  }
 }
 global_route -start_incremental
 global_connect

@@ -62,6 +62,10 @@ export MACRO_INSERTION = build/eq_tile/%MASTER%.insertion
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
+# Hold repair on global-route parasitics ran 25 minutes at the top without
+# ending its first pass, so the top repairs hold after the tree and in the
+# repair round only.
+export ROUTE_HOLD_REPAIR = 0
 
 # the repair round puts a buffer on every port that meets logic directly
 export PORT_BUF = BUFx2_ASAP7_75t_L
