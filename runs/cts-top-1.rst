@@ -94,3 +94,44 @@ enable in a feeder (-166.3 ps) rather than a tile boundary.
      - -22.8
      - -12.0
      - +96.7
+
+The run with the feeds (cts-top-5) then stopped in hold repair, which had
+inserted 13,419 buffers and reached its limit of 20% of the cells::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The worst hold path ran from bus_in_lo_valid into u_bus_west_lo at the slow
+corner, -175.3 ps before repair. The port's budget counts from the mean
+register arrival, and the edge register's clock came 180 ps later, partly
+because every gated net's root was a BUFx24 that its ICGx1 drove in 204 ps.
+With BUFx4 roots the gate took 36 ps, and a hold repair that reaches its
+limit now keeps what it inserted (cts-top-6). The edge registers still
+clock late through the tree's long leaf wires to the die edge (136 ps in
+the last buffer), which leaves -118.9 ps of hold after 13,417 buffers and
+-153.0 ps of setup in the recursion unit. These stand as the top's open
+clock-tree items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup before repair
+     - Hold before repair
+     - Setup after repair
+     - Hold after repair
+   * - cts-top-4, tiles balanced by the tree builder
+     - -292.0 ps
+     - -179.4 ps
+     - not run
+     - not run
+   * - cts-top-5, tile feeds, BUFx24 roots
+     - -166.3 ps
+     - -175.3 ps
+     - -128.5 ps
+     - -97.8 ps (stopped at the buffer limit)
+   * - cts-top-6, tile feeds, BUFx4 roots
+     - -207.3 ps
+     - -196.4 ps
+     - -153.0 ps
+     - -118.9 ps (kept at the buffer limit)
