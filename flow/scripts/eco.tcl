@@ -50,6 +50,9 @@ set hold [sta::worst_slack_cmd min]
 puts [format "extracted: worst setup %.1f ps, worst hold %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 set ports [unbuffered_ports]
 puts "[llength $ports] ports without a buffer: [lmap port $ports {$port getName}]"
+if {!$::env(ECO_PORT_BUFFERS)} {
+  set ports {}
+}
 
 # markers that detailed routing left
 set markers [regexp -all -line {^violation type} [read [open $reports/5_2_route_drc.rpt]]]

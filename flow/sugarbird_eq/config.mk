@@ -67,7 +67,10 @@ export ECO_HOLD_MARGIN = 5
 # repair round only.
 export ROUTE_HOLD_REPAIR = 0
 
-# the repair round puts a buffer on every port that meets logic directly
+# The repair round can put a buffer on every port that meets logic directly.
+# On the routed tile that took 364 buffers, and rerouting the 1,193 nets
+# that they moved stalled at 314 markers after three rounds, so it is off.
+export ECO_PORT_BUFFERS = 0
 export PORT_BUF = BUFx2_ASAP7_75t_L
 
 # detailed routing
