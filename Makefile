@@ -66,7 +66,7 @@ check-floorplan:
 	$(STAGES) LEVEL=eq_tile check-floorplan check-floorplan-cases check-flow-cases
 	$(STAGES) LEVEL=sugarbird_eq check-floorplan check-floorplan-cases check-flow-cases
 
-# CI: the model's tests, both benches with mutants, the tile through global
+# CI: the model's tests, both benches with coverage and mutants, the tile through global
 # placement with its checks, the top through macro placement on the tile's
 # views, and early sign-off of both levels
 ci:
@@ -76,10 +76,10 @@ ci-model:
 	python3 -m pytest -q tests/model
 
 ci-tile-signoff:
-	signoff run signoff/eq_tile.toml --only lock,design,bench,mutants -j 2
+	signoff run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants -j 2
 
 ci-top-signoff:
-	signoff run signoff/sugarbird_eq.toml --only lock,design,bench,mutants -j 2
+	signoff run signoff/sugarbird_eq.toml --only lock,design,bench,coverage,mutants -j 2
 
 ci-tile:
 	$(STAGES) LEVEL=eq_tile THREADS=4 build/eq_tile/3_1_global.odb

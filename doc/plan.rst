@@ -848,3 +848,11 @@ grid, static IR drop, DRC and LVS. The project's own scripts cover the rest.
 
 Of these, only the floorplan check has been written so far, and it has not yet
 run on a placed top.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 258238c, the RTL from which both levels are
+built and signed off. Coverage is measured from the freeze on, in every CI
+run. A later change to ``rtl/`` needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit.

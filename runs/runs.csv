@@ -31,3 +31,5 @@ cts-top-5,sugarbird_eq,clock tree,-128.5,,-97.8,,,,,failed: hold repair reached 
 cts-top-6,sugarbird_eq,clock tree,-153.0,,-118.9,,,,,9e1fd16 flow; BUFx4 roots; 13417 hold buffers kept at the buffer limit; bus edge registers 180 ps late
 groute-top-1,sugarbird_eq,global route,-178.2,-46826.4,,0,,,,9e1fd16 flow; no overflow on any layer (18.1% of tracks); first run stopped by hand in hold repair after 25 min
 signoff-tile-1,eq_tile,sign-off,2.5,,5.8,,15737,4097,30099,6e761b6 flow; SIGNOFF FAIL: 11355 router markers from patches that extraction dropped; 8 unbuffered ports; rtl on merged registers; 2 M2 wires missing from the GDS
+eco-tile-1,eq_tile,repair round,,,,,314,,,stopped by hand: 364 port buffers; rerouting 1193 nets stalled at 314 markers after three rounds
+signoff-tile-2,eq_tile,sign-off,2.5,,5.8,,0,4097,30099,eb1bc5c flow; SIGNOFF OPEN once its stale pending rows were removed: port_buffers (8 ports) alone

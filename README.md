@@ -2,50 +2,59 @@
 
 sugarbird-EQ is the uplink MIMO equalizer of a 64-antenna radio-unit baseband chip. It solves each resource element for eight layers with three conjugate-gradient iterations, bit-exact to its reference model. It is built in ASAP7 for a 943 ps core clock as eight hardened eq_tile blocks (three lanes each) around a spine of eight 256x128 SRAMs in the top level sugarbird_eq.
 
-![sugarbird_eq after placement](runs/img/sugarbird_eq_placed.png)
+![eq_tile after routing](runs/img/eq_tile_routed.png)
 
-The top after detailed placement: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine (red the recursion unit, yellow the adder tree and column hubs, teal the feeders and channel port, lavender the sample and result buffers, scheduler and registers). The tile is in `runs/img/eq_tile_placed.png` (blue the lanes, orange the register file, green the lane sum and energy, purple the bus stages and row buffer).
+The routed tile (run signoff-tile-2), metal 2 to 6 from its GDS. The top after detailed placement is in `runs/img/sugarbird_eq_placed.png`: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine.
 
-The design is not signed off. Both levels are synthesized, floorplanned, given a power grid and scan flops, and placed; no clock tree, routing or GDS exists yet.
+The design is not signed off. The tile is routed, streamed to GDS and run through every sign-off group, with one item open. The top has its clock tree and global route, and its detailed routing, GDS and full sign-off run are not finished.
 
 ## Targets and results
 
-Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 28 ps setup uncertainty, placement parasitics and ideal clocks. SRAM arcs come from the kit's typical-only model and are estimates.
+Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% derates, extracted parasitics and propagated clocks. Flow figures name their stage. SRAM arcs come from the kit's typical-only model and are estimates.
 
 | Figure | Target | Measured | Commit and run |
 |---|---|---|---|
-| worst setup slack, eq_tile placed, func | no worse than -47 ps (5% of 943 ps) | +38.1 ps | 0d478b7 RTL and f61ec66 flow, run place-5 |
-| worst setup slack, sugarbird_eq placed, func | no worse than -47 ps | +2.3 ps (eq_tile by its placed views) | 258238c, run place-top-5 |
-| setup and hold at sign-off, modes func and shift, slow and fast corners | met | not run (no clock tree or routing) | none |
-| element interval × LANES | at most 448 cycles | 144 × 3 = 432 | 258238c, top bench test=workload |
-| element interval at LANES = 4 | at most 112 cycles | 96 | 258238c, top bench built at LANES = 4 by hand, not in CI |
-| fusion-loop latency | at most 32 cycles | 30 by the schedule (assertion fusion_loop_in_slot in every top run); not printed by a run | 258238c, doc/tile.rst |
-| placed cells of one tile | about 27,000 | 27,400 (28,260 with well taps) | run place-5 |
+| worst setup slack, eq_tile, func and shift, SS and FF | not negative | +2.5 ps (func, SS) | eb1bc5c, run signoff-tile-2 |
+| worst hold slack, eq_tile, both modes and corners | not negative | +5.8 ps (FF) | eb1bc5c, run signoff-tile-2 |
+| clock skew / latency / clock-pin slew, eq_tile | skew at most 80 ps; slew at most 60 ps | 53.7 ps / 269.9 ps / 50.3 ps | eb1bc5c, run signoff-tile-2 |
+| port skew, eq_tile | within 5% of the period or 30 ps | 23.6 ps | eb1bc5c, run signoff-tile-2 |
+| static IR drop, eq_tile | at most 0.75% | 0.32% (2.2 mV) | eb1bc5c, run signoff-tile-2 |
+| power, eq_tile, test=mf | reported | 12.72 mW | eb1bc5c, run signoff-tile-2 |
+| placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,099 with clock, hold and port buffers; 61.4% routed | eb1bc5c, run signoff-tile-2 |
+| router markers, DRC and LVS, eq_tile | none | none (13,430 DRC markers in classes that stock blocks break too, not judged) | eb1bc5c, run signoff-tile-2 |
+| sign-off verdict, eq_tile | SIGNOFF PASS | OPEN: port_buffers alone (8 ports without a buffer) | eb1bc5c, run signoff-tile-2 |
+| worst setup / hold slack, sugarbird_eq after its tree (flow, slow and fast corners, placement parasitics) | not negative | -153.0 ps / -118.9 ps | 9e1fd16, run cts-top-6 |
+| global-route overflow, sugarbird_eq | none | none on any layer, 18.1% of tracks | 9e1fd16, run groute-top-1 |
+| sign-off verdict, sugarbird_eq | SIGNOFF PASS | not run (detailed routing not finished) | none |
+| element interval × LANES | at most 448 cycles | 144 × 3 = 432 | top bench test=workload, in every CI run |
+| fusion-loop latency | at most 32 cycles | 30 cycles in every one of 817 loops over the 12 top runs | scripts/sim.mk check-fusion-latency on the RTL at e4eee22 |
+| register-file cell area | reported | 929.8 µm² | eb1bc5c, scripts/checks.mk on the routed tile |
+| register-file worst read / write slack | reported, not negative | setup SS +76.6 / +342.4 ps, FF +437.2 / +633.6 ps; hold SS +122.7 / +46.7 ps, FF +54.9 / +17.7 ps | eb1bc5c, scripts/checks.mk on the routed tile, run signoff-tile-2 |
+| clock skew across levels | at most 100 ps | not measured (flat timing needs the routed top) | none |
+| tile clock pins against their targets at the top | reported | six tiles within 41 ps, tile 4 +63 ps, tile 7 +76 ps | 9e1fd16, run cts-top-6 |
+| SLVT share of cells | at most 25% | 0%: routed tile 9,140 LVT and 20,959 RVT; top 0 of 50,360 after floorplan | scripts/checks.mk |
+| static IR drop, sugarbird_eq | at most 2.25% | not run | none |
 | cells of the top's own logic (sign-off size check) | at most 54,000 (1.5 × 36,000) | 48,433 (plan estimate 18,000) | 258238c, run synth-top-4 |
-| tile utilization | 58% | 58.0% of a 116.262 × 57.780 µm core | run place-5 |
 | die of sugarbird_eq | derived from the tile | 517.698 × 227.070 µm | run place-top-1 |
-| register-file cell area | reported | 929.1 µm², 6,425 cells (placed) | run place-4 |
-| register-file worst read / write slack | reported, not negative | +134.6 / +372.9 ps at the slow corner; fast corner not run | run place-4 |
-| clock skew within a tile / across levels | at most 80 / 100 ps | not run (no clock tree) | none |
-| SLVT share of cells | at most 25% | 0% (LVT and RVT only) | flow settings, run synth-vt |
-| static IR drop, tile / top | at most 0.75% / 2.25% | not run | none |
-| benches on RTL, both levels | pass | pass: top 12 runs, tile 9 runs | be0e403, `.ci/run` in a clean clone with an empty HOME (19 min 44 s) |
-| mutants, both levels | 26 of 30 and 14 of 20 caught | tile 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | be0e403, `.ci/run` in a clean clone |
-| sign-off verdict, eq_tile and sugarbird_eq | SIGNOFF PASS | not run in full | none |
+| benches on RTL, both levels | pass | top 12 runs, tile 9 runs | CI |
+| coverage, both levels | 90% of lines and branches | 100% and 100% at both levels (three exclusions at the top) | 341cc69, signoff --only coverage |
+| mutants, both levels | 26 of 30 and 14 of 20 caught | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | e4eee22, signoff --only mutants |
+| scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages on the final netlist; top: 37 chains on its placed netlist | eb1bc5c, scripts/sim.mk; the top's final netlist not yet run |
+| four-state reset simulation | no control output unknown after reset | pass: tile on its final netlist, top on its placed netlist | eb1bc5c, scripts/sim.mk; the top's final netlist not yet run |
 
-Runs are listed in `runs/runs.csv`, and each run that decided something has a record in `runs/`.
+Runs are listed in `runs/runs.csv`, each run that decided something has a record in `runs/`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 ## Status
 
-Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutant runs, the constraints for both modes, and the flow through detailed placement at both levels with scan chains, the floorplan check and early sign-off in CI.
+RTL freeze is declared at commit 258238c (doc/plan.rst, RTL freeze): a later RTL change needs a reason from a sign-off report, a review finding or a failing test.
+
+Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at the tile. The tile passes every sign-off group but electrical, and the project's scan, four-state, register-file and outline checks on its final layout.
 
 Open, with figures in `signoff/pending`:
 
-- Hold and the fast corner, which wait for the clock tree (placed hold slack with ideal clocks is -7.4 ps at the top and -7.3 ps in the tile).
-- Clock trees, routing, GDS, the hand-off views and the full sign-off runs of both levels.
-- The project's own scripts for scan shift simulation, four-state simulation, flat timing, skew and IR drop.
-- Coverage, which is measured from RTL freeze on.
-- Three top-level mutants survive, within the bars but without a test yet: a feeder's row_valid stuck at 1 (the tile takes every row fresh in its own cycle, so no port shows it), the core reset's hold count shortened from 15 to 7 cycles (no limit on it is specified), and one bit of the phase compare that decodes alpha_factor_load in eq_recursion (survivor 27, new with the re-pipelined unit).
+- eq_tile: 8 ports meet logic with no buffer between (port_buffers). Buffering them in the repair round stalled the reroute (run eco-tile-1), so the ports get their buffers before routing in the next pass.
+- sugarbird_eq: detailed routing, the repair round, the GDS and the full sign-off run are not finished at this commit. After its tree the top misses setup by 153 ps in eq_recursion and hold by 119 ps at the west bus edge (run cts-top-6): the edge registers clock about 180 ps after the mean arrival through long leaf wires, and two tiles join their feeds 63 and 76 ps late (run cts-top-6). The top's static IR run, flat timing across the levels and skew across levels wait for its routed database.
+- Two top-level mutants survive within the bars: a feeder's row_valid stuck at 1 and one bit of the phase compare behind alpha_factor_load in eq_recursion (survivor 27). A cycle-by-cycle comparison of the original and each mutant over all 12 top runs showed no output change, and neither can change an output, since the row register reloads the value it holds and the compare is always true where it is used. The tool could not prove them equivalent.
 - The top's own logic is about three times the 18,000 cells of the first estimate (see `doc/plan.rst`, Top logic).
 
 ## Commands
@@ -54,21 +63,28 @@ Open, with figures in `signoff/pending`:
 make ci                       # what CI runs: model tests, benches with mutants, the tile
                               # through global placement with its checks, the top through
                               # pin placement, and early sign-off of both levels
+make signoff                  # both levels from this checkout to GDS and hand-off views,
+                              # signoff run of each in full (figures recorded), then the
+                              # project's own checks; several hours
+make tile                     # eq_tile to GDS, views and hand-off files in build/eq_tile/handoff
+make top                      # the tile, then sugarbird_eq to GDS and hand-off files
+make placed                   # both levels through detailed placement only
+make own-checks               # floorplan, scan shift, four-state, fusion-loop, flat timing,
+                              # outline, Vt, register-file and bump checks on the final layouts
 make bench                    # top and tile testbenches on RTL
 make synth LEVEL=eq_tile      # synthesis of one level (eq_tile or sugarbird_eq)
-make tile                     # eq_tile through detailed placement and its abstract views
-make top                      # both levels through detailed placement
 make check-floorplan          # floorplan and scan check of both placed levels, with its damaged cases
 make early                    # early sign-off of the placed tile and the synthesized top
 make pictures                 # layout pictures of both placed levels into runs/img
 ```
 
-Stages follow the content of their inputs, so a fresh checkout over a kept build folder rebuilds only what changed. `build/` may be a link to a folder elsewhere.
+Stages follow the content of their inputs, so a fresh checkout over a kept build folder rebuilds only what changed. `build/` may be a link to a folder elsewhere. The hand-off views of a level are its GDS, abstract LEF, Liberty at the slow, typical and fast corners (each written in a session of its own, from the functional SDC without the clock's driving cell), final netlist, SPEF for each corner (ASAP7 has one set of RC rules, so the three are the same extraction) and the SDC of each mode.
 
 ## Tools
 
 - `signoff`, the installed sign-off command, which the project needs and does not provide
 - OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
 - Yosys with its built-in read_slang
-- Verilator
+- Verilator and Icarus Verilog
+- KLayout, for the GDS
 - Python 3 with pytest (CI installs pytest)
