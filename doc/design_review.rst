@@ -93,7 +93,9 @@ no run covers yet names the run that will.
        its clock pin away from the spine (damaged case
        sugarbird_eq_upper_tile_mirrored). It passed on the placed top of
        run place-top-5 and failed as expected on the damaged case. CI runs
-       it on the tile only, because CI does not place the top.
+       it on the tile only, because CI does not place the top. It also
+       passes on the routed tile of run signoff-tile-2, with its damaged
+       cases failing there; the routed top is not checked yet.
    * - DR-7
      - Over an SRAM only M6 routes horizontally. About 1,184 wires crossed the
        eastern SRAM of column 1 toward the centre, against about 1,385 usable

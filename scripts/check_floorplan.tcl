@@ -207,11 +207,15 @@ proc check_chains {chains} {
   }
 }
 
-# placed standard cells, taps included, over the core
+# placed standard cells, taps included, over the core; fillers and decaps
+# of a routed layout are left out
 proc utilization {} {
   set area 0
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
     if {[$master isCore] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
