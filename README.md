@@ -20,7 +20,7 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | port skew, eq_tile | within 5% of the period or 30 ps | 23.6 ps | eb1bc5c, run signoff-tile-2 |
 | static IR drop, eq_tile | at most 0.75% | 0.32% (2.2 mV) | eb1bc5c, run signoff-tile-2 |
 | power, eq_tile, test=mf | reported | 12.72 mW | eb1bc5c, run signoff-tile-2 |
-| placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,099 with clock, hold and port buffers; 61.4% routed | eb1bc5c, run signoff-tile-2 |
+| placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,099 with clock and hold buffers; 61.4% routed | eb1bc5c, run signoff-tile-2 |
 | router markers, DRC and LVS, eq_tile | none | none (13,430 DRC markers in classes that stock blocks break too, not judged) | eb1bc5c, run signoff-tile-2 |
 | sign-off verdict, eq_tile | SIGNOFF PASS | OPEN: port_buffers alone (8 ports without a buffer) | eb1bc5c, run signoff-tile-2 |
 | worst setup / hold slack, sugarbird_eq after its tree (flow, slow and fast corners, placement parasitics) | not negative | -153.0 ps / -118.9 ps | 9e1fd16, run cts-top-6 |
@@ -48,13 +48,13 @@ Runs are listed in `runs/runs.csv`, each run that decided something has a record
 
 RTL freeze is declared at commit 258238c (doc/plan.rst, RTL freeze): a later RTL change needs a reason from a sign-off report, a review finding or a failing test.
 
-Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at the tile. The tile passes every sign-off group but electrical, and the project's scan, four-state, register-file and outline checks on its final layout.
+Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at the tile. The tile passes every sign-off group but electrical, and the project's floorplan, scan, four-state, register-file and outline checks on its final layout.
 
 Open, with figures in `signoff/pending`:
 
 - eq_tile: 8 ports meet logic with no buffer between (port_buffers). Buffering them in the repair round stalled the reroute (run eco-tile-1), so the ports get their buffers before routing in the next pass.
 - sugarbird_eq: detailed routing, the repair round, the GDS and the full sign-off run are not finished at this commit. After its tree the top misses setup by 153 ps in eq_recursion and hold by 119 ps at the west bus edge (run cts-top-6): the edge registers clock about 180 ps after the mean arrival through long leaf wires, and two tiles join their feeds 63 and 76 ps late (run cts-top-6). The top's static IR run, flat timing across the levels and skew across levels wait for its routed database.
-- Two top-level mutants survive within the bars: a feeder's row_valid stuck at 1 and one bit of the phase compare behind alpha_factor_load in eq_recursion (survivor 27). A cycle-by-cycle comparison of the original and each mutant over all 12 top runs showed no output change, and neither can change an output, since the row register reloads the value it holds and the compare is always true where it is used. The tool could not prove them equivalent.
+- Two top-level mutants survive within the bars: a feeder's row_valid stuck at 1 and one bit of the phase compare behind alpha_factor_load in eq_recursion (survivor 27). A cycle-by-cycle comparison of the original and each mutant over all 12 top runs, in a scratch bench that is not part of the repository, showed no output change, and neither can change an output, since the row register reloads the value it holds and the compare is always true where it is used. The tool could not prove them equivalent.
 - The top's own logic is about three times the 18,000 cells of the first estimate (see `doc/plan.rst`, Top logic).
 
 ## Commands
