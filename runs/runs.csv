@@ -33,3 +33,4 @@ groute-top-1,sugarbird_eq,global route,-178.2,-46826.4,,0,,,,9e1fd16 flow; no ov
 signoff-tile-1,eq_tile,sign-off,2.5,,5.8,,15737,4097,30099,6e761b6 flow; SIGNOFF FAIL: 11355 router markers from patches that extraction dropped; 8 unbuffered ports; rtl on merged registers; 2 M2 wires missing from the GDS
 eco-tile-1,eq_tile,repair round,,,,,314,,,stopped by hand: 364 port buffers; rerouting 1193 nets stalled at 314 markers after three rounds
 signoff-tile-2,eq_tile,sign-off,2.5,,5.8,,0,4097,30099,eb1bc5c flow; SIGNOFF OPEN once its stale pending rows were removed: port_buffers (8 ports) alone
+route-top-1,sugarbird_eq,detailed route,-143.6,,-88.4,,3,,,02c39e1 flow; 30 rounds in 149 min; 782321 um of wire; repair round stopped on a configuration variable that its make did not have

@@ -6,7 +6,7 @@ sugarbird-EQ is the uplink MIMO equalizer of a 64-antenna radio-unit baseband ch
 
 The routed tile (run signoff-tile-2), metal 2 to 6 from its GDS. The top after detailed placement is in `runs/img/sugarbird_eq_placed.png`: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine.
 
-The design is not signed off. The tile is routed, streamed to GDS and run through every sign-off group, with one item open. The top has its clock tree and global route, and its detailed routing, GDS and full sign-off run are not finished.
+The design is not signed off. The tile is routed, streamed to GDS and run through every sign-off group, with one item open. The top is routed with three markers left, and its repair round, GDS and full sign-off run are not done.
 
 ## Targets and results
 
@@ -25,7 +25,8 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | sign-off verdict, eq_tile | SIGNOFF PASS | OPEN: port_buffers alone (8 ports without a buffer) | eb1bc5c, run signoff-tile-2 |
 | worst setup / hold slack, sugarbird_eq after its tree (flow, slow and fast corners, placement parasitics) | not negative | -153.0 ps / -118.9 ps | 9e1fd16, run cts-top-6 |
 | global-route overflow, sugarbird_eq | none | none on any layer, 18.1% of tracks | 9e1fd16, run groute-top-1 |
-| sign-off verdict, sugarbird_eq | SIGNOFF PASS | not run (detailed routing not finished) | none |
+| routing markers and extracted slack, sugarbird_eq (flow, before its repair round) | none; not negative | 3 Metal Spacing markers after 30 rounds; setup -143.6 ps, hold -88.4 ps | 02c39e1, run route-top-1 |
+| sign-off verdict, sugarbird_eq | SIGNOFF PASS | not run (no repair round or GDS yet) | none |
 | element interval × LANES | at most 448 cycles | 144 × 3 = 432 | top bench test=workload, in every CI run |
 | fusion-loop latency | at most 32 cycles | 30 cycles in every one of 817 loops over the 12 top runs | scripts/sim.mk check-fusion-latency on the RTL at e4eee22 |
 | register-file cell area | reported | 929.8 µm² | eb1bc5c, scripts/checks.mk on the routed tile |
@@ -53,7 +54,7 @@ Closed: the specification (`doc/`), the bit-exact reference model and its genera
 Open, with figures in `signoff/pending`:
 
 - eq_tile: 8 ports meet logic with no buffer between (port_buffers). Buffering them in the repair round stalled the reroute (run eco-tile-1), so the ports get their buffers before routing in the next pass.
-- sugarbird_eq: detailed routing, the repair round, the GDS and the full sign-off run are not finished at this commit. After its tree the top misses setup by 153 ps in eq_recursion and hold by 119 ps at the west bus edge (run cts-top-6): the edge registers clock about 180 ps after the mean arrival through long leaf wires, and two tiles join their feeds 63 and 76 ps late (run cts-top-6). The top's static IR run, flat timing across the levels and skew across levels wait for its routed database.
+- sugarbird_eq: detailed routing left 3 markers (run route-top-1); the repair round, the GDS and the full sign-off run are not done. After its tree the top misses setup by 153 ps in eq_recursion and hold by 119 ps at the west bus edge (run cts-top-6): the edge registers clock about 180 ps after the mean arrival through long leaf wires, and two tiles join their feeds 63 and 76 ps late (run cts-top-6). The top's static IR run, flat timing across the levels and skew across levels wait for its routed database.
 - Two top-level mutants survive within the bars: a feeder's row_valid stuck at 1 and one bit of the phase compare behind alpha_factor_load in eq_recursion (survivor 27). A cycle-by-cycle comparison of the original and each mutant over all 12 top runs, in a scratch bench that is not part of the repository, showed no output change, and neither can change an output, since the row register reloads the value it holds and the compare is always true where it is used. The tool could not prove them equivalent.
 - The top's own logic is about three times the 18,000 cells of the first estimate (see `doc/plan.rst`, Top logic).
 
