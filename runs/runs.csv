@@ -34,3 +34,4 @@ signoff-tile-1,eq_tile,sign-off,2.5,,5.8,,15737,4097,30099,6e761b6 flow; SIGNOFF
 eco-tile-1,eq_tile,repair round,,,,,314,,,stopped by hand: 364 port buffers; rerouting 1193 nets stalled at 314 markers after three rounds
 signoff-tile-2,eq_tile,sign-off,2.5,,5.8,,0,4097,30099,eb1bc5c flow; SIGNOFF OPEN once its stale pending rows were removed: port_buffers (8 ports) alone
 route-top-1,sugarbird_eq,detailed route,-143.6,,-88.4,,3,,,02c39e1 flow; 30 rounds in 149 min; 782321 um of wire; repair round stopped on a configuration variable that its make did not have
+cts-top-7,sugarbird_eq,clock tree (trial; stopped before repair),-135.4,-12666.9,-149.8,,,,,trial C of the balanced tree: 427 buffers in 245 groups; register arrivals 623 to 655 ps (5th to 95th percentile) against 549 to 690; not routed

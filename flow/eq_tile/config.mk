@@ -50,10 +50,11 @@ export HOLD_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ROUTE_HOLD_REPAIR = 1
 
-# The repair round can put a buffer on every port that meets logic directly.
-# On the routed tile that took 364 buffers, and rerouting the 1,193 nets
-# that they moved stalled at 314 markers after three rounds, so it is off.
-export ECO_PORT_BUFFERS = 0
+# The repair round puts a buffer on each port whose net reaches a cell other
+# than a buffer or an inverter. Counting inverters as logic, it had taken
+# 364 buffers on the routed tile and stalled the reroute at 314 markers
+# (run eco-tile-1); by the same rule as sign-off's it takes 9.
+export ECO_PORT_BUFFERS = 1
 export PORT_BUF = BUFx2_ASAP7_75t_L
 
 # detailed routing

@@ -28,8 +28,20 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Groups that arrive early get delay ahead of their driver (clock_balance.tcl);
+# the macros then join the balanced tree, and a last round of passes takes up
+# what their feeds changed.
+set balance [expr {[env_or_empty CTS_BALANCE] eq "1"}]
+if {$balance} {
+  source flow/scripts/clock_balance.tcl
+  set target [clock_balance::run $::env(CTS_MACRO_CLOCK_PORT) $::env(CTS_BALANCE_BUF)]
+}
 if {[llength $macro_sinks]} {
   attach_macro_clocks $macro_sinks
+  estimate_parasitics -placement
+}
+if {$balance} {
+  clock_balance::run $::env(CTS_MACRO_CLOCK_PORT) $::env(CTS_BALANCE_BUF) $target
   estimate_parasitics -placement
 }
 

@@ -23,16 +23,17 @@ proc cell_states {} {
   return $states
 }
 
-# signal ports whose net reaches a cell other than a buffer
+# signal ports whose net reaches a cell other than a buffer or an inverter,
+# the rule by which sign-off asks for a buffer at each port that switches
 proc unbuffered_ports {} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
         lappend found $bterm
         break
       }
@@ -65,9 +66,17 @@ if {$setup < 0 || $hold < 0 || $markers > 0 || [llength $ports]} {
   set before [cell_states]
   global_route -start_incremental
   set index 0
+  # an input's buffer takes every load of the port's net; an output's takes
+  # the port alone, so that the logic on the net stays with its driver
   foreach port $ports {
-    insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(PORT_BUF) \
-      -buffer_name portbuf_$index -net_name portbuf_net_$index
+    set net [[$port getNet] getName]
+    if {[$port getIoType] eq "OUTPUT"} {
+      insert_buffer -net $net -load_pins [get_ports [$port getName]] -buffer_cell $::env(PORT_BUF) \
+        -buffer_name portbuf_$index -net_name portbuf_net_$index
+    } else {
+      insert_buffer -net $net -buffer_cell $::env(PORT_BUF) \
+        -buffer_name portbuf_$index -net_name portbuf_net_$index
+    }
     incr index
   }
   if {$setup < 0} {

@@ -1,10 +1,11 @@
 # The tree builder would put the SRAMs and the tiles on one macro tree, apart
 # from the registers: the SRAMs then clock well ahead of their feeders and the
 # tiles' own registers after the top's. Their clock pins leave the net while
-# the tree is built and join it afterwards at the tree node whose arrival fits.
-# A tile must clock its insertion delay ahead of the top's registers, earlier
-# than any node near the outer columns, so it gets a buffered feed of its own
-# from an early node.
+# the tree is built and join it afterwards through a buffered feed from the
+# tree node whose arrival fits. A tile must clock its insertion delay ahead of
+# the top's registers, earlier than any node near the outer columns. An SRAM
+# joined straight to a leaf net had delayed that leaf's registers by 170 ps,
+# so it gets a feed too.
 
 proc macro_clock_pin {inst} {
   foreach iterm [$inst getITerms] {
@@ -102,11 +103,11 @@ proc attach_macro_clocks {detached} {
   }
   puts "[llength $nodes] nodes of the ungated tree"
 
-  # An SRAM joins the node whose arrival, plus about 0.9 ps a um of wire to
-  # the pin, comes nearest its target, and wire length costs a little more on
-  # its own, so that near nodes win. A tile's feed is taken as 45 ps for each
-  # 50 um. A second pass corrects each target by the error that the first
-  # one measured.
+  # Each macro's feed starts at the node whose arrival, plus about 20 ps for
+  # the node's buffer and 45 ps for each 50 um of feed, comes nearest its
+  # target, and length costs a little on its own, so that near nodes win. A
+  # second pass corrects each target by the error that the first one
+  # measured.
   set errors {}
   set feeds {}
   foreach pass {1 2} {
@@ -125,32 +126,22 @@ proc attach_macro_clocks {detached} {
         }
         set aim [expr {$target - $error}]
         $iterm disconnect
-        if {[dict exists $feeds $name]} {
-          remove_feed [dict get $feeds $name]
-          dict unset feeds $name
-        }
+        remove_feed [dict get $feeds $name]
+        dict unset feeds $name
       }
       lassign [pin_location $iterm] x y
       set best {}
       foreach node $nodes {
         lassign $node net arrival node_x node_y
         set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
-        if {$insertion > 0} {
-          set wire [expr {45.0 * ceil($distance / 50.0)}]
-          set cost [expr {abs($arrival + $wire - $aim) + 0.05 * $distance}]
-        } else {
-          set cost [expr {abs($arrival + 0.9 * $distance - $aim) + 0.3 * $distance}]
-        }
+        set wire [expr {20.0 + 45.0 * ceil($distance / 50.0)}]
+        set cost [expr {abs($arrival + $wire - $aim) + 0.05 * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
           set best [list $cost $net $arrival $distance $node_x $node_y]
         }
       }
       lassign $best cost net arrival distance node_x node_y
-      if {$insertion > 0} {
-        dict set feeds $name [build_feed $inst $iterm $net $node_x $node_y]
-      } else {
-        $iterm connect $net
-      }
+      dict set feeds $name [build_feed $inst $iterm $net $node_x $node_y]
       puts [format "pass %d, %s/%s: target %.1f ps, joined %s at %.1f ps, %.1f um away" \
         $pass $name $pin_name $target [$net getName] $arrival $distance]
     }
@@ -173,7 +164,9 @@ proc attach_macro_clocks {detached} {
 }
 
 # A chain of clock buffers about 50 um apart, along the spine from the node
-# and then across to the pin, ending next to the pin.
+# and then across to the pin: the first stands at the node, so that the
+# node's net carries one buffer input and no long wire, and the last next to
+# the pin.
 proc build_feed {inst iterm source x0 y0} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -186,7 +179,7 @@ proc build_feed {inst iterm source x0 y0} {
   regsub -all {[^A-Za-z0-9]+} [$inst getName] _ tag
   set net $source
   set created {}
-  for {set k 1} {$k <= $count} {incr k} {
+  for {set k 0} {$k <= $count} {incr k} {
     set along [expr {$length * $k / double($count)}]
     if {$along <= abs($dx)} {
       set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]

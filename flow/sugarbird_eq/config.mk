@@ -57,6 +57,12 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_MACRO_SINKS = fakeram_256x128 eq_tile
 export CTS_FEED_BUF = BUFx12_ASAP7_75t_L
 export MACRO_INSERTION = build/eq_tile/%MASTER%.insertion
+# The tree builder balances the clock gates' subtrees against the register
+# tree only coarsely (gated groups up to 120 ps early, leaves spread over
+# 120 ps, run route-top-1), so each early group gets a chain of these
+# buffers ahead of its driver (flow/scripts/clock_balance.tcl).
+export CTS_BALANCE = 1
+export CTS_BALANCE_BUF = BUFx2_ASAP7_75t_L
 
 # repair margins in ps
 export SETUP_MARGIN = 10
@@ -67,10 +73,9 @@ export ECO_HOLD_MARGIN = 5
 # repair round only.
 export ROUTE_HOLD_REPAIR = 0
 
-# The repair round can put a buffer on every port that meets logic directly.
-# On the routed tile that took 364 buffers, and rerouting the 1,193 nets
-# that they moved stalled at 314 markers after three rounds, so it is off.
-export ECO_PORT_BUFFERS = 0
+# The repair round puts a buffer on each port whose net reaches a cell other
+# than a buffer or an inverter: 89 ports on the routed top.
+export ECO_PORT_BUFFERS = 1
 export PORT_BUF = BUFx2_ASAP7_75t_L
 
 # detailed routing
