@@ -79,6 +79,18 @@ Trial C is not yet routed; what it leaves is known from its paths:
 - The recursion unit's path from layer_tree into the operands is 880 ps of
   logic and wire, which repair has to shorten whatever the tree does.
 
+Trial E repeated trial C with BUFx8 in place of BUFx4 as the root buffer,
+since the tree's upper BUFx4 stages took 67 to 88 ps each where they drive
+leaves across 170 µm (the tree builder puts the root buffer at the head of
+every subtree). The registers then arrive 70 ps earlier and closer together
+(551 to 578 ps, 5th to 95th percentile; latest 629 ps) with 241 balancing
+buffers, and slack before repair is -116.6 ps setup (the same clock-gate
+enable) and -129.4 ps hold (the same west bus edge, whose registers still
+clock about 90 ps after the rest). The earlier target leaves tiles 4 and 7
+82 and 94 ps late, for want of an early enough node near the east end, so
+the root buffer stays BUFx4 in the flow until the tiles' feeds can start
+earlier.
+
 The balancing and the SRAM feeds are in the flow (CTS_BALANCE = 1 at the
 top) for the top's next pass from its tree. The routed top of this pass was
 built before them.

@@ -35,3 +35,6 @@ eco-tile-1,eq_tile,repair round,,,,,314,,,stopped by hand: 364 port buffers; rer
 signoff-tile-2,eq_tile,sign-off,2.5,,5.8,,0,4097,30099,eb1bc5c flow; SIGNOFF OPEN once its stale pending rows were removed: port_buffers (8 ports) alone
 route-top-1,sugarbird_eq,detailed route,-143.6,,-88.4,,3,,,02c39e1 flow; 30 rounds in 149 min; 782321 um of wire; repair round stopped on a configuration variable that its make did not have
 cts-top-7,sugarbird_eq,clock tree (trial; stopped before repair),-135.4,-12666.9,-149.8,,,,,trial C of the balanced tree: 427 buffers in 245 groups; register arrivals 623 to 655 ps (5th to 95th percentile) against 549 to 690; not routed
+cts-top-7e,sugarbird_eq,clock tree (trial; stopped before repair),-116.6,-13481.7,-129.4,,,,,trial E: as cts-top-7 with BUFx8 root buffers; 241 balancing buffers; register arrivals 551 to 578 ps (5th to 95th percentile); tiles 4 and 7 82 and 94 ps late
+eco-tile-2,eq_tile,repair round,7.3,,4.5,,313,,,stopped by hand: 9 port buffers and 5 hold buffers; rerouting 333 nets held at 313 markers in rounds 1 and 2; the routed tile before the round shows 277 such markers to the router's bare check (drt::check_drc), which sign-off leaves out
+eco-top-1,sugarbird_eq,repair round,-143.6,,-88.4,,,,,stopped by hand in the first round of rerouting (4645 markers at 90%): 2884 hold buffers and 89 port buffers; 8388 nets to route again with 30 rounds allowed

@@ -111,7 +111,7 @@ if {$setup < 0 || $hold < 0 || $markers > 0 || [llength $ports]} {
   global_route -end_incremental -allow_congestion
   detailed_route \
     -or_seed 42 \
-    -droute_end_iter $::env(DROUTE_END_ITER) \
+    -droute_end_iter $::env(ECO_DROUTE_END_ITER) \
     -output_drc $reports/6_eco_drc.rpt \
     -verbose 1
   filler_placement $fillers

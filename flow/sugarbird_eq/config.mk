@@ -77,6 +77,12 @@ export ROUTE_HOLD_REPAIR = 0
 # than a buffer or an inverter: 89 ports on the routed top.
 export ECO_PORT_BUFFERS = 1
 export PORT_BUF = BUFx2_ASAP7_75t_L
+# The router's own check finds about 300 markers on the routed tile that
+# sign-off's routing check leaves out as false (at the edges of its tiles),
+# and the repair round's rerouting stalled on that many for three rounds
+# (runs eco-tile-1 and eco-tile-2), so its detailed routing stops after a few
+# rounds and sign-off judges what is left.
+export ECO_DROUTE_END_ITER = 6
 
 # detailed routing
 # The last few markers can hold the router for dozens of rounds of a minute
