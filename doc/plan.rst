@@ -478,17 +478,23 @@ tree builder over the tile's registers, with its clock gates as inner nodes,
 and the tile's mean insertion delay at the slow corner is measured after its
 tree and handed to the top's flow. At the top the tree builder builds the
 tree over the top's own registers, which lie in the spine, after the SRAM and
-tile clock pins have been taken off the clock net. Each SRAM then joins the
-ungated part of that tree at the node whose arrival, with the wire to the
-SRAM's pin, comes nearest the mean arrival of the top's registers. Each tile
-must clock its insertion delay ahead of those registers, earlier than any
-node near the outer columns, so it gets a feed of its own: a chain of
-BUFx12 buffers about 50 µm apart from an early node of the ungated tree
-along the spine to its clock pin. A second pass measures every macro's
-arrival and corrects the choice of node by the error. No macro is joined
-behind a clock gate. The plan's matched trunks from the spine centre to the
-column hubs are not built as such, because the tree builder's own trunk and
-the tile feeds serve the same sinks. The configuration clock has a small
+tile clock pins have been taken off the clock net. The tree builder builds
+each clock gate's subtree apart from the register tree and balances the two
+only coarsely, so after it the flow measures every group of registers (those
+behind one leaf buffer, or all those behind one clock gate) and puts a chain
+of buffers ahead of the driver of each group that arrives before a common
+target (flow/scripts/clock_balance.tcl). Each SRAM and each tile then joins
+the ungated part of the tree through a feed of its own, a chain of buffers
+about 50 µm apart whose first buffer stands at the chosen node: an SRAM at
+the node whose arrival, with its feed, comes nearest the mean arrival of the
+top's registers, and a tile at a node that lets it clock its own insertion
+delay ahead of them. A second pass measures every macro's arrival and
+corrects the choice of node by the error, and the balancing runs again. No
+macro is joined behind a clock gate. The plan's matched trunks from the
+spine centre to the column hubs are not built as such, because the tree
+builder's own trunk and the feeds serve the same sinks. The routed top of
+the first pass was built before the balancing and the SRAM feeds (runs
+route-top-1 and cts-top-7). The configuration clock has a small
 tree of its own around eq_regs.
 
 .. list-table::

@@ -38,3 +38,5 @@ cts-top-7,sugarbird_eq,clock tree (trial; stopped before repair),-135.4,-12666.9
 cts-top-7e,sugarbird_eq,clock tree (trial; stopped before repair),-116.6,-13481.7,-129.4,,,,,trial E: as cts-top-7 with BUFx8 root buffers; 241 balancing buffers; register arrivals 551 to 578 ps (5th to 95th percentile); tiles 4 and 7 82 and 94 ps late
 eco-tile-2,eq_tile,repair round,7.3,,4.5,,313,,,stopped by hand: 9 port buffers and 5 hold buffers; rerouting 333 nets held at 313 markers in rounds 1 and 2; the routed tile before the round shows 277 such markers to the router's bare check (drt::check_drc), which sign-off leaves out
 eco-top-1,sugarbird_eq,repair round,-143.6,,-88.4,,,,,stopped by hand in the first round of rerouting (4645 markers at 90%): 2884 hold buffers and 89 port buffers; 8388 nets to route again with 30 rounds allowed
+eco-top-2,sugarbird_eq,repair round,-116.6,-42768.0,5.0,,949,,,7e7777c flow; estimates after repair; 2884 hold and 89 port buffers; 8388 nets rerouted; stopped by the router (DRT-1231 on a scan-enable pin) in its third pass; no database saved
+signoff-tile-3,eq_tile,sign-off (stopped by hand),-36.6,,,,,,,7e7777c flow with ECO_HOLD_MARGIN 5: port_buffers passed; setup -36.6 ps on scan_in[3] paths through 5 hold buffers that the repair round added; stopped after slack, electrical, routing, lvs and clocks had run

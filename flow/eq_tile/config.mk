@@ -47,7 +47,11 @@ export CTS_CLUSTER_DIAMETER = 40
 # hold reads a few ps worse than alone.
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
-export ECO_HOLD_MARGIN = 5
+# The repair round keeps no hold margin: the routed tile reads +4.5 ps of
+# hold, and with a margin of 5 ps the round put five hold buffers on the
+# scan_in[3] paths, which then missed setup by 36.6 ps at sign-off (run
+# signoff-tile-3).
+export ECO_HOLD_MARGIN = 0
 export ROUTE_HOLD_REPAIR = 1
 
 # The repair round puts a buffer on each port whose net reaches a cell other

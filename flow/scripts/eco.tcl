@@ -42,6 +42,37 @@ proc unbuffered_ports {} {
   return $found
 }
 
+# The router can stop on a pin that has lost its access points (DRT-1231),
+# on a net that the round did not touch: the top's first full round stopped
+# so in its third pass of rerouting (run eco-top-2). The wires of the nets
+# that the log names are then removed, and routing runs again, at most
+# three times.
+proc route_eco {block reports} {
+  for {set attempt 1} {1} {incr attempt} {
+    set log $reports/6_eco_route_$attempt.log
+    set command [list detailed_route -or_seed 42 -droute_end_iter $::env(ECO_DROUTE_END_ITER) \
+      -output_drc $reports/6_eco_drc.rpt -verbose 1]
+    if {![catch {tee -file $log $command} message]} {
+      return
+    }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read [open $log]]]
+    if {$attempt >= 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "routing stopped on $pin, which has no net to route again"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: $pin has no access point; the wires of [$net getName] are removed"
+    }
+  }
+}
+
 # slack on the extracted parasitics of the routed stage
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(STAGE_SPEF)
@@ -109,11 +140,7 @@ if {$setup < 0 || $hold < 0 || $markers > 0 || [llength $ports]} {
   puts "eco: [expr {[llength [dict keys $after]] - [llength [dict keys $before]]}] cells added, [dict size $touched] nets to route again"
 
   global_route -end_incremental -allow_congestion
-  detailed_route \
-    -or_seed 42 \
-    -droute_end_iter $::env(ECO_DROUTE_END_ITER) \
-    -output_drc $reports/6_eco_drc.rpt \
-    -verbose 1
+  route_eco $block $reports
   filler_placement $fillers
   global_connect
   check_placement -verbose
