@@ -47,10 +47,10 @@ export CTS_CLUSTER_DIAMETER = 40
 # hold reads a few ps worse than alone.
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
-# The repair round keeps no hold margin: the routed tile reads +4.5 ps of
-# hold, and with a margin of 5 ps the round put five hold buffers on the
-# scan_in[3] paths, which then missed setup by 36.6 ps at sign-off (run
-# signoff-tile-3).
+# The repair round keeps no hold margin at the tile: the routed tile reads
+# +4.5 ps of hold in the flow and +5.8 ps at sign-off (run signoff-tile-2),
+# and its worst hold paths, from scan_in[3], are those whose setup the hold
+# buffers of run signoff-tile-3 broke by 36.6 ps.
 export ECO_HOLD_MARGIN = 0
 export ROUTE_HOLD_REPAIR = 1
 

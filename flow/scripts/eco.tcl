@@ -97,8 +97,17 @@ if {$setup < 0 || $hold < 0 || $markers > 0 || [llength $ports]} {
   set before [cell_states]
   global_route -start_incremental
   set index 0
-  # an input's buffer takes every load of the port's net; an output's takes
-  # the port alone, so that the logic on the net stays with its driver
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
+  }
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 90 -max_buffer_percent 5} message]} {
+    puts "hold repair stopped: $message"
+  }
+  # Port buffers go in after repair, which would read their new nets with
+  # no parasitics: on the tile it then found a hold miss that was not there
+  # and put five buffers on scan_in[3]'s paths (run signoff-tile-3). An
+  # input's buffer takes every load of the port's net; an output's takes the
+  # port alone, so that the logic on the net stays with its driver.
   foreach port $ports {
     set net [[$port getNet] getName]
     if {[$port getIoType] eq "OUTPUT"} {
@@ -109,12 +118,6 @@ if {$setup < 0 || $hold < 0 || $markers > 0 || [llength $ports]} {
         -buffer_name portbuf_$index -net_name portbuf_net_$index
     }
     incr index
-  }
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
-  }
-  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 90 -max_buffer_percent 5} message]} {
-    puts "hold repair stopped: $message"
   }
   detailed_placement
   set after [cell_states]
