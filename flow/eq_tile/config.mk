@@ -52,6 +52,10 @@ export HOLD_MARGIN = 10
 # and its worst hold paths, from scan_in[3], are those whose setup the hold
 # buffers of run signoff-tile-3 broke by 36.6 ps.
 export ECO_HOLD_MARGIN = 0
+# The rst_n path read -17.3 ps of setup at sign-off (run signoff-tile-4)
+# and +7.8 ps in the flow, 25 ps apart, so the tile's repair round repairs
+# setup within 40 ps.
+export ECO_SETUP_MARGIN = 40
 export ROUTE_HOLD_REPAIR = 1
 
 # The repair round puts a buffer on each port whose net reaches a cell other

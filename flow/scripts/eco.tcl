@@ -90,15 +90,16 @@ if {!$::env(ECO_PORT_BUFFERS)} {
 set markers [regexp -all -line {^violation type} [read [open $reports/5_2_route_drc.rpt]]]
 puts "detailed routing left $markers markers"
 
-# One repair round on extracted parasitics, where slack is missing, markers
-# are left or a port has no buffer of its own. The wires of every net whose pins moved are removed and routed again.
-if {$setup < 0 || $hold < 0 || $markers > 0 || [llength $ports]} {
+# One repair round on extracted parasitics, where slack is missing or within
+# the setup margin, markers are left or a port has no buffer of its own. The wires of every net whose pins moved are removed and routed again.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+if {$setup < $setup_margin * 1e-12 || $hold < 0 || $markers > 0 || [llength $ports]} {
   remove_fillers
   set before [cell_states]
   global_route -start_incremental
   set index 0
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
+  if {$setup < $setup_margin * 1e-12} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90
   }
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 90 -max_buffer_percent 5} message]} {
     puts "hold repair stopped: $message"

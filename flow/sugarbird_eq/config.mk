@@ -68,6 +68,8 @@ export CTS_BALANCE_BUF = BUFx2_ASAP7_75t_L
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
+# setup margin of the repair round in ps
+export ECO_SETUP_MARGIN = 0
 # Hold repair on global-route parasitics ran 25 minutes at the top without
 # ending its first pass, so the top repairs hold after the tree and in the
 # repair round only.
