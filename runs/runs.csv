@@ -40,3 +40,8 @@ eco-tile-2,eq_tile,repair round,7.3,,4.5,,313,,,stopped by hand: 9 port buffers 
 eco-top-1,sugarbird_eq,repair round,-143.6,,-88.4,,,,,stopped by hand in the first round of rerouting (4645 markers at 90%): 2884 hold buffers and 89 port buffers; 8388 nets to route again with 30 rounds allowed
 eco-top-2,sugarbird_eq,repair round,-116.6,-42768.0,5.0,,949,,,7e7777c flow; estimates after repair; 2884 hold and 89 port buffers; 8388 nets rerouted; stopped by the router (DRT-1231 on a scan-enable pin) in its third pass; no database saved
 signoff-tile-3,eq_tile,sign-off (stopped by hand),-36.6,,,,,,,7e7777c flow with ECO_HOLD_MARGIN 5: port_buffers passed; setup -36.6 ps on scan_in[3] paths through 5 hold buffers that the repair round added; stopped after slack, electrical, routing, lvs and clocks had run
+eco-tile-3,eq_tile,repair round,7.3,,4.5,,,,,stopped by hand: the port buffers went in before hold repair, which read their new nets with no parasitics and added 4 hold buffers to scan_in[3]'s path
+eco-tile-4,eq_tile,repair round,7.3,,4.5,,2,,,43dc02a flow: 9 port buffers after repair; 322 nets rerouted in 6 rounds; 2 router markers (M5 spacing between the clk and scan_out pins) that sign-off's routing check and DRC pass
+signoff-tile-4,eq_tile,sign-off,-17.3,,5.8,,0,4098,,43dc02a flow; SIGNOFF FAIL: setup -17.3 ps on the rst_n path (the flow read +7.8 ps) and a stale pending row; port_buffers passed; drc and lvs clean
+eco-tile-5,eq_tile,repair round,33.3,,4.5,,1,,,20c3470 flow: setup repaired within 40 ps (43 cells resized, 40 to LVT); 9 port buffers; 429 nets rerouted in 6 rounds; 1 router marker (M5 spacing between the clk and scan_out[3] pins) that sign-off's routing check and DRC pass
+signoff-tile-5,eq_tile,sign-off,10.7,,5.8,,0,4098,30108,20c3470 flow; SIGNOFF PASS in every group; IR 0.32%; power 12.74 mW; skew 53.8 ps

@@ -4,9 +4,9 @@ sugarbird-EQ is the uplink MIMO equalizer of a 64-antenna radio-unit baseband ch
 
 ![eq_tile after routing](runs/img/eq_tile_routed.png)
 
-The routed tile (run signoff-tile-2), metal 2 to 6 from its GDS. The top after detailed placement is in `runs/img/sugarbird_eq_placed.png`: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine.
+The routed tile (run signoff-tile-5), metal 2 to 6 from its GDS. The top after detailed placement is in `runs/img/sugarbird_eq_placed.png`: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine.
 
-The design is not signed off. The tile is routed, streamed to GDS and run through every sign-off group, with one item open. The top is routed with three markers left, and its repair round, GDS and full sign-off run are not done.
+The design is not signed off. The tile is routed, streamed to GDS and run through every sign-off group and is SIGNOFF PASS (run signoff-tile-5). The top is routed with three markers left; its repair round stopped in the router (run eco-top-2), so it has no GDS or sign-off run yet, and its misses come from its clock tree, which the flow now balances (trial run cts-top-7, not yet routed).
 
 ## Targets and results
 
@@ -14,34 +14,36 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 
 | Figure | Target | Measured | Commit and run |
 |---|---|---|---|
-| worst setup slack, eq_tile, func and shift, SS and FF | not negative | +2.5 ps (func, SS) | eb1bc5c, run signoff-tile-2 |
-| worst hold slack, eq_tile, both modes and corners | not negative | +5.8 ps (FF) | eb1bc5c, run signoff-tile-2 |
-| clock skew / latency / clock-pin slew, eq_tile | skew at most 80 ps; slew at most 60 ps | 53.7 ps / 269.9 ps / 50.3 ps | eb1bc5c, run signoff-tile-2 |
-| port skew, eq_tile | within 5% of the period or 30 ps | 23.6 ps | eb1bc5c, run signoff-tile-2 |
-| static IR drop, eq_tile | at most 0.75% | 0.32% (2.2 mV) | eb1bc5c, run signoff-tile-2 |
-| power, eq_tile, test=mf | reported | 12.72 mW | eb1bc5c, run signoff-tile-2 |
-| placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,099 with clock and hold buffers; 61.4% routed | eb1bc5c, run signoff-tile-2 |
-| router markers, DRC and LVS, eq_tile | none | none (13,430 DRC markers in classes that stock blocks break too, not judged) | eb1bc5c, run signoff-tile-2 |
-| sign-off verdict, eq_tile | SIGNOFF PASS | OPEN: port_buffers alone (8 ports without a buffer) | eb1bc5c, run signoff-tile-2 |
+| worst setup slack, eq_tile, func and shift, SS and FF | not negative | +10.7 ps (func, SS) | 20c3470, run signoff-tile-5 |
+| worst hold slack, eq_tile, both modes and corners | not negative | +5.8 ps (FF) | 20c3470, run signoff-tile-5 |
+| clock skew / latency / clock-pin slew, eq_tile | skew at most 80 ps; slew at most 60 ps | 53.8 ps / 270.4 ps / 50.3 ps | 20c3470, run signoff-tile-5 |
+| port skew, eq_tile | within 5% of the period or 30 ps | 23.6 ps | 20c3470, run signoff-tile-5 |
+| static IR drop, eq_tile | at most 0.75% | 0.32% (2.24 mV, VSS) | 20c3470, run signoff-tile-5 |
+| power, eq_tile, test=mf | reported | 12.74 mW | 20c3470, run signoff-tile-5 |
+| placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,108 with clock, hold and port buffers; 61.4% routed | 20c3470, run signoff-tile-5 |
+| router markers, DRC and LVS, eq_tile | none | none at sign-off (13,634 DRC markers in classes that stock blocks break too, not judged; the router's own count after the repair round is 1, an M5 spacing between the clk and scan_out[3] pins, which sign-off's routing check and DRC pass) | 20c3470, runs eco-tile-5 and signoff-tile-5 |
+| sign-off verdict, eq_tile | SIGNOFF PASS | SIGNOFF PASS | 20c3470, run signoff-tile-5 |
 | worst setup / hold slack, sugarbird_eq after its tree (flow, slow and fast corners, placement parasitics) | not negative | -153.0 ps / -118.9 ps | 9e1fd16, run cts-top-6 |
 | global-route overflow, sugarbird_eq | none | none on any layer, 18.1% of tracks | 9e1fd16, run groute-top-1 |
 | routing markers and extracted slack, sugarbird_eq (flow, before its repair round) | none; not negative | 3 Metal Spacing markers after 30 rounds; setup -143.6 ps, hold -88.4 ps | 02c39e1, run route-top-1 |
-| sign-off verdict, sugarbird_eq | SIGNOFF PASS | not run (no repair round or GDS yet) | none |
+| repair round, sugarbird_eq (flow estimates) | not negative | setup -116.6 ps after sizing, hold +5.0 ps after 2,884 buffers; rerouting stopped on DRT-1231 in its third pass, nothing saved | 7e7777c, run eco-top-2 |
+| register clock arrivals at the top, 5th to 95th percentile (tree stage, estimated) | within the 100 ps skew target | 549 to 690 ps as routed; 623 to 655 ps with the balanced tree (not routed) | 9e1fd16, run cts-top-6; 0d7d6fa, run cts-top-7 |
+| sign-off verdict, sugarbird_eq | SIGNOFF PASS | not run (the repair round left no database, so there is no GDS) | none |
 | element interval × LANES | at most 448 cycles | 144 × 3 = 432 | top bench test=workload, in every CI run |
 | fusion-loop latency | at most 32 cycles | 30 cycles in every one of 817 loops over the 12 top runs | scripts/sim.mk check-fusion-latency on the RTL at e4eee22 |
-| register-file cell area | reported | 929.8 µm² | eb1bc5c, scripts/checks.mk on the routed tile |
-| register-file worst read / write slack | reported, not negative | setup SS +76.6 / +342.4 ps, FF +437.2 / +633.6 ps; hold SS +122.7 / +46.7 ps, FF +54.9 / +17.7 ps | eb1bc5c, scripts/checks.mk on the routed tile, run signoff-tile-2 |
+| register-file cell area | reported | 929.8 µm² | 20c3470, scripts/checks.mk on the routed tile (run signoff-tile-5) |
+| register-file worst read / write slack | reported, not negative | setup SS +76.5 / +341.7 ps, FF +437.1 / +633.2 ps; hold SS +122.5 / +46.6 ps, FF +54.7 / +17.7 ps | 20c3470, scripts/checks.mk on the routed tile, run signoff-tile-5 |
 | clock skew across levels | at most 100 ps | not measured (flat timing needs the routed top) | none |
-| tile clock pins against their targets at the top | reported | six tiles within 41 ps, tile 4 +63 ps, tile 7 +76 ps | 9e1fd16, run cts-top-6 |
-| SLVT share of cells | at most 25% | 0%: routed tile 9,140 LVT and 20,959 RVT; top 0 of 50,360 after floorplan | scripts/checks.mk |
+| tile clock pins against their targets at the top | reported | six tiles within 41 ps, tile 4 +63 ps, tile 7 +76 ps as routed; -18.1 to +38.9 ps with the balanced tree (not routed) | 9e1fd16, run cts-top-6; 0d7d6fa, run cts-top-7 |
+| SLVT share of cells | at most 25% | 0%: routed tile 9,189 LVT and 20,919 RVT; top 0 of 50,360 after floorplan | 20c3470, scripts/checks.mk |
 | static IR drop, sugarbird_eq | at most 2.25% | not run | none |
 | cells of the top's own logic (sign-off size check) | at most 54,000 (1.5 × 36,000) | 48,433 (plan estimate 18,000) | 258238c, run synth-top-4 |
 | die of sugarbird_eq | derived from the tile | 517.698 × 227.070 µm | run place-top-1 |
-| benches on RTL, both levels | pass | top 12 runs, tile 9 runs | 3a1727a, `.ci/run` in a clean clone with an empty HOME (19 min 43 s) |
+| benches on RTL, both levels | pass | top 12 runs, tile 9 runs | 43dc02a, `.ci/run` in a clean clone with an empty HOME (18 min 33 s) |
 | coverage, both levels | 90% of lines and branches | 100% and 100% at both levels (three exclusions at the top) | 341cc69, signoff --only coverage |
 | mutants, both levels | 26 of 30 and 14 of 20 caught | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | e4eee22, signoff --only mutants |
-| scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages on the final netlist; top: 37 chains on its placed netlist | eb1bc5c, scripts/sim.mk; the top's final netlist not yet run |
-| four-state reset simulation | no control output unknown after reset | pass: tile on its final netlist, top on its placed netlist | eb1bc5c, scripts/sim.mk; the top's final netlist not yet run |
+| scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages on the final netlist; top: 37 chains on its placed netlist | 20c3470, scripts/sim.mk; the top's final netlist not yet run |
+| four-state reset simulation | no control output unknown after reset | pass: tile on its final netlist, top on its placed netlist | 20c3470, scripts/sim.mk; the top's final netlist not yet run |
 
 Runs are listed in `runs/runs.csv`, each run that decided something has a record in `runs/`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
@@ -49,12 +51,11 @@ Runs are listed in `runs/runs.csv`, each run that decided something has a record
 
 RTL freeze is declared at commit 258238c (doc/plan.rst, RTL freeze): a later RTL change needs a reason from a sign-off report, a review finding or a failing test.
 
-Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at the tile. The tile passes every sign-off group but electrical, and the project's floorplan, scan, four-state, register-file and outline checks on its final layout.
+Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at the tile. The tile is SIGNOFF PASS (run signoff-tile-5, every group) and passes the project's floorplan, four-state, register-file, outline and Vt checks on its final layout.
 
 Open, with figures in `signoff/pending`:
 
-- eq_tile: 8 ports meet logic with no buffer between (port_buffers). Buffering them in the repair round stalled the reroute (run eco-tile-1), so the ports get their buffers before routing in the next pass.
-- sugarbird_eq: detailed routing left 3 markers (run route-top-1); the repair round, the GDS and the full sign-off run are not done. After its tree the top misses setup by 153 ps in eq_recursion and hold by 119 ps at the west bus edge (run cts-top-6): the edge registers clock about 180 ps after the mean arrival through long leaf wires, and two tiles join their feeds 63 and 76 ps late (run cts-top-6). The top's static IR run, flat timing across the levels and skew across levels wait for its routed database.
+- sugarbird_eq: detailed routing left 3 markers (run route-top-1). Its repair round sized cells, added 2,884 hold buffers and 89 port buffers, and stopped in its third pass of rerouting when the router found a scan-enable pin with no access point (DRT-1231, run eco-top-2); the router saves nothing then, so the top has no GDS, views or sign-off run in this pass. The round now removes the wires of the nets the router names and routes again; that path has not yet run. Both slack misses come from the tree: the worst setup path launches 177 ps after it is captured, and the worst hold path is the other way round. The tree builder balances its 69 clock gates' subtrees against the register tree only coarsely (gated groups 470 to 630 ps, ungated leaves 549 to 669 ps after routing). The flow now balances the groups after the tree and feeds every macro through buffers; at the tree stage that narrows the registers' arrivals to 623 to 655 ps (5th to 95th percentile, trial C of run cts-top-7), and leaves a clock-gate enable that crosses the die (-135.4 ps before repair) and the west bus edge (-149.8 ps hold before repair) as the worst paths. The top's next pass starts from its tree. Its static IR run, flat timing across the levels, skew across levels and its final-netlist simulations wait for that pass.
 - Two top-level mutants survive within the bars: a feeder's row_valid stuck at 1 and one bit of the phase compare behind alpha_factor_load in eq_recursion (survivor 27). A cycle-by-cycle comparison of the original and each mutant over all 12 top runs, in a scratch bench that is not part of the repository, showed no output change, and neither can change an output, since the row register reloads the value it holds and the compare is always true where it is used. The tool could not prove them equivalent.
 - The top's own logic is about three times the 18,000 cells of the first estimate (see `doc/plan.rst`, Top logic).
 
