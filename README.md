@@ -39,7 +39,7 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | static IR drop, sugarbird_eq | at most 2.25% | not run | none |
 | cells of the top's own logic (sign-off size check) | at most 54,000 (1.5 × 36,000) | 48,433 (plan estimate 18,000) | 258238c, run synth-top-4 |
 | die of sugarbird_eq | derived from the tile | 517.698 × 227.070 µm | run place-top-1 |
-| benches on RTL, both levels | pass | top 12 runs, tile 9 runs | 43dc02a, `.ci/run` in a clean clone with an empty HOME (18 min 33 s) |
+| benches on RTL, both levels | pass | top 12 runs, tile 9 runs | 9cd3291, `.ci/run` in a clean clone with an empty HOME (19 min 38 s, beside a top placement run) |
 | coverage, both levels | 90% of lines and branches | 100% and 100% at both levels (three exclusions at the top) | 341cc69, signoff --only coverage |
 | mutants, both levels | 26 of 30 and 14 of 20 caught | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | e4eee22, signoff --only mutants |
 | scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages on the final netlist; top: 37 chains on its placed netlist | 20c3470, scripts/sim.mk; the top's final netlist not yet run |
