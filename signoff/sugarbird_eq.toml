@@ -1,5 +1,8 @@
 include = ["signoff/sugarbird_eq.limits.toml", "signoff/sugarbird_eq.bumps.toml"]
 design = "design.json"
+# The top has about ten times the tile's cells and nets, so every tool of the
+# run gets four times its time-out.
+patience = 4
 
 [[mode]]
 name = "func"

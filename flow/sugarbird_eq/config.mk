@@ -89,7 +89,12 @@ export ECO_DROUTE_END_ITER = 6
 # detailed routing
 # The last few markers can hold the router for dozens of rounds of a minute
 # or more each, so the top stops earlier and the repair round routes again.
-export DROUTE_END_ITER = 30
+# In run route-top-1 rounds 0 to 4 took 113 minutes and left 27 markers, and
+# rounds 5 to 30 took 36 minutes more for the last 24 of them; the repair
+# round reroutes whatever it touches anyway, so the top stops after 12.
+# Routing peaked at 42.5 GB with 10 threads, so the top routes with 10.
+export DROUTE_END_ITER = 12
+export ROUTE_THREADS = 10
 
 # fill, and the tiles' layouts for the GDS
 export FILL_CELLS = FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_
