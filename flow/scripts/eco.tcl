@@ -101,8 +101,26 @@ if {$setup < $setup_margin * 1e-12 || $hold < 0 || $markers > 0 || [llength $por
   if {$setup < $setup_margin * 1e-12} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90
   }
-  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 90 -max_buffer_percent 5} message]} {
-    puts "hold repair stopped: $message"
+  # One call of hold repair can stop with endpoints left that a second call
+  # repairs: on the top after its tree, a second call took the worst hold
+  # slack from -83.0 ps to the 10 ps margin with 2,926 more buffers. So it
+  # is called again while misses are left and each call gains, at most four
+  # times.
+  set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+  for {set call 1} {$call <= 4} {incr call} {
+    set before_hold [sta::worst_slack_cmd min]
+    if {$before_hold >= $hold_margin} {
+      break
+    }
+    if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 90 -max_buffer_percent 5} message]} {
+      puts "hold repair stopped: $message"
+      break
+    }
+    set after_hold [sta::worst_slack_cmd min]
+    puts [format "hold repair call %d: worst hold %.1f ps to %.1f ps" $call [expr {$before_hold * 1e12}] [expr {$after_hold * 1e12}]]
+    if {$after_hold <= $before_hold} {
+      break
+    }
   }
   # Port buffers go in after repair, which would read their new nets with
   # no parasitics: on the tile it then found a hold miss that was not there
