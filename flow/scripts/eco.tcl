@@ -98,6 +98,9 @@ if {$setup < $setup_margin * 1e-12 || $hold < 0 || $markers > 0 || [llength $por
   set before [cell_states]
   global_route -start_incremental
   set index 0
+  # Slew and capacitance first: the top's global route left nine pins over
+  # the 320 ps slew limit after its setup repair moved wires (up to 397 ps).
+  repair_design -max_utilization 90
   if {$setup < $setup_margin * 1e-12} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90
   }
