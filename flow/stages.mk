@@ -93,7 +93,8 @@ $(OUT)/5_1_route.odb: $(OUT)/4_cts.odb $(call hashed,flow/scripts/global_route.t
 
 # detailed routing holds a copy of its region for each thread, so a level may
 # route with fewer threads than the other stages (ROUTE_THREADS)
-ROUTE_STAGE = mkdir -p $(OUT)/logs && STAGE_IN=$< STAGE_OUT=$@ nice openroad -exit -no_init -no_splash -threads $(or $(ROUTE_THREADS),$(THREADS))
+ROUTE_OPENROAD = THREADS=$(or $(ROUTE_THREADS),$(THREADS)) nice openroad -exit -no_init -no_splash -threads $(or $(ROUTE_THREADS),$(THREADS))
+ROUTE_STAGE = mkdir -p $(OUT)/logs && STAGE_IN=$< STAGE_OUT=$@ $(ROUTE_OPENROAD)
 
 $(OUT)/5_2_route.odb: $(OUT)/5_1_route.odb $(call hashed,flow/scripts/detail_route.tcl) $(STAGE_INPUTS)
 	$(ROUTE_STAGE) flow/scripts/detail_route.tcl 2>&1 | tee $(OUT)/logs/5_2_detail_route.log
@@ -105,7 +106,7 @@ $(OUT)/%.spef: $(OUT)/%.odb $(call hashed,flow/scripts/extract.tcl)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(OUT)/logs/$*_extract.log
 
 $(OUT)/6_final.odb: $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/eco.tcl) $(STAGE_INPUTS)
-	STAGE_SPEF=$(OUT)/5_3_fill.spef $(ROUTE_STAGE) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
+	mkdir -p $(OUT)/logs && STAGE_SPEF=$(OUT)/5_3_fill.spef STAGE_IN=$< STAGE_OUT=$@ $(ROUTE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
 
 $(OUT)/6_final.v $(OUT)/6_final.def &: $(OUT)/6_final.odb $(call hashed,flow/scripts/write_outputs.tcl)
 	STAGE_IN=$< STAGE_OUT=$(OUT)/6_final $(OPENROAD) flow/scripts/write_outputs.tcl 2>&1 | tee $(OUT)/logs/6_outputs.log

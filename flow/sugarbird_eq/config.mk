@@ -92,9 +92,9 @@ export ECO_DROUTE_END_ITER = 6
 # In run route-top-1 rounds 0 to 4 took 113 minutes and left 27 markers, and
 # rounds 5 to 30 took 36 minutes more for the last 24 of them; the repair
 # round reroutes whatever it touches anyway, so the top stops after 12.
-# Routing peaked at 42.5 GB with 10 threads, so the top routes with 10.
+# Routing peaked at 40.5 GB with 14 threads (run route-top-2) of the
+# machine's 47 GB; ROUTE_THREADS would route with fewer.
 export DROUTE_END_ITER = 12
-export ROUTE_THREADS = 10
 
 # fill, and the tiles' layouts for the GDS
 export FILL_CELLS = FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_
