@@ -9,8 +9,10 @@ CHECKS ?= build/checks
 CHECK_LOGS = $(CHECKS)/logs
 CHECK_TAG = $(if $(CASE),_case_$(basename $(notdir $(CASE))))
 
-# the databases that sign-off reads, as its configurations name them
-signoff_odb = $(shell sed -n 's/^odb *= *"\(.*\)"/\1/p' signoff/$(1).toml)
+# the databases that sign-off reads, as its configurations name them, with
+# the default of the top's layout variable
+signoff_entry = $(shell sed -n 's/^$(2) *= *"\(.*\)"/\1/p' signoff/$(1).toml)
+signoff_odb = $(subst $$layout,$(call signoff_entry,$(1),layout),$(call signoff_entry,$(1),odb))
 TILE_ODB ?= $(call signoff_odb,eq_tile)
 TOP_ODB ?= $(call signoff_odb,sugarbird_eq)
 TILE_SCAN_ODB ?= build/eq_tile/1_scan.odb

@@ -12,10 +12,17 @@ sdc = ["constraints/sugarbird_eq/func.sdc"]
 name = "shift"
 sdc = ["constraints/sugarbird_eq/shift.sdc"]
 
+# The layout that sign-off reads: the repair round's database and the GDS
+# streamed from it. -D layout=5_3_fill -D gds=5_3_fill judges the routed
+# top before its repair round, streamed the same way.
+[vars]
+layout = "6_final"
+gds = "sugarbird_eq"
+
 [files]
 synth = "build/sugarbird_eq/synth.v"
-odb = "build/sugarbird_eq/6_final.odb"
-gds = "build/sugarbird_eq/sugarbird_eq.gds"
+odb = "build/sugarbird_eq/$layout.odb"
+gds = "build/sugarbird_eq/$gds.gds"
 
 # scan ports in func: the tiles' scan pins keep 660 ps outside a tile, of
 # which the top's ports take 377 ps
