@@ -65,6 +65,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis, the top's five chains are stitched after global placement and the tiles' chains are joined to their ports then"
 
+# register port
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "registers are 32 bits wide and unused bits read as zero (doc/interface.rst, Registers): only ID has bits above 15, and these are its zero bits of 0x5342"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the writable registers SIGMA2 and MF_SHIFT hold bits 15 to 0 and 4 to 0 of a 32-bit word (doc/interface.rst, Registers), so bits 31 to 16 of a write are not stored"
+
 # resets
 [[crossing]]
 scheme = "reset"
