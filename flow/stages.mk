@@ -118,13 +118,13 @@ VT_TAGS = $(patsubst %VT,%,$(ASAP7_USE_VT))
 CELL_LEFS = $(foreach vt,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS = $(foreach vt,$(VT_TAGS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(OUT)/$(LEVEL).gds: $(OUT)/6_final.def $(MACRO_GDS)
+$(OUT)/$(LEVEL).gds: $(OUT)/6_final.def $(MACRO_GDS) $(call hashed,flow/scripts/stream.py)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(OUT)/klayout.lyt --lef-files $(abspath $(KIT)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)) \
 	  --reference-dir $(abspath $(OUT))
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(abspath $<) \
-	  -rd in_files="$(abspath $(CELL_GDS) $(MACRO_GDS))" -rd seal_file= -rd out_file=$(abspath $@) \
-	  -rd tech_file=$(abspath $(OUT))/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(abspath $<) \
+	  -rd in_files="$(abspath $(CELL_GDS) $(MACRO_GDS))" -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(OUT))/klayout.lyt -rd allow_empty='fakeram.*' -r flow/scripts/stream.py \
 	  2>&1 | tee $(OUT)/logs/7_gds.log
 
 # timing views, one corner a session, and the clock insertion delay that the

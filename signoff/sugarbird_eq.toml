@@ -83,12 +83,6 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each through a two-flop eq_sync in its own domain and synchronous after it"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the reset synchronizers shift like any other register"
-
 # settings refresh, configuration to core
 [[crossing]]
 scheme = "synchroniser"
