@@ -494,8 +494,16 @@ macro is joined behind a clock gate. The plan's matched trunks from the
 spine centre to the column hubs are not built as such, because the tree
 builder's own trunk and the feeds serve the same sinks. The routed top of
 the first pass was built before the balancing and the SRAM feeds (runs
-route-top-1 and cts-top-7). The configuration clock has a small
-tree of its own around eq_regs.
+route-top-1 and cts-top-7). The second pass was built with them (run
+cts-top-8): the top's registers then arrive at 613 to 643 ps (5th to 95th
+percentile, at the tree stage) against 549 to 690 ps before. Two things
+are left. The macros' feeds load the upper nets of the register tree, so
+127 groups come out more than 8 ps late once the macros have joined, and
+the last balancing pass can only delay early groups; and the registers
+at the sample, channel and west bus ports lie in leaves that clock 70 to
+80 ps after the register that their port budgets count from, which one
+call of hold repair after the tree does not make up (a second call does).
+The configuration clock has a small tree of its own around eq_regs.
 
 .. list-table::
    :header-rows: 1

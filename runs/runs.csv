@@ -45,3 +45,8 @@ eco-tile-4,eq_tile,repair round,7.3,,4.5,,2,,,43dc02a flow: 9 port buffers after
 signoff-tile-4,eq_tile,sign-off,-17.3,,5.8,,0,4098,,43dc02a flow; SIGNOFF FAIL: setup -17.3 ps on the rst_n path (the flow read +7.8 ps) and a stale pending row; port_buffers passed; drc and lvs clean
 eco-tile-5,eq_tile,repair round,33.3,,4.5,,1,,,20c3470 flow: setup repaired within 40 ps (43 cells resized, 40 to LVT); 9 port buffers; 429 nets rerouted in 6 rounds; 1 router marker (M5 spacing between the clk and scan_out[3] pins) that sign-off's routing check and DRC pass
 signoff-tile-5,eq_tile,sign-off,10.7,,5.8,,0,4098,30108,20c3470 flow; SIGNOFF PASS in every group; IR 0.32%; power 12.74 mW; skew 53.8 ps
+place-top-6,sugarbird_eq,detailed placement,1.2,0.0,-7.4,,,77062,65230,5286988 flow on the tile's final views (signoff-tile-5); ideal clocks; area and cells with the 16 macros
+cts-top-8,sugarbird_eq,clock tree,-35.8,-72.9,-75.0,,,78519,,5286988 flow: balanced tree (289 buffers) and macro feeds; before repair -182.3/-154.4; 2801 hold buffers in one call left the smp_tdata port paths; register arrivals 613 to 643 ps (5th to 95th percentile)
+groute-top-2,sugarbird_eq,global route,-116.7,-1516.5,-84.9,0,,78550,71171,5286988 flow; no overflow (18.15% of tracks); setup repair reached -80.4 ps before the incremental route; 9 pins over the slew limit
+route-top-2,sugarbird_eq,detailed route,,,,,8,,,6437b84 flow; 12 rounds in 122 min at 14 threads (peak 40.5 GB); 787403 um of wire; 8 Metal Spacing markers (5 M3 between VSS and signals; 3 M5/M7 between port pins at the south edge)
+eco-top-3,sugarbird_eq,repair round,-9.4,,5.0,,,,,4a6c94a flow; estimates after repair; 6 slew buffers; 32 cells resized; 1826 hold buffers; 87 port buffers; 5629 nets to route again; DRT-1231 at 70% of the first pass and the retry began; killed by the out-of-memory killer (26.9 GB) when a sign-off run started beside it; no database saved
