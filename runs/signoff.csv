@@ -11,3 +11,19 @@ eq_tile,setup_slack_ns,0.010668
 eq_tile,synth_cells,28199
 eq_tile,timed_endpoints,14206
 eq_tile,wire_length_um,158859
+sugarbird_eq,bench_lanes,3
+sugarbird_eq,bench_re_interval_cycles,144
+sugarbird_eq,cell_area_um2,10165.8
+sugarbird_eq,core_area_um2,116751
+sugarbird_eq,die_area_um2,117554
+sugarbird_eq,excepted_endpoints,180
+sugarbird_eq,exceptions,14
+sugarbird_eq,hold_slack_ns,-0.030921
+sugarbird_eq,max_delays_ns,10.943
+sugarbird_eq,period_ns,0.943
+sugarbird_eq,power_mw,177.106
+sugarbird_eq,re_interval_x_lanes,432
+sugarbird_eq,setup_slack_ns,-0.082777
+sugarbird_eq,synth_cells,50360
+sugarbird_eq,timed_endpoints,58796
+sugarbird_eq,wire_length_um,787404

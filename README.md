@@ -4,9 +4,13 @@ sugarbird-EQ is the uplink MIMO equalizer of a 64-antenna radio-unit baseband ch
 
 ![eq_tile after routing](runs/img/eq_tile_routed.png)
 
-The routed tile (run signoff-tile-5), metal 2 to 6 from its GDS. The top after detailed placement is in `runs/img/sugarbird_eq_placed.png`: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine.
+The routed tile (run signoff-tile-5), metal 2 to 6 from its GDS.
 
-The design is not signed off. The tile is routed, streamed to GDS and run through every sign-off group and is SIGNOFF PASS (run signoff-tile-5). The top is routed with three markers left; its repair round stopped in the router (run eco-top-2), so it has no GDS or sign-off run yet, and its misses come from its clock tree, which the flow now balances (trial run cts-top-7, not yet routed).
+![sugarbird_eq after routing](runs/img/sugarbird_eq_routed.png)
+
+The routed top before its repair round (run route-top-2, GDS of run signoff-top-1), metal 2 to 7 and the M9 straps: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The top after detailed placement is in `runs/img/sugarbird_eq_placed.png`.
+
+The design is not signed off. The tile is routed, streamed to GDS and run through every sign-off group and is SIGNOFF PASS (run signoff-tile-5). The top was built again on the balanced clock tree (runs cts-top-8, groute-top-2, route-top-2); its repair round was stopped by the kernel's out-of-memory killer while rerouting (run eco-top-3), so sign-off ran in full on the routed top before its repair round (run signoff-top-1, with `-D layout=5_3_fill -D gds=5_3_fill`), and its verdict is SIGNOFF FAIL (run signoff-top-1). What it misses is listed under Status.
 
 ## Targets and results
 
@@ -23,27 +27,32 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,108 with clock, hold and port buffers; 61.4% routed | 20c3470, run signoff-tile-5 |
 | router markers, DRC and LVS, eq_tile | none | none at sign-off (13,634 DRC markers in classes that stock blocks break too, not judged; the router's own count after the repair round is 1, an M5 spacing between the clk and scan_out[3] pins, which sign-off's routing check and DRC pass) | 20c3470, runs eco-tile-5 and signoff-tile-5 |
 | sign-off verdict, eq_tile | SIGNOFF PASS | SIGNOFF PASS | 20c3470, run signoff-tile-5 |
-| worst setup / hold slack, sugarbird_eq after its tree (flow, slow and fast corners, placement parasitics) | not negative | -153.0 ps / -118.9 ps | 9e1fd16, run cts-top-6 |
-| global-route overflow, sugarbird_eq | none | none on any layer, 18.1% of tracks | 9e1fd16, run groute-top-1 |
-| routing markers and extracted slack, sugarbird_eq (flow, before its repair round) | none; not negative | 3 Metal Spacing markers after 30 rounds; setup -143.6 ps, hold -88.4 ps | 02c39e1, run route-top-1 |
-| repair round, sugarbird_eq (flow estimates) | not negative | setup -116.6 ps after sizing, hold +5.0 ps after 2,884 buffers; rerouting stopped on DRT-1231 in its third pass, nothing saved | 7e7777c, run eco-top-2 |
-| register clock arrivals at the top, 5th to 95th percentile (tree stage, estimated) | within the 100 ps skew target | 549 to 690 ps as routed; 623 to 655 ps with the balanced tree (not routed) | 9e1fd16, run cts-top-6; 0d7d6fa, run cts-top-7 |
-| sign-off verdict, sugarbird_eq | SIGNOFF PASS | not run (the repair round left no database, so there is no GDS) | none |
+| worst setup / hold slack, sugarbird_eq after its tree (flow, slow and fast corners, placement parasitics) | not negative | -35.8 ps / -75.0 ps (2,801 hold buffers in one call; the smp_tdata port paths left) | 5286988, run cts-top-8 |
+| global-route overflow, sugarbird_eq | none | none on any layer, 18.15% of tracks; setup -116.7 ps, hold -84.9 ps on its parasitics | 5286988, run groute-top-2 |
+| routing markers and extracted slack, sugarbird_eq (flow, before its repair round) | none; not negative | 8 Metal Spacing markers after 12 rounds; setup -82.8 ps, hold -36.6 ps | 6437b84, run route-top-2 |
+| repair round, sugarbird_eq (flow estimates) | not negative | setup -9.4 ps after sizing, hold +5.0 ps after 1,826 buffers, 87 port buffers; rerouting passed one DRT-1231 by routing the net again and was then killed by the out-of-memory killer; nothing saved | 4a6c94a, run eco-top-3 |
+| register clock arrivals at the top, 5th to 95th percentile (tree stage, estimated) | within the 100 ps skew target | 613 to 643 ps (603 to 694 ps earliest to latest) with the balanced tree, against 549 to 690 ps as routed in the first pass | 5286988, run cts-top-8; 9e1fd16, run cts-top-6 |
+| worst setup / hold slack, sugarbird_eq at sign-off, before its repair round | not negative | setup -82.8 ps (func, SS; 45 endpoints); hold -28.8 ps (SS), -28.4 ps (TT), -30.9 ps (FF; 537 endpoints) | 1cca499, run signoff-top-1 |
+| electrical, sugarbird_eq, before its repair round | no slew over 320 ps; a buffer at every port | 12 pins over (worst 360 ps); 79 ports meet logic with no buffer | 1cca499, run signoff-top-1 |
+| DRC and LVS, sugarbird_eq | none | no marker beyond the stock rules in 240 of 1,196 windows (202,490 stock markers, not judged); LVS clean | 1cca499, run signoff-top-1 |
+| sign-off verdict, sugarbird_eq | SIGNOFF PASS | SIGNOFF FAIL on the routed top before its repair round: gatesim and IR fail (their pending rows were written from this run while it ran) and drc failed only on a stale pending row; routing, slack, clocks and electrical are open | 1cca499, run signoff-top-1 |
 | element interval × LANES | at most 448 cycles | 144 × 3 = 432 | top bench test=workload, in every CI run |
 | fusion-loop latency | at most 32 cycles | 30 cycles in every one of 817 loops over the 12 top runs | scripts/sim.mk check-fusion-latency on the RTL at e4eee22 |
 | register-file cell area | reported | 929.8 µm² | 20c3470, scripts/checks.mk on the routed tile (run signoff-tile-5) |
 | register-file worst read / write slack | reported, not negative | setup SS +76.5 / +341.7 ps, FF +437.1 / +633.2 ps; hold SS +122.5 / +46.6 ps, FF +54.7 / +17.7 ps | 20c3470, scripts/checks.mk on the routed tile, run signoff-tile-5 |
-| clock skew across levels | at most 100 ps | not measured (flat timing needs the routed top) | none |
-| tile clock pins against their targets at the top | reported | six tiles within 41 ps, tile 4 +63 ps, tile 7 +76 ps as routed; -18.1 to +38.9 ps with the balanced tree (not routed) | 9e1fd16, run cts-top-6; 0d7d6fa, run cts-top-7 |
-| SLVT share of cells | at most 25% | 0%: routed tile 9,189 LVT and 20,919 RVT; top 0 of 50,360 after floorplan | 20c3470, scripts/checks.mk |
-| static IR drop, sugarbird_eq | at most 2.25% | not run | none |
-| cells of the top's own logic (sign-off size check) | at most 54,000 (1.5 × 36,000) | 48,433 (plan estimate 18,000) | 258238c, run synth-top-4 |
+| clock skew across levels | at most 100 ps | within each tile 59.7 ps; across each tile's boundary 41.5 to 87.5 ps (func, slow; tile 7 worst) | 1cca499, scripts/checks.mk flat timing on the layout of run signoff-top-1 |
+| tile clock pins against their targets at the top | reported | -19.7 to +45.6 ps at the tree stage (tile 7 +45.6, tile 4 +32.4); the tiles' registers clock 555 to 596 ps after clk on average (flat timing, func, slow) | 5286988, run cts-top-8; flat timing as above |
+| SLVT share of cells | at most 25% | 0%: routed tile 9,189 LVT and 20,919 RVT; routed top 20,256 LVT and 50,915 RVT | 20c3470 and 1cca499, scripts/checks.mk |
+| static IR drop, sugarbird_eq | at most 2.25% | 2.79% on VDD (at SRAM 6), 2.79% on VSS (inside tile 7), bump feed points | 1cca499, run signoff-top-1 |
+| power, sugarbird_eq | reported | 177.1 mW with each tile at its own 12.74 mW and each SRAM at 4 mW (estimate) | 1cca499, run signoff-top-1 |
+| cells of the top's own logic (sign-off size check) | at most 54,000 (1.5 × 36,000) | 50,360 synthesized with scan flops (plan estimate 18,000); size check passes | 1cca499, run signoff-top-1 |
 | die of sugarbird_eq | derived from the tile | 517.698 × 227.070 µm | run place-top-1 |
-| benches on RTL, both levels | pass | top 12 runs, tile 9 runs | 9cd3291, `.ci/run` in a clean clone with an empty HOME (19 min 38 s, beside a top placement run) |
+| benches on RTL, both levels | pass | top 12 runs, tile 9 runs | ee16274, `.ci/run` in a clean clone with an empty HOME (21 min 46 s at low priority beside the top's sign-off run) |
 | coverage, both levels | 90% of lines and branches | 100% and 100% at both levels (three exclusions at the top) | 341cc69, signoff --only coverage |
 | mutants, both levels | 26 of 30 and 14 of 20 caught | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | e4eee22, signoff --only mutants |
-| scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages on the final netlist; top: 37 chains on its placed netlist | 20c3470, scripts/sim.mk; the top's final netlist not yet run |
-| four-state reset simulation | no control output unknown after reset | pass: tile on its final netlist, top on its placed netlist | 20c3470, scripts/sim.mk; the top's final netlist not yet run |
+| scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages; top: 37 chains of 89 to 3,086 stages, both on the netlists of their sign-off runs (the top's before its repair round) | 20c3470 and 1cca499, scripts/sim.mk |
+| four-state reset simulation | no control output unknown after reset | pass at both levels on the netlists of their sign-off runs (the top's before its repair round) | 20c3470 and 1cca499, scripts/sim.mk |
+| bench runs on the netlists (gatesim; DR-1 to DR-4 and DR-8 among them) | pass | tile: pass (run signoff-tile-5); top: every test passes from the all-ones initial state on both netlists, and random initial states stop on power-up state before the resets act (24 of 48 runs) | 20c3470, run signoff-tile-5; 1cca499, run signoff-top-1 |
 
 Runs are listed in `runs/runs.csv`, each run that decided something has a record in `runs/`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
@@ -55,7 +64,9 @@ Closed: the specification (`doc/`), the bit-exact reference model and its genera
 
 Open, with figures in `signoff/pending`:
 
-- sugarbird_eq: detailed routing left 3 markers (run route-top-1). Its repair round sized cells, added 2,884 hold buffers and 89 port buffers, and stopped in its third pass of rerouting when the router found a scan-enable pin with no access point (DRT-1231, run eco-top-2); the router saves nothing then, so the top has no GDS, views or sign-off run in this pass. The round now removes the wires of the nets the router names and routes again; that path has not yet run. Both slack misses come from the tree: the worst setup path launches 177 ps after it is captured, and the worst hold path is the other way round. The tree builder balances its 69 clock gates' subtrees against the register tree only coarsely (gated groups 470 to 630 ps, ungated leaves 549 to 669 ps after routing). The flow now balances the groups after the tree and feeds every macro through buffers; at the tree stage that narrows the registers' arrivals to 623 to 655 ps (5th to 95th percentile, trial C of run cts-top-7), and leaves a clock-gate enable that crosses the die (-135.4 ps before repair) and the west bus edge (-149.8 ps hold before repair) as the worst paths. The top's next pass starts from its tree. Its static IR run, flat timing across the levels, skew across levels and its final-netlist simulations wait for that pass.
+- sugarbird_eq, repair round: the round on the routed top (run eco-top-3) sized 32 cells, added 6 slew buffers, 1,826 hold buffers and 87 port buffers and reached -9.4 ps setup and +5.0 ps hold on its estimates; its rerouting passed one DRT-1231 stop by removing and routing that net again, and was then killed by the out-of-memory killer (26.9 GB) when a sign-off run was started beside it. Nothing was saved, so the top has no repair round, hand-off views or sign-off run of its final database in this pass. The next pass starts from the routed top (run route-top-2) with the round running alone.
+- sugarbird_eq, sign-off of the routed top before its repair round (run signoff-top-1, verdict SIGNOFF FAIL, since its gatesim and IR rows were written while it ran and its drc row was stale): slack (setup -82.8 ps on the adder-tree to recursion path, 913 ps of logic; hold -30.9 ps at the sample and bus ports, whose registers clock 70 to 80 ps after the reference of their port budgets), electrical (12 slew pins, 79 unbuffered ports, both of which the repair round repairs), IR (2.79% against 2.25%: the top's grid is not yet sized for the tiles and SRAMs), gatesim (power-up state: every test passes from the all-ones start and half the random starts stop before the resets take effect, on a tile assertion and on the bench's register check) routing (5 M3 spacing markers between VSS and signals) and clocks (clock-pin slew 131 ps at the typical corner on 14 east bus edge registers that hang on an upper tree buffer). DRC finds no marker beyond the stock rules in its 240 windows, and LVS, power, equivalence, mutants, coverage, crossings and levels pass. The own checks on the same layout: floorplan, outline and Vt, bump feed points, four-state and scan shift pass; flat timing misses only the same setup and hold figures, with skew within 80 ps in each tile and within 100 ps across each tile boundary.
+- sugarbird_eq, clock tree: balancing narrows the top's register arrivals to 613 to 643 ps (5th to 95th percentile), but the macros' feeds load the upper tree so that 127 groups stay more than 8 ps late, and one call of hold repair after the tree leaves the port paths; a second call fixes them (a scratch probe on the tree's database), and the repair round now calls it again while it gains.
 - Two top-level mutants survive within the bars: a feeder's row_valid stuck at 1 and one bit of the phase compare behind alpha_factor_load in eq_recursion (survivor 27). A cycle-by-cycle comparison of the original and each mutant over all 12 top runs, in a scratch bench that is not part of the repository, showed no output change, and neither can change an output, since the row register reloads the value it holds and the compare is always true where it is used. The tool could not prove them equivalent.
 - The top's own logic is about three times the 18,000 cells of the first estimate (see `doc/plan.rst`, Top logic).
 
