@@ -137,3 +137,14 @@ Run beside the sign-off run on its netlist and parasitics
 Skew within each tile is the same for every copy, since each carries the
 tile's own parasitics; the worst pair across a boundary is
 g_column[3].u_hub/column_data[19] into g_tile[7].u_tile/sum_data[17].
+
+Second run (run signoff-top-2)
+------------------------------
+
+The same command at commit b47d5d1, with the pending rows as above and
+-j 15 on an otherwise idle machine::
+
+    SIGNOFF OPEN sugarbird_eq (not signed off): 23 passed; open: gatesim, routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check read as in the first run; gatesim and ir now count as open,
+and drc passes (no marker beyond the stock rules in its 240 windows).

@@ -10,7 +10,7 @@ The routed tile (run signoff-tile-5), metal 2 to 6 from its GDS.
 
 The routed top before its repair round (run route-top-2, GDS of run signoff-top-1), metal 2 to 7 and the M9 straps: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The top after detailed placement is in `runs/img/sugarbird_eq_placed.png`.
 
-The design is not signed off. The tile is routed, streamed to GDS and run through every sign-off group and is SIGNOFF PASS (run signoff-tile-5). The top was built again on the balanced clock tree (runs cts-top-8, groute-top-2, route-top-2); its repair round was stopped by the kernel's out-of-memory killer while rerouting (run eco-top-3), so sign-off ran in full on the routed top before its repair round (run signoff-top-1, with `-D layout=5_3_fill -D gds=5_3_fill`), and its verdict is SIGNOFF FAIL (run signoff-top-1). What it misses is listed under Status.
+The design is not signed off. The tile is routed, streamed to GDS and run through every sign-off group and is SIGNOFF PASS (run signoff-tile-5). The top was built again on the balanced clock tree (runs cts-top-8, groute-top-2, route-top-2); its repair round was stopped by the kernel's out-of-memory killer while rerouting (run eco-top-3), so sign-off ran in full on the routed top before its repair round (run signoff-top-1, with `-D layout=5_3_fill -D gds=5_3_fill`), and its verdict is SIGNOFF FAIL (run signoff-top-1); run again with every miss listed, it is SIGNOFF OPEN (run signoff-top-2). What it misses is listed under Status.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | worst setup / hold slack, sugarbird_eq at sign-off, before its repair round | not negative | setup -82.8 ps (func, SS; 45 endpoints); hold -28.8 ps (SS), -28.4 ps (TT), -30.9 ps (FF; 537 endpoints) | 1cca499, run signoff-top-1 |
 | electrical, sugarbird_eq, before its repair round | no slew over 320 ps; a buffer at every port | 12 pins over (worst 360 ps); 79 ports meet logic with no buffer | 1cca499, run signoff-top-1 |
 | DRC and LVS, sugarbird_eq | none | no marker beyond the stock rules in 240 of 1,196 windows (202,490 stock markers, not judged); LVS clean | 1cca499, run signoff-top-1 |
-| sign-off verdict, sugarbird_eq | SIGNOFF PASS | SIGNOFF FAIL on the routed top before its repair round: gatesim and IR fail (their pending rows were written from this run while it ran) and drc failed only on a stale pending row; routing, slack, clocks and electrical are open | 1cca499, run signoff-top-1 |
+| sign-off verdict, sugarbird_eq | SIGNOFF PASS | SIGNOFF OPEN on the routed top before its repair round: routing, slack, clocks, electrical, gatesim and IR open, each with its pending row (run signoff-top-1 read FAIL, since its gatesim and IR rows were written while it ran and its drc row was stale) | 1cca499 and b47d5d1, runs signoff-top-1 and signoff-top-2 |
 | element interval × LANES | at most 448 cycles | 144 × 3 = 432 | top bench test=workload, in every CI run |
 | fusion-loop latency | at most 32 cycles | 30 cycles in every one of 817 loops over the 12 top runs | scripts/sim.mk check-fusion-latency on the RTL at e4eee22 |
 | register-file cell area | reported | 929.8 µm² | 20c3470, scripts/checks.mk on the routed tile (run signoff-tile-5) |
@@ -65,7 +65,7 @@ Closed: the specification (`doc/`), the bit-exact reference model and its genera
 Open, with figures in `signoff/pending`:
 
 - sugarbird_eq, repair round: the round on the routed top (run eco-top-3) sized 32 cells, added 6 slew buffers, 1,826 hold buffers and 87 port buffers and reached -9.4 ps setup and +5.0 ps hold on its estimates; its rerouting passed one DRT-1231 stop by removing and routing that net again, and was then killed by the out-of-memory killer (26.9 GB) when a sign-off run was started beside it. Nothing was saved, so the top has no repair round, hand-off views or sign-off run of its final database in this pass. The next pass starts from the routed top (run route-top-2) with the round running alone.
-- sugarbird_eq, sign-off of the routed top before its repair round (run signoff-top-1, verdict SIGNOFF FAIL, since its gatesim and IR rows were written while it ran and its drc row was stale): slack (setup -82.8 ps on the adder-tree to recursion path, 913 ps of logic; hold -30.9 ps at the sample and bus ports, whose registers clock 70 to 80 ps after the reference of their port budgets), electrical (12 slew pins, 79 unbuffered ports, both of which the repair round repairs), IR (2.79% against 2.25%: the top's grid is not yet sized for the tiles and SRAMs), gatesim (power-up state: every test passes from the all-ones start and half the random starts stop before the resets take effect, on a tile assertion and on the bench's register check) routing (5 M3 spacing markers between VSS and signals) and clocks (clock-pin slew 131 ps at the typical corner on 14 east bus edge registers that hang on an upper tree buffer). DRC finds no marker beyond the stock rules in its 240 windows, and LVS, power, equivalence, mutants, coverage, crossings and levels pass. The own checks on the same layout: floorplan, outline and Vt, bump feed points, four-state and scan shift pass; flat timing misses only the same setup and hold figures, with skew within 80 ps in each tile and within 100 ps across each tile boundary.
+- sugarbird_eq, sign-off of the routed top before its repair round (run signoff-top-1, verdict SIGNOFF FAIL, since its gatesim and IR rows were written while it ran and its drc row was stale; run again with every miss listed, SIGNOFF OPEN, run signoff-top-2): slack (setup -82.8 ps on the adder-tree to recursion path, 913 ps of logic; hold -30.9 ps at the sample and bus ports, whose registers clock 70 to 80 ps after the reference of their port budgets), electrical (12 slew pins, 79 unbuffered ports, both of which the repair round repairs), IR (2.79% against 2.25%: the top's grid is not yet sized for the tiles and SRAMs), gatesim (power-up state: every test passes from the all-ones start and half the random starts stop before the resets take effect, on a tile assertion and on the bench's register check) routing (5 M3 spacing markers between VSS and signals) and clocks (clock-pin slew 131 ps at the typical corner on 14 east bus edge registers that hang on an upper tree buffer). DRC finds no marker beyond the stock rules in its 240 windows, and LVS, power, equivalence, mutants, coverage, crossings and levels pass. The own checks on the same layout: floorplan, outline and Vt, bump feed points, four-state and scan shift pass; flat timing misses only the same setup and hold figures, with skew within 80 ps in each tile and within 100 ps across each tile boundary.
 - sugarbird_eq, clock tree: balancing narrows the top's register arrivals to 613 to 643 ps (5th to 95th percentile), but the macros' feeds load the upper tree so that 127 groups stay more than 8 ps late, and one call of hold repair after the tree leaves the port paths; a second call fixes them (a scratch probe on the tree's database), and the repair round now calls it again while it gains.
 - Two top-level mutants survive within the bars: a feeder's row_valid stuck at 1 and one bit of the phase compare behind alpha_factor_load in eq_recursion (survivor 27). A cycle-by-cycle comparison of the original and each mutant over all 12 top runs, in a scratch bench that is not part of the repository, showed no output change, and neither can change an output, since the row register reloads the value it holds and the compare is always true where it is used. The tool could not prove them equivalent.
 - The top's own logic is about three times the 18,000 cells of the first estimate (see `doc/plan.rst`, Top logic).
