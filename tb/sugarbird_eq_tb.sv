@@ -197,6 +197,39 @@ module sugarbird_eq_tb;
     last_cfg_rise = 0;
   end
 
+  // From a random start no output or internal state means anything until the
+  // resets have acted, so the design's assertions are off from time 0 until
+  // power_up has held both resets long enough for them to reach every
+  // register (the top's synchronizers, then each tile's registered reset).
+  // (Assertion control cannot be called from the class that runs the tests,
+  // so power_up raises assertions_on and this block turns them on.)
+  bit assertions_on;
+
+  initial begin
+    assertions_on = 0;
+    $assertoff(0, dut);
+  end
+
+  always @(posedge assertions_on)
+    $asserton(0, dut);
+
+  // The register port is judged from the cfg_clk edge after the one at which
+  // the configuration reset first acts: cfg_rst_n sampled low at three edges
+  // in a row (two synchronizer stages, then the registers' own edge).
+  int cfg_low_edges;
+  bit cfg_port_judged;
+
+  initial begin
+    cfg_low_edges = 0;
+    cfg_port_judged = 0;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_low_edges <= cfg_rst_n === 1'b0 ? cfg_low_edges + 1 : 0;
+    if (cfg_rst_n === 1'b0 && cfg_low_edges >= 2)
+      cfg_port_judged <= 1'b1;
+  end
+
   // a transfer in an edge whose window holds rst_n low is discarded by the reset
   function automatic bit core_reset_window();
     return !rst_n || core_reset_history[0] !== 1'b1 || core_reset_history[1] !== 1'b1;
@@ -932,16 +965,18 @@ module sugarbird_eq_tb;
     if (trace_registers)
       $display("cfg %0d: req %b we %b addr %h wdata %h | ack %b rdata %h", cfg_cycle, reg_req, reg_we, reg_addr, reg_wdata,
                reg_ack, reg_rdata);
-    if (!reg_ack && reg_rdata !== 32'd0)
-      fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
-    if (cfg_reset_history[1] !== 1'b1 && reg_ack !== 1'b0)
-      fail("reg_ack high during a configuration reset");
-    if (reg_ack && !reg_ack_before && !reg_req_before)
-      fail("reg_ack rose with no request");
+    if (cfg_port_judged) begin
+      if (!reg_ack && reg_rdata !== 32'd0)
+        fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+      if (cfg_reset_history[1] !== 1'b1 && reg_ack !== 1'b0)
+        fail("reg_ack high during a configuration reset");
+      if (reg_ack && !reg_ack_before && !reg_req_before)
+        fail("reg_ack rose with no request");
 
-    // read data holds for as long as reg_ack is high, also after reg_req falls
-    if (reg_ack && reg_ack_before && reg_read_acked && reg_rdata !== reg_rdata_acked)
-      fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", reg_rdata_acked, reg_rdata));
+      // read data holds for as long as reg_ack is high, also after reg_req falls
+      if (reg_ack && reg_ack_before && reg_read_acked && reg_rdata !== reg_rdata_acked)
+        fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", reg_rdata_acked, reg_rdata));
+    end
     if (reg_ack && !reg_ack_before) begin
       reg_read_acked = !reg_we;
       reg_rdata_acked = reg_rdata;
@@ -1278,6 +1313,7 @@ module sugarbird_eq_tb;
       queue_element(0, samples);
       wait_cycles(17);
       #(0.3 * period_ns);
+      assertions_on = 1;
       cfg_rst_n = 1;
       #(3.0 * period_ns);
       rst_n = 1;
