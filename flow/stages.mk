@@ -105,7 +105,17 @@ $(OUT)/5_3_fill.odb: $(OUT)/5_2_route.odb $(call hashed,flow/scripts/fill.tcl) $
 $(OUT)/%.spef: $(OUT)/%.odb $(call hashed,flow/scripts/extract.tcl)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(OUT)/logs/$*_extract.log
 
-$(OUT)/6_final.odb: $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/eco.tcl) $(STAGE_INPUTS)
+# A level with a metal-only grid stage ($(LEVEL)_grid.tcl, the top) adds it
+# after the repair round.
+ifneq ($(wildcard flow/scripts/$(LEVEL)_grid.tcl),)
+ECO_OUT = $(OUT)/6_1_eco.odb
+$(OUT)/6_final.odb: $(ECO_OUT) $(call hashed,flow/scripts/$(LEVEL)_grid.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/$(LEVEL)_grid.tcl 2>&1 | tee $(OUT)/logs/6_2_grid.log
+else
+ECO_OUT = $(OUT)/6_final.odb
+endif
+
+$(ECO_OUT): $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/eco.tcl) $(STAGE_INPUTS)
 	mkdir -p $(OUT)/logs && STAGE_SPEF=$(OUT)/5_3_fill.spef STAGE_IN=$< STAGE_OUT=$@ $(ROUTE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
 
 $(OUT)/6_final.v $(OUT)/6_final.def &: $(OUT)/6_final.odb $(call hashed,flow/scripts/write_outputs.tcl)

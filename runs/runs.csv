@@ -52,3 +52,4 @@ route-top-2,sugarbird_eq,detailed route,,,,,8,,,6437b84 flow; 12 rounds in 122 m
 eco-top-3,sugarbird_eq,repair round,-9.4,,5.0,,,,,4a6c94a flow; estimates after repair; 6 slew buffers; 32 cells resized; 1826 hold buffers; 87 port buffers; 5629 nets to route again; DRT-1231 at 70% of the first pass and the retry began; killed by the out-of-memory killer (26.9 GB) when a sign-off run started beside it; no database saved
 signoff-top-1,sugarbird_eq,sign-off,-82.8,,-30.9,,0,,,1cca499 config on the routed top before its repair round (route-top-2; -D layout=5_3_fill); SIGNOFF FAIL: gatesim (power-up state) and ir (2.79%) failed before their pending rows existed; drc failed only on a stale row; open: routing (5 M3), slack, clocks (slew 131 ps), electrical; lvs clean; power 177.1 mW (estimate)
 signoff-top-2,sugarbird_eq,sign-off,-82.8,,-30.9,,0,,,b47d5d1 config on the routed top before its repair round; SIGNOFF OPEN: routing, slack, clocks, electrical, gatesim and ir open with their pending rows; 23 passed, drc among them
+ir-top-1,sugarbird_eq,static drop probe,,,,,,,,probe on a copy of the routed top (route-top-2) with an M8 and M9 strap of each supply every 12.5 um: VDD 2.00% and VSS 1.99% against 2.79% with sign-off's own IR scripts; not a sign-off run
