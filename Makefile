@@ -3,6 +3,11 @@ SHELL = /bin/bash
 
 THREADS ?= 8
 LEVEL ?= eq_tile
+# Detailed routing repeats exactly only at the same thread count, so the
+# builds of record run at a fixed count for each level: the tile's final
+# stages ran with 12 threads and the top's from its clock tree on with 14.
+TILE_THREADS = 12
+TOP_THREADS = 14
 STAGES = $(MAKE) --no-print-directory -f flow/stages.mk
 
 .PHONY: all synth place placed tile top signoff signoff-tile signoff-top own-checks bench early check-floorplan pictures ci clean
@@ -12,10 +17,10 @@ STAGES = $(MAKE) --no-print-directory -f flow/stages.mk
 all: top
 
 tile:
-	$(STAGES) LEVEL=eq_tile THREADS=$(THREADS) gds handoff
+	$(STAGES) LEVEL=eq_tile THREADS=$(TILE_THREADS) gds handoff
 
 top: tile
-	$(STAGES) LEVEL=sugarbird_eq THREADS=$(THREADS) gds handoff
+	$(STAGES) LEVEL=sugarbird_eq THREADS=$(TOP_THREADS) gds handoff
 
 # both levels through detailed placement, the top on the placed tile's views
 placed:

@@ -53,3 +53,4 @@ eco-top-3,sugarbird_eq,repair round,-9.4,,5.0,,,,,4a6c94a flow; estimates after 
 signoff-top-1,sugarbird_eq,sign-off,-82.8,,-30.9,,0,,,1cca499 config on the routed top before its repair round (route-top-2; -D layout=5_3_fill); SIGNOFF FAIL: gatesim (power-up state) and ir (2.79%) failed before their pending rows existed; drc failed only on a stale row; open: routing (5 M3), slack, clocks (slew 131 ps), electrical; lvs clean; power 177.1 mW (estimate)
 signoff-top-2,sugarbird_eq,sign-off,-82.8,,-30.9,,0,,,b47d5d1 config on the routed top before its repair round; SIGNOFF OPEN: routing, slack, clocks, electrical, gatesim and ir open with their pending rows; 23 passed, drc among them
 ir-top-1,sugarbird_eq,static drop probe,,,,,,,,probe on a copy of the routed top (route-top-2) with an M8 and M9 strap of each supply every 12.5 um: VDD 2.00% and VSS 1.99% against 2.79% with sign-off's own IR scripts; not a sign-off run
+gatesim-top-1,sugarbird_eq,sign-off (design bench and gatesim only),,,,,,,,dde1832 bench on the routed top before its repair round (-D layout=5_3_fill): bench 16 of 16; gatesim passes on the synthesized and routed netlists from all ones and three random starts; SIGNOFF FAIL only on the stale gatesim pending row (removed)
