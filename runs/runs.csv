@@ -54,3 +54,5 @@ signoff-top-1,sugarbird_eq,sign-off,-82.8,,-30.9,,0,,,1cca499 config on the rout
 signoff-top-2,sugarbird_eq,sign-off,-82.8,,-30.9,,0,,,b47d5d1 config on the routed top before its repair round; SIGNOFF OPEN: routing, slack, clocks, electrical, gatesim and ir open with their pending rows; 23 passed, drc among them
 ir-top-1,sugarbird_eq,static drop probe,,,,,,,,probe on a copy of the routed top (route-top-2) with an M8 and M9 strap of each supply every 12.5 um: VDD 2.00% and VSS 1.99% against 2.79% with sign-off's own IR scripts; not a sign-off run
 gatesim-top-1,sugarbird_eq,sign-off (design bench and gatesim only),,,,,,,,dde1832 bench on the routed top before its repair round (-D layout=5_3_fill): bench 16 of 16; gatesim passes on the synthesized and routed netlists from all ones and three random starts; SIGNOFF FAIL only on the stale gatesim pending row (removed)
+eco-tile-6,eq_tile,repair round,33.3,,4.5,,1,,,df901c1 flow at 12 threads (eco.tcl of 4a6c94a: slew repair first; hold repair repeated while it gains): slew repair found nothing and hold needed no call; 43 cells resized; 9 port buffers; 429 nets rerouted; 1 router marker; netlist; LEF; Liberty at three corners and insertion delay byte for byte those of eco-tile-5; GDS streamed again by stream.py
+eco-top-4,sugarbird_eq,repair round,-9.4,,5.0,,4138,,,4a6c94a flow alone at 14 threads (3 h 15 min; 28.5 GB): repair as in eco-top-3; detailed routing restarted twice after DRT-1231 and stalled at 4138 markers (about 1500 within 25 um of the west edge among 739 cells of which 532 are hold buffers); then the grid stage of b2ad06c

@@ -51,5 +51,14 @@ for index in top.called_cells():
 if empty:
     raise RuntimeError(f"stream.py: cells with no drawing: {' '.join(sorted(empty)[:20])}")
 
+# The kit's GDS files bring every cell of their library; those that nothing
+# under the level calls would stand as further top cells of the GDS.
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+tops = [cell.name for cell in layout.top_cells()]
+if tops != [design_name]:
+    raise RuntimeError(f"stream.py: top cells {' '.join(tops[:20])}, not {design_name} alone")
+
 layout.write(out_file)
 print(f"stream.py: wrote {out_file}, {len(list(top.called_cells()))} cells under {design_name}")
