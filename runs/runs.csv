@@ -56,3 +56,7 @@ ir-top-1,sugarbird_eq,static drop probe,,,,,,,,probe on a copy of the routed top
 gatesim-top-1,sugarbird_eq,sign-off (design bench and gatesim only),,,,,,,,dde1832 bench on the routed top before its repair round (-D layout=5_3_fill): bench 16 of 16; gatesim passes on the synthesized and routed netlists from all ones and three random starts; SIGNOFF FAIL only on the stale gatesim pending row (removed)
 eco-tile-6,eq_tile,repair round,33.3,,4.5,,1,,,df901c1 flow at 12 threads (eco.tcl of 4a6c94a: slew repair first; hold repair repeated while it gains): slew repair found nothing and hold needed no call; 43 cells resized; 9 port buffers; 429 nets rerouted; 1 router marker; netlist; LEF; Liberty at three corners and insertion delay byte for byte those of eco-tile-5; GDS streamed again by stream.py
 eco-top-4,sugarbird_eq,repair round,-9.4,,5.0,,4138,,,4a6c94a flow alone at 14 threads (3 h 15 min; 28.5 GB): repair as in eco-top-3; detailed routing restarted twice after DRT-1231 and stalled at 4138 markers (about 1500 within 25 um of the west edge among 739 cells of which 532 are hold buffers); then the grid stage of b2ad06c
+signoff-tile-6,eq_tile,sign-off,10.7,,5.8,,0,4098,30108,25556eb flow (tile of eco-tile-6; GDS by stream.py with one top cell); SIGNOFF PASS in every group; the same figures as signoff-tile-5
+signoff-top-3,sugarbird_eq,sign-off,-1454.8,,-115.3,,5,10306,,25556eb on the final top (eco-top-4 and the grid stage); SIGNOFF FAIL: drc on a stale row and levels on a tile run that the concurrent tile sign-off had emptied (its power 76.2 mW and IR not valid for the same reason); open: routing (2 shorts; 3 M3 spacing); lvs (the 2 shorts); slack; clocks; electrical; gatesim 24 of 24
+ir-top-2,sugarbird_eq,sign-off (power and ir only),,,,,,,,25556eb on the final top after signoff-tile-6: power 178 mW (SRAMs at 4 mW; estimate); static drop 2.00% VDD and 1.99% VSS against 2.25%; SIGNOFF PARTIAL
+signoff-top-4,sugarbird_eq,sign-off,-1454.8,,-115.3,,5,10306,,25556eb on the final top alone after signoff-tile-6; SIGNOFF OPEN: 24 passed (drc; ir 2.00%/1.99%; power 178.12 mW; gatesim 24 of 24; levels); open: routing (2 shorts and 3 M3 spacing at the west edge); lvs (the 2 shorts); slack; clocks; electrical

@@ -4,13 +4,13 @@ sugarbird-EQ is the uplink MIMO equalizer of a 64-antenna radio-unit baseband ch
 
 ![eq_tile after routing](runs/img/eq_tile_routed.png)
 
-The routed tile (run signoff-tile-5), metal 2 to 6 from its GDS.
+The routed tile (runs signoff-tile-5 and signoff-tile-6), metal 2 to 6 from its GDS.
 
 ![sugarbird_eq after routing](runs/img/sugarbird_eq_routed.png)
 
-The routed top before its repair round (run route-top-2, GDS of run signoff-top-1), metal 2 to 7 and the M9 straps: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The top after detailed placement is in `runs/img/sugarbird_eq_placed.png`.
+The final top (repair round of run eco-top-4 and the grid stage, GDS of run signoff-top-4), metal 2 to 7 and the M9 straps, one of each supply every 12.5 µm: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The top after detailed placement is in `runs/img/sugarbird_eq_placed.png`.
 
-The design is not signed off. The tile is routed, streamed to GDS and run through every sign-off group and is SIGNOFF PASS (run signoff-tile-5). The top was built again on the balanced clock tree (runs cts-top-8, groute-top-2, route-top-2); its repair round was stopped by the kernel's out-of-memory killer while rerouting (run eco-top-3), so sign-off ran in full on the routed top before its repair round (run signoff-top-1, with `-D layout=5_3_fill -D gds=5_3_fill`), and its verdict is SIGNOFF FAIL (run signoff-top-1); run again with every miss listed, it is SIGNOFF OPEN (run signoff-top-2). What it misses is listed under Status.
+The design is not signed off. The tile is routed, streamed to GDS and run through every sign-off group and is SIGNOFF PASS (run signoff-tile-6, as in run signoff-tile-5; its repair round with the current flow gives the same netlist and views byte for byte). The top went through its repair round alone (run eco-top-4) and a metal-only grid stage to its final database, GDS and hand-off views, and sign-off ran in full on it (runs signoff-top-3 and signoff-top-4): verdict SIGNOFF OPEN (run signoff-top-4): 24 checks pass, DRC, IR, gatesim, power and levels among them, and routing, LVS, slack, clocks and electrical are open with their rows. The repair round's rerouting stalled with 4,138 router markers at the west edge, where the bus ports' hold buffers crowd the edge registers, and the final top is worse than the routed top before the round (run signoff-top-2, SIGNOFF OPEN: setup -82.8 ps, hold -30.9 ps, LVS clean). What it misses is listed under Status.
 
 ## Targets and results
 
@@ -18,24 +18,26 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 
 | Figure | Target | Measured | Commit and run |
 |---|---|---|---|
-| worst setup slack, eq_tile, func and shift, SS and FF | not negative | +10.7 ps (func, SS) | 20c3470, run signoff-tile-5 |
-| worst hold slack, eq_tile, both modes and corners | not negative | +5.8 ps (FF) | 20c3470, run signoff-tile-5 |
-| clock skew / latency / clock-pin slew, eq_tile | skew at most 80 ps; slew at most 60 ps | 53.8 ps / 270.4 ps / 50.3 ps | 20c3470, run signoff-tile-5 |
-| port skew, eq_tile | within 5% of the period or 30 ps | 23.6 ps | 20c3470, run signoff-tile-5 |
-| static IR drop, eq_tile | at most 0.75% | 0.32% (2.24 mV, VSS) | 20c3470, run signoff-tile-5 |
-| power, eq_tile, test=mf | reported | 12.74 mW | 20c3470, run signoff-tile-5 |
-| placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,108 with clock, hold and port buffers; 61.4% routed | 20c3470, run signoff-tile-5 |
-| router markers, DRC and LVS, eq_tile | none | none at sign-off (13,634 DRC markers in classes that stock blocks break too, not judged; the router's own count after the repair round is 1, an M5 spacing between the clk and scan_out[3] pins, which sign-off's routing check and DRC pass) | 20c3470, runs eco-tile-5 and signoff-tile-5 |
-| sign-off verdict, eq_tile | SIGNOFF PASS | SIGNOFF PASS | 20c3470, run signoff-tile-5 |
+| worst setup slack, eq_tile, func and shift, SS and FF | not negative | +10.7 ps (func, SS) | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
+| worst hold slack, eq_tile, both modes and corners | not negative | +5.8 ps (FF) | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
+| clock skew / latency / clock-pin slew, eq_tile | skew at most 80 ps; slew at most 60 ps | 53.8 ps / 270.4 ps / 50.3 ps | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
+| port skew, eq_tile | within 5% of the period or 30 ps | 23.6 ps | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
+| static IR drop, eq_tile | at most 0.75% | 0.32% (2.24 mV, VSS) | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
+| power, eq_tile, test=mf | reported | 12.74 mW | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
+| placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,108 with clock, hold and port buffers; 61.4% routed | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
+| router markers, DRC and LVS, eq_tile | none | none at sign-off (13,634 DRC markers in classes that stock blocks break too, not judged; the router's own count after the repair round is 1, an M5 spacing between the clk and scan_out[3] pins, which sign-off's routing check and DRC pass) | 20c3470, runs eco-tile-5 and signoff-tile-5; 25556eb, runs eco-tile-6 and signoff-tile-6 (the same) |
+| sign-off verdict, eq_tile | SIGNOFF PASS | SIGNOFF PASS | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
 | worst setup / hold slack, sugarbird_eq after its tree (flow, slow and fast corners, placement parasitics) | not negative | -35.8 ps / -75.0 ps (2,801 hold buffers in one call; the smp_tdata port paths left) | 5286988, run cts-top-8 |
 | global-route overflow, sugarbird_eq | none | none on any layer, 18.15% of tracks; setup -116.7 ps, hold -84.9 ps on its parasitics | 5286988, run groute-top-2 |
 | routing markers and extracted slack, sugarbird_eq (flow, before its repair round) | none; not negative | 8 Metal Spacing markers after 12 rounds; setup -82.8 ps, hold -36.6 ps | 6437b84, run route-top-2 |
-| repair round, sugarbird_eq (flow estimates) | not negative | setup -9.4 ps after sizing, hold +5.0 ps after 1,826 buffers, 87 port buffers; rerouting passed one DRT-1231 by routing the net again and was then killed by the out-of-memory killer; nothing saved | 4a6c94a, run eco-top-3 |
+| repair round, sugarbird_eq (flow) | not negative; no marker | estimates after repair: setup -9.4 ps after sizing, hold +5.0 ps after 1,826 buffers, 87 port buffers; rerouting restarted twice after DRT-1231 and stalled at 4,138 router markers (about 1,500 within 25 µm of the west edge) | 4a6c94a, run eco-top-4 |
 | register clock arrivals at the top, 5th to 95th percentile (tree stage, estimated) | within the 100 ps skew target | 613 to 643 ps (603 to 694 ps earliest to latest) with the balanced tree, against 549 to 690 ps as routed in the first pass | 5286988, run cts-top-8; 9e1fd16, run cts-top-6 |
 | worst setup / hold slack, sugarbird_eq at sign-off, before its repair round | not negative | setup -82.8 ps (func, SS; 45 endpoints); hold -28.8 ps (SS), -28.4 ps (TT), -30.9 ps (FF; 537 endpoints) | 1cca499, run signoff-top-1 |
+| worst setup / hold slack, sugarbird_eq at sign-off, final | not negative | setup -1,454.8 ps (func, SS; 74 endpoints, bus_in_lo_data[42] into u_bus_west_lo); hold -80.5 ps (SS), -94.0 ps (TT), -115.3 ps (FF; 224 to 235 endpoints), all through the west edge | 25556eb, runs signoff-top-3 and signoff-top-4 |
 | electrical, sugarbird_eq, before its repair round | no slew over 320 ps; a buffer at every port | 12 pins over (worst 360 ps); 79 ports meet logic with no buffer | 1cca499, run signoff-top-1 |
-| DRC and LVS, sugarbird_eq | none | no marker beyond the stock rules in 240 of 1,196 windows (202,490 stock markers, not judged); LVS clean | 1cca499, run signoff-top-1 |
-| sign-off verdict, sugarbird_eq | SIGNOFF PASS | SIGNOFF OPEN on the routed top before its repair round: routing, slack, clocks, electrical, gatesim and IR open, each with its pending row (run signoff-top-1 read FAIL, since its gatesim and IR rows were written while it ran and its drc row was stale) | 1cca499 and b47d5d1, runs signoff-top-1 and signoff-top-2 |
+| electrical, sugarbird_eq, final | no slew over 320 ps; a buffer at every port | 162 pins over at SS (worst 1.68 ns), one output over its capacitance limit, all at the west bus edge; a buffer at every port | 25556eb, runs signoff-top-3 and signoff-top-4 |
+| DRC and LVS, sugarbird_eq | none | final top: no marker beyond the stock rules in 240 of 1,196 windows (231,561 stock markers, not judged); LVS finds 2 shorts at the west edge (VDD to a bus clock net, VSS to a signal), which routing also reports with 3 M3 spacing errors. Before the repair round: no DRC marker beyond the stock rules and LVS clean (run signoff-top-1) | 25556eb, runs signoff-top-3 and signoff-top-4 |
+| sign-off verdict, sugarbird_eq | SIGNOFF PASS | final top: SIGNOFF OPEN (run signoff-top-4; routing, LVS, slack, clocks and electrical open, 24 checks passing); run signoff-top-3 read FAIL on a stale drc row and on the levels, power and IR checks that ran while the tile's own run had emptied its folder. Routed top before its repair round: SIGNOFF OPEN (run signoff-top-2) | 25556eb, runs signoff-top-2, signoff-top-3 and signoff-top-4 |
 | element interval × LANES | at most 448 cycles | 144 × 3 = 432 | top bench test=workload, in every CI run |
 | fusion-loop latency | at most 32 cycles | 30 cycles in every one of 817 loops over the 12 top runs | scripts/sim.mk check-fusion-latency on the RTL at e4eee22 |
 | register-file cell area | reported | 929.8 µm² | 20c3470, scripts/checks.mk on the routed tile (run signoff-tile-5) |
@@ -43,16 +45,16 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | clock skew across levels | at most 100 ps | within each tile 59.7 ps; across each tile's boundary 41.5 to 87.5 ps (func, slow; tile 7 worst) | 1cca499, scripts/checks.mk flat timing on the layout of run signoff-top-1 |
 | tile clock pins against their targets at the top | reported | -19.7 to +45.6 ps at the tree stage (tile 7 +45.6, tile 4 +32.4); the tiles' registers clock 555 to 596 ps after clk on average (flat timing, func, slow) | 5286988, run cts-top-8; flat timing as above |
 | SLVT share of cells | at most 25% | 0%: routed tile 9,189 LVT and 20,919 RVT; routed top 20,256 LVT and 50,915 RVT | 20c3470 and 1cca499, scripts/checks.mk |
-| static IR drop, sugarbird_eq | at most 2.25% | 2.79% on VDD (at SRAM 6), 2.79% on VSS (inside tile 7), bump feed points | 1cca499, run signoff-top-1 |
-| power, sugarbird_eq | reported | 177.1 mW with each tile at its own 12.74 mW and each SRAM at 4 mW (estimate) | 1cca499, run signoff-top-1 |
+| static IR drop, sugarbird_eq | at most 2.25% | 2.00% on VDD, 1.99% on VSS with the grid stage's M8 and M9 mesh and each tile at its own power, bump feed points (estimate: SRAMs at 4 mW); 2.79% on both with the floorplan's mesh (run signoff-top-1) | 25556eb, run ir-top-2 (--only power,ir) and run signoff-top-4 |
+| power, sugarbird_eq | reported | 178 mW with each tile at its own 12.74 mW and each SRAM at 4 mW (estimate) | 25556eb, run ir-top-2 and run signoff-top-4 |
 | cells of the top's own logic (sign-off size check) | at most 54,000 (1.5 × 36,000) | 50,360 synthesized with scan flops (plan estimate 18,000); size check passes | 1cca499, run signoff-top-1 |
 | die of sugarbird_eq | derived from the tile | 517.698 × 227.070 µm | run place-top-1 |
-| benches on RTL, both levels | pass | top 12 runs, tile 9 runs | ee16274, `.ci/run` in a clean clone with an empty HOME (21 min 46 s at low priority beside the top's sign-off run) |
+| benches on RTL, both levels | pass | top 12 runs, tile 9 runs | 25556eb, `.ci/run` in a clean clone with an empty HOME (55 min at low priority beside two sign-off runs) |
 | coverage, both levels | 90% of lines and branches | 100% and 100% at both levels (three exclusions at the top) | 341cc69, signoff --only coverage |
 | mutants, both levels | 26 of 30 and 14 of 20 caught | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | e4eee22, signoff --only mutants |
-| scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages; top: 37 chains of 89 to 3,086 stages, both on the netlists of their sign-off runs (the top's before its repair round) | 20c3470 and 1cca499, scripts/sim.mk |
-| four-state reset simulation | no control output unknown after reset | pass at both levels on the netlists of their sign-off runs (the top's before its repair round) | 20c3470 and 1cca499, scripts/sim.mk |
-| bench runs on the netlists (gatesim; DR-1 to DR-4 and DR-8 among them) | pass | tile: pass (run signoff-tile-5); top: every test passes from the all-ones initial state on both netlists, and random initial states stop on power-up state before the resets act (24 of 48 runs) | 20c3470, run signoff-tile-5; 1cca499, run signoff-top-1 |
+| scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages; top: 37 chains of 89 to 3,086 stages (12,433 scan flops), both on the final netlists of their sign-off runs | 25556eb, scripts/sim.mk on the netlists of runs signoff-tile-6 and signoff-top-3 |
+| four-state reset simulation | no control output unknown after reset | pass at both levels on the final netlists of their sign-off runs | 25556eb, scripts/sim.mk on the netlists of runs signoff-tile-6 and signoff-top-3 |
+| bench runs on the netlists (gatesim; DR-1 to DR-4 and DR-8 among them) | pass | tile: pass (runs signoff-tile-5 and signoff-tile-6); top: every run passes on the synthesized and final netlists from all ones and three random starts (24 of 24), with the bench judging nothing before the resets have acted | 25556eb, run signoff-top-4 |
 
 Runs are listed in `runs/runs.csv`, each run that decided something has a record in `runs/`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
@@ -60,12 +62,13 @@ Runs are listed in `runs/runs.csv`, each run that decided something has a record
 
 RTL freeze is declared at commit 258238c (doc/plan.rst, RTL freeze): a later RTL change needs a reason from a sign-off report, a review finding or a failing test.
 
-Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at the tile. The tile is SIGNOFF PASS (run signoff-tile-5, every group) and passes the project's floorplan, four-state, register-file, outline and Vt checks on its final layout.
+Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at both levels (`make top`; the top's layout is not yet clean). The tile is SIGNOFF PASS (runs signoff-tile-5 and signoff-tile-6, every group) and passes the project's floorplan, four-state, register-file, outline and Vt checks on its final layout. Gatesim passes at the top on both netlists from every start (runs gatesim-top-1 and signoff-top-4), and static IR drop at the top meets its 2.25% share (run ir-top-2).
 
 Open, with figures in `signoff/pending`:
 
-- sugarbird_eq, repair round: the round on the routed top (run eco-top-3) sized 32 cells, added 6 slew buffers, 1,826 hold buffers and 87 port buffers and reached -9.4 ps setup and +5.0 ps hold on its estimates; its rerouting passed one DRT-1231 stop by removing and routing that net again, and was then killed by the out-of-memory killer (26.9 GB) when a sign-off run was started beside it. Nothing was saved, so the top has no repair round, hand-off views or sign-off run of its final database in this pass. The next pass starts from the routed top (run route-top-2) with the round running alone.
-- sugarbird_eq, sign-off of the routed top before its repair round (run signoff-top-1, verdict SIGNOFF FAIL, since its gatesim and IR rows were written while it ran and its drc row was stale; run again with every miss listed, SIGNOFF OPEN, run signoff-top-2): slack (setup -82.8 ps on the adder-tree to recursion path, 913 ps of logic; hold -30.9 ps at the sample and bus ports, whose registers clock 70 to 80 ps after the reference of their port budgets), electrical (12 slew pins, 79 unbuffered ports, both of which the repair round repairs), IR (2.79% against 2.25%: the top's grid is not yet sized for the tiles and SRAMs), gatesim (power-up state: every test passes from the all-ones start and half the random starts stop before the resets take effect, on a tile assertion and on the bench's register check) routing (5 M3 spacing markers between VSS and signals) and clocks (clock-pin slew 131 ps at the typical corner on 14 east bus edge registers that hang on an upper tree buffer). DRC finds no marker beyond the stock rules in its 240 windows, and LVS, power, equivalence, mutants, coverage, crossings and levels pass. The own checks on the same layout: floorplan, outline and Vt, bump feed points, four-state and scan shift pass; flat timing misses only the same setup and hold figures, with skew within 80 ps in each tile and within 100 ps across each tile boundary.
+- sugarbird_eq, repair round and final routing: the round ran alone (run eco-top-4, 3 h 15 min, 28.5 GB) and its repair steps did as in run eco-top-3 (-9.4 ps setup, +5.0 ps hold on estimates, 1,826 hold, 6 slew and 87 port buffers), but its rerouting restarted twice after DRT-1231 and stalled at 4,138 router markers, about 1,500 of them within 25 µm of the west edge. There 532 hold buffers stand among 739 cells in a 25 by 20 µm window beside 129 bus edge registers: the bus ports' hold misses (the edge registers clock 70 to 80 ps after the reference of their port budgets) are repaired by long buffer chains at the edge, and the router finds no room for their wires. Sign-off of the final top (runs signoff-top-3 and signoff-top-4) therefore reads 2 shorts (LVS and routing), 3 M3 spacing errors, setup -1,454.8 ps and hold -115.3 ps on the west bus paths, 162 slew pins and a port skew of 142 ps there, besides the clock-pin slew below; DRC finds no marker beyond the stock rules in its windows, and every functional check passes, gatesim from all four starts among them. The routed top before the round was better (run signoff-top-2: setup -82.8 ps, hold -30.9 ps, LVS clean). The next pass must give the bus edge registers earlier clocks or delay cells so that their hold needs few cells, spread those cells, and route again; the repair round should also save its database when routing stops.
+- sugarbird_eq, clocks: clock-pin slew 131.1 ps at TT against 60 ps on 14 pins (the east bus edge registers hang on an upper BUFx4 across a long wire, and leaf clusters of up to 24 registers read 72 to 80 ps at SS); the tree needs smaller clusters and a leaf buffer at the die edge.
+- Run signoff-top-3 was started beside the tile's own run, which empties its folder first, so the top's levels, power and IR checks found no tile run (power 76.2 mW with every tile at 0 mW); run signoff-top-4 repeats it alone. The IR of record with the tiles' power is 2.00% (VDD) and 1.99% (VSS), from the grid stage's denser M8 and M9 mesh (runs ir-top-1 and ir-top-2).
 - sugarbird_eq, clock tree: balancing narrows the top's register arrivals to 613 to 643 ps (5th to 95th percentile), but the macros' feeds load the upper tree so that 127 groups stay more than 8 ps late, and one call of hold repair after the tree leaves the port paths; a second call fixes them (a scratch probe on the tree's database), and the repair round now calls it again while it gains.
 - Two top-level mutants survive within the bars: a feeder's row_valid stuck at 1 and one bit of the phase compare behind alpha_factor_load in eq_recursion (survivor 27). A cycle-by-cycle comparison of the original and each mutant over all 12 top runs, in a scratch bench that is not part of the repository, showed no output change, and neither can change an output, since the row register reloads the value it holds and the compare is always true where it is used. The tool could not prove them equivalent.
 - The top's own logic is about three times the 18,000 cells of the first estimate (see `doc/plan.rst`, Top logic).
