@@ -42,9 +42,9 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | fusion-loop latency | at most 32 cycles | 30 cycles in every one of 817 loops over the 12 top runs | scripts/sim.mk check-fusion-latency on the RTL at e4eee22 |
 | register-file cell area | reported | 929.8 µm² | 20c3470, scripts/checks.mk on the routed tile (run signoff-tile-5) |
 | register-file worst read / write slack | reported, not negative | setup SS +76.5 / +341.7 ps, FF +437.1 / +633.2 ps; hold SS +122.5 / +46.6 ps, FF +54.7 / +17.7 ps | 20c3470, scripts/checks.mk on the routed tile, run signoff-tile-5 |
-| clock skew across levels | at most 100 ps | within each tile 59.7 ps; across each tile's boundary 41.5 to 87.5 ps (func, slow; tile 7 worst) | 1cca499, scripts/checks.mk flat timing on the layout of run signoff-top-1 |
+| clock skew across levels | at most 100 ps | final top: within each tile 59.7 ps (slow) and 33.6 ps (fast); across seven tile boundaries 34.8 to 86.5 ps, across tile 4's 140.3 ps (slow), at the west bus edge registers whose clock net the rerouting shorted to VDD; before the repair round at most 87.5 ps (layout of run signoff-top-1) | 6c27d72, scripts/checks.mk flat timing on the layout of run signoff-top-3 |
 | tile clock pins against their targets at the top | reported | -19.7 to +45.6 ps at the tree stage (tile 7 +45.6, tile 4 +32.4); the tiles' registers clock 555 to 596 ps after clk on average (flat timing, func, slow) | 5286988, run cts-top-8; flat timing as above |
-| SLVT share of cells | at most 25% | 0%: routed tile 9,189 LVT and 20,919 RVT; routed top 20,256 LVT and 50,915 RVT | 20c3470 and 1cca499, scripts/checks.mk |
+| SLVT share of cells | at most 25% | 0%: routed tile 9,189 LVT and 20,919 RVT; final top 20,373 LVT and 52,717 RVT | 25556eb, scripts/checks.mk on the final layouts (runs signoff-tile-6 and signoff-top-3) |
 | static IR drop, sugarbird_eq | at most 2.25% | 2.00% on VDD, 1.99% on VSS with the grid stage's M8 and M9 mesh and each tile at its own power, bump feed points (estimate: SRAMs at 4 mW); 2.79% on both with the floorplan's mesh (run signoff-top-1) | 25556eb, run ir-top-2 (--only power,ir) and run signoff-top-4 |
 | power, sugarbird_eq | reported | 178 mW with each tile at its own 12.74 mW and each SRAM at 4 mW (estimate) | 25556eb, run ir-top-2 and run signoff-top-4 |
 | cells of the top's own logic (sign-off size check) | at most 54,000 (1.5 × 36,000) | 50,360 synthesized with scan flops (plan estimate 18,000); size check passes | 1cca499, run signoff-top-1 |
