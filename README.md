@@ -69,6 +69,8 @@ Open, with figures in `signoff/pending`:
 - sugarbird_eq, repair round and final routing: the round ran alone (run eco-top-4, 3 h 15 min, 28.5 GB) and its repair steps did as in run eco-top-3 (-9.4 ps setup, +5.0 ps hold on estimates, 1,826 hold, 6 slew and 87 port buffers), but its rerouting restarted twice after DRT-1231 and stalled at 4,138 router markers, about 1,500 of them within 25 µm of the west edge. There 532 hold buffers stand among 739 cells in a 25 by 20 µm window beside 129 bus edge registers: the bus ports' hold misses (the edge registers clock 70 to 80 ps after the reference of their port budgets) are repaired by long buffer chains at the edge, and the router finds no room for their wires. Sign-off of the final top (runs signoff-top-3 and signoff-top-4) therefore reads 2 shorts (LVS and routing), 3 M3 spacing errors, setup -1,454.8 ps and hold -115.3 ps on the west bus paths, 162 slew pins and a port skew of 142 ps there, besides the clock-pin slew below; DRC finds no marker beyond the stock rules in its windows, and every functional check passes, gatesim from all four starts among them. The routed top before the round was better (run signoff-top-2: setup -82.8 ps, hold -30.9 ps, LVS clean). The next pass must give the bus edge registers earlier clocks or delay cells so that their hold needs few cells, spread those cells, and route again; the repair round should also save its database when routing stops.
 - sugarbird_eq, clocks: clock-pin slew 131.1 ps at TT against 60 ps on 14 pins (the east bus edge registers hang on an upper BUFx4 across a long wire, and leaf clusters of up to 24 registers read 72 to 80 ps at SS); the tree needs smaller clusters and a leaf buffer at the die edge.
 - Run signoff-top-3 was started beside the tile's own run, which empties its folder first, so the top's levels, power and IR checks found no tile run (power 76.2 mW with every tile at 0 mW); run signoff-top-4 repeats it alone. The IR of record with the tiles' power is 2.00% (VDD) and 1.99% (VSS), from the grid stage's denser M8 and M9 mesh (runs ir-top-1 and ir-top-2).
+- Own checks on the final layouts (scripts/sim.mk and scripts/checks.mk on the netlists and parasitics of runs signoff-tile-6 and signoff-top-3): scan shift (37 chains at the top), four-state, fusion loop, floorplan, outline, Vt, register file and bump feed points pass; flat timing misses the same west bus setup and hold figures as sign-off and reads 140.3 ps of skew across tile 4's boundary at the shorted bus clock net (row flat_timing).
+- The setup path that the routed top missed before the round (u_adder_tree into u_recursion, 913 ps of logic, -82.8 ps; -9.4 ps on the round's estimates after sizing) is hidden behind the west bus paths in the final top and stays to be closed.
 - sugarbird_eq, clock tree: balancing narrows the top's register arrivals to 613 to 643 ps (5th to 95th percentile), but the macros' feeds load the upper tree so that 127 groups stay more than 8 ps late, and one call of hold repair after the tree leaves the port paths; a second call fixes them (a scratch probe on the tree's database), and the repair round now calls it again while it gains.
 - Two top-level mutants survive within the bars: a feeder's row_valid stuck at 1 and one bit of the phase compare behind alpha_factor_load in eq_recursion (survivor 27). A cycle-by-cycle comparison of the original and each mutant over all 12 top runs, in a scratch bench that is not part of the repository, showed no output change, and neither can change an output, since the row register reloads the value it holds and the compare is always true where it is used. The tool could not prove them equivalent.
 - The top's own logic is about three times the 18,000 cells of the first estimate (see `doc/plan.rst`, Top logic).
