@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: a 2:1 core at 58% utilization of the synthesized cell
+# area with scan flops (3,895.3 um2), with a 1.08 um ring, 118.422 x 59.940 um
+[[goal]]
+figure = "die_area_um2"
+max = 7100

@@ -85,3 +85,10 @@ load_ff = 5.0
 figure = "re_interval_x_lanes"
 value = "bench_re_interval_cycles * bench_lanes"
 max = 448
+
+# outline at RTL freeze: two rows of four 118.422 x 59.940 um tiles, 8 um
+# apart and 3 um from a 100 um SRAM spine, with 10 um bus edge strips,
+# 517.698 x 227.070 um
+[[goal]]
+figure = "die_area_um2"
+max = 117560
