@@ -600,13 +600,12 @@ point (DR-10). The static drop of each rail is limited to 3% of the supply,
 divided as 0.75% in the tile and 2.25% at the top because the two drops add.
 Each SRAM is taken as 4 mW.
 
-The top's M8 and M9 mesh has a strap of each supply every 12.5 µm. With the
-floorplan's pitch of 25 µm the routed top read 2.79% of drop on both rails,
-gathered where the tiles and SRAMs take their current from the M7 straps; with
-the denser mesh the same analysis read 2.00% (run ir-top-1). Since signals end
-at M7, the second half of the mesh is added after the repair round
-(flow/scripts/sugarbird_eq_grid.tcl) and needs no routing; the floorplan's grid
-takes it over when the top is next built from its floorplan.
+The top's M8 and M9 mesh has a strap of each supply every 12.5 µm, built with
+the rest of the floorplan's grid (flow/scripts/sugarbird_eq_pdn.tcl). With a
+pitch of 25 µm the routed top read 2.79% of drop on both rails, gathered where
+the tiles and SRAMs take their current from the M7 straps; with the denser mesh
+the same analysis read 2.00% (run ir-top-1, where a metal-only stage after the
+repair round added the second half of the mesh).
 
 Cells and layers
 ----------------

@@ -9,12 +9,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on M1 and M2, M7 straps over the whole die, M8 and M9 mesh for the bumps
 # The cut pitches keep the stacked vias at the deck's V6 and V8 spacing.
+# The tiles and SRAMs draw their current from the M7 straps, and with M8 and
+# M9 every 25 um the routed top dropped 2.79% against its 2.25% share (run
+# signoff-top-1); every 12.5 um it read 2.00% (runs ir-top-1 and ir-top-2).
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25 -offset 6.25
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25 -offset 6.25
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 6.25
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 6.25
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
