@@ -5,10 +5,12 @@ module eq_adder_tree (
   input  logic [3:0]       column_valid,
   input  logic [3:0]       column_beat,
   input  logic [3:0]       column_energy,
+  input  logic [63:0]      layer_product,
   output logic             early_valid,
   output logic             early_beat,
   output logic             early_energy,
   output logic [247:0]     tree_data,
+  output logic [67:0]      tree_entry,
   output logic             tree_valid,
   output logic             tree_beat,
   output logic             tree_energy
@@ -40,6 +42,17 @@ module eq_adder_tree (
         for (int i = 0; i < 8; i++) begin
           tree_data[31*i +: 31] <= 31'(signed'(pair_data[0][30*i +: 30])) + 31'(signed'(pair_data[1][30*i +: 30]));
         end
+      end
+    end
+  end
+
+  // 2V + sigma2 p + 128 of layer 0 for q, from the first beat. The product
+  // input holds that layer's entry of the recursion's product bank while the
+  // beat is in the first stage, so q of layer 0 needs no adder after the tree.
+  always_ff @(posedge clk) begin
+    if (early_valid && !early_energy && !early_beat) begin
+      for (int i = 0; i < 2; i++) begin
+        tree_entry[34*i +: 34] <= 34'(signed'({pair_data[0][30*i +: 30], 1'b0})) + 34'(signed'({pair_data[1][30*i +: 30], 1'b0})) + 34'(signed'(layer_product[32*i +: 32]));
       end
     end
   end

@@ -15,9 +15,11 @@ module eq_recursion #(
   input  logic         early_beat,
   input  logic         early_energy,
   input  logic [247:0] tree_data,
+  input  logic [67:0]  tree_entry,
   input  logic         tree_valid,
   input  logic         tree_beat,
   input  logic         tree_energy,
+  output logic [63:0]  layer_product,
   output logic         dir_valid,
   output logic [3:0]   dir_index,
   output logic [31:0]  dir_data,
@@ -60,8 +62,11 @@ module eq_recursion #(
   localparam int PI_LAST = 16;
 
   // At R = 2 the last sigma2*p of P1 enters the product bank in the cycle
-  // that P2 reads its first layer, so the coming layer sits one entry higher.
-  localparam int PRODUCT_ENTRY = ROW_CYCLES == 2 ? 1 : 0;
+  // that P2 reads its first layer, so every layer sits one entry higher. The
+  // sum for q of a layer is formed a step ahead from the entry above, and
+  // layer 0's in the adder tree from its entry in the cycle before P2 starts.
+  localparam int NEXT_ENTRY = ROW_CYCLES == 2 ? 2 : 1;
+  localparam int TREE_ENTRY = ROW_CYCLES == 2 ? 2 : 0;
 
   typedef struct packed {
     logic [1:0]  kind;
@@ -659,7 +664,7 @@ module eq_recursion #(
   // polarity
   logic             product_clk;
   logic [7:0][63:0] product_bank;
-  logic [63:0]      product_entry;
+  logic [63:0]      product_next;
   logic [33:0]      scale_total [2];
 
   eq_clock_gate u_product_gate (
@@ -673,7 +678,8 @@ module eq_recursion #(
     product_bank <= ~{{scale_total[1][31:0], scale_total[0][31:0]}, product_bank[7:1]};
   end
 
-  assign product_entry = PRODUCT_ENTRY % 2 == 1 ? ~product_bank[PRODUCT_ENTRY] : product_bank[PRODUCT_ENTRY];
+  assign product_next = NEXT_ENTRY % 2 == 1 ? ~product_bank[NEXT_ENTRY] : product_bank[NEXT_ENTRY];
+  assign layer_product = TREE_ENTRY % 2 == 1 ? ~product_bank[TREE_ENTRY] : product_bank[TREE_ENTRY];
 
   // both beats of the tree, read one layer a step; layer 0 comes straight
   // from the tree
@@ -704,11 +710,25 @@ module eq_recursion #(
     assign layer_sum[31*i +: 31] = layer_tree[i] ? tree_data[31*i +: 31] : beat_bank[0][31*i +: 31];
   end
 
-  // q = rq(2V + sigma2 p, 8) in parts for the scale pair, or S for MF
+  // q = rq(2V + sigma2 p, 8) in parts for the scale pair, or S for MF. The
+  // sum of the coming layer is registered a step ahead, from the layer that
+  // the beat bank loads or holds in entry 1, and layer 0 comes summed from
+  // the tree.
   logic [19:0] entry_q_code [2];
+  logic [33:0] entry_sum [2];
+  logic [33:0] entry_value [2];
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
-    assign entry_q_code[i] = q_code(34'(signed'({layer_sum[31*i +: 31], 1'b0})) + 34'(signed'(product_entry[32*i +: 32])));
+    logic [30:0] coming;
+
+    assign coming = beat_fill ? tree_data[62 + 31*i +: 31] : (beat_second ? tree_data[31*i +: 31] : beat_bank[1][31*i +: 31]);
+
+    always_ff @(posedge beat_clk) begin
+      entry_sum[i] <= 34'(signed'({coming, 1'b0})) + 34'(signed'(product_next[32*i +: 32]));
+    end
+
+    assign entry_value[i] = layer_tree[i] ? tree_entry[34*i +: 34] : entry_sum[i];
+    assign entry_q_code[i] = q_code(entry_value[i]);
   end
 
   // step sizes and scalars

@@ -271,6 +271,8 @@ module sugarbird_eq #(
   logic              early_beat;
   logic              early_energy;
   logic [247:0]      tree_data;
+  logic [67:0]       tree_entry;
+  logic [63:0]       layer_product;
   logic              tree_valid;
   logic              tree_beat;
   logic              tree_energy;
@@ -285,10 +287,12 @@ module sugarbird_eq #(
     .column_valid  (column_valid),
     .column_beat   (column_beat),
     .column_energy (column_energy),
+    .layer_product (layer_product),
     .early_valid   (early_valid),
     .early_beat    (early_beat),
     .early_energy  (early_energy),
     .tree_data     (tree_data),
+    .tree_entry    (tree_entry),
     .tree_valid    (tree_valid),
     .tree_beat     (tree_beat),
     .tree_energy   (tree_energy)
@@ -311,9 +315,11 @@ module sugarbird_eq #(
     .early_beat       (early_beat),
     .early_energy     (early_energy),
     .tree_data        (tree_data),
+    .tree_entry       (tree_entry),
     .tree_valid       (tree_valid),
     .tree_beat        (tree_beat),
     .tree_energy      (tree_energy),
+    .layer_product    (layer_product),
     .dir_valid        (dir_valid),
     .dir_index        (dir_index),
     .dir_data         (dir_data),
