@@ -172,3 +172,67 @@ no run covers yet names the run that will.
        DROPPED, and checks the elements that follow. test=lengths sends the
        lengths case and elements of 1 to 96 beats, and reads DROPPED after
        each group.
+
+Changes to the architecture
+---------------------------
+
+A change to the architecture after the review gets the same reading. The
+change and the cases that the reading must work through are listed here, and
+its findings join the table above.
+
+The sum for q is formed a cycle ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of the routed top before its repair round (run signoff-top-2) missed
+setup by 82.8 ps at the slow corner from the adder tree output into the
+operand registers of the scale pair. In the step of q the recursion unit
+formed 2V + σ²p + 128 from the tree output or the beat buffer and then the
+saturation and exact-half flags of q, 913 ps of logic in a 943 ps period.
+The sum is now registered a cycle before that step. For layer 0 the adder
+tree's second stage adds the two pair sums, doubled, to σ²p + 128 of layer 0,
+which the recursion unit supplies from its product buffer while the first
+beat is in the tree's first stage. For layers 1 to 7 the recursion unit adds
+the coming layer to its σ²p + 128 in the step before, from layer 1 of the
+first beat at the tree output (step 0), from layer 4 at the tree output
+(step 3), and otherwise from entry 1 of the beat buffer. The step of q keeps
+its cycle, so the fusion loop stays at 30 cycles, and the tiles do not
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - ID
+     - Case to work through
+     - Check that covers it
+   * - C-1
+     - In the cycle before the first beat of a P2 reaches the tree output,
+       the product buffer entry given to the tree holds σ²p + 128 of layer 0
+       of that P2, at four lanes (entry 2, with the last σ²p of the P1 still
+       to enter) and at three (entry 0).
+     - every top run at three lanes; four lanes has no run
+   * - C-2
+     - In steps 0 to 6 of a P2, the entry read for the coming layer holds
+       that layer's σ²p + 128, at both lane counts.
+     - as C-1
+   * - C-3
+     - The coming layer is right in each of steps 0 to 6, with the second
+       beat held at the tree output through steps 1 to 3 and the next job's
+       first beat entering the tree's first stage in step 3 or later.
+     - as C-1
+   * - C-4
+     - No job of the other thread, 16R cycles earlier or later, shifts the
+       product buffer in the cycle before a P2's first beat or in its steps 0
+       to 6, and no first beat of an MF or energy job overwrites the tree's
+       sum of layer 0 before step 0 of the P2 that uses it.
+     - as C-1
+   * - C-5
+     - A core reset at any point of a P2 leaves no sum of an earlier job in
+       use after the reset, since neither new register has a reset.
+     - test=core_reset and test=reset_mid
+   * - C-6
+     - The new paths close at the slow corner: the product buffer in the
+       recursion unit into the adder tree's second stage across the spine,
+       and the tree's sum of layer 0 through the flags of q into the operand
+       registers, whose gated clock arrived 91 ps early in run cts-top-8.
+     - placement and sign-off of the top

@@ -206,9 +206,9 @@ partial-sum beat on a tile's output port to the last direction entry written.
      - Cycles
    * - column hub, sum of two tiles
      - 1
-   * - adder tree, four column sums to one
+   * - adder tree, four column sums to one, and 2V + σ²p + 128 of layer 0
      - 2
-   * - q from the sum and σ²p, requantized, one layer a cycle to layer 7
+   * - q from 2V + σ²p + 128, requantized, one layer a cycle to layer 7
      - 7
    * - r ← r − αq for layer 7, requantized and saturated
      - 3
@@ -242,7 +242,11 @@ and Q side by side), a scalar multiplier (the reciprocal's Newton step, α, and
 αp one part a cycle), a pair of squarers (‖r‖² and ‖p‖²), one normalizer and
 one wide adder (γ and σ²π). σ²p of a P2 is formed during its P1 and held in an
 eight-entry buffer, and x, r and p of each thread are eight-entry shift
-registers. Every product leaves its multiplier in carry-save form, the next
+registers. The sum 2V + σ²p + 128 that q rounds is registered a cycle before
+the step that rounds it: for layer 0 in the adder tree's second stage, which
+takes σ²p of that layer from the buffer, and for each further layer in the
+recursion unit, from the layer held for the next step. The step of q then
+holds only its saturation and exact-half flags. Every product leaves its multiplier in carry-save form, the next
 step adds and rounds it, and the step after that adds it to the word that it
 updates. The squares of a pass are summed in carry-save form and added up in
 a step of their own. The scale multipliers hold their factor as Booth digits,

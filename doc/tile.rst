@@ -311,11 +311,13 @@ the word that it updates. The top gives each step a fixed number of cycles.
      - Cycles
    * - column hub, sum of two tiles, register
      - 1
-   * - adder tree, two register stages
+   * - adder tree, two register stages, the second also forming 2V + σ²p +
+       128 of layer 0
      - 2
-   * - 2V + σ²p + 128 with the saturation and exact-half flags of q, one layer
-       a cycle from layer 0 of the first beat to layer 7 of the last (σ²p
-       formed during P1)
+   * - the saturation and exact-half flags of q, one layer a cycle from layer
+       0 of the first beat to layer 7 of the last, with 2V + σ²p + 128 of
+       each further layer formed in the step before its own (σ²p formed
+       during P1)
      - 7
    * - α · q in carry-save form, with q saturated and an exact negative half
        taken off as a row of −α
