@@ -478,6 +478,8 @@ module eq_recursion #(
   logic       beat_load;
   logic       beat_fill;
   logic       beat_second;
+  logic       coming_first;
+  logic       coming_second;
   logic       alpha_factor_load;
   logic       entry_pass;
   logic       update_subtract;
@@ -548,6 +550,8 @@ module eq_recursion #(
     entry_s <= at(vector_active_next, vector_step_next, steps(0, 7)) && vector_mf_next;
     beat_fill <= vector_start && head.kind != KIND_P1;
     beat_second <= at(vector_active_next, vector_step_next, steps(3, 3));
+    coming_first <= vector_start && head.kind == KIND_P2;
+    coming_second <= at(vector_active_next, vector_step_next, steps(3, 3)) && !vector_mf_next;
     alpha_factor_load <= vector_start && head.kind != KIND_P1;
     entry_pass <= at(vector_active_next, vector_step_next, steps(1, 8)) && vector_mf_next;
     update_subtract <= at(vector_active_next, vector_step_next, steps(3, 10)) && !vector_mf_next;
@@ -713,7 +717,9 @@ module eq_recursion #(
   // q = rq(2V + sigma2 p, 8) in parts for the scale pair, or S for MF. The
   // sum of the coming layer is registered a step ahead, from the layer that
   // the beat bank loads or holds in entry 1, and layer 0 comes summed from
-  // the tree.
+  // the tree. The sum register runs on the ungated clock, because a gated
+  // clock would capture this adder's path early. Its selects serve P2 alone
+  // and are kept apart from the bank's.
   logic [19:0] entry_q_code [2];
   logic [33:0] entry_sum [2];
   logic [33:0] entry_value [2];
@@ -721,9 +727,9 @@ module eq_recursion #(
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic [30:0] coming;
 
-    assign coming = beat_fill ? tree_data[62 + 31*i +: 31] : (beat_second ? tree_data[31*i +: 31] : beat_bank[1][31*i +: 31]);
+    assign coming = coming_first ? tree_data[62 + 31*i +: 31] : (coming_second ? tree_data[31*i +: 31] : beat_bank[1][31*i +: 31]);
 
-    always_ff @(posedge beat_clk) begin
+    always_ff @(posedge clk) begin
       entry_sum[i] <= 34'(signed'({coming, 1'b0})) + 34'(signed'(product_next[32*i +: 32]));
     end
 
