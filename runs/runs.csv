@@ -60,3 +60,5 @@ signoff-tile-6,eq_tile,sign-off,10.7,,5.8,,0,4098,30108,25556eb flow (tile of ec
 signoff-top-3,sugarbird_eq,sign-off,-1454.8,,-115.3,,5,10306,,25556eb on the final top (eco-top-4 and the grid stage); SIGNOFF FAIL: drc on a stale row and levels on a tile run that the concurrent tile sign-off had emptied (its power 76.2 mW and IR not valid for the same reason); open: routing (2 shorts; 3 M3 spacing); lvs (the 2 shorts); slack; clocks; electrical; gatesim 24 of 24
 ir-top-2,sugarbird_eq,sign-off (power and ir only),,,,,,,,25556eb on the final top after signoff-tile-6: power 178 mW (SRAMs at 4 mW; estimate); static drop 2.00% VDD and 1.99% VSS against 2.25%; SIGNOFF PARTIAL
 signoff-top-4,sugarbird_eq,sign-off,-1454.8,,-115.3,,5,10306,,25556eb on the final top alone after signoff-tile-6; SIGNOFF OPEN: 24 passed (drc; ir 2.00%/1.99%; power 178.12 mW; gatesim 24 of 24; levels); open: routing (2 shorts and 3 M3 spacing at the west edge); lvs (the 2 shorts); slack; clocks; electrical
+rtl-adder-path-1,sugarbird_eq,detailed placement,2.0,0.0,-7.4,,,77294,,72bc84a RTL (sum for q a cycle ahead; the sum register on the beat bank's gated clock) at 4 threads; ideal clocks; 883.6 ps into tree_entry and 872.6 ps into entry_sum; area with the 16 macros
+rtl-adder-path-2,sugarbird_eq,detailed placement,0.9,0.0,-7.4,,,77207,,5678e45 RTL at 4 threads; ideal clocks; tree into the operand registers 504.1 ps (was 881.2 in place-top-6); worst path now the adder tree's second stage (885.5 ps); area with the 16 macros
