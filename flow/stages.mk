@@ -85,7 +85,10 @@ route: $(OUT)/5_2_route.odb
 final: $(OUT)/6_final.odb $(OUT)/6_final.spef $(OUT)/6_final.v $(OUT)/6_final.def
 gds: $(OUT)/$(LEVEL).gds
 
-$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call hashed,flow/scripts/clock_tree.tcl flow/scripts/macro_clocks.tcl flow/scripts/clock_balance.tcl) $(STAGE_INPUTS)
+# the tree's hooks count only at a level that uses them
+CTS_SCRIPTS = flow/scripts/clock_tree.tcl $(if $(CTS_MACRO_SINKS),flow/scripts/macro_clocks.tcl) $(if $(filter 1,$(CTS_BALANCE)),flow/scripts/clock_balance.tcl)
+
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call hashed,$(CTS_SCRIPTS)) $(STAGE_INPUTS)
 	$(STAGE) flow/scripts/clock_tree.tcl 2>&1 | tee $(OUT)/logs/4_cts.log
 
 $(OUT)/5_1_route.odb: $(OUT)/4_cts.odb $(call hashed,flow/scripts/global_route.tcl) $(STAGE_INPUTS)

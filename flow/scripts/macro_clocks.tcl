@@ -64,20 +64,19 @@ proc clock_arrival_ps {pin_name clock} {
   return [expr {[dict get $arrivals $clock slow] * 1e12}]
 }
 
-proc attach_macro_clocks {detached} {
+# Outputs of the tree's buffers between the clock port and the first clock
+# gate, so that no feed lands behind a gate: {net arrival x y} in ps at the
+# slow corner, late or midway between early and late.
+proc clock_nodes {measure {exclude {}}} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  sta::worst_slack_cmd max
-
-  # mean arrival at the top's own registers
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set register_mean [expr {[dict get $means slow] * 1e12}]
-  puts [format "mean register arrival %.1f ps" $register_mean]
-
-  # Candidate nodes are the outputs of the tree's buffers between the clock
-  # port and the first clock gate, so that no macro lands behind a gate.
   set nodes {}
-  set queue [list [[$block findBTerm $::env(CTS_MACRO_CLOCK_PORT)] getNet]]
+  set root [[$block findBTerm $::env(CTS_MACRO_CLOCK_PORT)] getNet]
+  set arrival [pin_arrival_ps $::env(CTS_MACRO_CLOCK_PORT) $measure]
+  if {$arrival ne ""} {
+    set box [[lindex [[$block findBTerm $::env(CTS_MACRO_CLOCK_PORT)] getBPins] 0] getBBox]
+    lappend nodes [list $root $arrival [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set queue [list $root]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -90,95 +89,253 @@ proc attach_macro_clocks {detached} {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
           continue
         }
-        lappend queue [$output getNet]
-        set arrival [clock_arrival_ps [$inst getName]/[[$output getMTerm] getName] core_clk]
+        set node [$output getNet]
+        if {[$node getName] in $exclude} {
+          continue
+        }
+        lappend queue $node
+        set arrival [pin_arrival_ps [$inst getName]/[[$output getMTerm] getName] $measure]
         if {$arrival ne ""} {
-          lappend nodes [list [$output getNet] $arrival {*}[pin_location $output]]
+          lappend nodes [list $node $arrival {*}[pin_location $output]]
         }
       }
     }
   }
   if {![llength $nodes]} {
-    error "no clock tree buffers found to attach the macros to"
+    error "no clock tree buffers found to feed from"
   }
-  puts "[llength $nodes] nodes of the ungated tree"
+  return $nodes
+}
 
-  # Each macro's feed starts at the node whose arrival, plus about 20 ps for
-  # the node's buffer and 45 ps for each 50 um of feed, comes nearest its
-  # target, and length costs a little on its own, so that near nodes win. A
-  # second pass corrects each target by the error that the first one
-  # measured.
-  set errors {}
+proc pin_arrival_ps {pin_name measure} {
+  if {$measure eq "late"} {
+    return [get_property [sta::find_pin $pin_name] arrival_max_rise]
+  }
+  return [clock_arrival_ps $pin_name core_clk]
+}
+
+# The node whose arrival, plus about 20 ps for its first buffer and
+# CTS_FEED_STAGE_PS for each stage of feed, comes nearest below the aim; the
+# rest is made up with pad buffers of about 18 ps each. Length and pads cost
+# a little on their own, so that near nodes and short pads win.
+proc choose_node {nodes x y aim} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set spacing $::env(CTS_FEED_SPACING)
+  set stage $::env(CTS_FEED_STAGE_PS)
+  set best {}
+  set earliest {}
+  foreach node $nodes {
+    lassign $node net arrival node_x node_y
+    set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
+    set estimate [expr {$arrival + 20.0 + $stage * ceil($distance / $spacing)}]
+    if {$earliest eq "" || $estimate < [lindex $earliest 0]} {
+      set earliest [list $estimate $net $node_x $node_y 0 $distance $arrival]
+    }
+    set gap [expr {$aim - $estimate}]
+    if {$gap < -3.0} {
+      continue
+    }
+    set pads [expr {max(0, int(round($gap / 18.0)))}]
+    set cost [expr {abs($gap - 18.0 * $pads) + 0.05 * $distance + 3.0 * $pads}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $node_x $node_y $pads $distance $arrival]
+    }
+  }
+  return [lrange [expr {$best ne "" ? $best : $earliest}] 1 end]
+}
+
+# Feeds for clock input pins, each to its own target arrival in ps: entries
+# {name iterm target}. The first pass picks a node and pads for each pin,
+# and the later ones correct the pads by the error measured, or move to an
+# earlier node where pads alone cannot take it up.
+proc feed_pins {entries {measure late} {passes 3} {tolerance 10.0}} {
+  set block [ord::get_db_block]
+  set exclude {}
+  foreach entry $entries {
+    lassign $entry name iterm target
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend exclude [[$output getNet] getName]
+      }
+    }
+  }
+  set nodes [clock_nodes $measure $exclude]
   set feeds {}
-  foreach pass {1 2} {
-    foreach entry $detached {
-      lassign $entry inst pin_name net_name
-      set name [$inst getName]
-      set master [[$inst getMaster] getName]
-      set insertion [macro_insertion $master]
-      set target [expr {$register_mean - $insertion}]
-      set iterm [$inst findITerm $pin_name]
-      set aim $target
-      if {$pass == 2} {
+  set errors {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set built 0
+    foreach entry $entries {
+      lassign $entry name iterm target
+      if {$pass == 1} {
+        lassign [pin_location $iterm] x y
+        lassign [choose_node $nodes $x $y $target] net node_x node_y pads distance arrival
+      } else {
         set error [dict get $errors $name]
-        if {abs($error) <= 10} {
+        if {abs($error) <= $tolerance} {
           continue
         }
-        set aim [expr {$target - $error}]
-        $iterm disconnect
-        remove_feed [dict get $feeds $name]
-        dict unset feeds $name
-      }
-      lassign [pin_location $iterm] x y
-      set best {}
-      foreach node $nodes {
-        lassign $node net arrival node_x node_y
-        set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
-        set wire [expr {20.0 + 45.0 * ceil($distance / 50.0)}]
-        set cost [expr {abs($arrival + $wire - $aim) + 0.05 * $distance}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $net $arrival $distance $node_x $node_y]
+        lassign [dict get $feeds $name] net node_x node_y pads created
+        set pads [expr {$pads - int(round($error / 18.0))}]
+        remove_feed $created
+        if {$pads < 0} {
+          lassign [pin_location $iterm] x y
+          lassign [choose_node $nodes $x $y [expr {$target - $error}]] net node_x node_y pads distance arrival
         }
       }
-      lassign $best cost net arrival distance node_x node_y
-      dict set feeds $name [build_feed $inst $iterm $net $node_x $node_y]
-      puts [format "pass %d, %s/%s: target %.1f ps, joined %s at %.1f ps, %.1f um away" \
-        $pass $name $pin_name $target [$net getName] $arrival $distance]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      dict set feeds $name [list $net $node_x $node_y $pads [build_feed [$iterm getInst] $iterm $net $node_x $node_y $pads]]
+      incr built
     }
-
-    # arrival at each macro's clock pin with the new wires
+    if {!$built} {
+      break
+    }
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    foreach entry $detached {
-      lassign $entry inst pin_name net_name
-      set target [expr {$register_mean - [macro_insertion [[$inst getMaster] getName]]}]
-      set arrival [clock_arrival_ps [$inst getName]/$pin_name core_clk]
+    set worst 0.0
+    foreach entry $entries {
+      lassign $entry name iterm target
+      set arrival [pin_arrival_ps "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $measure]
       if {$arrival eq ""} {
-        error "no clock arrives at [$inst getName]/$pin_name"
+        error "no clock arrives at $name"
       }
-      dict set errors [$inst getName] [expr {$arrival - $target}]
-      puts [format "pass %d, %s/%s: arrives at %.1f ps, %+.1f ps from its target" \
-        $pass [$inst getName] $pin_name $arrival [expr {$arrival - $target}]]
+      dict set errors $name [expr {$arrival - $target}]
+      set worst [expr {max($worst, abs($arrival - $target))}]
+      puts [format "feed pass %d, %s: %s with %d pads, arrives at %.1f ps, %+.1f ps from its target" \
+        $pass $name [[lindex [dict get $feeds $name] 0] getName] [lindex [dict get $feeds $name] 3] $arrival [expr {$arrival - $target}]]
     }
+    puts [format "feed pass %d: %d feeds built, worst %.1f ps from target" $pass $built $worst]
+  }
+  remove_dangling_buffers
+  return $errors
+}
+
+# A pin that leaves the tree for a feed can leave the buffers that drove it
+# with no load.
+proc remove_dangling_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set dangling {}
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+      if {[$input getNet] eq "NULL"} {
+        continue
+      }
+      if {[[$input getNet] getSigType] ne "CLOCK" && ![string match clk* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+        lappend dangling $inst
+      }
+    }
+    if {![llength $dangling]} {
+      break
+    }
+    foreach inst $dangling {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  puts "$removed clock buffers without a load removed"
+}
+
+proc macro_feed_entries {detached} {
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set register_mean [expr {[dict get $means slow] * 1e12}]
+  puts [format "mean register arrival %.1f ps" $register_mean]
+  set entries {}
+  foreach entry $detached {
+    lassign $entry inst pin_name net_name
+    set target [expr {$register_mean - [macro_insertion [[$inst getMaster] getName]]}]
+    lappend entries [list "[$inst getName]/$pin_name" [$inst findITerm $pin_name] $target]
+  }
+  return $entries
+}
+
+# The tiles in the far corners of the upper row clock their insertion delay
+# ahead of the top's registers, and even a feed from the clock port reached
+# them up to 75 ps late. The top's own tree then starts behind root buffers
+# that take up the lateness, and the feeds are built again.
+proc attach_macro_clocks {detached} {
+  set errors [feed_pins [macro_feed_entries $detached] mid]
+  set late [tcl::mathfunc::max 0.0 {*}[dict values $errors]]
+  if {$late > 10.0} {
+    delay_root $::env(CTS_MACRO_CLOCK_PORT) [expr {$late + 5.0}]
+    feed_pins [macro_feed_entries $detached] mid
   }
 }
 
-# A chain of clock buffers about 50 um apart, along the spine from the node
-# and then across to the pin: the first stands at the node, so that the
-# node's net carries one buffer input and no long wire, and the last next to
-# the pin.
-proc build_feed {inst iterm source x0 y0} {
+# BUFx4 stages between the clock port and every load of its net except the
+# feeds, enough for the given delay in ps
+proc delay_root {port delay} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set before [pin_arrival_ps $port mid]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkfeed* [[$iterm getInst] getName]]} {
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 2.0}]]
+  set count [expr {int(ceil($delay / 30.0))}]
+  set probe [lindex $pins 0]
+  set before [get_property $probe arrival_max_rise]
+  for {set k 0} {$k < $count} {incr k} {
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $::env(CTS_ROOT_BUF) \
+      -location $location -buffer_name clkroot_$k -net_name clkroot_net_$k
+    set net [$block findNet clkroot_net_$k]
+  }
+  estimate_parasitics -placement
+  set ::root_shift_ps [expr {[get_property $probe arrival_max_rise] - $before}]
+  puts [format "%d root buffers for %.1f ps ahead of the top's own tree, which moves %.1f ps" $count $delay $::root_shift_ps]
+}
+
+# A chain of clock buffers CTS_FEED_SPACING apart, along the spine from the node
+# and then across to the pin: the pads and the first chain buffer stand at
+# the node, so that the node's net carries one buffer input and no long
+# wire, and the last buffer next to the pin.
+set ::feed_count 0
+set ::root_shift_ps 0.0
+proc build_feed {inst iterm source x0 y0 {pads 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::env(CTS_FEED_BUF)]
+  set pad_master [[ord::get_db] findMaster $::env(CTS_BALANCE_BUF)]
   lassign [pin_location $iterm] x1 y1
   set dx [expr {$x1 - $x0}]
   set dy [expr {$y1 - $y0}]
   set length [expr {abs($dx) + abs($dy)}]
-  set count [expr {max(1, int(ceil($length / (50.0 * $dbu))))}]
+  set count [expr {max(1, int(ceil($length / ($::env(CTS_FEED_SPACING) * $dbu))))}]
   regsub -all {[^A-Za-z0-9]+} [$inst getName] _ tag
+  append tag _[incr ::feed_count]
   set net $source
   set created {}
+  for {set k 0} {$k < $pads} {incr k} {
+    set buffer [odb::dbInst_create $block $pad_master clkfeed_${tag}_pad$k]
+    $buffer setLocation [expr {int($x0)}] [expr {int($y0)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clkfeed_${tag}_net_pad$k]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend created $buffer $net
+  }
   for {set k 0} {$k <= $count} {incr k} {
     set along [expr {$length * $k / double($count)}]
     if {$along <= abs($dx)} {

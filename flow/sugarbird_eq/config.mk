@@ -51,11 +51,22 @@ export CLOCK_LAYERS = M4-M7
 # took 204 ps at the slow corner, which left the bus edge registers 175 ps
 # short of hold against their port budget.
 export CTS_ROOT_BUF = BUFx4_ASAP7_75t_L
+# clock wire resistance and capacitance per um from the tree's balance on,
+# M5's resistance and the extracted capacitance of the routed top's clock nets
+export CTS_CLOCK_WIRE_RC = 0.0193 0.095
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 40
+# Leaf clusters of up to 24 registers within 40 um read 72 to 80 ps of clock
+# slew at the slow corner against 60 ps at the typical one (run signoff-top-4).
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 30
+# registers on an upper level of the tree get a leaf buffer of their own
+export CTS_LEAF_BUF = BUFx8_ASAP7_75t_L
 export CTS_MACRO_SINKS = fakeram_256x128 eq_tile
 export CTS_FEED_BUF = BUFx12_ASAP7_75t_L
+# Feeds with a buffer every 50 um took about 45 ps a stage and reached the far
+# tiles of the upper row up to 75 ps late.
+export CTS_FEED_SPACING = 100
+export CTS_FEED_STAGE_PS = 70
 export MACRO_INSERTION = build/eq_tile/%MASTER%.insertion
 # The tree builder balances the clock gates' subtrees against the register
 # tree only coarsely (gated groups up to 120 ps early, leaves spread over
@@ -63,9 +74,19 @@ export MACRO_INSERTION = build/eq_tile/%MASTER%.insertion
 # buffers ahead of its driver (flow/scripts/clock_balance.tcl).
 export CTS_BALANCE = 1
 export CTS_BALANCE_BUF = BUFx2_ASAP7_75t_L
+# The groups that hold registers on port paths are brought to the mean
+# arrival of all registers, from which sign-off counts the port budgets.
+# These ports have no hold check in the function mode.
+export CTS_PORT_EXCLUDE = scan_en rst_n cfg_rst_n
+# delay cells for hold repair, which the platform's list of cells not to use
+# bars with the rest of its *xp* cells
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # repair margins in ps
-export SETUP_MARGIN = 10
+# Global-route estimates were up to 20 ps optimistic on the paths that missed
+# setup after extraction, and a margin of 10 ps saw 32 of those 46 endpoints
+# where 20 saw 41 (run est-top-1).
+export SETUP_MARGIN = 20
 export HOLD_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 # setup margin of the repair round in ps
