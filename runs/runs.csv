@@ -60,3 +60,4 @@ signoff-tile-6,eq_tile,sign-off,10.7,,5.8,,0,4098,30108,25556eb flow (tile of ec
 signoff-top-3,sugarbird_eq,sign-off,-1454.8,,-115.3,,5,10306,,25556eb on the final top (eco-top-4 and the grid stage); SIGNOFF FAIL: drc on a stale row and levels on a tile run that the concurrent tile sign-off had emptied (its power 76.2 mW and IR not valid for the same reason); open: routing (2 shorts; 3 M3 spacing); lvs (the 2 shorts); slack; clocks; electrical; gatesim 24 of 24
 ir-top-2,sugarbird_eq,sign-off (power and ir only),,,,,,,,25556eb on the final top after signoff-tile-6: power 178 mW (SRAMs at 4 mW; estimate); static drop 2.00% VDD and 1.99% VSS against 2.25%; SIGNOFF PARTIAL
 signoff-top-4,sugarbird_eq,sign-off,-1454.8,,-115.3,,5,10306,,25556eb on the final top alone after signoff-tile-6; SIGNOFF OPEN: 24 passed (drc; ir 2.00%/1.99%; power 178.12 mW; gatesim 24 of 24; levels); open: routing (2 shorts and 3 M3 spacing at the west edge); lvs (the 2 shorts); slack; clocks; electrical
+est-top-1,sugarbird_eq,parasitic comparison,-116.7,,-84.9,,,,,global-route estimate of groute-top-2 against the extraction of route-top-2 (-82.8 setup; -36.6 hold): clock 93.6 ps late at slow with 41 ps between groups; 620 of the 795 hold misses under 5 ps already on the estimate; 175 hidden by clock skew (147 scan SI pins); fitted layer RC halves the error but hides 14 of the 32 setup failures it saw; not adopted
