@@ -17,6 +17,9 @@ constraints with scan_en free) at 2 threads and wrote the worst setup and
 hold path of every endpoint at each corner, the clock arrival at every
 register and macro clock pin, and the wire capacitance and worst wire delay
 of every net. flow/scripts/compare_parasitics.py joined the tables.
+``make -f flow/stages.mk LEVEL=sugarbird_eq THREADS=2 compare_parasitics``
+with OUT on links to the same databases ran the three sessions and the two
+joins in 12 minutes and gave the same figures.
 
 .. list-table::
    :header-rows: 1
