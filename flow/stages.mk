@@ -115,7 +115,16 @@ else
 ECO_OUT = $(OUT)/6_final.odb
 endif
 
-$(ECO_OUT): $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/eco.tcl) $(STAGE_INPUTS)
+# The repair round fails where its result is worse than its input: more
+# router markers, or a worst slack more than ECO_SLACK_LOSS (ps) lower or
+# turned into a miss. The top's round must also leave no marker at all.
+export ECO_SLACK_LOSS ?= 5
+export ECO_ROUTE_ATTEMPTS ?= 6
+ifeq ($(LEVEL),sugarbird_eq)
+export ECO_MARKER_LIMIT ?= 0
+endif
+
+$(ECO_OUT): $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/eco.tcl flow/scripts/checks.tcl) $(STAGE_INPUTS)
 	mkdir -p $(OUT)/logs && STAGE_SPEF=$(OUT)/5_3_fill.spef STAGE_IN=$< STAGE_OUT=$@ $(ROUTE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
 
 $(OUT)/6_final.v $(OUT)/6_final.def &: $(OUT)/6_final.odb $(call hashed,flow/scripts/write_outputs.tcl)

@@ -2,11 +2,21 @@ source flow/scripts/kit.tcl
 source flow/scripts/checks.tcl
 
 set ::clock_tree_built 1
+set reports $::env(REPORTS)
+
+# The round saves its database under a side name and renames it to the
+# stage's output only once its result has passed the comparison with its
+# input, so a stopped or worse round never leaves an output for later stages.
+set stage_out $::env(STAGE_OUT)
+set rejected [file join [file dirname $stage_out] 6_eco_rejected.odb]
+set check_spef [file join [file dirname $stage_out] 6_eco_check.spef]
+file delete $stage_out $rejected $check_spef $reports/6_eco_drc.rpt $reports/6_eco_compare.rpt \
+  {*}[glob -nocomplain $reports/6_eco_route_*.log]
+
 open_stage_corners $::env(STAGE_IN)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-set reports $::env(REPORTS)
 set fillers {}
 foreach vt $vt_tags {
   foreach cell $::env(FILL_CELLS) {
@@ -42,22 +52,43 @@ proc unbuffered_ports {} {
   return $found
 }
 
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc route_markers {report} {
+  return [regexp -all -line {^violation type} [read_file $report]]
+}
+
 # The router can stop on a pin that has lost its access points (DRT-1231),
 # on a net that the round did not touch: the top's first full round stopped
 # so in its third pass of rerouting (run eco-top-2). The wires of the nets
-# that the log names are then removed, and routing runs again, at most
-# three times.
+# that the log names are then removed, and routing starts again from its
+# first pass, at most ECO_ROUTE_ATTEMPTS times.
 proc route_eco {block reports} {
-  for {set attempt 1} {1} {incr attempt} {
+  set attempts $::env(ECO_ROUTE_ATTEMPTS)
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set log $reports/6_eco_route_$attempt.log
+    file delete $reports/6_eco_drc.rpt
     set command [list detailed_route -or_seed 42 -droute_end_iter $::env(ECO_DROUTE_END_ITER) \
       -output_drc $reports/6_eco_drc.rpt -verbose 1]
-    if {![catch {tee -file $log $command} message]} {
+    set failed [catch {tee -file $log $command} message]
+    set text [read_file $log]
+    set counts [lmap {match count} [regexp -all -inline -line {Number of violations = (\d+)} $text] {set count}]
+    puts "eco: routing attempt $attempt of $attempts, markers by pass: [expr {[llength $counts] ? [join $counts {, }] : {none}}]"
+    if {!$failed} {
       return
     }
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read [open $log]]]
-    if {$attempt >= 3 || ![llength $pins]} {
-      error $message
+
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      error "routing stopped in attempt $attempt: $message"
+    }
+    if {$attempt == $attempts} {
+      error "routing stopped on DRT-1231 in each of $attempts attempts: $message"
     }
     foreach {match pin} $pins {
       set iterm [$block findITerm $pin]
@@ -87,12 +118,14 @@ if {!$::env(ECO_PORT_BUFFERS)} {
 }
 
 # markers that detailed routing left
-set markers [regexp -all -line {^violation type} [read [open $reports/5_2_route_drc.rpt]]]
+set markers [route_markers $reports/5_2_route_drc.rpt]
 puts "detailed routing left $markers markers"
 
 # One repair round on extracted parasitics, where slack is missing or within
 # the setup margin, markers are left or a port has no buffer of its own. The wires of every net whose pins moved are removed and routed again.
 set setup_margin $::env(ECO_SETUP_MARGIN)
+set routed 0
+set stopped 0
 if {$setup < $setup_margin * 1e-12 || $hold < 0 || $markers > 0 || [llength $ports]} {
   remove_fillers
   set before [cell_states]
@@ -164,12 +197,37 @@ if {$setup < $setup_margin * 1e-12 || $hold < 0 || $markers > 0 || [llength $por
   }
   puts "eco: [expr {[llength [dict keys $after]] - [llength [dict keys $before]]}] cells added, [dict size $touched] nets to route again"
 
-  global_route -end_incremental -allow_congestion
-  route_eco $block $reports
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-  check_supplies
+  set routed 1
+  set stopped [catch {
+    global_route -end_incremental -allow_congestion
+    route_eco $block $reports
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    check_supplies
+  } message]
 }
 
-save_stage $::env(STAGE_OUT)
+save_stage $rejected
+if {$stopped} {
+  error "repair round stopped: $message\ndatabase saved as $rejected"
+}
+
+# fresh extraction of the result, read at both corners like the input's
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+write_spef $check_spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $check_spef
+}
+
+# result against input
+set input [dict create markers $markers setup [expr {$setup * 1e12}] hold [expr {$hold * 1e12}]]
+set result [dict create \
+  markers [expr {$routed ? [route_markers $reports/6_eco_drc.rpt] : $markers}] \
+  setup [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  hold [expr {[sta::worst_slack_cmd min] * 1e12}]]
+if {[catch {check_eco_result $input $result $::env(ECO_SLACK_LOSS) [env_or_empty ECO_MARKER_LIMIT] $reports/6_eco_compare.rpt} message]} {
+  error "$message\ndatabase saved as $rejected"
+}
+file rename $rejected $stage_out
