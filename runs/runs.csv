@@ -60,3 +60,6 @@ signoff-tile-6,eq_tile,sign-off,10.7,,5.8,,0,4098,30108,25556eb flow (tile of ec
 signoff-top-3,sugarbird_eq,sign-off,-1454.8,,-115.3,,5,10306,,25556eb on the final top (eco-top-4 and the grid stage); SIGNOFF FAIL: drc on a stale row and levels on a tile run that the concurrent tile sign-off had emptied (its power 76.2 mW and IR not valid for the same reason); open: routing (2 shorts; 3 M3 spacing); lvs (the 2 shorts); slack; clocks; electrical; gatesim 24 of 24
 ir-top-2,sugarbird_eq,sign-off (power and ir only),,,,,,,,25556eb on the final top after signoff-tile-6: power 178 mW (SRAMs at 4 mW; estimate); static drop 2.00% VDD and 1.99% VSS against 2.25%; SIGNOFF PARTIAL
 signoff-top-4,sugarbird_eq,sign-off,-1454.8,,-115.3,,5,10306,,25556eb on the final top alone after signoff-tile-6; SIGNOFF OPEN: 24 passed (drc; ir 2.00%/1.99%; power 178.12 mW; gatesim 24 of 24; levels); open: routing (2 shorts and 3 M3 spacing at the west edge); lvs (the 2 shorts); slack; clocks; electrical
+eco-tile-7,eq_tile,repair round,15.8,,4.1,,1,,,2837511 flow at 4 threads (1 h 36 min; 10.5 GB): repair and routing as in eco-tile-6 and the same database byte for byte; rejected by the guard (router markers 0 to 1); saved as 6_eco_rejected.odb
+eco-tile-8,eq_tile,repair round,7.3,,4.5,,0,,,2837511 flow with ECO_PORT_BUFFERS=0 and ECO_SETUP_MARGIN=0: no repair needed; fresh extraction equal to the input's; guard passed
+eco-tile-9,eq_tile,repair round,7.3,,4.5,,0,,,as eco-tile-8 with ECO_SLACK_LOSS=-1: guard failed as it should; side database and comparison report written
