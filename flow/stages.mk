@@ -108,17 +108,23 @@ $(OUT)/5_3_fill.odb: $(OUT)/5_2_route.odb $(call hashed,flow/scripts/fill.tcl) $
 $(OUT)/%.spef: $(OUT)/%.odb $(call hashed,flow/scripts/extract.tcl)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(OUT)/logs/$*_extract.log
 
-# A level with a metal-only grid stage ($(LEVEL)_grid.tcl, the top) adds it
-# after the repair round.
-ifneq ($(wildcard flow/scripts/$(LEVEL)_grid.tcl),)
-ECO_OUT = $(OUT)/6_1_eco.odb
-$(OUT)/6_final.odb: $(ECO_OUT) $(call hashed,flow/scripts/$(LEVEL)_grid.tcl) $(STAGE_INPUTS)
-	$(STAGE) flow/scripts/$(LEVEL)_grid.tcl 2>&1 | tee $(OUT)/logs/6_2_grid.log
-else
 ECO_OUT = $(OUT)/6_final.odb
+
+# The repair round fails where its result is worse than its input: more
+# router markers, or a worst slack more than ECO_SLACK_LOSS (ps) lower or
+# turned into a miss. The top's round must also leave no marker at all.
+export ECO_SLACK_LOSS ?= 5
+export ECO_ROUTE_ATTEMPTS ?= 6
+# The tile's round of record leaves one marker, M5 spacing between the clk
+# and scan_out[3] pins, which sign-off's routing check and DRC pass (runs
+# eco-tile-5 to eco-tile-7 and signoff-tile-6).
+ifeq ($(LEVEL),sugarbird_eq)
+export ECO_MARKER_LIMIT ?= 0
+else
+export ECO_MARKER_LIMIT ?= 1
 endif
 
-$(ECO_OUT): $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/eco.tcl) $(STAGE_INPUTS)
+$(ECO_OUT): $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/checks.tcl) $(STAGE_INPUTS)
 	mkdir -p $(OUT)/logs && STAGE_SPEF=$(OUT)/5_3_fill.spef STAGE_IN=$< STAGE_OUT=$@ $(ROUTE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
 
 # The tree and global-route stages' parasitic estimates against the

@@ -63,3 +63,6 @@ signoff-top-4,sugarbird_eq,sign-off,-1454.8,,-115.3,,5,10306,,25556eb on the fin
 rtl-adder-path-1,sugarbird_eq,detailed placement,2.0,0.0,-7.4,,,77294,,72bc84a RTL (sum for q a cycle ahead; the sum register on the beat bank's gated clock) at 4 threads; ideal clocks; 883.6 ps into tree_entry and 872.6 ps into entry_sum; area with the 16 macros
 rtl-adder-path-2,sugarbird_eq,detailed placement,0.9,0.0,-7.4,,,77207,,5678e45 RTL at 4 threads; ideal clocks; tree into the operand registers 504.1 ps (was 881.2 in place-top-6); worst path now the adder tree's second stage (885.5 ps); area with the 16 macros
 est-top-1,sugarbird_eq,parasitic comparison,-116.7,,-84.9,,,,,global-route estimate of groute-top-2 against the extraction of route-top-2 (-82.8 setup; -36.6 hold): clock 93.6 ps late at slow with 41 ps between groups; 620 of the 795 hold misses under 5 ps already on the estimate; 175 hidden by clock skew (147 scan SI pins); fitted layer RC halves the error but hides 14 of the 32 setup failures it saw; not adopted
+eco-tile-7,eq_tile,repair round,15.8,,4.1,,1,,,2837511 flow at 4 threads (1 h 36 min; 10.5 GB): repair and routing as in eco-tile-6 and the same database byte for byte; rejected by the guard (router markers 0 to 1); saved as 6_eco_rejected.odb
+eco-tile-8,eq_tile,repair round,7.3,,4.5,,0,,,2837511 flow with ECO_PORT_BUFFERS=0 and ECO_SETUP_MARGIN=0: no repair needed; fresh extraction equal to the input's; guard passed
+eco-tile-9,eq_tile,repair round,7.3,,4.5,,0,,,as eco-tile-8 with ECO_SLACK_LOSS=-1: guard failed as it should; side database and comparison report written
