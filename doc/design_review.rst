@@ -198,41 +198,118 @@ first beat at the tree output (step 0), from layer 4 at the tree output
 its cycle, so the fusion loop stays at 30 cycles, and the tiles do not
 change.
 
+The cases were worked through the RTL of eq_adder_tree, eq_recursion and
+sugarbird_eq at three lanes (R = 3) and at four (R = 2), where R is the number
+of cycles a row takes. A P2 is in step k in cycle V + k, V being the cycle in
+which its first beat is at the adder tree output, and the energy of its P1 is
+at the tree output in cycle E = V − 8R + 4. The product buffer shifts toward
+entry 0, taking σ²p + 128 of layer l of a P1 into entry 7 at the end of
+energy step 5 + l, and it shifts again at the end of each of the P2's steps 0
+to 6. The other thread's jobs lie 16R cycles earlier and later. Each
+assertion named below stops any top run in which its case fails. Each was
+seen to fail on a copy of the RTL with the fault given, and all of them pass
+in the 12 top runs at three lanes and, in a copy of the RTL with LANES set to
+4, in the same 12 runs at four lanes. The bench cannot set LANES itself.
+
 .. list-table::
    :header-rows: 1
-   :widths: 8 62 30
+   :widths: 6 30 34 30
 
    * - ID
      - Case to work through
-     - Check that covers it
+     - Outcome
+     - Covered by
    * - C-1
      - In the cycle before the first beat of a P2 reaches the tree output,
        the product buffer entry given to the tree holds σ²p + 128 of layer 0
        of that P2, at four lanes (entry 2, with the last σ²p of the P1 still
        to enter) and at three (entry 0).
-     - every top run at three lanes; four lanes has no run
+     - Holds. In cycle V − 1 the buffer has taken six layers at four lanes
+       (V − 1 = E + 11), so layer 0 is in entry 2 and layers 6 and 7 enter
+       at the ends of V − 1 and V. At three lanes (V − 1 = E + 19) the fill
+       ended at E + 12, so layer 0 is in entry 0. The shift at the end of
+       E + 12 at four lanes serves the fill and step 0 at once.
+     - Assertion product_for_tree: the entry given to the tree holds layer 0
+       from the P1 of the P2's thread and iteration. It stopped test=workload
+       and test=core_reset at the first P2 on a copy that gives the tree
+       entry 1.
    * - C-2
      - In steps 0 to 6 of a P2, the entry read for the coming layer holds
        that layer's σ²p + 128, at both lane counts.
-     - as C-1
+     - Holds. In step k layer k + 1 is in entry 1 at three lanes, after the
+       k shifts of steps 0 to k − 1, and in entry 2 at four lanes, where the
+       fill's last shift is step 0's.
+     - Assertions product_for_next (the entry read for the coming layer) and
+       sum_for_q (every sum used in steps 0 to 7 equals 2V of the step's own
+       layer plus σ²p + 128 of that layer). sum_for_q stopped test=workload
+       in step 1 of the first P2 on a copy that reads the entry above.
    * - C-3
      - The coming layer is right in each of steps 0 to 6, with the second
        beat held at the tree output through steps 1 to 3 and the next job's
        first beat entering the tree's first stage in step 3 or later.
-     - as C-1
+     - Holds. The coming layer is layer 1 of the first beat at the tree
+       output in step 0, entry 1 of the beat buffer loaded at the end of
+       step 0 in steps 1 and 2 (layers 2 and 3), layer 0 of the second beat
+       at the tree output in step 3, and entry 1 of the buffer reloaded at
+       the end of step 3 in steps 4 to 6. The second beat is at the tree
+       output from step 1 and stays there to step 3 because the first stage
+       is empty in steps 1 and 2. The next beat into the first stage is the
+       other thread's energy, in cycle E + 16R − 1, which is step 8R + 3.
+     - Assertion sum_for_q, with the existing second_beat_in_step and
+       second_beat_held. sum_for_q stopped test=workload in step 3 of the
+       first P2 on a copy that takes the second beat at the tree output in
+       step 2.
    * - C-4
      - No job of the other thread, 16R cycles earlier or later, shifts the
        product buffer in the cycle before a P2's first beat or in its steps 0
        to 6, and no first beat of an MF or energy job overwrites the tree's
        sum of layer 0 before step 0 of the P2 that uses it.
-     - as C-1
+     - Holds. From the first fill shift to the last read the buffer is used
+       from E + 5 to V + 6. The other thread's fill shifts at E ± 16R + 5 to
+       E ± 16R + 12 and its P2 or MF steps 0 to 6 at V ± 16R to V ± 16R + 6,
+       all outside that span at R = 2 and R = 3. At four lanes the buffer
+       shifts in every cycle of the span, and at three in all but E + 13 to
+       V − 1, where the other thread's π job runs its steps 13 to 16. The
+       same thread's MF is in
+       the slot before its P1 of iteration 1, and its P1 of iteration 3 does
+       not fill. The tree writes its sum of layer 0 only for a first beat of
+       an MF or P2 in the first stage, the cycle before that job's step 0,
+       and only step 0 of a P2 reads it, so no write can fall between.
+     - Assertions product_for_tree, product_for_next and product_for_step,
+       whose record of each entry's layer, thread and iteration moves with
+       every shift of the buffer. product_for_tree stopped test=workload
+       (at 4.9 µs, with both threads running) on a copy that also shifts
+       the buffer in step 14 of the π job. The same shift in step 11 or 12
+       falls in a fill, where the buffer shifts anyway, and every run
+       passed.
    * - C-5
      - A core reset at any point of a P2 leaves no sum of an earlier job in
        use after the reset, since neither new register has a reset.
-     - test=core_reset and test=reset_mid
+     - Holds. The tree's sum is read only in step 0, one cycle after its own
+       write, and the core reset clears the job steps and the tree's valid
+       bits, so no step 0 follows a reset without that write. The recursion's
+       sum register is written at every edge and read in steps 1 to 7 only.
+       Its sources have no reset either, but after a core reset the core
+       stays in reset to edge 17, the next P2 of a thread comes after that
+       element's MF and its own P1, and that P1 refills all eight entries.
+     - Assertions product_for_tree, product_for_next and product_for_step.
+       A reset clears their record, so an entry filled before a reset fails
+       them. They pass in every top run, among them test=core_reset,
+       test=reset_mid and test=config_reset, whose core resets fall where
+       those runs put them and are not swept over the steps of a P2. They stopped test=workload at the first
+       P2 on a copy that leaves the buffer as it was at the first fill after
+       each reset.
    * - C-6
      - The new paths close at the slow corner: the product buffer in the
        recursion unit into the adder tree's second stage across the spine,
        and the tree's sum of layer 0 through the flags of q into the operand
        registers, whose gated clock arrived 91 ps early in run cts-top-8.
-     - placement and sign-off of the top
+     - Open. The changed top has been placed (run rtl-adder-path-2, ideal
+       clocks): the tree's sum into the operand registers read +374.3 ps,
+       which leaves about 283 ps after an early capture of 91 ps, and the
+       worst path into the tree's sum read +9.9 ps, a run record that does
+       not name its start. The product buffer's gated launch clock and the
+       wire across the spine are not measured until the clock tree and
+       routing of the changed top.
+     - Clock tree, routing and sign-off timing of the changed top, not run
+       yet.
