@@ -295,8 +295,10 @@ in the 12 top runs at three lanes and, in a copy of the RTL with LANES set to
      - Assertions product_for_tree, product_for_next and product_for_step.
        A reset clears their record, so an entry filled before a reset fails
        them. They pass in every top run, among them test=core_reset,
-       test=reset_mid and test=config_reset, whose core resets fall where
-       those runs put them and are not swept over the steps of a P2. They stopped test=workload at the first
+       test=reset_mid and test=config_reset. Their core resets are not aimed
+       at a P2, and the fusion-loop probe counts two elements and no loop cut
+       by a reset in test=core_reset, so no run yet resets the core inside
+       the steps of a P2. They stopped test=workload at the first
        P2 on a copy that leaves the buffer as it was at the first fill after
        each reset.
    * - C-6
