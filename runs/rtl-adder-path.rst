@@ -133,5 +133,9 @@ Checks
 Not run: the tile's sign-off checks (no tile file changed), the clock tree,
 routing and sign-off timing of the changed top, the fast corner, the
 four-state and scan-shift checks (they run on netlists of a routed level),
-and equivalence. The cases of the change in the design review have not been
-worked through yet.
+and equivalence at this commit. The cases of the change (C-1 to C-6 in
+doc/design_review.rst) were worked through afterwards: C-1 to C-5 hold at
+three and four lanes and have assertions of their own in eq_recursion
+(product_for_tree, product_for_next, product_for_step, sum_for_q), each
+seen to stop a run on a faulty copy; C-6, the timing of the changed top,
+waits for its routed sign-off.
