@@ -1112,6 +1112,7 @@ module eq_recursion #(
     end
   end
 
+`ifndef SYNTHESIS
   // The product bank has no reset, so each entry's source travels beside it:
   // valid, thread, iteration and layer of the P1 that filled it. A reset
   // clears the valid bits, so an entry filled before a reset never matches.
@@ -1145,6 +1146,7 @@ module eq_recursion #(
   for (genvar i = 0; i < 2; i++) begin : g_step_value
     assign step_value[i] = 34'(signed'({layer_sum[31*i +: 31], 1'b0})) + 34'(signed'(product_step[32*i +: 32]));
   end
+`endif
 
   logic [3:0] scale_factor_users;
   logic [3:0] scale_operand_users;
@@ -1194,10 +1196,12 @@ module eq_recursion #(
   p_bank_free : assert property (@(posedge clk) disable iff (reset) (!(at(energy_active, energy_step, steps(3, 26)) && at(vector_active, vector_step, steps(15, 25)) && energy_thread == vector_thread)));
   pi_free : assert property (@(posedge clk) disable iff (reset) (!(at(pi_active, pi_step, steps(0, 15)) && pi_start)));
   alpha_before_q : assert property (@(posedge clk) disable iff (reset) (!(at(vector_active, vector_step, steps(0, 0)) && !vector_mf) || (alpha_valid && alpha_thread == vector_thread && alpha_iteration == vector_iteration)));
+`ifndef SYNTHESIS
   product_for_tree : assert property (@(posedge clk) disable iff (reset) (!(vector_start && head.kind == KIND_P2) || (product_tag[TREE_ENTRY] == {1'b1, head.thread, head.iteration, 3'd0})));
   product_for_next : assert property (@(posedge clk) disable iff (reset) (!(at(vector_active, vector_step, steps(0, 6)) && !vector_mf) || (product_tag[NEXT_ENTRY] == {1'b1, vector_thread, vector_iteration, 3'(vector_step + 5'd1)})));
   product_for_step : assert property (@(posedge clk) disable iff (reset) (!p2_step || (product_tag[STEP_ENTRY] == {1'b1, vector_thread, vector_iteration, 3'(vector_step)})));
   sum_for_q : assert property (@(posedge clk) disable iff (reset) (!p2_step || (entry_value[0] == step_value[0] && entry_value[1] == step_value[1])));
+`endif
   fusion_loop_in_slot : assert property (@(posedge clk) disable iff (reset) (!(dir_valid && dir_index[2:0] == 3'd7 && loop_count != 6'd0) || (32'(loop_count) + 32'd6 <= 32'(SLOT))));
 
 endmodule
