@@ -211,6 +211,13 @@ seen to fail on a copy of the RTL with the fault given, and all of them pass
 in the 12 top runs at three lanes and, in a copy of the RTL with LANES set to
 4, in the same 12 runs at four lanes. The bench cannot set LANES itself.
 
+The assertions and the tags they read were written into eq_recursion (commit
+e6a5422) and run there. Their logic, although unused by the design, changed
+the synthesized netlist of the recursion unit (50 µm² more), and a guard
+that keeps it from synthesis is refused by sign-off's design check, so they
+are not in the RTL of record. Until they stand in a checker that the bench
+binds to eq_recursion, no run of the repository executes them.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 34 30

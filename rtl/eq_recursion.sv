@@ -1112,42 +1112,6 @@ module eq_recursion #(
     end
   end
 
-`ifndef SYNTHESIS
-  // The product bank has no reset, so each entry's source travels beside it:
-  // valid, thread, iteration and layer of the P1 that filled it. A reset
-  // clears the valid bits, so an entry filled before a reset never matches.
-  localparam int STEP_ENTRY = NEXT_ENTRY - 1;
-
-  logic [6:0]  product_tag [8];
-  logic [6:0]  fill_tag;
-  logic        p2_step;
-  logic [63:0] product_step;
-  logic [33:0] step_value [2];
-
-  assign fill_tag = {at(energy_active, energy_step, steps(5, 12)) && energy_fill, energy_thread, energy_iteration, 3'(energy_step - 5'd5)};
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int j = 0; j < 8; j++) begin
-        product_tag[j] <= 7'd0;
-      end
-    end else if (product_shift) begin
-      for (int j = 0; j < 7; j++) begin
-        product_tag[j] <= product_tag[j + 1];
-      end
-      product_tag[7] <= fill_tag;
-    end
-  end
-
-  // the sum for q as the step itself would form it
-  assign p2_step = at(vector_active, vector_step, steps(0, 7)) && !vector_mf;
-  assign product_step = STEP_ENTRY % 2 == 1 ? ~product_bank[STEP_ENTRY] : product_bank[STEP_ENTRY];
-
-  for (genvar i = 0; i < 2; i++) begin : g_step_value
-    assign step_value[i] = 34'(signed'({layer_sum[31*i +: 31], 1'b0})) + 34'(signed'(product_step[32*i +: 32]));
-  end
-`endif
-
   logic [3:0] scale_factor_users;
   logic [3:0] scale_operand_users;
   logic [3:0] scale_users;
@@ -1196,12 +1160,6 @@ module eq_recursion #(
   p_bank_free : assert property (@(posedge clk) disable iff (reset) (!(at(energy_active, energy_step, steps(3, 26)) && at(vector_active, vector_step, steps(15, 25)) && energy_thread == vector_thread)));
   pi_free : assert property (@(posedge clk) disable iff (reset) (!(at(pi_active, pi_step, steps(0, 15)) && pi_start)));
   alpha_before_q : assert property (@(posedge clk) disable iff (reset) (!(at(vector_active, vector_step, steps(0, 0)) && !vector_mf) || (alpha_valid && alpha_thread == vector_thread && alpha_iteration == vector_iteration)));
-`ifndef SYNTHESIS
-  product_for_tree : assert property (@(posedge clk) disable iff (reset) (!(vector_start && head.kind == KIND_P2) || (product_tag[TREE_ENTRY] == {1'b1, head.thread, head.iteration, 3'd0})));
-  product_for_next : assert property (@(posedge clk) disable iff (reset) (!(at(vector_active, vector_step, steps(0, 6)) && !vector_mf) || (product_tag[NEXT_ENTRY] == {1'b1, vector_thread, vector_iteration, 3'(vector_step + 5'd1)})));
-  product_for_step : assert property (@(posedge clk) disable iff (reset) (!p2_step || (product_tag[STEP_ENTRY] == {1'b1, vector_thread, vector_iteration, 3'(vector_step)})));
-  sum_for_q : assert property (@(posedge clk) disable iff (reset) (!p2_step || (entry_value[0] == step_value[0] && entry_value[1] == step_value[1])));
-`endif
   fusion_loop_in_slot : assert property (@(posedge clk) disable iff (reset) (!(dir_valid && dir_index[2:0] == 3'd7 && loop_count != 6'd0) || (32'(loop_count) + 32'd6 <= 32'(SLOT))));
 
 endmodule
