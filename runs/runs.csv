@@ -66,3 +66,7 @@ est-top-1,sugarbird_eq,parasitic comparison,-116.7,,-84.9,,,,,global-route estim
 eco-tile-7,eq_tile,repair round,15.8,,4.1,,1,,,2837511 flow at 4 threads (1 h 36 min; 10.5 GB): repair and routing as in eco-tile-6 and the same database byte for byte; rejected by the guard (router markers 0 to 1); saved as 6_eco_rejected.odb
 eco-tile-8,eq_tile,repair round,7.3,,4.5,,0,,,2837511 flow with ECO_PORT_BUFFERS=0 and ECO_SETUP_MARGIN=0: no repair needed; fresh extraction equal to the input's; guard passed
 eco-tile-9,eq_tile,repair round,7.3,,4.5,,0,,,as eco-tile-8 with ECO_SLACK_LOSS=-1: guard failed as it should; side database and comparison report written
+cts-top-9,sugarbird_eq,clock tree (trial on place-top-6),-51.9,,-4.6,,,,,bede52d hooks in scratch runs on the old RTL's placement: port registers -14.3 to +30.0 ps (SS) and -14.4 to +22.3 ps (FF) of the mean (was -16.1 to +62.7; 47 over); 972 hold cells on port nets (was 1369); 6526 HB4xp67 in all (was 10935 BUFx2); tile pins -7.5 to +3.9 ps in trial B
+place-top-7,sugarbird_eq,detailed placement,0.9,0.0,-7.4,,,77207,,d346e19 build (RTL of 5678e45; grid every 12.5 um) at 14 threads; ideal clocks; area with the 16 macros
+cts-top-10,sugarbird_eq,clock tree,-49.6,,8.3,,,78391,,bede52d hooks: before repair -166.1/-103.0; 8329 HB4xp67; 936 hold cells on port nets; setup left on the res_tready path into the result data gate (3 endpoints); port registers -59.7 to +35.5 ps (SS; 21 res_tdata over) and -28.4 to +41.0 (FF); tile pins -9.9 to +5.2 ps
+groute-top-3,sugarbird_eq,global route,-127.8,-2178.8,-41.2,0,,78427,64665,no overflow (18.35% of tracks; 907788 um); repair reached -54.7 ps before the incremental route; worst path with 96 ps of clock skew on global-route parasitics (see est-top-1); up to 360 ps slew on 25 pins
