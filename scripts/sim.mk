@@ -20,18 +20,21 @@ sim-always:
 
 # fusion loop
 # The probe wraps the top testbench and runs it once for each of its runs in
-# design.json, named test.seed.
+# design.json, named test.seed. The same build binds the review's checks of
+# the sum for q to eq_recursion, because sign-off refuses a bench that reaches
+# inside the design.
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 FUSION_RUNS := $(shell python3 -c 'import json, re; print(" ".join("%s.%s" % (re.search(r"test=(\w+)", a)[1], (re.search(r"seed=(\d+)", a) or [0, 1])[1]) for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 FUSION = $(SIM)/fusion/obj/fusion_loop_probe
-FUSION_SOURCES = tb/sim/clock_gates.sv tb/sim/fakeram_256x128.sv $(DESIGN_FILES) $(BENCH_FILES) tb/sim/fusion_loop_probe.sv
+FUSION_SOURCES = tb/sim/clock_gates.sv tb/sim/fakeram_256x128.sv $(DESIGN_FILES) $(BENCH_FILES) tb/sim/eq_recursion_checks.sv tb/sim/fusion_loop_probe.sv
 
 $(FUSION): $(FUSION_SOURCES)
 	@mkdir -p $(SIM)/fusion
 	$(VERILATOR) --Mdir $(SIM)/fusion/obj --top-module fusion_loop_probe -o fusion_loop_probe $^ > $(SIM)/fusion/build.log 2>&1 || { tail -20 $(SIM)/fusion/build.log; exit 1; }
 
-# a run passes with BENCH PASS and FUSION LOOP PASS and a clean exit
+# a run passes with BENCH PASS and FUSION LOOP PASS and a clean exit, which
+# a failed assertion prevents
 fusion_run = timeout $(SIM_TIMEOUT) $(FUSION) $(1) +fusion_limit=$(FUSION_LIMIT) > $(2) 2>&1; status=$$?; \
   sed -n '/^fusion loop: [0-9]\|^FUSION LOOP/s|^|$(3)|p' $(2); \
   test $$status -eq 0 && grep -q '^BENCH PASS' $(2) && grep -q '^FUSION LOOP PASS' $(2) || { echo "FUSION LOOP FAIL: $(1) ended with exit $$status, see $(2)"; exit 1; }
