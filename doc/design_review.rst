@@ -211,12 +211,46 @@ seen to fail on a copy of the RTL with the fault given, and all of them pass
 in the 12 top runs at three lanes and, in a copy of the RTL with LANES set to
 4, in the same 12 runs at four lanes. The bench cannot set LANES itself.
 
-The assertions and the tags they read were written into eq_recursion (commit
-e6a5422) and run there. Their logic, although unused by the design, changed
-the synthesized netlist of the recursion unit (50 µm² more), and a guard
-that keeps it from synthesis is refused by sign-off's design check, so they
-are not in the RTL of record. Until they stand in a checker that the bench
-binds to eq_recursion, no run of the repository executes them.
+The assertions and the tags they read were first written into eq_recursion
+(commit e6a5422) and run there. Their logic, although unused by the design,
+changed the synthesized netlist of the recursion unit (50 µm² more), and a
+guard that keeps it from synthesis is refused by sign-off's design check. They
+now stand in the checker tb/sim/eq_recursion_checks.sv, which is bound to
+eq_recursion and takes NEXT_ENTRY and TREE_ENTRY from the unit's own
+localparams, so it checks the entries that the RTL reads. The RTL is
+unchanged. Sign-off's design check also refuses a bench that binds into the
+design, so the checker is not in the bench of design.json. It is built with
+the fusion-loop probe instead (scripts/sim.mk check-fusion-latency), whose 12
+top runs execute it, and a failed assertion fails that check. Sign-off's
+bench, gate-level, coverage and mutant runs do not execute it.
+
+The checker was compared with the assertions of e6a5422 in one build that
+held both, at three lanes. Its tags, step flag and sums equalled theirs in
+every cycle after the first reset of all 12 top runs, and on four faulty
+copies of the RTL both sets failed test=workload at the same edges, with
+Verilator's error limit raised to 20:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fault in the copy
+     - First failure
+     - Assertions failed in the first 20 errors
+   * - the product buffer also shifts in step 14 of the π job
+     - 4,894 ns, product_for_tree
+     - product_for_tree, product_for_next, product_for_step
+   * - the coming layer's sum reads the entry above
+     - 324 ns, sum_for_q
+     - sum_for_q
+   * - no shift at the end of step 0 of a P2
+     - 324 ns
+     - product_for_next, product_for_step, sum_for_q
+   * - no shift at the end of step 6 of a P2
+     - 330 ns
+     - product_for_step, sum_for_q
+
+The copy with LANES set to 4 was not run with the checker.
 
 .. list-table::
    :header-rows: 1

@@ -246,7 +246,12 @@ registers. The sum 2V + σ²p + 128 that q rounds is registered a cycle before
 the step that rounds it: for layer 0 in the adder tree's second stage, which
 takes σ²p of that layer from the buffer, and for each further layer in the
 recursion unit, from the layer held for the next step. The step of q then
-holds only its saturation and exact-half flags. Every product leaves its multiplier in carry-save form, the next
+holds only its saturation and exact-half flags. A checker bound to
+eq_recursion in the fusion-loop simulation checks in each of its 12 top runs
+that every buffer entry read for a sum holds σ²p of the right layer, formed by
+the P1 of the same thread and iteration since the last core reset, and that
+every sum equals the one formed from the layer of its own step. Every product
+leaves its multiplier in carry-save form, the next
 step adds and rounds it, and the step after that adds it to the word that it
 updates. The squares of a pass are summed in carry-save form and added up in
 a step of their own. The scale multipliers hold their factor as Booth digits,
