@@ -206,7 +206,8 @@ at the tree output in cycle E = V − 8R + 4. The product buffer shifts toward
 entry 0, taking σ²p + 128 of layer l of a P1 into entry 7 at the end of
 energy step 5 + l, and it shifts again at the end of each of the P2's steps 0
 to 6. The other thread's jobs lie 16R cycles earlier and later. Each
-assertion named below stops any top run in which its case fails. Each was
+assertion named below stops any of the fusion-loop check's top runs in which
+its case fails. Each was
 seen to fail on a copy of the RTL with the fault given, and all of them pass
 in the 12 top runs at three lanes and, in a copy of the RTL with LANES set to
 4, in the same 12 runs at four lanes. The bench cannot set LANES itself.
