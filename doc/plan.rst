@@ -882,7 +882,14 @@ run on a placed top.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 258238c, the RTL from which both levels are
+The RTL is frozen at commit 5678e45, the RTL from which both levels are
 built and signed off. Coverage is measured from the freeze on, in every CI
 run. A later change to ``rtl/`` needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit.
+
+The freeze was first declared at commit 258238c. It moved to 5678e45 because
+sign-off of the routed top (runs signoff-top-1 and signoff-top-2) missed setup
+by 82.8 ps on 913 ps of logic from the adder tree into the recursion unit's
+operand registers, which sizing cannot close: the sum for q is now formed a
+cycle ahead (run rtl-adder-path), with the fusion loop still at 30 cycles.
+The tile's RTL did not change.
