@@ -12,10 +12,9 @@ sdc = ["constraints/sugarbird_eq/func.sdc"]
 name = "shift"
 sdc = ["constraints/sugarbird_eq/shift.sdc"]
 
-# The layout that sign-off reads: the final database (the repair round
-# with the grid stage after it) and the GDS streamed from it.
-# -D layout=5_3_fill -D gds=5_3_fill judges the routed top before its
-# repair round, streamed the same way.
+# The layout that sign-off reads: the final database of the repair round
+# and the GDS streamed from it. -D layout=5_3_fill -D gds=5_3_fill judges
+# the routed top before its repair round, streamed the same way.
 [vars]
 layout = "6_final"
 gds = "sugarbird_eq"
