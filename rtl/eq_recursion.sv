@@ -16,6 +16,7 @@ module eq_recursion #(
   input  logic         early_energy,
   input  logic [247:0] tree_data,
   input  logic [67:0]  tree_entry,
+  input  logic [37:0]  energy_sum,
   input  logic         tree_valid,
   input  logic         tree_beat,
   input  logic         tree_energy,
@@ -64,9 +65,10 @@ module eq_recursion #(
   // At R = 2 the last sigma2*p of P1 enters the product bank in the cycle
   // that P2 reads its first layer, so every layer sits one entry higher. The
   // sum for q of a layer is formed a step ahead from the entry above, and
-  // layer 0's in the adder tree from its entry in the cycle before P2 starts.
+  // layer 0's in the adder tree from its entry two cycles before P2 starts,
+  // when the last two products of P1 are still to enter at R = 2.
   localparam int NEXT_ENTRY = ROW_CYCLES == 2 ? 2 : 1;
-  localparam int TREE_ENTRY = ROW_CYCLES == 2 ? 2 : 0;
+  localparam int TREE_ENTRY = ROW_CYCLES == 2 ? 3 : 0;
 
   typedef struct packed {
     logic [1:0]  kind;
@@ -946,7 +948,7 @@ module eq_recursion #(
   logic [35:0] pi_accum;
   logic [30:0] pi_piece;
 
-  assign wide_sum = (gamma_step ? 52'(gamma_base) : 52'({pi_accum, 15'd0})) + (gamma_step ? 52'({tree_data[37:0], 8'd0}) : 52'(pi_piece));
+  assign wide_sum = (gamma_step ? 52'(gamma_base) : 52'({pi_accum, 15'd0})) + (gamma_step ? 52'({energy_sum, 8'd0}) : 52'(pi_piece));
 
   always_ff @(posedge clk) begin
     if (energy_start) begin

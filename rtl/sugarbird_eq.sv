@@ -272,6 +272,7 @@ module sugarbird_eq #(
   logic              early_energy;
   logic [247:0]      tree_data;
   logic [67:0]       tree_entry;
+  logic [37:0]       energy_sum;
   logic [63:0]       layer_product;
   logic              tree_valid;
   logic              tree_beat;
@@ -293,6 +294,7 @@ module sugarbird_eq #(
     .early_energy  (early_energy),
     .tree_data     (tree_data),
     .tree_entry    (tree_entry),
+    .energy_sum    (energy_sum),
     .tree_valid    (tree_valid),
     .tree_beat     (tree_beat),
     .tree_energy   (tree_energy)
@@ -316,6 +318,7 @@ module sugarbird_eq #(
     .early_energy     (early_energy),
     .tree_data        (tree_data),
     .tree_entry       (tree_entry),
+    .energy_sum       (energy_sum),
     .tree_valid       (tree_valid),
     .tree_beat        (tree_beat),
     .tree_energy      (tree_energy),
