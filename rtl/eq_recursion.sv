@@ -469,6 +469,7 @@ module eq_recursion #(
   logic       alpha_step;
   logic       fill_factor_load;
   logic       fill_load;
+  logic [1:0] fill_select;
   logic       fill_product;
   logic       product_shift;
   logic       direction_load;
@@ -494,7 +495,7 @@ module eq_recursion #(
   logic       beta_multiply;
   logic       beta_factor_step;
   logic       p_read_step;
-  logic [1:0] p_read_entry;
+  logic [7:0] p_read_select;
   logic       p_update_step;
   logic       p_last;
   logic [2:0] p_layer;
@@ -542,6 +543,9 @@ module eq_recursion #(
     alpha_step <= at(energy_active_next, energy_step_next, steps(8, 8));
     fill_factor_load <= at(energy_active_next, energy_step_next, steps(3, 3)) && energy_fill_next;
     fill_load <= at(energy_active_next, energy_step_next, steps(3, 10)) && energy_fill_next;
+    for (int t = 0; t < 2; t++) begin
+      fill_select[t] <= at(energy_active_next, energy_step_next, steps(3, 10)) && energy_fill_next && energy_thread_next == t[0];
+    end
     fill_product <= at(energy_active_next, energy_step_next, steps(4, 11)) && energy_fill_next;
     direction_load <= at(energy_active_next, energy_step_next, steps(11, 26));
     x_low_step <= at(energy_active_next, energy_step_next, parity_steps(14, 28, 0));
@@ -566,7 +570,12 @@ module eq_recursion #(
     beta_multiply <= beta_load;
     beta_factor_step <= at(vector_active_next, vector_step_next, steps(15, 15));
     p_read_step <= at(vector_active_next, vector_step_next, steps(15, 22));
-    p_read_entry <= 2'(vector_step_next > 5'd18 ? 5'd3 : vector_step_next - 5'd15);
+    for (int t = 0; t < 2; t++) begin
+      p_read_select[4*t] <= at(vector_active_next, vector_step_next, steps(15, 15)) && vector_thread_next == t[0];
+      p_read_select[4*t+1] <= at(vector_active_next, vector_step_next, steps(16, 16)) && vector_thread_next == t[0];
+      p_read_select[4*t+2] <= at(vector_active_next, vector_step_next, steps(17, 17)) && vector_thread_next == t[0];
+      p_read_select[4*t+3] <= at(vector_active_next, vector_step_next, steps(18, 22)) && vector_thread_next == t[0];
+    end
     p_layer <= 3'(vector_step_next - 5'd18);
     rho_recip_store <= at(vector_active_next, vector_step_next, steps(19, 19));
     pi_hold_step <= at(vector_active_next, vector_step_next, steps(27, 27));
@@ -644,6 +653,7 @@ module eq_recursion #(
   end
 
   logic [31:0] energy_p;
+  logic [31:0] fill_p;
   logic [31:0] vector_r;
   logic [31:0] vector_p;
   logic        base_zero;
@@ -662,9 +672,21 @@ module eq_recursion #(
     end
   end
 
+  // The p words for the scale operands are selected by AND-OR under flags
+  // decoded a cycle ahead, and are zero outside their steps, so that the
+  // reads do not wait on the thread registers, which drive about 50 loads.
   // The p pass writes each new layer three cycles after reading the old one,
   // so the old layer l is read from entry min(l, 3).
-  assign vector_p = p_bank[vector_thread][p_read_entry];
+  assign fill_p = ({32{fill_select[0]}} & p_bank[0][0]) | ({32{fill_select[1]}} & p_bank[1][0]);
+
+  always_comb begin
+    vector_p = '0;
+    for (int t = 0; t < 2; t++) begin
+      for (int e = 0; e < 4; e++) begin
+        vector_p |= {32{p_read_select[4*t+e]}} & p_bank[t][e];
+      end
+    end
+  end
 
   // sigma2 * p + 128 of the coming P2, formed during its P1, in alternating
   // polarity
@@ -818,10 +840,10 @@ module eq_recursion #(
 
     always_comb begin
       operand_source = '0;
-      operand_source |= {34{fill_load}} & {3'b0, 31'(signed'(energy_p[16*i +: 16]))};
+      operand_source |= {3'b0, 31'(signed'(fill_p[16*i +: 16]))};
       operand_source |= {34{entry_q}} & {entry_q_code[i][2:0], 14'(signed'(entry_q_code[i][19])), entry_q_code[i][19:3]};
       operand_source |= {34{entry_s}} & {3'b0, layer_sum[31*i +: 31]};
-      operand_source |= {34{p_read_step}} & {3'b0, 31'(signed'(vector_p[16*i +: 16]))};
+      operand_source |= {3'b0, 31'(signed'(vector_p[16*i +: 16]))};
       operand_source |= {34{pi_load_first}} & (i == 0 ? 34'(pi_hold[34:30]) : 34'(pi_hold[29:15]));
       operand_source |= {34{pi_load_second && i == 0}} & 34'(pi_hold[14:0]);
     end
