@@ -22,73 +22,74 @@ module eq_adder_tree (
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
   endfunction
 
-  logic [1:0][239:0] pair_data;
-  logic [1:0][33:0]  entry_partial;
-  logic [1:0][33:0]  entry_carry;
-  logic [37:0]       energy_partial;
-  logic [37:0]       energy_carry;
+  // Every sum leaves the first stage as two rows in carry-save form, so that
+  // the first stage has no carry chain after the wires from the column hubs
+  // and the second stage is one carry-propagate add from two registers.
+  // The rows of the sums hold their values up to 38 bits, and the bits above
+  // each sum's width are left unused.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0][75:0] field_rows;
+  logic [1:0][75:0] entry_rows;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [75:0]      energy_first;
+  logic [75:0]      energy_rows;
+  logic [7:0][30:0] field_partial;
+  logic [7:0][30:0] field_carry;
+  logic [1:0][33:0] entry_partial;
+  logic [1:0][33:0] entry_carry;
+  logic [37:0]      energy_partial;
+  logic [37:0]      energy_carry;
 
-  // first stage, columns 0 and 1, 2 and 3
-  for (genvar k = 0; k < 2; k++) begin : g_pair
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < 8; i++) begin
-        pair_data[k][30*i +: 30] <= 30'(signed'(column_data[2*k][29*i +: 29])) + 30'(signed'(column_data[2*k+1][29*i +: 29]));
-      end
-    end
-  end
-
-  // 2V + sigma2 p + 128 of layer 0 in carry-save form, from the first beat.
-  // The product input holds that layer's entry of the recursion's product
-  // bank two cycles before the beat leaves the tree, so the second stage
-  // adds two rows and q of layer 0 needs no adder after the tree.
-  for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic [3:0][37:0] doubled;
+  // first stage, the four column sums of each field
+  for (genvar i = 0; i < 8; i++) begin : g_field
+    logic [3:0][37:0] term;
     logic [75:0]      first;
-    logic [75:0]      second;
-    // the sum is kept modulo 2^34
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [75:0]      third;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin
       for (int k = 0; k < 4; k++) begin
-        doubled[k] = 38'(signed'({column_data[k][29*i +: 29], 1'b0}));
+        term[k] = 38'(signed'(column_data[k][29*i +: 29]));
       end
-      first = compress(doubled[0], doubled[1], doubled[2]);
-      second = compress(first[37:0], first[75:38], doubled[3]);
-      third = compress(second[37:0], second[75:38], 38'(signed'(layer_product[32*i +: 32])));
+      first = compress(term[0], term[1], term[2]);
+      field_rows[i] = compress(first[37:0], first[75:38], term[3]);
     end
 
     always_ff @(posedge clk) begin
-      entry_partial[i] <= third[33:0];
-      entry_carry[i] <= third[71:38];
+      if (column_valid[0]) begin
+        field_partial[i] <= field_rows[i][30:0];
+        field_carry[i] <= field_rows[i][68:38];
+      end
     end
   end
 
-  // the four energies in carry-save form
-  logic [75:0] energy_first;
-  logic [75:0] energy_second;
+  // 2V + sigma2 p + 128 of layer 0 from the first beat, its two fields
+  // doubled with sigma2 p + 128 as a third row. The product input holds that
+  // layer's entry of the recursion's product bank two cycles before the beat
+  // leaves the tree, so q of layer 0 needs no adder after the tree.
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    assign entry_rows[i] = compress({field_rows[i][36:0], 1'b0}, {field_rows[i][74:38], 1'b0}, 38'(signed'(layer_product[32*i +: 32])));
 
+    always_ff @(posedge clk) begin
+      entry_partial[i] <= entry_rows[i][33:0];
+      entry_carry[i] <= entry_rows[i][71:38];
+    end
+  end
+
+  // the four energies
   always_comb begin
     energy_first = compress(38'(column_data[0][35:0]), 38'(column_data[1][35:0]), 38'(column_data[2][35:0]));
-    energy_second = compress(energy_first[37:0], energy_first[75:38], 38'(column_data[3][35:0]));
+    energy_rows = compress(energy_first[37:0], energy_first[75:38], 38'(column_data[3][35:0]));
   end
 
   always_ff @(posedge clk) begin
-    energy_partial <= energy_second[37:0];
-    energy_carry <= energy_second[75:38];
+    energy_partial <= energy_rows[37:0];
+    energy_carry <= energy_rows[75:38];
   end
 
   // second stage, the whole sums
   always_ff @(posedge clk) begin
-    if (early_valid) begin
-      for (int i = 0; i < 8; i++) begin
-        tree_data[31*i +: 31] <= 31'(signed'(pair_data[0][30*i +: 30])) + 31'(signed'(pair_data[1][30*i +: 30]));
-      end
+    for (int i = 0; i < 8; i++) begin
+      tree_data[31*i +: 31] <= field_partial[i] + field_carry[i];
     end
-  end
-
-  always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       tree_entry[34*i +: 34] <= entry_partial[i] + entry_carry[i];
     end
