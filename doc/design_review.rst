@@ -189,9 +189,10 @@ operand registers of the scale pair. In the step of q the recursion unit
 formed 2V + σ²p + 128 from the tree output or the beat buffer and then the
 saturation and exact-half flags of q, 913 ps of logic in a 943 ps period.
 The sum is now registered a cycle before that step. For layer 0 the adder
-tree's second stage adds the two pair sums, doubled, to σ²p + 128 of layer 0,
-which the recursion unit supplies from its product buffer while the first
-beat is in the tree's first stage. For layers 1 to 7 the recursion unit adds
+tree's first stage reduces the four column sums, doubled, and σ²p + 128 of
+layer 0 to two rows in carry-save form, and its second stage adds them. The
+recursion unit supplies σ²p + 128 from its product buffer while the first
+beat enters the tree's first stage. For layers 1 to 7 the recursion unit adds
 the coming layer to its σ²p + 128 in the step before, from layer 1 of the
 first beat at the tree output (step 0), from layer 4 at the tree output
 (step 3), and otherwise from entry 1 of the beat buffer. The step of q keeps
@@ -206,10 +207,10 @@ change.
      - Case to work through
      - Check that covers it
    * - C-1
-     - In the cycle before the first beat of a P2 reaches the tree output,
-       the product buffer entry given to the tree holds σ²p + 128 of layer 0
-       of that P2, at four lanes (entry 2, with the last σ²p of the P1 still
-       to enter) and at three (entry 0).
+     - Two cycles before the first beat of a P2 reaches the tree output, the
+       product buffer entry given to the tree holds σ²p + 128 of layer 0 of
+       that P2, at four lanes (entry 3, with the last two σ²p of the P1
+       still to enter) and at three (entry 0).
      - every top run at three lanes; four lanes has no run
    * - C-2
      - In steps 0 to 6 of a P2, the entry read for the coming layer holds
@@ -222,9 +223,9 @@ change.
      - as C-1
    * - C-4
      - No job of the other thread, 16R cycles earlier or later, shifts the
-       product buffer in the cycle before a P2's first beat or in its steps 0
-       to 6, and no first beat of an MF or energy job overwrites the tree's
-       sum of layer 0 before step 0 of the P2 that uses it.
+       product buffer in the two cycles before a P2's first beat or in its
+       steps 0 to 6. The tree's registers for the sum of layer 0 load in
+       every cycle, so the sum is read in step 0 alone.
      - as C-1
    * - C-5
      - A core reset at any point of a P2 leaves no sum of an earlier job in
@@ -232,7 +233,7 @@ change.
      - test=core_reset and test=reset_mid
    * - C-6
      - The new paths close at the slow corner: the product buffer in the
-       recursion unit into the adder tree's second stage across the spine,
+       recursion unit into the adder tree's first stage across the spine,
        and the tree's sum of layer 0 through the flags of q into the operand
        registers, whose gated clock arrived 91 ps early in run cts-top-8.
      - placement and sign-off of the top

@@ -243,8 +243,9 @@ and Q side by side), a scalar multiplier (the reciprocal's Newton step, α, and
 one wide adder (γ and σ²π). σ²p of a P2 is formed during its P1 and held in an
 eight-entry buffer, and x, r and p of each thread are eight-entry shift
 registers. The sum 2V + σ²p + 128 that q rounds is registered a cycle before
-the step that rounds it: for layer 0 in the adder tree's second stage, which
-takes σ²p of that layer from the buffer, and for each further layer in the
+the step that rounds it: for layer 0 in the adder tree, whose first stage
+reduces the four column sums and σ²p of that layer from the buffer to two
+rows and whose second stage adds them, and for each further layer in the
 recursion unit, from the layer held for the next step. The step of q then
 holds only its saturation and exact-half flags. Every product leaves its multiplier in carry-save form, the next
 step adds and rounds it, and the step after that adds it to the word that it
@@ -708,10 +709,11 @@ P2 as eight 64-bit words and a beat from the tree, beside its scale
 multipliers, scalar multiplier, squarers, normalizer, rounding shifters and
 reciprocal. eq_sample_in holds a whole element of 32 beats of 64 bits, and
 eq_result_out four elements of eight 32-bit words. eq_adder_tree registers
-eight complex sums of 30 and 31 bits in each of its two stages. Each
-eq_col_hub adds the 224-bit beats of its two tiles into a register and
-registers the commands, samples and directions on their way to the tiles,
-and each eq_sram_feeder registers a 128-bit row on each side of its SRAM.
+eight complex sums in each of its two stages, in carry-save form in the
+first. Each eq_col_hub adds the 224-bit beats of its two tiles into a
+register and registers the commands, samples and directions on their way to
+the tiles, and each eq_sram_feeder registers a 128-bit row on each side of
+its SRAM.
 
 Verification
 ------------

@@ -311,8 +311,8 @@ the word that it updates. The top gives each step a fixed number of cycles.
      - Cycles
    * - column hub, sum of two tiles, register
      - 1
-   * - adder tree, two register stages, the second also forming 2V + σ²p +
-       128 of layer 0
+   * - adder tree, two register stages, which also form 2V + σ²p + 128 of
+       layer 0
      - 2
    * - the saturation and exact-half flags of q, one layer a cycle from layer
        0 of the first beat to layer 7 of the last, with 2V + σ²p + 128 of
