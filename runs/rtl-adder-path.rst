@@ -135,3 +135,137 @@ routing and sign-off timing of the changed top, the fast corner, the
 four-state and scan-shift checks (they run on netlists of a routed level),
 and equivalence. The cases of the change in the design review have not been
 worked through yet.
+
+Second stage and p read
+-----------------------
+
+Routed slack of the top had fallen 80 to 120 ps below placed slack in the
+earlier runs, and run rtl-adder-path-2 left two paths with less than that.
+Run rtl-adder-path-3 placed dd07ff8 (the same RTL, with the top's grid and
+clock tree changes merged since) at 3 threads and gave the same figures. The
+worst path of the design ended on the top bit of the energy sum::
+
+     2    3.1   50.6   71.8   71.8 ^ u_adder_tree/pair_data[242]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+     4   21.2   35.2   52.0  123.8 ^ u_adder_tree/place10135/Y (BUFx10_ASAP7_75t_R)
+     2    1.2   19.4  109.0  232.8 v u_adder_tree/_11552_/Y (XNOR2x2_ASAP7_75t_R)
+    ...
+     1    0.8   20.9   48.2  872.7 v u_adder_tree/_12829_/Y (AO222x2_ASAP7_75t_L)
+     1    0.7   15.4   12.8  885.5 ^ u_adder_tree/_12830_/Y (INVx1_ASAP7_75t_L)
+                              0.9   slack (MET)
+
+The pair registers of layer 0 fed three adders in the second stage: the
+data add, the 38-bit energy add and the three-row add into tree_entry. Each
+register was buffered for them, and tree_data took a select between the
+energy, the data and its hold in front of every bit. The p read went from
+the thread register (direction_thread, which carries vector_thread) through
+two buffers for 41 loads and the select of one of eight entries, 800.7 ps
+with +91.3 ps, into operand registers whose gated clock had arrived 91 ps
+early after the tree.
+
+Every sum now leaves the tree's first stage as two rows in carry-save form,
+and the second stage is one carry-propagate add from two registers:
+
+* each of the eight fields from its four column sums, two full-adder layers
+  behind the hubs, held on column_valid, so tree_data loads in every cycle
+  and still shows the second beat through step 3;
+* layer 0's sum for q from the rows of its two fields, doubled, with
+  σ²p + 128 as a third row, which the product bank now gives two cycles
+  before the beat leaves the tree (entry 3 at four lanes, 0 at three);
+* the four energies, whose sum leaves on a port of its own (energy_sum) for
+  γ.
+
+The recursion unit selects the p words for the scale operands by AND-OR,
+under flags registered a cycle ahead for each thread and entry
+(p_read_select) and for each thread in the fill of σ²p (fill_select). A word
+is zero outside its steps, so the operand select no longer gates it.
+
+A first placement with the pair stage kept (run rtl-adder-path-4, commits
+8c91b0a and 9ea04b2) read 828.0 ps into tree_data, whose register sat
+beside its loads in the recursion unit and took its hold select after
+10.8 fF of wire, and 884.2 ps from the hubs into the pair registers. Commit
+4e7f2e4 put the data fields in carry-save form as well and moved the hold to
+the first stage.
+
+Placement of the top from synthesis at 3 threads (slow corner, placement
+parasitics, ideal clocks, cells counted as above):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - rtl-adder-path-3 (dd07ff8)
+     - rtl-adder-path-4 (9ea04b2)
+     - rtl-adder-path-5 (4e7f2e4)
+   * - worst path into the tree's second stage
+     - 885.5 ps, 17 cells, +0.9 ps (tree_data[37])
+     - 828.0 ps, 13 cells, +58.1 ps (tree_data[58])
+     - 729.7 ps, 15 cells, +144.7 ps (energy_sum[37])
+   * - into tree_data
+     - the same
+     - the same
+     - 720.1 ps, 14 cells, +166.9 ps (tree_data[59])
+   * - into tree_entry
+     - 881.3 ps, 19 cells, +9.9 ps
+     - 718.6 ps, 14 cells, +168.3 ps
+     - 652.4 ps, 13 cells, +239.5 ps
+   * - p read into the operand registers
+     - 800.7 ps, 9 cells, +91.3 ps (direction_thread)
+     - 556.4 ps, 5 cells, +329.9 ps (p_read_select[2])
+     - 615.0 ps, 7 cells, +273.6 ps (p_read_select[5])
+   * - worst path into the operand registers
+     - the p read
+     - 737.5 ps, 14 cells, +147.5 ps (layer_tree[0], the flags of q)
+     - 656.5 ps, 10 cells, +221.9 ps (layer_tree[1])
+   * - tree's first stage, from the hubs
+     - 882.8 ps, 17 cells, +2.9 ps
+     - 884.2 ps, 16 cells, +1.8 ps
+     - 737.0 ps, 8 cells, +154.1 ps (entry_partial[40])
+   * - worst path of the design
+     - tree_data[37], +0.9 ps
+     - pair_data[59] from the hubs, +1.8 ps
+     - 887.7 ps, 18 cells, +3.9 ps (scale_carry into update_step[0][37])
+   * - worst setup slack before repair at placement
+     - −127.7 ps (pair stage from the hubs)
+     - −76.6 ps (chn_ready)
+     - −99.0 ps (scan_out[35])
+   * - adder tree / recursion unit after synthesis
+     - 6,990 cells, 961.3 µm² / 19,656 cells, 2,763.7 µm²
+     - 6,849 cells, 1,003.8 µm² / 19,458 cells, 2,761.9 µm²
+     - 6,032 cells, 896.7 µm² / 19,208 cells, 2,729.8 µm²
+   * - placed design area
+     - 77,207 µm²
+     - 77,249 µm²
+     - 77,255 µm²
+
+The tree's second stage gained 155.8 ps at its worst endpoint and the p read
+185.7 ps. What is left of the p read is mostly the sign of each word, which
+drives the 15 upper bits of its operand (162 ps in one OA21x2). The worst
+path of the design did not move. It is now the rounding step of the scale
+pair in the recursion unit (832.2 ps in run rtl-adder-path-3), which no
+commit here changed, and it stands with the rest of that unit between +4
+and +60 ps. Note that the flow maps every module with ABC's speed script
+after flip-flop mapping, even with SYNTH_ARGS = -noabc, so the adders
+written here are restructured, and only a placement shows what a change
+gains.
+
+Checks at 4e7f2e4:
+
+* python3 -m pytest -q tests/model: 84 passed.
+* signoff --only design,bench,coverage,mutants -j 3 on sugarbird_eq: design
+  (14 of 14), bench (16 of 16), coverage (lines 1,265 of 1,265, branches 365
+  of 365) and mutants (28 of 30, one more proved equivalent and replaced,
+  and 20 of 20) pass. The two survivors are the known ones. Lock was left
+  out, since the worktree has no lock folder beside it.
+* make -f scripts/sim.mk check-fusion-latency at LANES = 3: 30 cycles in all
+  817 loops of the 12 top runs.
+* The 12 top runs at LANES = 4, in a scratch copy of the RTL with the
+  parameter changed: every run passes, 30 cycles in all 841 loops.
+* The top testbench fails (test=workload, the first element's result) on
+  that copy with layer 0 taken from entry 2 of the product bank, the entry
+  of the previous change.
+
+Not run: the clock tree, routing and sign-off timing of the changed top,
+the fast corner, gate-level simulation, equivalence, and the four-state and
+scan-shift checks. Cases C-1 and C-4 of the design review were restated for
+the new timing but have not been worked through again.

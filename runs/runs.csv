@@ -63,3 +63,6 @@ signoff-top-4,sugarbird_eq,sign-off,-1454.8,,-115.3,,5,10306,,25556eb on the fin
 rtl-adder-path-1,sugarbird_eq,detailed placement,2.0,0.0,-7.4,,,77294,,72bc84a RTL (sum for q a cycle ahead; the sum register on the beat bank's gated clock) at 4 threads; ideal clocks; 883.6 ps into tree_entry and 872.6 ps into entry_sum; area with the 16 macros
 rtl-adder-path-2,sugarbird_eq,detailed placement,0.9,0.0,-7.4,,,77207,,5678e45 RTL at 4 threads; ideal clocks; tree into the operand registers 504.1 ps (was 881.2 in place-top-6); worst path now the adder tree's second stage (885.5 ps); area with the 16 macros
 est-top-1,sugarbird_eq,parasitic comparison,-116.7,,-84.9,,,,,global-route estimate of groute-top-2 against the extraction of route-top-2 (-82.8 setup; -36.6 hold): clock 93.6 ps late at slow with 41 ps between groups; 620 of the 795 hold misses under 5 ps already on the estimate; 175 hidden by clock skew (147 scan SI pins); fitted layer RC halves the error but hides 14 of the 32 setup failures it saw; not adopted
+rtl-adder-path-3,sugarbird_eq,detailed placement,0.9,0.0,-7.4,,,77207,,dd07ff8 RTL (as rtl-adder-path-2) at 3 threads; ideal clocks; the same figures; tree second stage 885.5 ps (+0.9) and the p read into the operand registers 800.7 ps (+91.3); area with the 16 macros
+rtl-adder-path-4,sugarbird_eq,detailed placement,1.8,0.0,-7.4,,,77249,,9ea04b2 RTL (layer 0's sum for q and the energies in carry-save form; p read by selects a cycle ahead) at 3 threads; ideal clocks; tree_data 828.0 ps (+58.1); tree_entry 718.6 ps; p read 556.4 ps; worst path the hubs into the pair registers (884.2 ps); area with the 16 macros
+rtl-adder-path-5,sugarbird_eq,detailed placement,3.9,0.0,-7.3,,,77255,,4e7f2e4 RTL (every tree sum in carry-save form after the first stage) at 3 threads; ideal clocks; tree second stage 729.7 ps (+144.7); p read 615.0 ps (+273.6); worst path the scale pair's rounding step in the recursion unit (887.7 ps); area with the 16 macros
