@@ -189,9 +189,10 @@ operand registers of the scale pair. In the step of q the recursion unit
 formed 2V + σ²p + 128 from the tree output or the beat buffer and then the
 saturation and exact-half flags of q, 913 ps of logic in a 943 ps period.
 The sum is now registered a cycle before that step. For layer 0 the adder
-tree's second stage adds the two pair sums, doubled, to σ²p + 128 of layer 0,
-which the recursion unit supplies from its product buffer while the first
-beat is in the tree's first stage. For layers 1 to 7 the recursion unit adds
+tree's first stage reduces the four column sums, doubled, and σ²p + 128 of
+layer 0 to two rows in carry-save form, and its second stage adds them. The
+recursion unit supplies σ²p + 128 from its product buffer while the first
+beat enters the tree's first stage. For layers 1 to 7 the recursion unit adds
 the coming layer to its σ²p + 128 in the step before, from layer 1 of the
 first beat at the tree output (step 0), from layer 4 at the tree output
 (step 3), and otherwise from entry 1 of the beat buffer. The step of q keeps
@@ -262,19 +263,21 @@ The copy with LANES set to 4 was not run with the checker.
      - Outcome
      - Covered by
    * - C-1
-     - In the cycle before the first beat of a P2 reaches the tree output,
-       the product buffer entry given to the tree holds σ²p + 128 of layer 0
-       of that P2, at four lanes (entry 2, with the last σ²p of the P1 still
-       to enter) and at three (entry 0).
-     - Holds. In cycle V − 1 the buffer has taken six layers at four lanes
+     - Two cycles before the first beat of a P2 reaches the tree output, the
+       product buffer entry given to the tree holds σ²p + 128 of layer 0 of
+       that P2, at four lanes (entry 3, with the last two σ²p of the P1
+       still to enter) and at three (entry 0).
+     - Held at 5678e45, where the tree read its entry a cycle later, in
+       V − 1. In that cycle the buffer has taken six layers at four lanes
        (V − 1 = E + 11), so layer 0 is in entry 2 and layers 6 and 7 enter
        at the ends of V − 1 and V. At three lanes (V − 1 = E + 19) the fill
        ended at E + 12, so layer 0 is in entry 0. The shift at the end of
-       E + 12 at four lanes serves the fill and step 0 at once.
+       E + 12 at four lanes serves the fill and step 0 at once. Not yet
+       worked through for the read in V − 2.
      - Assertion product_for_tree: the entry given to the tree holds layer 0
-       from the P1 of the P2's thread and iteration. It stopped test=workload
-       and test=core_reset at the first P2 on a copy that gives the tree
-       entry 1.
+       from the P1 of the P2's thread and iteration. At 5678e45 it stopped
+       test=workload and test=core_reset at the first P2 on a copy that
+       gives the tree entry 1.
    * - C-2
      - In steps 0 to 6 of a P2, the entry read for the coming layer holds
        that layer's σ²p + 128, at both lane counts.
@@ -303,27 +306,28 @@ The copy with LANES set to 4 was not run with the checker.
        step 2.
    * - C-4
      - No job of the other thread, 16R cycles earlier or later, shifts the
-       product buffer in the cycle before a P2's first beat or in its steps 0
-       to 6, and no first beat of an MF or energy job overwrites the tree's
-       sum of layer 0 before step 0 of the P2 that uses it.
-     - Holds. From the first fill shift to the last read the buffer is used
-       from E + 5 to V + 6. The other thread's fill shifts at E ± 16R + 5 to
-       E ± 16R + 12 and its P2 or MF steps 0 to 6 at V ± 16R to V ± 16R + 6,
-       all outside that span at R = 2 and R = 3. At four lanes the buffer
-       shifts in every cycle of the span, and at three in all but E + 13 to
-       V − 1, where the other thread's π job runs its steps 13 to 16. The
-       same thread's MF is in
-       the slot before its P1 of iteration 1, and its P1 of iteration 3 does
-       not fill. The tree writes its sum of layer 0 only for a first beat of
-       an MF or P2 in the first stage, the cycle before that job's step 0,
-       and only step 0 of a P2 reads it, so no write can fall between.
+       product buffer in the two cycles before a P2's first beat or in its
+       steps 0 to 6. The tree's registers for the sum of layer 0 load in
+       every cycle, so the sum is read in step 0 alone.
+     - Held at 5678e45. From the first fill shift to the last read the
+       buffer is used from E + 5 to V + 6. The other thread's fill shifts at
+       E ± 16R + 5 to E ± 16R + 12 and its P2 or MF steps 0 to 6 at
+       V ± 16R to V ± 16R + 6, all outside that span at R = 2 and R = 3. At
+       four lanes the buffer shifts in every cycle of the span, and at three
+       in all but E + 13 to V − 1, where the other thread's π job runs its
+       steps 13 to 16. The same thread's MF is in the slot before its P1 of
+       iteration 1, and its P1 of iteration 3 does not fill. At 5678e45 the
+       tree wrote its sum of layer 0 only for a first beat of an MF or P2 in
+       the first stage, the cycle before that job's step 0, and only step 0
+       of a P2 read it, so no write could fall between. Not yet worked
+       through for the carry-save tree.
      - Assertions product_for_tree, product_for_next and product_for_step,
        whose record of each entry's layer, thread and iteration moves with
-       every shift of the buffer. product_for_tree stopped test=workload
-       (at 4.9 µs, with both threads running) on a copy that also shifts
-       the buffer in step 14 of the π job. The same shift in step 11 or 12
-       falls in a fill, where the buffer shifts anyway, and every run
-       passed.
+       every shift of the buffer. At 5678e45 product_for_tree stopped
+       test=workload (at 4.9 µs, with both threads running) on a copy that
+       also shifts the buffer in step 14 of the π job. The same shift in
+       step 11 or 12 falls in a fill, where the buffer shifts anyway, and
+       every run passed.
    * - C-5
      - A core reset at any point of a P2 leaves no sum of an earlier job in
        use after the reset, since neither new register has a reset.
@@ -345,7 +349,7 @@ The copy with LANES set to 4 was not run with the checker.
        each reset.
    * - C-6
      - The new paths close at the slow corner: the product buffer in the
-       recursion unit into the adder tree's second stage across the spine,
+       recursion unit into the adder tree's first stage across the spine,
        and the tree's sum of layer 0 through the flags of q into the operand
        registers, whose gated clock arrived 91 ps early in run cts-top-8.
      - Open. The changed top has been placed (run rtl-adder-path-2, ideal
