@@ -70,3 +70,5 @@ cts-top-9,sugarbird_eq,clock tree (trial on place-top-6),-51.9,,-4.6,,,,,bede52d
 place-top-7,sugarbird_eq,detailed placement,0.9,0.0,-7.4,,,77207,,d346e19 build (RTL of 5678e45; grid every 12.5 um) at 14 threads; ideal clocks; area with the 16 macros
 cts-top-10,sugarbird_eq,clock tree,-49.6,,8.3,,,78391,,bede52d hooks: before repair -166.1/-103.0; 8329 HB4xp67; 936 hold cells on port nets; setup left on the res_tready path into the result data gate (3 endpoints); port registers -59.7 to +35.5 ps (SS; 21 res_tdata over) and -28.4 to +41.0 (FF); tile pins -9.9 to +5.2 ps
 groute-top-3,sugarbird_eq,global route,-127.8,-2178.8,-41.2,0,,78427,64665,no overflow (18.35% of tracks; 907788 um); repair reached -54.7 ps before the incremental route; worst path with 96 ps of clock skew on global-route parasitics (see est-top-1); up to 360 ps slew on 25 pins
+eco-tile-10,eq_tile,repair round,15.8,,4.1,,1,,,c72426c flow (guard) at 12 threads: 43 cells resized; 9 port buffers; 429 nets rerouted in one attempt; 1 marker within the tile's limit of 1; compare report passed (setup 7.3 to 15.8 ps; hold 4.5 to 4.1 ps); netlist; LEF; Liberty and insertion delay byte for byte those of eco-tile-6
+signoff-tile-7,eq_tile,sign-off,10.7,,5.8,,0,4098,,c72426c flow (tile of eco-tile-10); SIGNOFF PASS: 27 passed; goals (die_area_um2 7098.2 against 7100) passed; the same figures as signoff-tile-6
