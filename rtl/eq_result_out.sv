@@ -133,18 +133,30 @@ module eq_result_out (
   end
 
   // res_tready arrives late from the south edge, so the data register takes
-  // it through one clock gate and not through 64 load enables
-  logic data_clk;
+  // it through clock gates and not through 64 load enables. Each gate clocks
+  // one 16-bit slice and drives a single leaf, because a gate over all 64
+  // bits sits at the root of a deep subtree, clocks well ahead of its
+  // registers and leaves its enable too little time.
+  logic [63:0] beat_data;
 
-  eq_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (load),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
+  assign beat_data = {place_word[head][{beat, 1'b1}], place_word[head][{beat, 1'b0}]};
 
-  always_ff @(posedge data_clk) begin
-    res_tdata <= {place_word[head][{beat, 1'b1}], place_word[head][{beat, 1'b0}]};
+  for (genvar slice = 0; slice < 4; slice++) begin : g_data_slice
+    logic        data_clk;
+    logic [15:0] data;
+
+    eq_clock_gate u_data_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= beat_data[16*slice +: 16];
+    end
+
+    assign res_tdata[16*slice +: 16] = data;
   end
 
   reserve_when_ready : assert property (@(posedge clk) disable iff (rst) !reserve || reserve_ready);
