@@ -68,7 +68,10 @@ eco-tile-8,eq_tile,repair round,7.3,,4.5,,0,,,2837511 flow with ECO_PORT_BUFFERS
 eco-tile-9,eq_tile,repair round,7.3,,4.5,,0,,,as eco-tile-8 with ECO_SLACK_LOSS=-1: guard failed as it should; side database and comparison report written
 cts-top-9,sugarbird_eq,clock tree (trial on place-top-6),-51.9,,-4.6,,,,,bede52d hooks in scratch runs on the old RTL's placement: port registers -14.3 to +30.0 ps (SS) and -14.4 to +22.3 ps (FF) of the mean (was -16.1 to +62.7; 47 over); 972 hold cells on port nets (was 1369); 6526 HB4xp67 in all (was 10935 BUFx2); tile pins -7.5 to +3.9 ps in trial B
 place-top-7,sugarbird_eq,detailed placement,0.9,0.0,-7.4,,,77207,,d346e19 build (RTL of 5678e45; grid every 12.5 um) at 14 threads; ideal clocks; area with the 16 macros
+rtl-adder-path-3,sugarbird_eq,detailed placement,0.9,0.0,-7.4,,,77207,,dd07ff8 RTL (as rtl-adder-path-2) at 3 threads; ideal clocks; the same figures; tree second stage 885.5 ps (+0.9) and the p read into the operand registers 800.7 ps (+91.3); area with the 16 macros
+rtl-adder-path-4,sugarbird_eq,detailed placement,1.8,0.0,-7.4,,,77249,,9ea04b2 RTL (layer 0's sum for q and the energies in carry-save form; p read by selects a cycle ahead) at 3 threads; ideal clocks; tree_data 828.0 ps (+58.1); tree_entry 718.6 ps; p read 556.4 ps; worst path the hubs into the pair registers (884.2 ps); area with the 16 macros
 cts-top-10,sugarbird_eq,clock tree,-49.6,,8.3,,,78391,,bede52d hooks: before repair -166.1/-103.0; 8329 HB4xp67; 936 hold cells on port nets; setup left on the res_tready path into the result data gate (3 endpoints); port registers -59.7 to +35.5 ps (SS; 21 res_tdata over) and -28.4 to +41.0 (FF); tile pins -9.9 to +5.2 ps
+rtl-adder-path-5,sugarbird_eq,detailed placement,3.9,0.0,-7.3,,,77255,,4e7f2e4 RTL (every tree sum in carry-save form after the first stage) at 3 threads; ideal clocks; tree second stage 729.7 ps (+144.7); p read 615.0 ps (+273.6); worst path the scale pair's rounding step in the recursion unit (887.7 ps); area with the 16 macros
 groute-top-3,sugarbird_eq,global route,-127.8,-2178.8,-41.2,0,,78427,64665,no overflow (18.35% of tracks; 907788 um); repair reached -54.7 ps before the incremental route; worst path with 96 ps of clock skew on global-route parasitics (see est-top-1); up to 360 ps slew on 25 pins
 eco-tile-10,eq_tile,repair round,15.8,,4.1,,1,,,c72426c flow (guard) at 12 threads: 43 cells resized; 9 port buffers; 429 nets rerouted in one attempt; 1 marker within the tile's limit of 1; compare report passed (setup 7.3 to 15.8 ps; hold 4.5 to 4.1 ps); netlist; LEF; Liberty and insertion delay byte for byte those of eco-tile-6
 signoff-tile-7,eq_tile,sign-off,10.7,,5.8,,0,4098,,c72426c flow (tile of eco-tile-10); SIGNOFF PASS: 27 passed; goals (die_area_um2 7098.2 against 7100) passed; the same figures as signoff-tile-6
