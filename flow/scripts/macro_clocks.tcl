@@ -283,7 +283,6 @@ proc delay_root {port delay} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
-  set before [pin_arrival_ps $port mid]
   set pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![string match clkfeed* [[$iterm getInst] getName]]} {
