@@ -884,7 +884,7 @@ run on a placed top.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5678e45, the RTL from which both levels are
+The RTL is frozen at commit 27a9bac, the RTL from which both levels are
 built and signed off. Coverage is measured from the freeze on, in every CI
 run. A later change to ``rtl/`` needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit.
@@ -894,4 +894,13 @@ sign-off of the routed top (runs signoff-top-1 and signoff-top-2) missed setup
 by 82.8 ps on 913 ps of logic from the adder tree into the recursion unit's
 operand registers, which sizing cannot close: the sum for q is now formed a
 cycle ahead (run rtl-adder-path), with the fusion loop still at 30 cycles.
+The same finding moved it to 27a9bac. At 5678e45 the tree's second stage
+still took 885 ps at placement, so the tree now leaves its first stage in
+carry-save form and the recursion unit reads its p words by selects decoded a
+cycle ahead (runs rtl-adder-path-3 to -5), and the design review was worked
+again for the new timing of the sum for q. The result data register was
+split behind four clock gates on the tree stage's and global route's reports
+(runs cts-top-10 and groute-top-3: res_tready into the one gate's enable
+missed setup by 49.6 and 54.7 ps), not on a sign-off report, because sign-off
+of the final top hid that path behind the west bus paths.
 The tile's RTL did not change.
