@@ -44,6 +44,7 @@ module eq_recursion_checks #(
   // clears the valid bits, so an entry filled before a reset never matches.
   logic [6:0]  product_tag [8];
   logic [6:0]  fill_tag;
+  logic [6:0]  tree_tag;
   logic        p2_step;
   logic [63:0] product_step;
   logic [33:0] step_value [2];
@@ -63,6 +64,17 @@ module eq_recursion_checks #(
     end
   end
 
+  // The tree reads its entry two cycles before the first beat leaves it,
+  // one cycle before vector_start. At four lanes the fill shifts the bank
+  // in between.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tree_tag <= 7'd0;
+    end else begin
+      tree_tag <= product_tag[TREE_ENTRY];
+    end
+  end
+
   // the sum for q as the step itself would form it
   assign p2_step = at(vector_active, vector_step, steps(0, 7)) && !vector_mf;
   assign product_step = STEP_ENTRY % 2 == 1 ? ~product_bank[STEP_ENTRY] : product_bank[STEP_ENTRY];
@@ -71,7 +83,7 @@ module eq_recursion_checks #(
     assign step_value[i] = 34'(signed'({layer_sum[31*i +: 31], 1'b0})) + 34'(signed'(product_step[32*i +: 32]));
   end
 
-  product_for_tree : assert property (@(posedge clk) disable iff (reset) (!(vector_start && head_kind == KIND_P2) || (product_tag[TREE_ENTRY] == {1'b1, head_thread, head_iteration, 3'd0})));
+  product_for_tree : assert property (@(posedge clk) disable iff (reset) (!(vector_start && head_kind == KIND_P2) || (tree_tag == {1'b1, head_thread, head_iteration, 3'd0})));
   product_for_next : assert property (@(posedge clk) disable iff (reset) (!(at(vector_active, vector_step, steps(0, 6)) && !vector_mf) || (product_tag[NEXT_ENTRY] == {1'b1, vector_thread, vector_iteration, 3'(vector_step + 5'd1)})));
   product_for_step : assert property (@(posedge clk) disable iff (reset) (!p2_step || (product_tag[STEP_ENTRY] == {1'b1, vector_thread, vector_iteration, 3'(vector_step)})));
   sum_for_q : assert property (@(posedge clk) disable iff (reset) (!p2_step || (entry_value[0] == step_value[0] && entry_value[1] == step_value[1])));
