@@ -22,7 +22,15 @@ module eq_recursion_checks #(
   input logic             product_shift,
   input logic [7:0][63:0] product_bank,
   input logic [61:0]      layer_sum,
-  input logic [33:0]      entry_value [2]
+  input logic [33:0]      entry_value [2],
+  input logic [1:0]       fill_select,
+  input logic [7:0]       p_read_select,
+  input logic [31:0]      fill_p,
+  input logic [31:0]      vector_p,
+  input logic [31:0]      p_bank [2][4],
+  input logic             gamma_step,
+  input logic             tree_valid,
+  input logic             tree_energy
 );
 
   localparam int STEP_ENTRY = NEXT_ENTRY - 1;
@@ -83,10 +91,36 @@ module eq_recursion_checks #(
     assign step_value[i] = 34'(signed'({layer_sum[31*i +: 31], 1'b0})) + 34'(signed'(product_step[32*i +: 32]));
   end
 
+  // p words of the scale operands as the current step reads them. The RTL
+  // decodes its selects a cycle ahead and does not gate the words again, so
+  // a select left on after its step or a core reset would add a stale word.
+  logic [1:0]  fill_select_step;
+  logic [7:0]  p_select_step;
+  logic [1:0]  p_entry;
+  logic [31:0] fill_word;
+  logic [31:0] p_word;
+
+  assign p_entry = vector_step >= 5'd18 ? 2'd3 : 2'(vector_step - 5'd15);
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      fill_select_step[t] = at(energy_active, energy_step, steps(3, 10)) && energy_fill && energy_thread == t[0];
+      for (int e = 0; e < 4; e++) begin
+        p_select_step[4*t+e] = at(vector_active, vector_step, steps(15, 22)) && vector_thread == t[0] && p_entry == 2'(e);
+      end
+    end
+  end
+
+  assign fill_word = fill_select_step != 2'd0 ? p_bank[energy_thread][0] : 32'd0;
+  assign p_word = p_select_step != 8'd0 ? p_bank[vector_thread][p_entry] : 32'd0;
+
   product_for_tree : assert property (@(posedge clk) disable iff (reset) (!(vector_start && head_kind == KIND_P2) || (tree_tag == {1'b1, head_thread, head_iteration, 3'd0})));
   product_for_next : assert property (@(posedge clk) disable iff (reset) (!(at(vector_active, vector_step, steps(0, 6)) && !vector_mf) || (product_tag[NEXT_ENTRY] == {1'b1, vector_thread, vector_iteration, 3'(vector_step + 5'd1)})));
   product_for_step : assert property (@(posedge clk) disable iff (reset) (!p2_step || (product_tag[STEP_ENTRY] == {1'b1, vector_thread, vector_iteration, 3'(vector_step)})));
   sum_for_q : assert property (@(posedge clk) disable iff (reset) (!p2_step || (entry_value[0] == step_value[0] && entry_value[1] == step_value[1])));
+  p_selects_in_step : assert property (@(posedge clk) disable iff (reset) ({fill_select, p_read_select} == {fill_select_step, p_select_step}));
+  p_words_in_step : assert property (@(posedge clk) disable iff (reset) (fill_p == fill_word && vector_p == p_word));
+  energy_for_gamma : assert property (@(posedge clk) disable iff (reset) (!gamma_step || (tree_valid && tree_energy)));
 
 endmodule
 
@@ -115,5 +149,13 @@ bind eq_recursion eq_recursion_checks #(
   .product_shift    (product_shift),
   .product_bank     (product_bank),
   .layer_sum        (layer_sum),
-  .entry_value      (entry_value)
+  .entry_value      (entry_value),
+  .fill_select      (fill_select),
+  .p_read_select    (p_read_select),
+  .fill_p           (fill_p),
+  .vector_p         (vector_p),
+  .p_bank           (p_bank),
+  .gamma_step       (gamma_step),
+  .tree_valid       (tree_valid),
+  .tree_energy      (tree_energy)
 );
