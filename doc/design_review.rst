@@ -188,71 +188,215 @@ setup by 82.8 ps at the slow corner from the adder tree output into the
 operand registers of the scale pair. In the step of q the recursion unit
 formed 2V + σ²p + 128 from the tree output or the beat buffer and then the
 saturation and exact-half flags of q, 913 ps of logic in a 943 ps period.
-The sum is now registered a cycle before that step. For layer 0 the adder
-tree's first stage reduces the four column sums, doubled, and σ²p + 128 of
-layer 0 to two rows in carry-save form, and its second stage adds them. The
-recursion unit supplies σ²p + 128 from its product buffer while the first
-beat enters the tree's first stage. For layers 1 to 7 the recursion unit adds
-the coming layer to its σ²p + 128 in the step before, from layer 1 of the
-first beat at the tree output (step 0), from layer 4 at the tree output
-(step 3), and otherwise from entry 1 of the beat buffer. The step of q keeps
-its cycle, so the fusion loop stays at 30 cycles, and the tiles do not
-change.
+The sum is now registered a cycle before that step. For layers 1 to 7 the
+recursion unit adds the coming layer to its σ²p + 128 in the step before,
+from layer 1 of the first beat at the tree output (step 0), from layer 4 at
+the tree output (step 3), and otherwise from entry 1 of the beat buffer. The
+sum of layer 0 is formed in the adder tree. The step of q keeps its cycle, so
+the fusion loop stays at 30 cycles, and the tiles do not change.
 
-The cases were worked through the RTL of eq_adder_tree, eq_recursion and
-sugarbird_eq at three lanes (R = 3) and at four (R = 2), where R is the number
-of cycles a row takes. A P2 is in step k in cycle V + k, V being the cycle in
-which its first beat is at the adder tree output, and the energy of its P1 is
-at the tree output in cycle E = V − 8R + 4. The product buffer shifts toward
-entry 0, taking σ²p + 128 of layer l of a P1 into entry 7 at the end of
-energy step 5 + l, and it shifts again at the end of each of the P2's steps 0
-to 6. The other thread's jobs lie 16R cycles earlier and later. Each
-assertion named below stops any of the fusion-loop check's top runs in which
-its case fails. Each was
-seen to fail on a copy of the RTL with the fault given, and all of them pass
-in the 12 top runs at three lanes and, in a copy of the RTL with LANES set to
-4, in the same 12 runs at four lanes. The bench cannot set LANES itself.
+The placement of that change left the tree's second stage and the p read into
+the operand registers with less margin than routing had been seen to take
+(run rtl-adder-path-2), so the tree and the p read changed again in commits
+8c91b0a, 9ea04b2 and 4e7f2e4:
 
-The assertions and the tags they read were first written into eq_recursion
-(commit e6a5422) and run there. Their logic, although unused by the design,
-changed the synthesized netlist of the recursion unit (50 µm² more), and a
-guard that keeps it from synthesis is refused by sign-off's design check. They
-now stand in the checker tb/sim/eq_recursion_checks.sv, which is bound to
-eq_recursion and takes NEXT_ENTRY and TREE_ENTRY from the unit's own
-localparams, so it checks the entries that the RTL reads. The RTL is
-unchanged. Sign-off's design check also refuses a bench that binds into the
-design, so the checker is not in the bench of design.json. It is built with
-the fusion-loop probe instead (scripts/sim.mk check-fusion-latency), whose 12
-top runs execute it, and a failed assertion fails that check. Sign-off's
-bench, gate-level, coverage and mutant runs do not execute it.
+* Every sum leaves the tree's first stage as two rows in carry-save form, and
+  the second stage is one carry-propagate add. The rows of the eight data
+  fields load only with a beat (column_valid), and tree_data loads in every
+  cycle.
+* The first stage reduces the two fields of layer 0 of each beat, doubled,
+  and σ²p + 128 of layer 0 (layer_product, from the product buffer) to two
+  rows. The recursion unit gives that entry two cycles before the first beat
+  leaves the tree. These rows and tree_entry load in every cycle.
+* The four energies are reduced in the same way and leave on a port of their
+  own (energy_sum) for γ. tree_data no longer carries them.
+* The p words of the scale operands are AND-OR selects under flags registered
+  a cycle ahead, one for each thread and bank entry (p_read_select) and one
+  for each thread in the σ²p fill (fill_select). The words are zero outside
+  their steps and enter the operand select without its load flags.
 
-The checker was compared with the assertions of e6a5422 in one build that
-held both, at three lanes. Its tags, step flag and sums equalled theirs in
-every cycle after the first reset of all 12 top runs, and on four faulty
-copies of the RTL both sets failed test=workload at the same edges, with
-Verilator's error limit raised to 20:
+The cases below were worked through the RTL of commit 4e7f2e4 (eq_adder_tree,
+eq_recursion, eq_col_hub and sugarbird_eq) at three lanes (R = 3) and at four
+(R = 2), where R is the number of cycles a row takes. A P2 is in step k in
+cycle V + k, V being the cycle in which its first beat is at the adder tree
+output, and the energy of its P1 is at the tree output in cycle E =
+V − 8R + 4. A register loaded at the end of cycle c shows its new value in
+cycle c + 1. The product buffer shifts toward entry 0, taking σ²p + 128 of
+layer l of a P1 into entry 7 at the end of energy step 5 + l, and it shifts
+again at the end of each of the P2's steps 0 to 6. The other thread's jobs
+lie 16R cycles earlier and later, and the same thread's 32R cycles. A core
+reset holds eq_recursion and the tree in reset for at least 16 cycles
+(CORE_HOLD of sugarbird_eq).
+
+Cases C-1 to C-5 and C-7 to C-9 hold at both lane counts, and C-6 stays
+open until the changed top is routed. No case fails.
+
+Checker and runs
+~~~~~~~~~~~~~~~~
+
+The assertions named below stand in the checker
+tb/sim/eq_recursion_checks.sv. It is bound to eq_recursion and takes
+NEXT_ENTRY and TREE_ENTRY from the unit's own localparams, so it checks the
+entries that the RTL reads. The assertions were first written into
+eq_recursion (commit e6a5422), where their logic, although unused, changed
+the synthesized netlist of the recursion unit, and sign-off's design check
+refuses both a synthesis guard in the RTL and a bench that binds into the
+design. The checker is therefore built only with the fusion-loop probe
+(``make -f scripts/sim.mk check-fusion-latency``), whose 12 top runs execute
+it, and a failed assertion fails that check. Sign-off's bench, gate-level,
+coverage and mutant runs do not execute it.
+
+The bench cannot set LANES. The four-lane runs use a copy of ``rtl/`` in the
+build folder with the LANES parameter of sugarbird_eq set to 4, built by the
+same make target with DESIGN_FILES naming the copy and SIM a folder of its
+own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 20 20 30 30
+
+   * - LANES
+     - Top runs
+     - Fusion loops
+     - Latency (limit 32 cycles)
+   * - 3
+     - 12 of 12 pass
+     - 817
+     - 30 cycles in every loop
+   * - 4
+     - 12 of 12 pass
+     - 841
+     - 30 cycles in every loop
+
+The figures are from the RTL of commit 4e7f2e4 with the checker of commit
+0f8b365. Before that checker, product_for_tree compared the entry given to
+the tree in V − 1, the cycle in which the tree of commit 5678e45 read it. On
+the carry-save tree it stopped test=workload at four lanes at the first P2
+(262 ns), although the tree reads the right entry, because the fill shifts
+the buffer between V − 2 and V − 1. It now compares the record that the
+entry had in V − 2.
+
+Each assertion was seen to fail on a copy of the RTL with one fault, in
+test=workload, with Verilator's error limit raised to 20
+(+verilator+error+limit+20). A run that reached 20 errors stopped before the
+bench's verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 18 22 18
 
    * - Fault in the copy
+     - LANES
      - First failure
      - Assertions failed in the first 20 errors
+     - Bench verdict
+   * - the tree is given entry 1 of the product buffer
+     - 3
+     - 322 ns, product_for_tree
+     - product_for_tree, sum_for_q
+     - fails
+   * - the tree is given entry 2, the entry for a read in V − 1
+     - 4
+     - 262 ns, product_for_tree
+     - product_for_tree, sum_for_q
+     - fails
    * - the product buffer also shifts in step 14 of the π job
+     - 3
      - 4,894 ns, product_for_tree
      - product_for_tree, product_for_next, product_for_step
+     - stopped
    * - the coming layer's sum reads the entry above
+     - 3
      - 324 ns, sum_for_q
      - sum_for_q
+     - fails
    * - no shift at the end of step 0 of a P2
-     - 324 ns
+     - 3
+     - 324 ns, sum_for_q
      - product_for_next, product_for_step, sum_for_q
+     - stopped
    * - no shift at the end of step 6 of a P2
-     - 330 ns
+     - 3
+     - 330 ns, sum_for_q
      - product_for_step, sum_for_q
+     - stopped
+   * - the first P1 after every core reset (power-up among them) does not
+       fill the product buffer
+     - 3
+     - 322 ns, product_for_tree
+     - product_for_tree, product_for_next, product_for_step
+     - fails
+   * - the p select of entry 3 stays set in step 23
+     - 3
+     - 254 ns, p_selects_in_step
+     - p_selects_in_step, p_words_in_step
+     - stopped, and passes with the limit lifted (390 errors)
+   * - the same
+     - 4
+     - 224 ns, p_selects_in_step
+     - p_selects_in_step, p_words_in_step
+     - fails
+   * - each p select takes its word from the other thread's bank
+     - 3
+     - 250 ns, p_words_in_step
+     - p_words_in_step
+     - fails
+   * - gamma_step in energy step 1
+     - 3
+     - 305 ns, energy_for_gamma
+     - energy_for_gamma
+     - fails
+   * - column 3's energy left out of energy_sum
+     - 3
+     - none
+     - none
+     - fails, first result
+   * - the first stage's data fields load on early_valid, a cycle late
+     - 3
+     - 323 ns, sum_for_q
+     - sum_for_q
+     - fails
+   * - the first stage's data fields load in every cycle
+     - 3
+     - none
+     - none
+     - all 12 top runs pass at three lanes (C-7)
 
-The copy with LANES set to 4 was not run with the checker.
+No top run aims its core reset at a job step. test=core_reset was also run by
+hand through the same builds with seeds 13 to 60 at both lane counts, 48
+runs each. Every one of those runs passed with every assertion, and their
+resets reached eq_recursion at these points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Core reset reaches eq_recursion in
+     - Runs at three lanes
+     - Runs at four lanes
+   * - V − 2 or V − 1 of a P2
+     - 3
+     - 4
+   * - steps 0 to 7 of a P2
+     - 9
+     - 15
+   * - steps 15 to 22 of an MF or P2 (the p read)
+     - 2
+     - 13
+   * - energy steps 3 to 10 of a P1 that fills (the σ²p operands)
+     - 11
+     - 9
+   * - energy steps 5 to 12 of a P1 that fills (the fill's shifts)
+     - 8
+     - 13
+
+In the 12 top runs, the reset of test=core_reset reaches energy step 6 of a
+filling P1 at three lanes and step 20 of a P2 at four, where it cuts one
+fusion loop. The resets of test=config_reset and test=reset_mid fall between
+jobs.
+
+Cases
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -263,31 +407,29 @@ The copy with LANES set to 4 was not run with the checker.
      - Outcome
      - Covered by
    * - C-1
-     - Two cycles before the first beat of a P2 reaches the tree output, the
-       product buffer entry given to the tree holds σ²p + 128 of layer 0 of
-       that P2, at four lanes (entry 3, with the last two σ²p of the P1
-       still to enter) and at three (entry 0).
-     - Held at 5678e45, where the tree read its entry a cycle later, in
-       V − 1. In that cycle the buffer has taken six layers at four lanes
-       (V − 1 = E + 11), so layer 0 is in entry 2 and layers 6 and 7 enter
-       at the ends of V − 1 and V. At three lanes (V − 1 = E + 19) the fill
-       ended at E + 12, so layer 0 is in entry 0. The shift at the end of
-       E + 12 at four lanes serves the fill and step 0 at once. Not yet
-       worked through for the read in V − 2.
-     - Assertion product_for_tree: the entry given to the tree holds layer 0
-       from the P1 of the P2's thread and iteration. At 5678e45 it stopped
-       test=workload and test=core_reset at the first P2 on a copy that
-       gives the tree entry 1.
+     - In V − 2 the product buffer entry given to the tree (TREE_ENTRY)
+       holds σ²p + 128 of layer 0 from the P1 of the P2's thread and
+       iteration, at four lanes (entry 3) and at three (entry 0).
+     - Holds. The first stage registers layer_product at the end of V − 2,
+       ahead of any shift at that edge, and tree_entry shows it in V. At four
+       lanes V − 2 = E + 10 follows the fill's shifts at the ends of E + 5 to
+       E + 9, so layer 0 is in entry 3, and layers 5 to 7 enter at the ends
+       of V − 2, V − 1 and V (the last shift also serves step 0). At three
+       lanes V − 2 = E + 18, the fill ended at E + 12 and nothing shifts
+       before step 0, so layer 0 is in entry 0.
+     - Assertions product_for_tree (the record of the entry in V − 2) and
+       sum_for_q in step 0 (tree_entry against 2V of the first beat plus
+       the entry that step 0 reads).
    * - C-2
-     - In steps 0 to 6 of a P2, the entry read for the coming layer holds
-       that layer's σ²p + 128, at both lane counts.
-     - Holds. In step k layer k + 1 is in entry 1 at three lanes, after the
-       k shifts of steps 0 to k − 1, and in entry 2 at four lanes, where the
-       fill's last shift is step 0's.
-     - Assertions product_for_next (the entry read for the coming layer) and
-       sum_for_q (every sum used in steps 0 to 7 equals 2V of the step's own
-       layer plus σ²p + 128 of that layer). sum_for_q stopped test=workload
-       in step 1 of the first P2 on a copy that reads the entry above.
+     - In steps 0 to 6 of a P2, the entry read for the coming layer
+       (NEXT_ENTRY) holds that layer's σ²p + 128, at both lane counts.
+     - Holds, as at 5678e45, since this read did not change. In step k
+       layer k + 1 is in entry 1 at three lanes, after the k shifts of
+       steps 0 to k − 1, and in entry 2 at four lanes, where the fill's
+       last shift is step 0's.
+     - Assertions product_for_next and sum_for_q (every sum used in steps
+       0 to 7 equals 2V of the step's own layer plus σ²p + 128 of that
+       layer).
    * - C-3
      - The coming layer is right in each of steps 0 to 6, with the second
        beat held at the tree output through steps 1 to 3 and the next job's
@@ -296,68 +438,107 @@ The copy with LANES set to 4 was not run with the checker.
        output in step 0, entry 1 of the beat buffer loaded at the end of
        step 0 in steps 1 and 2 (layers 2 and 3), layer 0 of the second beat
        at the tree output in step 3, and entry 1 of the buffer reloaded at
-       the end of step 3 in steps 4 to 6. The second beat is at the tree
-       output from step 1 and stays there to step 3 because the first stage
-       is empty in steps 1 and 2. The next beat into the first stage is the
-       other thread's energy, in cycle E + 16R − 1, which is step 8R + 3.
-     - Assertion sum_for_q, with the existing second_beat_in_step and
-       second_beat_held. sum_for_q stopped test=workload in step 3 of the
-       first P2 on a copy that takes the second beat at the tree output in
-       step 2.
+       the end of step 3 in steps 4 to 6. The second beat's rows load at the
+       end of V − 1 and reach tree_data in V + 1. The hold through V + 3 is
+       C-7. The next beat into the first stage is the other thread's energy,
+       in cycle E + 16R − 1, which is step 8R + 3.
+     - Assertion sum_for_q, with second_beat_in_step and second_beat_held in
+       eq_recursion.
    * - C-4
-     - No job of the other thread, 16R cycles earlier or later, shifts the
-       product buffer in the two cycles before a P2's first beat or in its
-       steps 0 to 6. The tree's registers for the sum of layer 0 load in
-       every cycle, so the sum is read in step 0 alone.
-     - Held at 5678e45. From the first fill shift to the last read the
-       buffer is used from E + 5 to V + 6. The other thread's fill shifts at
-       E ± 16R + 5 to E ± 16R + 12 and its P2 or MF steps 0 to 6 at
-       V ± 16R to V ± 16R + 6, all outside that span at R = 2 and R = 3. At
-       four lanes the buffer shifts in every cycle of the span, and at three
-       in all but E + 13 to V − 1, where the other thread's π job runs its
-       steps 13 to 16. The same thread's MF is in the slot before its P1 of
-       iteration 1, and its P1 of iteration 3 does not fill. At 5678e45 the
-       tree wrote its sum of layer 0 only for a first beat of an MF or P2 in
-       the first stage, the cycle before that job's step 0, and only step 0
-       of a P2 read it, so no write could fall between. Not yet worked
-       through for the carry-save tree.
+     - No job of the other thread shifts the product buffer from V − 2 to
+       V + 6. The tree's sum of layer 0 is formed anew in every cycle and
+       read in step 0 alone.
+     - Holds. From the first fill shift to the last read the buffer is used
+       from E + 5 to V + 6, and the read in V − 2 lies inside. The other
+       thread's fill shifts at E ± 16R + 5 to E ± 16R + 12 and its MF or P2
+       steps 0 to 6 at V ± 16R to V ± 16R + 6, all outside that span at
+       R = 2 and R = 3. At four lanes the buffer shifts in every cycle of
+       the span, and at three in all but E + 13 to V − 1, where the other
+       thread's π job runs its steps 13 to 16. The same thread's MF is in the
+       slot before its P1 of iteration 1, and its P1 of iteration 3 does not
+       fill. tree_entry in cycle c comes from the hubs' column_data and
+       layer_product of c − 2, so it is right in V alone, and its one reader
+       is the layer 0 select (layer_tree), which is set in step 0 only.
      - Assertions product_for_tree, product_for_next and product_for_step,
        whose record of each entry's layer, thread and iteration moves with
-       every shift of the buffer. At 5678e45 product_for_tree stopped
-       test=workload (at 4.9 µs, with both threads running) on a copy that
-       also shifts the buffer in step 14 of the π job. The same shift in
-       step 11 or 12 falls in a fill, where the buffer shifts anyway, and
-       every run passed.
+       every shift of the buffer. sum_for_q fails a read of tree_entry in
+       any other step.
    * - C-5
-     - A core reset at any point of a P2 leaves no sum of an earlier job in
-       use after the reset, since neither new register has a reset.
-     - Holds. The tree's sum is read only in step 0, one cycle after its own
-       write, and the core reset clears the job steps and the tree's valid
-       bits, so no step 0 follows a reset without that write. The recursion's
-       sum register is written at every edge and read in steps 1 to 7 only.
-       Its sources have no reset either, but after a core reset the core
-       stays in reset to edge 17, the next P2 of a thread comes after that
-       element's MF and its own P1, and that P1 refills all eight entries.
+     - A core reset at any point of a P1, of its P2 or between them leaves
+       no value of an earlier job in use after the reset, although the
+       product buffer, the tree's rows, tree_data, tree_entry, energy_sum
+       and the sum register have no reset.
+     - Holds. The reset clears the job steps, the queue and the valid bits of
+       the hubs and the tree. A step 0 after it needs a beat taken by a hub
+       after the reset, so V − 2 lies after it and tree_entry is formed from
+       the new beat. The next P2 of a thread follows that element's MF and
+       its own P1, which refills all eight entries of the buffer. tree_data
+       and the entry rows take the new beats, energy_sum is formed in every
+       cycle from the hubs' registers, and the sum register is written at
+       every edge and read only in steps 1 to 7.
      - Assertions product_for_tree, product_for_next and product_for_step.
        A reset clears their record, so an entry filled before a reset fails
-       them. They pass in every top run, among them test=core_reset,
-       test=reset_mid and test=config_reset. Their core resets are not aimed
-       at a P2, and the fusion-loop probe counts two elements and no loop cut
-       by a reset in test=core_reset, so no run yet resets the core inside
-       the steps of a P2. They stopped test=workload at the first
-       P2 on a copy that leaves the buffer as it was at the first fill after
-       each reset.
+       them. The reset points reached are listed above.
    * - C-6
-     - The new paths close at the slow corner: the product buffer in the
-       recursion unit into the adder tree's first stage across the spine,
-       and the tree's sum of layer 0 through the flags of q into the operand
-       registers, whose gated clock arrived 91 ps early in run cts-top-8.
-     - Open. The changed top has been placed (run rtl-adder-path-2, ideal
-       clocks): the tree's sum into the operand registers read +374.3 ps,
-       which leaves about 283 ps after an early capture of 91 ps, and the
-       worst path into the tree's sum read +9.9 ps, a run record that does
-       not name its start. The product buffer's gated launch clock and the
-       wire across the spine are not measured until the clock tree and
-       routing of the changed top.
+     - The new paths close at the slow corner: the product buffer, on its
+       gated clock, into the tree's first stage across the spine, the hubs
+       into the first stage, the second stage's adds, and the p words and
+       the flags of q into the operand registers, whose gated clock arrived
+       91 ps early in run cts-top-8.
+     - Open. Placed with ideal clocks (run rtl-adder-path-5), the first stage
+       from the hubs reads +154.1 ps (entry_partial), the second stage
+       +144.7 ps (energy_sum), and the p read +273.6 ps and the flags of q
+       +221.9 ps into the operand registers. The worse of the two leaves
+       about 130 ps after an early capture of 91 ps. The path from the product buffer into the
+       first stage is not named in that run, and the buffer's gated launch
+       clock and the wire across the spine are not known before the clock
+       tree and routing of the changed top.
      - Clock tree, routing and sign-off timing of the changed top, not run
        yet.
+   * - C-7
+     - The rows of the first stage's data fields hold the second beat while
+       no beat arrives, so that tree_data, which loads in every cycle, shows
+       it from step 1 to step 3.
+     - Holds. The rows load at the end of a cycle with column_valid and
+       hold otherwise, and tree_data follows them a cycle later. No beat is
+       taken at the ends of V and V + 1 (early_valid is low in steps 1 and
+       2), so the rows keep the second beat, taken at the end of V − 1,
+       through V + 2, and tree_data shows it in V + 1 to V + 3. Note that
+       eq_col_hub holds column_data between beats as well, so the enable
+       repeats that hold. A copy whose rows load in every cycle passes all
+       12 top runs at three lanes, and the enable is not needed for the
+       function.
+     - Assertion sum_for_q in steps 1 to 7 and second_beat_held in
+       eq_recursion.
+   * - C-8
+     - γ takes energy_sum in the cycle in which it holds the energy of its
+       own P1, and nothing reads the energy's bits in tree_data.
+     - Holds. gamma_step is set in energy step 0 alone, the cycle E in which
+       the energy is at the tree output. The energy rows load in every cycle
+       from the hubs' column_data, which holds the energy from E − 2 to the
+       next beat, so energy_sum in E is the sum of the four column energies.
+       Four energies below 2^36 sum to less than 2^38, so the 38-bit rows
+       drop no carry. tree_data holds the energy's bits read as fields from
+       E to the next beat, and it is read only from V to V + 3.
+     - Assertion energy_for_gamma, and every bench run's comparison of every
+       result with the bench's arithmetic.
+   * - C-9
+     - The p selects, decoded a cycle ahead and without a reset, are set
+       exactly in the steps of their own job and thread, after a core reset
+       and where the two threads' jobs meet.
+     - Holds. Each select is registered from the same next step and thread
+       as p_read_step and fill_load, so in every cycle it equals the decode
+       of the current step. vector_thread does not change in steps 15 to 22,
+       nor energy_thread in steps 3 to 10, because the next job of either
+       kind starts 16R cycles later. At four lanes the p read of one thread
+       ends in E + 34 and the σ²p fill of the other starts in E + 35, so a
+       select left set one cycle longer would add one thread's p to the
+       other's σ²p operand. The selects registered at the first edge of a
+       core reset may still come from a running job, but the job flags and
+       early_valid clear at that edge, so from the second edge on the
+       selects decode inactive jobs and are clear when the reset ends.
+     - Assertions p_selects_in_step (the selects against the step, thread
+       and entry of their cycle) and p_words_in_step (the words against the
+       bank entries they stand for, zero outside their steps), with
+       scale_operands_free in eq_recursion. At three lanes a select left set
+       in step 23 meets no operand load, so only the assertions find it.
