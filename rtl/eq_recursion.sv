@@ -66,7 +66,7 @@ module eq_recursion #(
   // that P2 reads its first layer, so every layer sits one entry higher. The
   // sum for q of a layer is formed a step ahead from the entry above, and
   // layer 0's in the adder tree from its entry two cycles before P2 starts,
-  // when the last two products of P1 are still to enter at R = 2.
+  // when the last three products of P1 are still to enter at R = 2.
   localparam int NEXT_ENTRY = ROW_CYCLES == 2 ? 2 : 1;
   localparam int TREE_ENTRY = ROW_CYCLES == 2 ? 3 : 0;
 
