@@ -60,7 +60,7 @@ Runs are listed in `runs/runs.csv`, each run that decided something has a record
 
 ## Status
 
-RTL freeze is declared at commit 27a9bac (doc/plan.rst, RTL freeze), moved from 258238c and then from 5678e45 because sign-off of the routed top missed setup by 82.8 ps on 913 ps of logic from the adder tree into the recursion unit, which sizing cannot close (run rtl-adder-path), and because res_tready missed setup into the result data clock gate after the tree (runs cts-top-10 and groute-top-3, flow reports): a later RTL change needs a reason from a sign-off report, a review finding or a failing test.
+RTL freeze is declared at commit 07375a8 (doc/plan.rst, RTL freeze), moved from 258238c and then from 5678e45 because sign-off of the routed top missed setup by 82.8 ps on 913 ps of logic from the adder tree into the recursion unit, which sizing cannot close (run rtl-adder-path), and because res_tready missed setup into the result data clock gate after the tree (runs cts-top-10 and groute-top-3, flow reports): a later RTL change needs a reason from a sign-off report, a review finding or a failing test.
 
 Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at both levels (`make top`; the top's layout is not yet clean). The tile is SIGNOFF PASS (runs signoff-tile-5 and signoff-tile-6, every group) and passes the project's floorplan, four-state, register-file, outline and Vt checks on its final layout. Gatesim passes at the top on both netlists from every start (runs gatesim-top-1 and signoff-top-4), and static IR drop at the top meets its 2.25% share (run ir-top-2).
 
