@@ -283,9 +283,11 @@ proc delay_root {port delay} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
+  set loads {}
   set pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![string match clkfeed* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
       lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
@@ -298,7 +300,8 @@ proc delay_root {port delay} {
   for {set k 0} {$k < $count} {incr k} {
     insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $::env(CTS_ROOT_BUF) \
       -location $location -buffer_name clkroot_$k -net_name clkroot_net_$k
-    set net [$block findNet clkroot_net_$k]
+    # insert_buffer makes the net name unique, so the new net is taken from a load
+    set net [[lindex $loads 0] getNet]
   }
   estimate_parasitics -placement
   set ::root_shift_ps [expr {[get_property $probe arrival_max_rise] - $before}]
