@@ -75,3 +75,10 @@ rtl-adder-path-5,sugarbird_eq,detailed placement,3.9,0.0,-7.3,,,77255,,4e7f2e4 R
 groute-top-3,sugarbird_eq,global route,-127.8,-2178.8,-41.2,0,,78427,64665,no overflow (18.35% of tracks; 907788 um); repair reached -54.7 ps before the incremental route; worst path with 96 ps of clock skew on global-route parasitics (see est-top-1); up to 360 ps slew on 25 pins
 eco-tile-10,eq_tile,repair round,15.8,,4.1,,1,,,c72426c flow (guard) at 12 threads: 43 cells resized; 9 port buffers; 429 nets rerouted in one attempt; 1 marker within the tile's limit of 1; compare report passed (setup 7.3 to 15.8 ps; hold 4.5 to 4.1 ps); netlist; LEF; Liberty and insertion delay byte for byte those of eco-tile-6
 signoff-tile-7,eq_tile,sign-off,10.7,,5.8,,0,4098,,c72426c flow (tile of eco-tile-10); SIGNOFF PASS: 27 passed; goals (die_area_um2 7098.2 against 7100) passed; the same figures as signoff-tile-6
+place-6,eq_tile,detailed placement,38.1,0.0,-7.3,,,3868,,8815444 flow from an empty build folder at 12 threads; ideal clocks; the figures of run place-5
+cts-tile-2,eq_tile,clock tree,12.6,,8.8,,,4121,,8815444 flow at 12 threads (rebuild)
+groute-tile-2,eq_tile,global route,6.5,0.0,6.0,0,,4122,,8815444 flow at 12 threads (rebuild); no overflow; 32.45% of tracks
+route-tile-2,eq_tile,detailed routing,,,,,0,,,8815444 flow at 12 threads (rebuild): 64 rounds in 119 min; 2 markers from round 6 to 63; none left; 12.7 GB; extracted setup +6.5 ps and hold +1.9 ps (eco-tile-10's input: +7.3 and +4.5)
+eco-tile-11,eq_tile,repair round,5.4,,2.4,,332,,,8815444 flow at 12 threads (rebuild): 49 cells resized; 9 port buffers; 626 nets rerouted; attempt 1 stopped on DRT-1231; attempt 2 left 332 markers (269 on the register file's gated clock nets against the rails); rejected by the guard; no 6_final.odb
+place-top-8,sugarbird_eq,detailed placement,1.2,0.0,-7.4,,,77245,,scratch: RTL of 27a9bac with the result data registers named res_tdata (same logic); flow of 8815444 on the rebuilt tile's tree-stage views at 3 threads; ideal clocks
+cts-top-11,sugarbird_eq,clock tree (trial),-62.9,-62.9,7.1,,,78432,,5ed206d flow (scratch) on place-top-8: stopped twice in delay_root before 88da243 and 5ed206d; before repair -147.0/-100.4; 2 root buffers; tile pins -7.4 to +6.7 ps; 7958 hold cells; 931 on input port trees; one miss left (scan_in[32] through a HB4xp67 on 19 fF)

@@ -39,7 +39,7 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | DRC and LVS, sugarbird_eq | none | final top: no marker beyond the stock rules in 240 of 1,196 windows (231,561 stock markers, not judged); LVS finds 2 shorts at the west edge (VDD to a bus clock net, VSS to a signal), which routing also reports with 3 M3 spacing errors. Before the repair round: no DRC marker beyond the stock rules and LVS clean (run signoff-top-1) | 25556eb, runs signoff-top-3 and signoff-top-4 |
 | sign-off verdict, sugarbird_eq | SIGNOFF PASS | final top: SIGNOFF OPEN (run signoff-top-4; routing, LVS, slack, clocks and electrical open, 24 checks passing); run signoff-top-3 read FAIL on a stale drc row and on the levels, power and IR checks that ran while the tile's own run had emptied its folder. Routed top before its repair round: SIGNOFF OPEN (run signoff-top-2) | 25556eb, runs signoff-top-2, signoff-top-3 and signoff-top-4 |
 | element interval × LANES | at most 448 cycles | 144 × 3 = 432 | top bench test=workload, in every CI run |
-| fusion-loop latency | at most 32 cycles | 30 cycles in every one of 817 loops over the 12 top runs | scripts/sim.mk check-fusion-latency on the RTL at e4eee22 |
+| fusion-loop latency | at most 32 cycles | 30 cycles in every one of 817 loops over the 12 top runs at three lanes, with the review's bound checker; 30 cycles in 841 loops on a copy of the RTL with LANES set to 4 | scripts/sim.mk check-fusion-latency on the RTL of 27a9bac (three lanes) and of h-rev3 at 0990f16 (four lanes; the same recursion and adder tree) |
 | register-file cell area | reported | 929.8 µm² | 20c3470, scripts/checks.mk on the routed tile (run signoff-tile-5) |
 | register-file worst read / write slack | reported, not negative | setup SS +76.5 / +341.7 ps, FF +437.1 / +633.2 ps; hold SS +122.5 / +46.6 ps, FF +54.7 / +17.7 ps | 20c3470, scripts/checks.mk on the routed tile, run signoff-tile-5 |
 | clock skew across levels | at most 100 ps | final top: within each tile 59.7 ps (slow) and 33.6 ps (fast); across seven tile boundaries 34.8 to 86.5 ps, across tile 4's 140.3 ps (slow), at the west bus edge registers whose clock net the rerouting shorted to VDD; before the repair round at most 87.5 ps (layout of run signoff-top-1) | 6c27d72, scripts/checks.mk flat timing on the layout of run signoff-top-3 |
@@ -49,9 +49,9 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | power, sugarbird_eq | reported | 178 mW with each tile at its own 12.74 mW and each SRAM at 4 mW (estimate) | 25556eb, run ir-top-2 and run signoff-top-4 |
 | cells of the top's own logic (sign-off size check) | at most 54,000 (1.5 × 36,000) | 50,360 synthesized with scan flops (plan estimate 18,000); size check passes | 1cca499, run signoff-top-1 |
 | die of sugarbird_eq | derived from the tile | 517.698 × 227.070 µm | run place-top-1 |
-| benches on RTL, both levels | pass | top 12 runs, tile 9 runs | 25556eb, `.ci/run` in a clean clone with an empty HOME (55 min at low priority beside two sign-off runs) |
-| coverage, both levels | 90% of lines and branches | 100% and 100% at both levels (three exclusions at the top) | 341cc69, signoff --only coverage |
-| mutants, both levels | 26 of 30 and 14 of 20 caught | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | e4eee22, signoff --only mutants |
+| benches on RTL, both levels | pass | top 12 runs, tile 9 runs | 5ed206d, `.ci/run` in a clean clone with an empty HOME (45 min at low priority beside the tile's build and a trial top) |
+| coverage, both levels | 90% of lines and branches | 100% and 100% at both levels (top 1,265 lines and 365 branches, three exclusions; tile 313 lines and 58 branches) | 27a9bac, signoff --only lock,design,bench,coverage,mutants -j 2 |
+| mutants, both levels | 26 of 30 and 14 of 20 caught | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | 27a9bac, signoff --only lock,design,bench,coverage,mutants -j 2 |
 | scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages; top: 37 chains of 89 to 3,086 stages (12,433 scan flops), both on the final netlists of their sign-off runs | 25556eb, scripts/sim.mk on the netlists of runs signoff-tile-6 and signoff-top-3 |
 | four-state reset simulation | no control output unknown after reset | pass at both levels on the final netlists of their sign-off runs | 25556eb, scripts/sim.mk on the netlists of runs signoff-tile-6 and signoff-top-3 |
 | bench runs on the netlists (gatesim; DR-1 to DR-4 and DR-8 among them) | pass | tile: pass (runs signoff-tile-5 and signoff-tile-6); top: every run passes on the synthesized and final netlists from all ones and three random starts (24 of 24), with the bench judging nothing before the resets have acted | 25556eb, run signoff-top-4 |
