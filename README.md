@@ -10,7 +10,7 @@ The routed tile (runs signoff-tile-5 and signoff-tile-6), metal 2 to 6 from its 
 
 The final top (repair round of run eco-top-4 and the grid stage, GDS of run signoff-top-4), metal 2 to 7 and the M9 straps, one of each supply every 12.5 µm: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The top after detailed placement is in `runs/img/sugarbird_eq_placed.png`.
 
-The design is not signed off. The tile is routed, streamed to GDS and run through every sign-off group and is SIGNOFF PASS (run signoff-tile-6, as in run signoff-tile-5; its repair round with the current flow gives the same netlist and views byte for byte). The top went through its repair round alone (run eco-top-4) and a metal-only grid stage to its final database, GDS and hand-off views, and sign-off ran in full on it (runs signoff-top-3 and signoff-top-4): verdict SIGNOFF OPEN (run signoff-top-4): 24 checks pass, DRC, IR, gatesim, power and levels among them, and routing, LVS, slack, clocks and electrical are open with their rows. The repair round's rerouting stalled with 4,138 router markers at the west edge, where the bus ports' hold buffers crowd the edge registers, and the final top is worse than the routed top before the round (run signoff-top-2, SIGNOFF OPEN: setup -82.8 ps, hold -30.9 ps, LVS clean). What it misses is listed under Status.
+The design is not signed off. The tile of record is routed, streamed to GDS and SIGNOFF PASS in every group (runs signoff-tile-5 to signoff-tile-7). The machine's build folder was lost before the current pass, so both levels are being built again from an empty folder: the rebuilt tile places as its record and routes with no marker, but its repair round left 332 router markers and its guard rejected it (run eco-tile-11), so a clean rebuild does not yet reach the signed-off tile. The top's RTL changed for its setup paths (freeze at 07375a8: carry-save adder tree, four result data clock gates, with the design review worked again) and has so far been built on it only as a trial on the rebuilt tile's tree-stage views (runs place-top-8 and cts-top-11). The last top built to GDS is that of runs eco-top-4 and signoff-top-4 (RTL of 258238c), SIGNOFF OPEN: 24 checks pass, DRC, IR, gatesim, power and levels among them, and routing, LVS, slack, clocks and electrical are open with their rows. What is open is listed under Status.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | power, eq_tile, test=mf | reported | 12.74 mW | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
 | placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,108 with clock, hold and port buffers; 61.4% routed | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
 | router markers, DRC and LVS, eq_tile | none | none at sign-off (13,634 DRC markers in classes that stock blocks break too, not judged; the router's own count after the repair round is 1, an M5 spacing between the clk and scan_out[3] pins, which sign-off's routing check and DRC pass) | 20c3470, runs eco-tile-5 and signoff-tile-5; 25556eb, runs eco-tile-6 and signoff-tile-6 (the same) |
-| sign-off verdict, eq_tile | SIGNOFF PASS | SIGNOFF PASS | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
+| sign-off verdict, eq_tile | SIGNOFF PASS | SIGNOFF PASS for the tile of record; the tile rebuilt from an empty folder has no final database yet (its repair round was rejected at 332 router markers, run eco-tile-11) | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6; c72426c, run signoff-tile-7 (the same); 8815444, run eco-tile-11 |
 | worst setup / hold slack, sugarbird_eq after its tree (flow, slow and fast corners, placement parasitics) | not negative | -35.8 ps / -75.0 ps (2,801 hold buffers in one call; the smp_tdata port paths left) | 5286988, run cts-top-8 |
 | global-route overflow, sugarbird_eq | none | none on any layer, 18.15% of tracks; setup -116.7 ps, hold -84.9 ps on its parasitics | 5286988, run groute-top-2 |
 | routing markers and extracted slack, sugarbird_eq (flow, before its repair round) | none; not negative | 8 Metal Spacing markers after 12 rounds; setup -82.8 ps, hold -36.6 ps | 6437b84, run route-top-2 |
@@ -62,15 +62,20 @@ Runs are listed in `runs/runs.csv`, each run that decided something has a record
 
 RTL freeze is declared at commit 07375a8 (doc/plan.rst, RTL freeze), moved from 258238c and then from 5678e45 because sign-off of the routed top missed setup by 82.8 ps on 913 ps of logic from the adder tree into the recursion unit, which sizing cannot close (run rtl-adder-path), and because res_tready missed setup into the result data clock gate after the tree (runs cts-top-10 and groute-top-3, flow reports): a later RTL change needs a reason from a sign-off report, a review finding or a failing test.
 
-Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at both levels (`make top`; the top's layout is not yet clean). The tile is SIGNOFF PASS (runs signoff-tile-5 and signoff-tile-6, every group) and passes the project's floorplan, four-state, register-file, outline and Vt checks on its final layout. Gatesim passes at the top on both netlists from every start (runs gatesim-top-1 and signoff-top-4), and static IR drop at the top meets its 2.25% share (run ir-top-2).
+Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at both levels (`make top`; the top's layout is not yet clean). The tile of record is SIGNOFF PASS (runs signoff-tile-5 to signoff-tile-7, every group) and passes the project's floorplan, four-state, register-file, outline and Vt checks on its final layout. Gatesim passes at the top on both netlists from every start (runs gatesim-top-1 and signoff-top-4), and static IR drop at the top meets its 2.25% share (run ir-top-2). The design review of the carry-save adder tree and the p selects (doc/design_review.rst, cases C-1 to C-9) holds at three and four lanes, each case with its assertion in the checker that the fusion-loop probe binds to eq_recursion; case C-6, the timing of the new paths, stays open until the top is routed.
 
-Open, with figures in `signoff/pending`:
+Open, with figures in `signoff/pending` where sign-off has judged them:
+
+- eq_tile, clean rebuild: from an empty build folder at 12 threads the tile places exactly as its record (run place-6) and detailed routing ends with no marker after 64 rounds in 119 minutes (run route-tile-2), but its extracted slacks differ from the record's (+6.5 and +1.9 ps against +7.3 and +4.5 ps), and the repair round's reroute of 626 nets stopped once on a pin without an access point and then held at 332 markers, 269 of them on the register file's gated clock nets against the rails. The guard rejected the round and wrote no final database (run eco-tile-11), so the rebuilt tile has no views, GDS or sign-off yet. A trial of the same round with 30 router passes instead of 6 was started (run eco-tile-12, not finished in this pass). The tile of record stays SIGNOFF PASS (run signoff-tile-7).
+- sugarbird_eq on the RTL of 07375a8: not yet built on final tile views. A trial on the rebuilt tile's tree-stage views (runs place-top-8 and cts-top-11) placed at +1.2 ps with ideal clocks and, after the tree, missed setup on one scan input only (-62.9 ps, a HB4xp67 hold cell driving 19 fF), with hold at +7.1 ps and the tile clock pins within 7.4 ps of their targets. The res_tready path into the result data gates, which missed by 49.6 ps in run cts-top-10, is no longer among the misses. The tree stage's root-buffer path had never run and stopped twice before it was fixed (commits 88da243 and 5ed206d). Hold on the input ports still takes two delay cells on 450 of 550 ports (931 cells), because the reference register's clock path takes the early derate and the capturing register's the late one over about 500 ps.
+
+The items below describe the last top built to GDS (runs eco-top-4 and signoff-top-4, RTL of 258238c) and stay open until the top is built again:
 
 - sugarbird_eq, repair round and final routing: the round ran alone (run eco-top-4, 3 h 15 min, 28.5 GB) and its repair steps did as in run eco-top-3 (-9.4 ps setup, +5.0 ps hold on estimates, 1,826 hold, 6 slew and 87 port buffers), but its rerouting restarted twice after DRT-1231 and stalled at 4,138 router markers, about 1,500 of them within 25 µm of the west edge. There 532 hold buffers stand among 739 cells in a 25 by 20 µm window beside 129 bus edge registers: the bus ports' hold misses (the edge registers clock 70 to 80 ps after the reference of their port budgets) are repaired by long buffer chains at the edge, and the router finds no room for their wires. Sign-off of the final top (runs signoff-top-3 and signoff-top-4) therefore reads 2 shorts (LVS and routing), 3 M3 spacing errors, setup -1,454.8 ps and hold -115.3 ps on the west bus paths, 162 slew pins and a port skew of 142 ps there, besides the clock-pin slew below; DRC finds no marker beyond the stock rules in its windows, and every functional check passes, gatesim from all four starts among them. The routed top before the round was better (run signoff-top-2: setup -82.8 ps, hold -30.9 ps, LVS clean). The next pass must give the bus edge registers earlier clocks or delay cells so that their hold needs few cells, spread those cells, and route again; the repair round should also save its database when routing stops.
 - sugarbird_eq, clocks: clock-pin slew 131.1 ps at TT against 60 ps on 14 pins (the east bus edge registers hang on an upper BUFx4 across a long wire, and leaf clusters of up to 24 registers read 72 to 80 ps at SS); the tree needs smaller clusters and a leaf buffer at the die edge.
 - Run signoff-top-3 was started beside the tile's own run, which empties its folder first, so the top's levels, power and IR checks found no tile run (power 76.2 mW with every tile at 0 mW); run signoff-top-4 repeats it alone. The IR of record with the tiles' power is 2.00% (VDD) and 1.99% (VSS), from the grid stage's denser M8 and M9 mesh (runs ir-top-1 and ir-top-2).
 - Own checks on the final layouts (scripts/sim.mk and scripts/checks.mk on the netlists and parasitics of runs signoff-tile-6 and signoff-top-3): scan shift (37 chains at the top), four-state, fusion loop, floorplan, outline, Vt, register file and bump feed points pass; flat timing misses the same west bus setup and hold figures as sign-off and reads 140.3 ps of skew across tile 4's boundary at the shorted bus clock net (row flat_timing).
-- The setup path that the routed top missed before the round (u_adder_tree into u_recursion, 913 ps of logic, -82.8 ps; -9.4 ps on the round's estimates after sizing) is hidden behind the west bus paths in the final top and stays to be closed.
+- The setup path that the routed top missed before the round (u_adder_tree into u_recursion, 913 ps of logic, -82.8 ps; -9.4 ps on the round's estimates after sizing) is hidden behind the west bus paths in the final top. The RTL of 07375a8 splits it (run rtl-adder-path), which is measured after routing only once the top is built again.
 - sugarbird_eq, clock tree: balancing narrows the top's register arrivals to 613 to 643 ps (5th to 95th percentile), but the macros' feeds load the upper tree so that 127 groups stay more than 8 ps late, and one call of hold repair after the tree leaves the port paths; a second call fixes them (a scratch probe on the tree's database), and the repair round now calls it again while it gains.
 - Two top-level mutants survive within the bars: a feeder's row_valid stuck at 1 and one bit of the phase compare behind alpha_factor_load in eq_recursion (survivor 27). A cycle-by-cycle comparison of the original and each mutant over all 12 top runs, in a scratch bench that is not part of the repository, showed no output change, and neither can change an output, since the row register reloads the value it holds and the compare is always true where it is used. The tool could not prove them equivalent.
 - The top's own logic is about three times the 18,000 cells of the first estimate (see `doc/plan.rst`, Top logic).
