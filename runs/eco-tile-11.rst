@@ -53,9 +53,15 @@ and the tile has no final database or views in this build. The comparison::
 328 of the markers are Metal Spacing and 3 are shorts. 269 of them, 111 on
 M1 and 158 on M2, lie between the gated clock nets of the register file
 (clknet_0_u_regfile/g_entry[N].entry_clk and the ICG outputs that drive them)
-and the VSS or VDD rails, at x = 10.6 to 47.0 um. No cell of u_regfile moved in the round (349 cells moved, 47
-were resized, 9 added), so these nets were not among those whose wires were
-removed. Why the router's later passes break them was not found. The round's
+and the VSS or VDD rails, at x = 10.6 to 47.0 um. No cell of u_regfile moved or was resized in the round (349
+cells moved, 47 were resized, 9 added), so these nets were not among those
+whose wires the round removed. Their wires changed all the same: 29 of the 32
+clknet_0 nets of the register file's gates have other wire counts in the
+rejected database than in 5_3_fill.odb (132 against 142 segments on
+g_entry[0], for example), so the router took them up in its own rip-up of the
+regions around the rerouted nets. Each carries a non-default rule of its own
+from the tree (CTS_NDR_5 to CTS_NDR_36), and the router did not put them back legally
+within its passes. Why the rip-up reached them was not found. The round's
 router runs ECO_DROUTE_END_ITER = 6 passes, and detailed routing needed rounds
 well past six on this layout.
 
