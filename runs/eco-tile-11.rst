@@ -68,3 +68,22 @@ well past six on this layout.
 Not done: views, GDS and sign-off of the rebuilt tile. The tile of record
 (run signoff-tile-7) stays the signed-off tile, but a clean rebuild does not
 reach it.
+
+More router passes (run eco-tile-12)
+------------------------------------
+
+The same round ran again on a copy of the build folder with
+``ECO_DROUTE_END_ITER=30`` on the command line (12 threads), to see whether
+the markers fall in the router's later, wider passes as they did in detailed
+routing. Attempt 1 stopped on the same pin after the same two passes, and
+attempt 2 held at 332 and then 331 markers from its fifth pass to its 31st::
+
+    attempt 1: 1021, 339 (DRT-1231 on g_lane[0].u_lane/q_two[3] SI)
+    attempt 2: 1351, 669, 661, 333, 332 (passes 5 to 27), 331 (passes 28 to 31)
+
+It was stopped there, after 80 minutes, as not converging. More passes are
+therefore not the fix, and the cause lies in what the round gives the router:
+the rip-up around the rerouted nets and the gated clock nets with their
+non-default rules. The next attempt should keep the register file's clock
+nets fixed while the round routes, or take the round's changes without
+moving neighbouring cells.
