@@ -265,7 +265,11 @@ Checks at 4e7f2e4:
 * make -f scripts/sim.mk check-fusion-latency at LANES = 3: 30 cycles in all
   817 loops of the 12 top runs.
 * The 12 top runs at LANES = 4, in a scratch copy of the RTL with the
-  parameter changed: every run passes, 30 cycles in all 841 loops.
+  parameter changed: every run passes, 30 cycles in all 841 loops. These
+  runs were made without the review's checker. With the checker as it stood
+  then, test=workload stops at four lanes on product_for_tree, which still
+  read the entry in V - 1; the checker reads it in V - 2 from 1fb2832 on, and
+  all 12 runs pass with it at both lane counts (doc/design_review.rst).
 * The top testbench fails (test=workload, the first element's result) on
   that copy with layer 0 taken from entry 2 of the product bank, the entry
   of the previous change.
