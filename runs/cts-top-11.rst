@@ -75,6 +75,27 @@ of slew, 260 ps)::
     195.4 1363.2 ^ hold16328/Y (BUFx2_ASAP7_75t_R)
                  -62.9   slack (VIOLATED)
 
-Not checked: the global-route stage of this trial, port skew at both corners,
-and clock-pin slew. Hold on the input ports still takes two delay cells on
-most bits, as in cts-top-10.
+Global route of the trial
+-------------------------
+
+The trial's global route (3 threads) had no overflow on any layer, 21.23% of
+the tracks and 1,052,714 um of wire. Its repair_design then found 324 slew
+violations and inserted 509 buffers in 323 nets, after which repair_timing
+started from a worst slack of -527.0 ps on 801 endpoints::
+
+    0* | ... | -526.973 | -72718.3 | -72024.4 | 801 | u_adder_tree/field_partial\[218\]$_DFFE_PP_/D
+
+A probe that routed the tree stage's database the same way and read the
+global-route estimate before any repair put that endpoint at +205.1 ps, and
+the tree stage's placement estimate at +312.9 ps. The loss therefore comes
+from the global-route stage's own repair_design or from the parasitics it
+leaves on the nets it buffered, not from the routing. The stage did not end
+before this pass ended, so its repair and its figures after repair are not
+known. At the tree stage the worst path into that endpoint launched from a
+column hub's column_valid, which fans out through two buffers (29 and 65
+loads) to enables of the adder tree's first stage. The design review found
+that enable redundant for the function, since the hub already holds
+column_data between beats.
+
+Not checked: port skew at both corners and clock-pin slew. Hold on the input
+ports still takes two delay cells on most bits, as in cts-top-10.
