@@ -67,7 +67,7 @@ Closed: the specification (`doc/`), the bit-exact reference model and its genera
 Open, with figures in `signoff/pending` where sign-off has judged them:
 
 - eq_tile, clean rebuild: from an empty build folder at 12 threads the tile places exactly as its record (run place-6) and detailed routing ends with no marker after 64 rounds in 119 minutes (run route-tile-2), but its extracted slacks differ from the record's (+6.5 and +1.9 ps against +7.3 and +4.5 ps), and the repair round's reroute of 626 nets stopped once on a pin without an access point and then held at 332 markers, 269 of them on the register file's gated clock nets against the rails. The guard rejected the round and wrote no final database (run eco-tile-11), so the rebuilt tile has no views, GDS or sign-off yet. The same round with 30 router passes instead of 6 held at 331 markers and was stopped as not converging (run eco-tile-12), so the fix lies in what the round gives the router, not in more passes. The tile of record stays SIGNOFF PASS (run signoff-tile-7).
-- sugarbird_eq on the RTL of 07375a8: not yet built on final tile views. A trial on the rebuilt tile's tree-stage views (runs place-top-8 and cts-top-11) placed at +1.2 ps with ideal clocks and, after the tree, missed setup on one scan input only (-62.9 ps, a HB4xp67 hold cell driving 19 fF), with hold at +7.1 ps and the tile clock pins within 7.4 ps of their targets. The res_tready path into the result data gates, which missed by 49.6 ps in run cts-top-10, is no longer among the misses. The tree stage's root-buffer path had never run and stopped twice before it was fixed (commits 88da243 and 5ed206d). Hold on the input ports still takes two delay cells on 450 of 550 ports (931 cells), because the reference register's clock path takes the early derate and the capturing register's the late one over about 500 ps. The trial's global route has no overflow (21.23% of tracks), but after its repair_design (509 buffers) repair_timing started from -527.0 ps on 801 endpoints in the adder tree's first stage, where a probe's global route of the same database reads +205.1 ps before any repair (run groute-top-4, not finished); the cause lies in that repair or the parasitics of the nets it buffered and is not yet found. The design review also found the first stage's column_valid enable redundant, a high-fanout net on those paths.
+- sugarbird_eq on the RTL of 07375a8: not yet built on final tile views. A trial on the rebuilt tile's tree-stage views (runs place-top-8 and cts-top-11) placed at +1.2 ps with ideal clocks and, after the tree, missed setup on one scan input only (-62.9 ps, a HB4xp67 hold cell driving 19 fF), with hold at +7.1 ps and the tile clock pins within 7.4 ps of their targets. The res_tready path into the result data gates, which missed by 49.6 ps in run cts-top-10, is no longer among the misses. The tree stage's root-buffer path had never run and stopped twice before it was fixed (commits 88da243 and 5ed206d). Hold on the input ports still takes two delay cells on 450 of 550 ports (931 cells), because the reference register's clock path takes the early derate and the capturing register's the late one over about 500 ps. The trial's global route has no overflow (21.23% of tracks), but after its repair_design (509 buffers) repair_timing started from -527.0 ps on 801 endpoints, the worst in the adder tree's first stage, where a probe's global route of the same database reads +205.1 ps before any repair (run groute-top-4, not finished); the cause lies in that repair or the parasitics of the nets it buffered and is not yet found. The design review also found the first stage's column_valid enable redundant, a high-fanout net on those paths.
 
 The items below describe the last top built to GDS (runs eco-top-4 and signoff-top-4, RTL of 258238c) and stay open until the top is built again:
 
