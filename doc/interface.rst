@@ -354,3 +354,197 @@ Ordering where requests meet
      - served as usual
    * - register access during a configuration reset
      - not acknowledged until the reset ends
+
+Tests
+-----
+
+The rules above are checked by the top-level testbench
+(``tb/sugarbird_eq_tb.sv``) in the twelve runs that ``design.json`` lists.
+A run is named by its ``test=`` plusarg, and sign-off names it by all of its
+plusargs (for example ``test=core_reset,seed=2``). A check is named by the
+text of its failure message, and an assertion of the design by its label.
+The testbench's checks start during power-up, and the design's assertions are
+turned on there once both resets have reached every register. A failure of
+either fails the run. Power-up is part of every run.
+It holds both resets with an update and an element of block 0 waiting at the
+ports, releases the configuration reset first, and offers a beat on each
+stream at edge 3 after the core reset. In the table, "every run" means a
+monitor that is always on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Rule
+     - Runs
+     - Checks
+   * - word formats, ``chn_addr`` fields and the results of kept elements
+     - every run, and ``res.hex`` of the reference model in workload,
+       extremes, settings, hazard, lengths and registers
+     - each result against the testbench's arithmetic (``matches no allowed
+       slice``) and against the case (``element %0d beat %0d: %h, %s has
+       %h``)
+   * - element framing, with the block taken from the first beat
+     - lengths, whose third kept element has block 31 on its later beats
+     - the result comparison
+   * - wrong lengths discarded and counted in DROPPED, beats past the 32nd
+       accepted
+     - lengths, config_reset (31 and 33 beats)
+     - ``DROPPED after the lengths case``, ``DROPPED after wrong lengths``,
+       ``DROPPED after single-beat elements`` and ``DROPPED before a
+       configuration reset``, each read at least 12 ``cfg_clk`` cycles after
+       the last counted element
+   * - sample buffer of one element, result buffer of four places reserved
+       at admission, ``smp_tready`` low while a complete element waits
+     - every run, back_pressure
+     - ``more than the result buffer and the sample buffer allow``,
+       ``smp_tready did not stay low during a long result stall``,
+       ``elements accepted during a result stall``, ``reserve_when_ready``
+   * - admission waits for a valid block with no update open
+     - every run (the element of power-up), hazard, reset_mid
+     - ``not complete and valid by then``, ``sent during its update used the
+       old slice``, ``admission_not_in_update``
+   * - admission only at edge 18 after a core reset or a whole number of
+       slots later, with ``smp_tready`` high two edges after it
+     - every run
+     - ``not at edge 20 or a whole number of``
+   * - settings snapshot kept to the element's end, the old value before the
+       write's ``reg_ack`` rises and the new value from 16 ``cfg_clk``
+       cycles after it, never back
+     - settings, config_reset, and every run that writes settings
+     - the result comparison against every version of the settings,
+       ``elements sent long after the write did not use the new settings``
+   * - results in admission order, four beats an element, ``res_tuser`` and
+       ``res_tlast``
+     - every run
+     - ``res_tlast %b on beat %0d of an element``, ``res_tuser changed
+       within an element``, ``with no element outstanding``
+   * - result held while ``res_tready`` is low
+     - every run, most of all back_pressure
+     - ``res_tvalid fell while res_tready was low``, ``res_tdata, res_tuser
+       or res_tlast changed while res_tready was low``,
+       ``output_held_while_stalled``
+   * - latency of at most 12 slot lengths
+     - every run where the bound applies, and drain for every element
+     - ``more than 12 slots``, ``latency bound applied to``, ``still without
+       results 12 slots after the samples stopped``
+   * - update framing, valid bit set by exactly 64 beats, an invalid block
+       left invalid by 65 or 192 beats
+     - every run, reset_mid
+     - the result comparison, ``an element of a block whose update was cut
+       was used before a full update``
+   * - update's first beat and an element of its block in one cycle
+     - hazard
+     - ``presented with the update's first beat used the old slice``,
+       ``element_block_in_flight``
+   * - update of a block in use by an element in flight
+     - hazard
+     - ``in flight saw the update that followed its admission``, ``after its
+       update used the old slice``, ``no_grant_in_flight``
+   * - element of a block with an open update
+     - hazard
+     - ``sent during its update used the old slice``
+   * - register reset values, field widths, read-only registers and unused
+       addresses
+     - registers
+     - ``reset value``, ``keeps bits``, ``is read-only``, ``unused address``,
+       and 120 random accesses against a copy
+   * - register handshake
+     - every run, registers
+     - ``reg_ack high in the cycle in which reg_req rose``, ``reg_ack rose
+       with no request``, ``while reg_ack is low``, ``while reg_ack was
+       high``, ``reg_ack still high two cycles after the block saw reg_req
+       low``, ``ack_after_request``, ``rdata_zero_without_ack``
+   * - bus delayed by exactly 10 cycles, data loaded only with its valid,
+       flushed after power-up, running through both resets
+     - every run, bus, and core_reset, config_reset and reset_mid through
+       their resets, with two stages a tile in every run of
+       ``tb/eq_tile_tb.sv``
+     - ``input 10 cycles earlier``, ``bus_out_lo_data %h, expected %h`` and
+       its upper half, and in the tile testbench ``input two cycles
+       earlier``
+   * - ``smp_tready``, ``chn_ready`` and ``res_tvalid`` low from two edges
+       after ``rst_n`` is seen low
+     - every run, core_reset, reset_mid, config_reset
+     - ``high during a core reset or within two cycles after it``
+   * - elements in flight, the sample buffer and the result buffer discarded
+       by a core reset alone
+     - core_reset (a result held by a stall and later elements in flight),
+       reset_mid (an element cut after 12 or 31 beats)
+     - ``res_tuser changed within an element``, ``matches no allowed
+       slice``, ``with no element outstanding``, ``the remainder of a cut
+       element is discarded``
+   * - an open update closed and every valid bit cleared by a core reset
+       alone
+     - reset_mid (an update cut after 30 or 1 beats, and block 3 valid with
+       no update open)
+     - ``an element of a block whose update was cut was used before a full
+       update``, ``an element of a block that was valid before the core
+       reset was used before a full update``
+   * - registers kept and served through a core reset, settings copy
+       refreshed after it
+     - core_reset
+     - ``read during a core reset``, ``SIGMA2 kept through a core reset``,
+       ``DROPPED kept through a core reset``, and the result comparison with
+       the written SIGMA2
+   * - admission after a core reset inside a configuration reset waits for
+       the refresh
+     - config_reset
+     - ``admitted after a core reset while the configuration domain was still
+       in reset``
+   * - core reset in mid-traffic
+     - core_reset, reset_mid
+     - the three rows above, with ``channel updates not moving when the
+       reset starts`` and ``no result held in the result buffer when the
+       reset starts`` to confirm the traffic
+   * - ports low at edges 0 to 2 after a core reset and high at edge 3, and
+       a beat at edge 3 taken
+     - every run, core_reset, reset_mid, config_reset
+     - ``after rst_n rose, before edge 3``, ``low at edge 3 after rst_n
+       rose``, ``no sample beat offered at edge 3``, ``no update beat
+       offered at edge 3``
+   * - register access in the first ``cfg_clk`` cycle after a core reset
+     - core_reset
+     - ``access after a core reset``
+   * - ``reg_ack`` low during a configuration reset alone, registers and
+       DROPPED back to their reset values, elements admitted on the old copy
+       until the refresh
+     - config_reset
+     - ``reg_ack high during a configuration reset``, ``after a
+       configuration reset`` (ID, SIGMA2, MF_SHIFT and DROPPED), ``DROPPED
+       counts again from zero``, ``elements accepted during a configuration
+       reset``, and the result comparison against the settings versions
+   * - configuration reset in mid-traffic, with a request raised during it
+       and held through it
+     - config_reset
+     - ``request held across a configuration reset reads SIGMA2``
+   * - ``reg_ack`` low at edges 0 to 2 after a configuration reset, and a
+       request high at edge 2 served at edge 3
+     - every run, config_reset (the held read, and a write raised in the
+       first cycle after a reset of 6 cycles)
+     - ``after cfg_rst_n rose, before edge 3``, ``has no reg_ack at edge
+       3``, ``write in the first cycle after a configuration reset``, ``was
+       not high at edge 2``
+
+The following rules have no test:
+
+* DROPPED saturating at 0xFFFF. No run discards more than a few hundred
+  elements.
+* An update whose later beats carry another block field. Every update that
+  the testbench sends has one block field, and its model writes each beat to
+  the block of its own field.
+* An update of a wrong length on a valid block, which keeps the block valid
+  with the new rows.
+* The update port's limit of one beat every two cycles, and update beats
+  taken at edges 4 to 17 after a core reset. Only edge 3 is checked.
+* Admission at edge 18 itself. The check also allows a later slot.
+* A full result buffer that never stops an element in flight.
+* ``reg_ack`` held while ``reg_req`` stays high, and falling exactly one cycle
+  after ``reg_req`` is seen low. The testbench checks only that it falls
+  within two cycles.
+* The SRAM address ``8k + r``, and SRAM contents kept through a core reset.
+  Neither is seen at the ports, because a block is used only after a full
+  update has written all 64 of its rows.
+* A configuration reset that starts during a register access or while a
+  settings refresh crosses to the core, and a core reset while a refresh
+  crosses.

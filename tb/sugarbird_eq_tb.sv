@@ -1439,9 +1439,16 @@ module sugarbird_eq_tb;
         queue_update(8 + n % 4, rows, 3, 1);
       end
       wait (results_checked >= 3);
+
+      // a result held in the result buffer by a stall when the reset comes, with later elements in flight
+      res_stall = 1;
+      wait_cycles(2);
+      wait (res_tvalid === 1'b1);
       wait_cycles($urandom_range(40, 0));
       if (channel_queue.size() == 0)
         fail("channel updates not moving when the reset starts");
+      if (res_tvalid !== 1'b1 || res_tready !== 1'b0)
+        fail("bench: no result held in the result buffer when the reset starts");
       dropped_before = dropped_expected;
 
       // core reset alone, released between clock edges
@@ -1462,6 +1469,7 @@ module sugarbird_eq_tb;
       channel_gap_queue.delete();
       channel_tag_queue.delete();
       drop_valids = 1;
+      res_stall = 0;
       wait_cycles(2);
       drop_valids = 0;
       wait_cycles(reset_cycles);
@@ -2134,10 +2142,20 @@ module sugarbird_eq_tb;
           fail("bench: the waiting element is not outstanding");
         random_slice(rows, 60);
         queue_update(2, rows, 0, 1);
-        queue_update(3, rows, 0, 0);
         drain(6000);
         if (results_checked != earlier + 1)
           fail("the waiting element did not finish after the full update");
+
+        // block 3 was valid with no update open when the reset came, and waits for a full update as well
+        earlier = results_checked;
+        queue_random_element(3, 3000, 0);
+        wait_cycles(30 * slot_cycles);
+        if (results_checked != earlier)
+          fail("an element of a block that was valid before the core reset was used before a full update");
+        queue_update(3, rows, 0, 0);
+        drain(6000);
+        if (results_checked != earlier + 1)
+          fail("the element of block 3 did not finish after its full update");
 
         // later elements align
         for (int e = 0; e < 6; e++)
