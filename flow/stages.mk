@@ -75,7 +75,7 @@ $(OUT)/2_floorplan.odb: $(OUT)/2_3_pdn.odb $(call hashed,flow/scripts/$(LEVEL)_p
 $(OUT)/3_1_global.odb: $(OUT)/2_floorplan.odb $(call hashed,flow/scripts/global_place.tcl) $(call hashed,flow/scripts/scan_stitch.tcl) $(call hashed,flow/scripts/scan_trace.tcl) $(call hashed,flow/scripts/checks.tcl) $(STAGE_INPUTS)
 	$(STAGE) flow/scripts/global_place.tcl 2>&1 | tee $(OUT)/logs/3_1_global.log
 
-$(OUT)/3_place.odb: $(OUT)/3_1_global.odb $(call hashed,flow/scripts/detail_place.tcl) $(STAGE_INPUTS)
+$(OUT)/3_place.odb: $(OUT)/3_1_global.odb $(call hashed,flow/scripts/detail_place.tcl flow/scripts/port_buffers.tcl) $(STAGE_INPUTS)
 	$(STAGE) flow/scripts/detail_place.tcl 2>&1 | tee $(OUT)/logs/3_2_detail.log
 
 # clock tree, routing and the repair round on extracted parasitics
@@ -124,7 +124,7 @@ else
 export ECO_MARKER_LIMIT ?= 1
 endif
 
-$(ECO_OUT): $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/checks.tcl) $(STAGE_INPUTS)
+$(ECO_OUT): $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/checks.tcl flow/scripts/port_buffers.tcl) $(STAGE_INPUTS)
 	mkdir -p $(OUT)/logs && STAGE_SPEF=$(OUT)/5_3_fill.spef STAGE_IN=$< STAGE_OUT=$@ $(ROUTE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
 
 # The tree and global-route stages' parasitic estimates against the

@@ -84,3 +84,4 @@ place-top-8,sugarbird_eq,detailed placement,1.2,0.0,-7.4,,,77245,,scratch: RTL o
 cts-top-11,sugarbird_eq,clock tree (trial),-62.9,-62.9,7.1,,,78432,,5ed206d flow (scratch) on place-top-8: stopped twice in delay_root before 88da243 and 5ed206d; before repair -147.0/-100.4; 2 root buffers; tile pins -7.4 to +6.7 ps; 7958 hold cells; 931 on input port trees; one miss left (scan_in[32] through a HB4xp67 on 19 fF)
 eco-tile-12,eq_tile,repair round (trial),,,,,331,,,8815444 flow with ECO_DROUTE_END_ITER=30 on the command line (copy of the build folder; 12 threads): attempt 1 as eco-tile-11; attempt 2 held at 332 to 331 markers from pass 5 to 31; stopped after 80 min as not converging
 groute-top-4,sugarbird_eq,global route (trial; not finished),-527.0,-72718.3,,0,,,,5ed206d flow (scratch) on cts-top-11: no overflow; 21.23% of tracks; repair_design 509 buffers in 323 nets; repair_timing started at -527.0 ps on 801 endpoints (u_adder_tree/field_partial[218]) where a probe's global route of the same database read +205.1 ps before repair; stopped by the end of the pass
+eco-tile-13,eq_tile,repair round (trial),0.2,,1.9,,6,,,working tree after 4644b56 on the routed database of eco-tile-11 (12 threads): tree rules at the kit spacing on M1 and M2; unchanged cells locked; 47 resized; 9 port buffers; 98 nets rerouted; attempt 1 stopped on DRT-1231; attempt 2 319 to 6 markers in 6 passes; rejected (6 markers; setup 6.5 to 0.2 ps through the new scan_out[2] buffer)

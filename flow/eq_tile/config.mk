@@ -58,18 +58,19 @@ export ECO_HOLD_MARGIN = 0
 export ECO_SETUP_MARGIN = 40
 export ROUTE_HOLD_REPAIR = 1
 
-# The repair round puts a buffer on each port whose net reaches a cell other
-# than a buffer or an inverter. Counting inverters as logic, it had taken
-# 364 buffers on the routed tile and stalled the reroute at 314 markers
-# (run eco-tile-1); by the same rule as sign-off's it takes 9.
+# Placement puts a buffer at each port whose net reaches a cell other than a
+# buffer or an inverter, by the same rule as sign-off's, and the repair round
+# at any port that has lost it. Counting inverters as logic, the round had
+# taken 364 buffers on the routed tile and stalled the reroute at 314 markers
+# (run eco-tile-1).
 export ECO_PORT_BUFFERS = 1
 export PORT_BUF = BUFx2_ASAP7_75t_L
-# The router's own check finds about 300 markers on the routed tile that
-# sign-off's routing check leaves out as false (at the edges of its tiles),
-# and the repair round's rerouting stalled on that many for three rounds
-# (runs eco-tile-1 and eco-tile-2), so its detailed routing stops after a few
-# rounds and sign-off judges what is left.
-export ECO_DROUTE_END_ITER = 6
+# The repair round's reroute once stalled at about 330 markers for 30 passes
+# (runs eco-tile-11 and eco-tile-12), nearly all of them the tree's
+# doubled spacing on M1 and M2 against the rails, which the round now routes
+# at the kit's spacing (flow/scripts/eco.tcl). Without them it came to 6
+# markers in 6 passes, still falling (run eco-tile-13).
+export ECO_DROUTE_END_ITER = 20
 
 # detailed routing
 export DROUTE_END_ITER = 64

@@ -6,6 +6,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# a buffer at each port that meets logic
+source flow/scripts/port_buffers.tcl
+buffer_ports [unbuffered_ports] $::env(PORT_BUF) portbuf
+
 # slew, capacitance and fanout, then legal rows
 repair_design
 global_connect
@@ -35,6 +39,7 @@ report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_design_area
+puts "[llength [unbuffered_ports]] ports without a buffer"
 tee -quiet -file $reports/3_place_cells.rpt {report_cell_usage -verbose}
 
 save_stage $::env(STAGE_OUT)

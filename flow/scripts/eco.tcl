@@ -1,6 +1,7 @@
 source flow/scripts/kit.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/eco_check.tcl
+source flow/scripts/port_buffers.tcl
 
 set ::clock_tree_built 1
 set reports $::env(REPORTS)
@@ -37,30 +38,40 @@ proc cell_states {} {
   return $states
 }
 
-# signal ports whose net reaches a cell other than a buffer or an inverter,
-# the rule by which sign-off asks for a buffer at each port that switches
-proc unbuffered_ports {} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-        lappend found $bterm
-        break
-      }
-    }
-  }
-  return $found
-}
-
 proc read_file {path} {
   set channel [open $path]
   set text [read $channel]
   close $channel
   return $text
+}
+
+# The tree gives its nets a non-default rule of twice the width and spacing
+# on every layer. On M1 and M2 their wires are only the stubs at the cells'
+# clock pins, which lie 18 nm (M1) and 27 nm (M2) from the followpin rails,
+# inside the rule's 36 nm but outside the kit's 18 nm. The tile's round of
+# run eco-tile-11 left 332 router markers, 328 of them Metal Spacing of
+# exactly that kind between a clock net and a rail, none closer than the
+# kit's spacing, and 30 router passes did not clear them (run eco-tile-12).
+# The round routes with the rule's spacing on M1 and M2 set to the kit's;
+# the layers above keep the tree's rule. The sign-off deck checks the kit's
+# spacing only.
+proc ndr_kit_spacing {layers} {
+  set tech [[ord::get_db] getTech]
+  set count 0
+  foreach ndr [[ord::get_db_block] getNonDefaultRules] {
+    foreach name $layers {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        error "no layer $name for the non-default rules"
+      }
+      set rule [$ndr getLayerRule $layer]
+      if {$rule ne "NULL" && [$rule getSpacing] > [$layer getSpacing]} {
+        $rule setSpacing [$layer getSpacing]
+        incr count
+      }
+    }
+  }
+  return $count
 }
 
 proc route_markers {report} {
@@ -134,7 +145,6 @@ if {$setup < $setup_margin * 1e-12 || $hold < 0 || $markers > 0 || [llength $por
   remove_fillers
   set before [cell_states]
   global_route -start_incremental
-  set index 0
   # Slew and capacitance first: the top's global route left nine pins over
   # the 320 ps slew limit after its setup repair moved wires (up to 397 ps).
   repair_design -max_utilization 90
@@ -164,22 +174,44 @@ if {$setup < $setup_margin * 1e-12 || $hold < 0 || $markers > 0 || [llength $por
   }
   # Port buffers go in after repair, which would read their new nets with
   # no parasitics: on the tile it then found a hold miss that was not there
-  # and put five buffers on scan_in[3]'s paths (run signoff-tile-3). An
-  # input's buffer takes every load of the port's net; an output's takes the
-  # port alone, so that the logic on the net stays with its driver.
-  foreach port $ports {
-    set net [[$port getNet] getName]
-    if {[$port getIoType] eq "OUTPUT"} {
-      insert_buffer -net $net -load_pins [get_ports [$port getName]] -buffer_cell $::env(PORT_BUF) \
-        -buffer_name portbuf_$index -net_name portbuf_net_$index
-    } else {
-      insert_buffer -net $net -buffer_cell $::env(PORT_BUF) \
-        -buffer_name portbuf_$index -net_name portbuf_net_$index
+  # and put five buffers on scan_in[3]'s paths (run signoff-tile-3).
+  buffer_ports $ports $::env(PORT_BUF) portbuf_eco
+  # Only new and resized cells move: the rest are locked while the placer
+  # legalises, so that the round reroutes the nets of the cells it changed
+  # and not those of neighbours pushed aside (349 cells moved in run
+  # eco-tile-11, for 49 resized and 9 added).
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    incr index
   }
-  detailed_placement
+  set placed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$placed} {
+    error "detailed placement of the changed cells stopped: $message"
+  }
   set after [cell_states]
+  set moved 0
+  set resized 0
+  foreach name [dict keys $before] {
+    if {![dict exists $after $name]} {
+      continue
+    }
+    lassign [dict get $before $name] x0 y0 master0
+    lassign [dict get $after $name] x1 y1 master1
+    if {$master0 ne $master1} {
+      incr resized
+    } elseif {$x0 != $x1 || $y0 != $y1} {
+      incr moved
+    }
+  }
+  puts "eco: $resized cells resized, $moved unchanged cells moved"
 
   set touched {}
   foreach inst [$block getInsts] {
@@ -203,6 +235,7 @@ if {$setup < $setup_margin * 1e-12 || $hold < 0 || $markers > 0 || [llength $por
 
   set routed 1
   set stopped [catch {
+    puts "eco: [ndr_kit_spacing {M1 M2}] non-default layer rules take the kit's spacing"
     global_route -end_incremental -allow_congestion
     route_eco $block $reports
     filler_placement $fillers
