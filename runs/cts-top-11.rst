@@ -85,17 +85,28 @@ started from a worst slack of -527.0 ps on 801 endpoints::
 
     0* | ... | -526.973 | -72718.3 | -72024.4 | 801 | u_adder_tree/field_partial\[218\]$_DFFE_PP_/D
 
-A probe that routed the tree stage's database the same way and read the
-global-route estimate before any repair put that endpoint at +205.1 ps, and
-the tree stage's placement estimate at +312.9 ps. The loss therefore comes
-from the global-route stage's own repair_design or from the parasitics it
-leaves on the nets it buffered, not from the routing. The stage did not end
-before this pass ended, so its repair and its figures after repair are not
-known. At the tree stage the worst path into that endpoint launched from a
-column hub's column_valid, which fans out through two buffers (29 and 65
-loads) to enables of the adder tree's first stage. The design review found
-that enable redundant for the function, since the hub already holds
-column_data between beats.
+A first probe that routed the tree stage's database the same way read
++205.1 ps at that endpoint before any repair, and the tree stage's placement
+estimate +312.9 ps, but that was the slack of one endpoint at the slow
+corner only. A second probe (the same global route, 2 threads) read the
+worst path of the design before any repair at -653.4 ps, so the loss comes
+from the routes themselves and not from the stage's repair_design::
+
+    u_recursion/scale_digits[0]  ->  u_recursion/scale_sum[0][12]   slow corner
+
+                                   placement estimate   global route
+    register QN load (fF)                     12.8           35.7
+    QN slew / wire delay (ps)          168.3 / 13.2    470.7 / 94.4
+    place8820 load (fF), 16 loads             25.1           52.1
+    slack (ps)                               +37.7         -653.4
+
+The layers' capacitance per um differs little (0.15 to 0.19 fF/um on M2 to
+M7), so these nets are routed two to three times longer than their placement
+estimate. The router's total of 1,052,714 um stands against 754,049 um of
+half-perimeter wire after the tree, and its log shows extra iterations to
+remove overflow, so it detoured nets out of crowded regions that the final
+report, with no overflow left, does not show. Where those regions lie is not
+yet known.
 
 Not checked: port skew at both corners and clock-pin slew. Hold on the input
 ports still takes two delay cells on most bits, as in cts-top-10.

@@ -38,7 +38,12 @@ export SPINE_CLEARANCE = 3
 export FEEDER_GAP = 14
 
 # placement
-export PLACE_DENSITY = 0.50
+# The spine's free area holds the top's cells at about 23%. At a density of
+# 0.50 the placer packed them into a block of about 160 by 100 um at the
+# spine's centre, where global routing took two-pin nets up to eight times
+# their length and the worst path fell from +37.7 ps to -653.4 ps (run
+# groute-top-4).
+export PLACE_DENSITY = 0.35
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
