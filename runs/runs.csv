@@ -90,3 +90,4 @@ cts-tile-3,eq_tile,clock tree,7.1,,8.4,,,4121,,db89c02 flow at 12 threads; befor
 groute-tile-3,eq_tile,global route,6.1,0.0,8.3,0,,4126,,db89c02 flow at 12 threads; no overflow; 32.32% of tracks
 route-tile-3,eq_tile,detailed routing,,,,,0,,,db89c02 flow at 12 threads: 8 rounds in 62 min (beside two top probes); no marker left; 12.5 GB; extracted setup +14.6 ps and hold +6.5 ps
 eco-tile-14,eq_tile,repair round,14.6,,6.5,,1,,,db89c02 flow at 12 threads: 22 cells resized (VT); no port buffer needed; 43 nets rerouted in one attempt (132 to 1 marker in 14 passes; 23 min); 1 marker (M5 spacing of the clk pin and scan_out[1]); guard passed; 6_final.odb written
+signoff-tile-8,eq_tile,sign-off,8.9,,6.5,,0,4101,30149,db89c02 build from synthesis (12 threads) and signoff run --record -j 4: SIGNOFF PASS; 27 groups passed; skew 54.6 ps; latency 269.4 ps; clock slew 48.8 ps (TT); port skew 24.5 ps; IR 0.32%; 12.74 mW; 13508 stock DRC markers

@@ -4,13 +4,13 @@ sugarbird-EQ is the uplink MIMO equalizer of a 64-antenna radio-unit baseband ch
 
 ![eq_tile after routing](runs/img/eq_tile_routed.png)
 
-The routed tile (runs signoff-tile-5 and signoff-tile-6), metal 2 to 6 from its GDS.
+The routed tile (run signoff-tile-8), metal 2 to 6 from its GDS.
 
 ![sugarbird_eq after routing](runs/img/sugarbird_eq_routed.png)
 
 The final top (repair round of run eco-top-4 and the grid stage, GDS of run signoff-top-4), metal 2 to 7 and the M9 straps, one of each supply every 12.5 µm: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The top after detailed placement is in `runs/img/sugarbird_eq_placed.png`.
 
-The design is not signed off. The tile of record is routed, streamed to GDS and SIGNOFF PASS in every group (runs signoff-tile-5 to signoff-tile-7). The machine's build folder was lost before the current pass, so both levels are being built again from an empty folder: the rebuilt tile places as its record and routes with no marker, but its repair round left 332 router markers and its guard rejected it (run eco-tile-11), so a clean rebuild does not yet reach the signed-off tile. The top's RTL changed for its setup paths (freeze at 07375a8: carry-save adder tree, four result data clock gates, with the design review worked again) and has so far been built on it only as a trial on the rebuilt tile's tree-stage views (runs place-top-8 and cts-top-11). The last top built to GDS is that of runs eco-top-4 and signoff-top-4 (RTL of 258238c), SIGNOFF OPEN: 24 checks pass, DRC, IR, gatesim, power and levels among them, and routing, LVS, slack, clocks and electrical are open with their rows. What is open is listed under Status.
+The design is not signed off. The tile is rebuilt from the committed flow, from synthesis to GDS, and is SIGNOFF PASS in every group (run signoff-tile-8, commit db89c02); its repair round is now a touch-up of 22 resized cells and 43 rerouted nets. The top's RTL changed for its setup paths (freeze at 07375a8: carry-save adder tree, four result data clock gates, with the design review worked again) and is being built on the signed-off tile's views, so far through placement and its clock tree (runs place-top-9 and cts-top-12). The last top built to GDS is that of runs eco-top-4 and signoff-top-4 (RTL of 258238c), SIGNOFF OPEN: 24 checks pass, DRC, IR, gatesim, power and levels among them, and routing, LVS, slack, clocks and electrical are open with their rows. What is open is listed under Status.
 
 ## Targets and results
 
@@ -18,15 +18,15 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 
 | Figure | Target | Measured | Commit and run |
 |---|---|---|---|
-| worst setup slack, eq_tile, func and shift, SS and FF | not negative | +10.7 ps (func, SS) | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
-| worst hold slack, eq_tile, both modes and corners | not negative | +5.8 ps (FF) | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
-| clock skew / latency / clock-pin slew, eq_tile | skew at most 80 ps; slew at most 60 ps | 53.8 ps / 270.4 ps / 50.3 ps | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
-| port skew, eq_tile | within 5% of the period or 30 ps | 23.6 ps | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
-| static IR drop, eq_tile | at most 0.75% | 0.32% (2.24 mV, VSS) | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
-| power, eq_tile, test=mf | reported | 12.74 mW | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
-| placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,108 with clock, hold and port buffers; 61.4% routed | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6 (the same) |
-| router markers, DRC and LVS, eq_tile | none | none at sign-off (13,634 DRC markers in classes that stock blocks break too, not judged; the router's own count after the repair round is 1, an M5 spacing between the clk and scan_out[3] pins, which sign-off's routing check and DRC pass) | 20c3470, runs eco-tile-5 and signoff-tile-5; 25556eb, runs eco-tile-6 and signoff-tile-6 (the same) |
-| sign-off verdict, eq_tile | SIGNOFF PASS | SIGNOFF PASS for the tile of record; the tile rebuilt from an empty folder has no final database yet (its repair round was rejected at 332 router markers, run eco-tile-11) | 20c3470, run signoff-tile-5; 25556eb, run signoff-tile-6; c72426c, run signoff-tile-7 (the same); 8815444, run eco-tile-11 |
+| worst setup slack, eq_tile, func and shift, SS and FF | not negative | +8.9 ps (func, SS) | db89c02, run signoff-tile-8 |
+| worst hold slack, eq_tile, both modes and corners | not negative | +6.5 ps (FF) | db89c02, run signoff-tile-8 |
+| clock skew / latency / clock-pin slew, eq_tile | skew at most 80 ps; slew at most 60 ps | 54.6 ps / 269.4 ps / 48.8 ps | db89c02, run signoff-tile-8 |
+| port skew, eq_tile | within 5% of the period or 30 ps | 24.5 ps | db89c02, run signoff-tile-8 |
+| static IR drop, eq_tile | at most 0.75% | 0.32% (2.23 mV, VDD) | db89c02, run signoff-tile-8 |
+| power, eq_tile, test=mf | reported | 12.74 mW | db89c02, run signoff-tile-8 |
+| placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,149 with clock, hold and 375 port buffers; 58% placed, 61.4% routed | db89c02, runs place-7 and signoff-tile-8 |
+| router markers, DRC and LVS, eq_tile | none | none at sign-off (13,508 DRC markers in classes that stock blocks break too, not judged; the router's own count after the repair round is 1, an M5 spacing between the clk and scan_out[1] pins, which sign-off's routing check and DRC pass) | db89c02, runs eco-tile-14 and signoff-tile-8 |
+| sign-off verdict, eq_tile | SIGNOFF PASS | SIGNOFF PASS, 27 groups passed, from a rebuild of the committed flow from synthesis (the tile of record before it: runs signoff-tile-5 to signoff-tile-7) | db89c02, run signoff-tile-8 |
 | worst setup / hold slack, sugarbird_eq after its tree (flow, slow and fast corners, placement parasitics) | not negative | -35.8 ps / -75.0 ps (2,801 hold buffers in one call; the smp_tdata port paths left) | 5286988, run cts-top-8 |
 | global-route overflow, sugarbird_eq | none | none on any layer, 18.15% of tracks; setup -116.7 ps, hold -84.9 ps on its parasitics | 5286988, run groute-top-2 |
 | routing markers and extracted slack, sugarbird_eq (flow, before its repair round) | none; not negative | 8 Metal Spacing markers after 12 rounds; setup -82.8 ps, hold -36.6 ps | 6437b84, run route-top-2 |
@@ -40,11 +40,11 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | sign-off verdict, sugarbird_eq | SIGNOFF PASS | final top: SIGNOFF OPEN (run signoff-top-4; routing, LVS, slack, clocks and electrical open, 24 checks passing); run signoff-top-3 read FAIL on a stale drc row and on the levels, power and IR checks that ran while the tile's own run had emptied its folder. Routed top before its repair round: SIGNOFF OPEN (run signoff-top-2) | 25556eb, runs signoff-top-2, signoff-top-3 and signoff-top-4 |
 | element interval × LANES | at most 448 cycles | 144 × 3 = 432 | top bench test=workload, in every CI run |
 | fusion-loop latency | at most 32 cycles | 30 cycles in every one of 817 loops over the 12 top runs at three lanes, with the review's bound checker; 30 cycles in 841 loops on a copy of the RTL with LANES set to 4 | scripts/sim.mk check-fusion-latency on the RTL of 27a9bac (three lanes) and of h-rev3 at 0990f16 (four lanes; the same recursion and adder tree) |
-| register-file cell area | reported | 929.8 µm² | 20c3470, scripts/checks.mk on the routed tile (run signoff-tile-5) |
-| register-file worst read / write slack | reported, not negative | setup SS +76.5 / +341.7 ps, FF +437.1 / +633.2 ps; hold SS +122.5 / +46.6 ps, FF +54.7 / +17.7 ps | 20c3470, scripts/checks.mk on the routed tile, run signoff-tile-5 |
+| register-file cell area | reported | 929.8 µm² | db89c02, scripts/checks.mk on the routed tile of run signoff-tile-8 |
+| register-file worst read / write slack | reported, not negative | setup SS +70.5 / +343.1 ps, FF +427.3 / +633.5 ps; hold SS +123.9 / +43.5 ps, FF +55.2 / +16.8 ps | db89c02, scripts/checks.mk on the routed tile of run signoff-tile-8 |
 | clock skew across levels | at most 100 ps | final top: within each tile 59.7 ps (slow) and 33.6 ps (fast); across seven tile boundaries 34.8 to 86.5 ps, across tile 4's 140.3 ps (slow), at the west bus edge registers whose clock net the rerouting shorted to VDD; before the repair round at most 87.5 ps (layout of run signoff-top-1) | 6c27d72, scripts/checks.mk flat timing on the layout of run signoff-top-3 |
 | tile clock pins against their targets at the top | reported | -19.7 to +45.6 ps at the tree stage (tile 7 +45.6, tile 4 +32.4); the tiles' registers clock 555 to 596 ps after clk on average (flat timing, func, slow) | 5286988, run cts-top-8; flat timing as above |
-| SLVT share of cells | at most 25% | 0%: routed tile 9,189 LVT and 20,919 RVT; final top 20,373 LVT and 52,717 RVT | 25556eb, scripts/checks.mk on the final layouts (runs signoff-tile-6 and signoff-top-3) |
+| SLVT share of cells | at most 25% | 0%: routed tile 9,535 LVT and 20,614 RVT (db89c02, run signoff-tile-8); last final top 20,373 LVT and 52,717 RVT (25556eb, run signoff-top-3) | scripts/checks.mk on the final layouts |
 | static IR drop, sugarbird_eq | at most 2.25% | 2.00% on VDD, 1.99% on VSS with the grid stage's M8 and M9 mesh and each tile at its own power, bump feed points (estimate: SRAMs at 4 mW); 2.79% on both with the floorplan's mesh (run signoff-top-1) | 25556eb, run ir-top-2 (--only power,ir) and run signoff-top-4 |
 | power, sugarbird_eq | reported | 178 mW with each tile at its own 12.74 mW and each SRAM at 4 mW (estimate) | 25556eb, run ir-top-2 and run signoff-top-4 |
 | cells of the top's own logic (sign-off size check) | at most 54,000 (1.5 × 36,000) | 50,360 synthesized with scan flops (plan estimate 18,000); size check passes | 1cca499, run signoff-top-1 |
@@ -52,8 +52,8 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | benches on RTL, both levels | pass | top 12 runs, tile 9 runs | 5ed206d, `.ci/run` in a clean clone with an empty HOME (45 min at low priority beside the tile's build and a trial top) |
 | coverage, both levels | 90% of lines and branches | 100% and 100% at both levels (top 1,265 lines and 365 branches, three exclusions; tile 313 lines and 58 branches) | 27a9bac, signoff --only lock,design,bench,coverage,mutants -j 2 |
 | mutants, both levels | 26 of 30 and 14 of 20 caught | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | 27a9bac, signoff --only lock,design,bench,coverage,mutants -j 2 |
-| scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages; top: 37 chains of 89 to 3,086 stages (12,433 scan flops), both on the final netlists of their sign-off runs | 25556eb, scripts/sim.mk on the netlists of runs signoff-tile-6 and signoff-top-3 |
-| four-state reset simulation | no control output unknown after reset | pass at both levels on the final netlists of their sign-off runs | 25556eb, scripts/sim.mk on the netlists of runs signoff-tile-6 and signoff-top-3 |
+| scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages on the netlist of run signoff-tile-8 (db89c02); top: 37 chains of 89 to 3,086 stages (12,433 scan flops) on the netlist of run signoff-top-3 (25556eb) | scripts/sim.mk |
+| four-state reset simulation | no control output unknown after reset | pass at both levels: tile on the netlist of run signoff-tile-8 (db89c02), top on that of run signoff-top-3 (25556eb) | scripts/sim.mk |
 | bench runs on the netlists (gatesim; DR-1 to DR-4 and DR-8 among them) | pass | tile: pass (runs signoff-tile-5 and signoff-tile-6); top: every run passes on the synthesized and final netlists from all ones and three random starts (24 of 24), with the bench judging nothing before the resets have acted | 25556eb, run signoff-top-4 |
 
 Runs are listed in `runs/runs.csv`, each run that decided something has a record in `runs/`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
@@ -62,11 +62,10 @@ Runs are listed in `runs/runs.csv`, each run that decided something has a record
 
 RTL freeze is declared at commit 07375a8 (doc/plan.rst, RTL freeze), moved from 258238c and then from 5678e45 because sign-off of the routed top missed setup by 82.8 ps on 913 ps of logic from the adder tree into the recursion unit, which sizing cannot close (run rtl-adder-path), and because res_tready missed setup into the result data clock gate after the tree (runs cts-top-10 and groute-top-3, flow reports): a later RTL change needs a reason from a sign-off report, a review finding or a failing test.
 
-Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at both levels (`make top`; the top's layout is not yet clean). The tile of record is SIGNOFF PASS (runs signoff-tile-5 to signoff-tile-7, every group) and passes the project's floorplan, four-state, register-file, outline and Vt checks on its final layout. Gatesim passes at the top on both netlists from every start (runs gatesim-top-1 and signoff-top-4), and static IR drop at the top meets its 2.25% share (run ir-top-2). The design review of the carry-save adder tree and the p selects (doc/design_review.rst, cases C-1 to C-9) holds at three and four lanes, each case with its assertion in the checker that the fusion-loop probe binds to eq_recursion; case C-6, the timing of the new paths, stays open until the top is routed.
+Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at both levels (`make top`; the top's layout is not yet clean). The tile, rebuilt from synthesis with the committed flow, is SIGNOFF PASS (run signoff-tile-8, every group) and passes the project's floorplan, scan shift, four-state, register-file, outline and Vt checks on its final layout. Its repair round had stalled at 332 router markers on the clock tree's doubled spacing against the rails (runs eco-tile-11 to eco-tile-13); it now routes the tree's M1 and M2 stubs at the kit's spacing, which sign-off's routing check also applies, locks every cell it does not change, and finds the port buffers already placed. Gatesim passes at the top on both netlists from every start (runs gatesim-top-1 and signoff-top-4), and static IR drop at the top meets its 2.25% share (run ir-top-2). The design review of the carry-save adder tree and the p selects (doc/design_review.rst, cases C-1 to C-9) holds at three and four lanes, each case with its assertion in the checker that the fusion-loop probe binds to eq_recursion; case C-6, the timing of the new paths, stays open until the top is routed.
 
 Open, with figures in `signoff/pending` where sign-off has judged them:
 
-- eq_tile, clean rebuild: from an empty build folder at 12 threads the tile places exactly as its record (run place-6) and detailed routing ends with no marker after 64 rounds in 119 minutes (run route-tile-2), but its extracted slacks differ from the record's (+6.5 and +1.9 ps against +7.3 and +4.5 ps), and the repair round's reroute of 626 nets stopped once on a pin without an access point and then held at 332 markers, 269 of them on the register file's gated clock nets against the rails. The guard rejected the round and wrote no final database (run eco-tile-11), so the rebuilt tile has no views, GDS or sign-off yet. The same round with 30 router passes instead of 6 held at 331 markers and was stopped as not converging (run eco-tile-12), so the fix lies in what the round gives the router, not in more passes. The tile of record stays SIGNOFF PASS (run signoff-tile-7).
 - sugarbird_eq on the RTL of 07375a8: not yet built on final tile views. A trial on the rebuilt tile's tree-stage views (runs place-top-8 and cts-top-11) placed at +1.2 ps with ideal clocks and, after the tree, missed setup on one scan input only (-62.9 ps, a HB4xp67 hold cell driving 19 fF), with hold at +7.1 ps and the tile clock pins within 7.4 ps of their targets. The res_tready path into the result data gates, which missed by 49.6 ps in run cts-top-10, is no longer among the misses. The tree stage's root-buffer path had never run and stopped twice before it was fixed (commits 88da243 and 5ed206d). Hold on the input ports still takes two delay cells on 450 of 550 ports (931 cells), because the reference register's clock path takes the early derate and the capturing register's the late one over about 500 ps. The trial's global route has no overflow (21.23% of tracks), but after its repair_design (509 buffers) repair_timing started from -527.0 ps on 801 endpoints, the worst in the adder tree's first stage, where a probe's global route of the same database reads +205.1 ps before any repair (run groute-top-4, not finished); the cause lies in that repair or the parasitics of the nets it buffered and is not yet found. The design review also found the first stage's column_valid enable redundant, a high-fanout net on those paths.
 
 The items below describe the last top built to GDS (runs eco-top-4 and signoff-top-4, RTL of 258238c) and stay open until the top is built again:
