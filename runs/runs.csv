@@ -83,7 +83,7 @@ eco-tile-11,eq_tile,repair round,5.4,,2.4,,332,,,8815444 flow at 12 threads (reb
 place-top-8,sugarbird_eq,detailed placement,1.2,0.0,-7.4,,,77245,,scratch: RTL of 27a9bac with the result data registers named res_tdata (same logic); flow of 8815444 on the rebuilt tile's tree-stage views at 3 threads; ideal clocks
 cts-top-11,sugarbird_eq,clock tree (trial),-62.9,-62.9,7.1,,,78432,,5ed206d flow (scratch) on place-top-8: stopped twice in delay_root before 88da243 and 5ed206d; before repair -147.0/-100.4; 2 root buffers; tile pins -7.4 to +6.7 ps; 7958 hold cells; 931 on input port trees; one miss left (scan_in[32] through a HB4xp67 on 19 fF)
 eco-tile-12,eq_tile,repair round (trial),,,,,331,,,8815444 flow with ECO_DROUTE_END_ITER=30 on the command line (copy of the build folder; 12 threads): attempt 1 as eco-tile-11; attempt 2 held at 332 to 331 markers from pass 5 to 31; stopped after 80 min as not converging
-groute-top-4,sugarbird_eq,global route (trial; not finished),-527.0,-72718.3,,0,,,,5ed206d flow (scratch) on cts-top-11: no overflow; 21.23% of tracks; repair_design 509 buffers in 323 nets; repair_timing started at -527.0 ps on 801 endpoints (u_adder_tree/field_partial[218]) where a probe's global route of the same database read +205.1 ps before repair; stopped by the end of the pass
+groute-top-4,sugarbird_eq,global route (trial; not finished),-527.0,-72718.3,,0,,,,5ed206d flow (scratch) on cts-top-11: no overflow; 21.23% of tracks; repair_design 509 buffers in 323 nets; repair_timing started at -527.0 ps on 801 endpoints (u_adder_tree/field_partial[218]) where a probe's global route of the same database read -653.4 ps before any repair (+205.1 ps at that endpoint; slow corner); stopped by the end of the pass
 eco-tile-13,eq_tile,repair round (trial),0.2,,1.9,,6,,,working tree after 4644b56 on the routed database of eco-tile-11 (12 threads): tree rules at the kit spacing on M1 and M2; unchanged cells locked; 47 resized; 9 port buffers; 98 nets rerouted; attempt 1 stopped on DRT-1231; attempt 2 319 to 6 markers in 6 passes; rejected (6 markers; setup 6.5 to 0.2 ps through the new scan_out[2] buffer)
 place-7,eq_tile,detailed placement,24.0,0.0,3.5,,,3895,,db89c02 flow from synthesis at 12 threads: 375 port buffers placed before repair_design; ideal clocks; 0 ports without a buffer
 cts-tile-3,eq_tile,clock tree,7.1,,8.4,,,4121,,db89c02 flow at 12 threads; before repair -13.4/-40.9 ps
@@ -91,3 +91,5 @@ groute-tile-3,eq_tile,global route,6.1,0.0,8.3,0,,4126,,db89c02 flow at 12 threa
 route-tile-3,eq_tile,detailed routing,,,,,0,,,db89c02 flow at 12 threads: 8 rounds in 62 min (beside two top probes); no marker left; 12.5 GB; extracted setup +14.6 ps and hold +6.5 ps
 eco-tile-14,eq_tile,repair round,14.6,,6.5,,1,,,db89c02 flow at 12 threads: 22 cells resized (VT); no port buffer needed; 43 nets rerouted in one attempt (132 to 1 marker in 14 passes; 23 min); 1 marker (M5 spacing of the clk pin and scan_out[1]); guard passed; 6_final.odb written
 signoff-tile-8,eq_tile,sign-off,8.9,,6.5,,0,4101,30149,db89c02 build from synthesis (12 threads) and signoff run --record -j 4: SIGNOFF PASS; 27 groups passed; skew 54.6 ps; latency 269.4 ps; clock slew 48.8 ps (TT); port skew 24.5 ps; IR 0.32%; 12.74 mW; 13508 stock DRC markers
+place-top-9,sugarbird_eq,detailed placement,2.0,0.0,11.2,,,77249,,125c349 flow at 14 threads on the views of signoff-tile-8: density 0.35; port buffers from placement; 0 ports without a buffer; ideal clocks
+cts-top-12,sugarbird_eq,clock tree,-33.4,-100.3,6.4,,,78545,,125c349 flow at 14 threads: before repair -140.3/-83.7; 8646 hold cells; 845 on input port trees (382 of 550 ports take two); mean register arrival 471.7 ps; misses: scan_in[32] (flow only) and five res_tready paths

@@ -12,13 +12,28 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
 
+# Slew and capacitance repair on the global-route estimate routes the nets
+# it changed again after every buffer it inserts, a pass of the router over
+# the whole grid each time. On the top it ran more than 12 minutes without
+# finishing its first thousand nets (run cts-top-12), so a level may take
+# that repair on the placement estimate ahead of routing.
+set design_repair_first [expr {[env_or_empty GRT_DESIGN_REPAIR] eq "placement"}]
+if {$design_repair_first} {
+  estimate_parasitics -placement
+  repair_design
+  global_connect
+  detailed_placement
+}
+
 pin_access
 global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $reports/5_1_congestion.rpt
 
 # repair on global-route parasitics, then route what the repair moved
 estimate_parasitics -global_routing
-repair_design
+if {!$design_repair_first} {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 85
 # a hold repair that reaches its buffer limit keeps what it inserted, and the
 # misses it leaves stand in the report below

@@ -100,6 +100,9 @@ export ECO_SETUP_MARGIN = 0
 # ending its first pass, so the top repairs hold after the tree and in the
 # repair round only.
 export ROUTE_HOLD_REPAIR = 0
+# slew and capacitance repair of the global-route stage on the placement
+# estimate, ahead of routing (flow/scripts/global_route.tcl)
+export GRT_DESIGN_REPAIR = placement
 
 # The repair round puts a buffer on each port whose net reaches a cell other
 # than a buffer or an inverter: 89 ports on the routed top.

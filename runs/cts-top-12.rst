@@ -1,0 +1,94 @@
+Top on the signed-off tile's views, placed at a density of 0.35
+===============================================================
+
+``make top`` ran at 14 threads on commit 125c349 with the views of the tile
+of run signoff-tile-8 (insertion delay 224.6 ps at the slow corner). It
+differs from the trial of run cts-top-11 in three ways: the final tile views
+in place of its tree-stage views, a buffer at each port that meets logic from
+placement on (flow/scripts/port_buffers.tcl), and a placement density of
+0.35 in place of 0.50.
+
+Why the density
+---------------
+
+A probe global-routed the trial's tree-stage database (run cts-top-11) and
+wrote its routing guides. The guides' length per net was set against the
+half-perimeter of its pins, and the excess was mapped over the die. Overall
+the guides are 1.19 times the half-perimeter, but the excess sits almost
+entirely in one block of about 130 by 80 um at the spine's centre
+(x = 260 to 390 um, y = 85 to 170 um), where the placer had packed the
+spine's units at its 0.50 target while the rest of the spine stood nearly
+empty (the top's 10,048 um2 of cells fill about 23% of the spine's free
+area). There two-pin nets of the column hubs ran 330 to 350 um of guides for
+42 to 56 um of half-perimeter, mostly on M2 and M3::
+
+    g_column[2].u_hub/_1048_   guide 346.6 um   hpwl 42.0 um   at (316, 163)
+    column_data[540]           guide 338.0 um   hpwl 52.3 um   at (327, 163)
+    net11235                   guide 330.0 um   hpwl 51.1 um   at (328, 63)
+
+The worst path of that global route (-653.4 ps, u_recursion into itself)
+ran through such nets, with two to three times the placement estimate's
+wire capacitance on each (run groute-top-4).
+
+Stages
+------
+
+::
+
+    synthesis                    6 min   (22:43 to 22:49)
+    floorplan, macros, grid      4 min
+    global placement            10 min   (to 23:03)
+    detailed placement           4 min   (to 23:07)   run place-top-9
+    clock tree and its repair   26 min   (to 23:33)   run cts-top-12
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-top-11 (trial, density 0.50)
+     - cts-top-12 (final tile views, density 0.35)
+   * - placed setup / hold, ideal clocks
+     - +1.2 / -7.4 ps
+     - +2.0 / +11.2 ps
+   * - half-perimeter wire after the tree
+     - 754,049 um
+     - 795,593 um
+   * - worst setup / hold before repair
+     - -147.0 / -100.4 ps
+     - -140.3 / -83.7 ps
+   * - worst setup / hold after repair and legalization
+     - -62.9 / +7.1 ps
+     - -33.4 / +6.4 ps
+   * - hold cells in all / on input port trees
+     - 7,958 / 931
+     - 8,646 / 845
+   * - input ports with 0 / 1 / 2 hold cells
+     - 100 with fewer than 2 / 450 with 2
+     - 87 / 81 / 382
+   * - mean register arrival
+     - 494.0 ps
+     - 471.7 ps
+
+Setup after the tree misses on six endpoints. The worst is again a scan input:
+scan_in[32] now meets its port buffer, which drives 20.1 fF of wire to a hold
+cell (HB4xp67) that drives 19.6 fF more to the first register of its chain,
+u_result_out/g_data_slice[3].data[0] (370.8 ps in the hold cell, -33.4 ps).
+That path is timed at the core clock only in the flow, which leaves scan_en
+free so that repair sees the shift paths; in sign-off's function mode
+scan_en is held at 0. The other five are res_tready into the result unit
+(-19.1 to -8.1 ps).
+
+Global route
+------------
+
+The stage's router needed 12 extra iterations to remove overflow and ended
+with none (21.42% of tracks, 1,039,455 um against 1,052,714 um in the
+trial). Its repair_design then ran for more than 12 minutes without passing
+its first thousand nets, where the whole stage had taken 27 minutes in run
+groute-top-3; the state at the end of this pass is given in README.
+
+Not checked: port skew at both corners, clock-pin slew, and the placement
+estimate against the global-route estimate on this database.

@@ -66,7 +66,7 @@ Closed: the specification (`doc/`), the bit-exact reference model and its genera
 
 Open, with figures in `signoff/pending` where sign-off has judged them:
 
-- sugarbird_eq on the RTL of 07375a8: not yet built on final tile views. A trial on the rebuilt tile's tree-stage views (runs place-top-8 and cts-top-11) placed at +1.2 ps with ideal clocks and, after the tree, missed setup on one scan input only (-62.9 ps, a HB4xp67 hold cell driving 19 fF), with hold at +7.1 ps and the tile clock pins within 7.4 ps of their targets. The res_tready path into the result data gates, which missed by 49.6 ps in run cts-top-10, is no longer among the misses. The tree stage's root-buffer path had never run and stopped twice before it was fixed (commits 88da243 and 5ed206d). Hold on the input ports still takes two delay cells on 450 of 550 ports (931 cells), because the reference register's clock path takes the early derate and the capturing register's the late one over about 500 ps. The trial's global route has no overflow (21.23% of tracks), but after its repair_design (509 buffers) repair_timing started from -527.0 ps on 801 endpoints, the worst in the adder tree's first stage, where a probe's global route of the same database reads +205.1 ps before any repair (run groute-top-4, not finished); the cause lies in that repair or the parasitics of the nets it buffered and is not yet found. The design review also found the first stage's column_valid enable redundant, a high-fanout net on those paths.
+- sugarbird_eq on the RTL of 07375a8, on the signed-off tile's views: placed at a density of 0.35 (+2.0 ps setup, +11.2 ps hold with ideal clocks; run place-top-9) and through its clock tree (run cts-top-12): setup -33.4 ps on six endpoints after repair (scan_in[32] through its port buffer and a HB4xp67 on long wires, which only the flow times at the core clock, and five res_tready paths to -19.1 ps), hold +6.4 ps with 8,646 hold cells, 845 of them on input port trees (382 of 550 ports take two, against 450 in the trial). The density was lowered from 0.50 because the trial's global route (run groute-top-4) detoured the nets of the dense block at the spine's centre up to eight times their length, and its worst path read -653.4 ps before any repair (+37.7 ps on the placement estimate); the figure of +205.1 ps given for that run before was the slack of one endpoint at one corner. The global-route stage of this build was stopped: its repair_design reroutes globally after every buffer it inserts and had not finished its first thousand nets after 12 minutes. The top now takes that repair on the placement estimate ahead of routing (GRT_DESIGN_REPAIR), which found 2 slew violations there; the global-route stage on the tree's database of run cts-top-12 is being tried with it (run groute-top-5). Changing flow/scripts/global_route.tcl makes the next `make top` rerun the tile from its global route; the tile's flow is otherwise unchanged, so the rerun is expected to give the database of run signoff-tile-8 again, which is not yet checked. The design review found the adder tree's column_valid enable redundant, a high-fanout net on its first stage.
 
 The items below describe the last top built to GDS (runs eco-top-4 and signoff-top-4, RTL of 258238c) and stay open until the top is built again:
 
