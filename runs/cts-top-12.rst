@@ -88,7 +88,44 @@ The stage's router needed 12 extra iterations to remove overflow and ended
 with none (21.42% of tracks, 1,039,455 um against 1,052,714 um in the
 trial). Its repair_design then ran for more than 12 minutes without passing
 its first thousand nets, where the whole stage had taken 27 minutes in run
-groute-top-3; the state at the end of this pass is given in README.
+groute-top-3. Three backtraces of the running process, taken a few seconds
+apart, all stood in the global router, called from the parasitic update of
+each new repeater::
+
+    grt::FastRouteCore::check2DEdgesUsage / mazeRouteMSMD / updateCongestionHistory
+    grt::FastRouteCore::run
+    grt::GlobalRouter::updateDirtyRoutes
+    est::EstimateParasitics::ensureWireParasitic
+    rsz::Resizer::resizeToTargetSlew
+    rsz::RepairDesign::makeRepeater
+
+So every buffer costs a pass of the router over the top's grid of about
+900 by 400 gcells. The stage was stopped, and the top now takes its
+slew and capacitance repair on the placement estimate ahead of routing
+(GRT_DESIGN_REPAIR = placement in its config.mk). On this database that
+repair found 2 slew violations and inserted 3 buffers, where the trial's
+repair on the global-route estimate had found 324 (run groute-top-4).
+
+The stage was then tried that way on this tree database at 14 threads (run
+groute-top-5, flow/scripts/global_route.tcl of 42689ad run by hand with the
+output in a folder of its own). Global routing again needed extra iterations
+and ended with no overflow (21.62% of tracks, 1,059,786 um, 9 min 52 s). On
+its estimate 810 endpoints missed setup before any repair, the worst by
+-328.1 ps (u_recursion/update_step[0][0]), against -33.4 ps on the
+placement estimate after the tree::
+
+    0* | ... | -328.141 | -74430.1 | -49001.0 | 810 | u_recursion/update_step\[0\]\[0\]$_DFF_P_/D
+
+The lower density halved the loss of the trial (-653.4 ps) but did not
+remove it. Its repair_timing was stopped after 10 minutes, so no figure
+after repair is known.
+
+The four feeder gaps between the SRAMs of each pair (14 um wide, 84 um
+high) held 10,256 cells in the trial, 2,246 of them of u_recursion, where
+the two feeders of a pair need about 1,200; the SRAMs' obstructions cover M1 to
+M4 on both sides, so the wires of those cells can leave only through
+the gaps' ends. The next build gives each gap an exclusive region for its
+two feeders (flow/scripts/sugarbird_eq_macros.tcl).
 
 Not checked: port skew at both corners, clock-pin slew, and the placement
 estimate against the global-route estimate on this database.

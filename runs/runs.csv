@@ -93,3 +93,4 @@ eco-tile-14,eq_tile,repair round,14.6,,6.5,,1,,,db89c02 flow at 12 threads: 22 c
 signoff-tile-8,eq_tile,sign-off,8.9,,6.5,,0,4101,30149,db89c02 build from synthesis (12 threads) and signoff run --record -j 4: SIGNOFF PASS; 27 groups passed; skew 54.6 ps; latency 269.4 ps; clock slew 48.8 ps (TT); port skew 24.5 ps; IR 0.32%; 12.74 mW; 13508 stock DRC markers
 place-top-9,sugarbird_eq,detailed placement,2.0,0.0,11.2,,,77249,,125c349 flow at 14 threads on the views of signoff-tile-8: density 0.35; port buffers from placement; 0 ports without a buffer; ideal clocks
 cts-top-12,sugarbird_eq,clock tree,-33.4,-100.3,6.4,,,78545,,125c349 flow at 14 threads: before repair -140.3/-83.7; 8646 hold cells; 845 on input port trees (382 of 550 ports take two); mean register arrival 471.7 ps; misses: scan_in[32] (flow only) and five res_tready paths
+groute-top-5,sugarbird_eq,global route (trial; stopped in repair),-328.1,-74430.1,,0,,,,global_route.tcl of 42689ad by hand on cts-top-12 (14 threads): repair_design on the placement estimate first (2 slew violations; 3 buffers); no overflow after extra iterations; 21.62% of tracks; 1059786 um; 810 endpoints missing setup before repair (u_recursion/update_step[0][0]); repair_timing stopped after 10 min
