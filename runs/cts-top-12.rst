@@ -129,3 +129,17 @@ two feeders (flow/scripts/sugarbird_eq_macros.tcl).
 
 Not checked: port skew at both corners, clock-pin slew, and the placement
 estimate against the global-route estimate on this database.
+
+Placement with the feeder regions (run place-top-10)
+----------------------------------------------------
+
+The build with the regions (commit 5d43d25, 14 threads) placed each pair's
+1,164 feeder cells in its gap and kept every other cell out. Its placement
+reads worse on the placement estimate than run place-top-9: repair_design
+found 319 slew and 29 capacitance violations (586 buffers), setup repair
+started from -183.1 ps on 331 endpoints (u_recursion/update_step[0][9]) and
+ended at -43.3 ps, and the stage ends at -40.4 ps setup and +11.3 ps hold
+with ideal clocks, against +2.0 and +11.2 ps. u_recursion now sits in two
+blocks between the SRAM columns. Whether the regions remove the global
+route's detours is not yet known: the tree and global-route stages of this
+build had not run when this pass ended.

@@ -94,3 +94,4 @@ signoff-tile-8,eq_tile,sign-off,8.9,,6.5,,0,4101,30149,db89c02 build from synthe
 place-top-9,sugarbird_eq,detailed placement,2.0,0.0,11.2,,,77249,,125c349 flow at 14 threads on the views of signoff-tile-8: density 0.35; port buffers from placement; 0 ports without a buffer; ideal clocks
 cts-top-12,sugarbird_eq,clock tree,-33.4,-100.3,6.4,,,78545,,125c349 flow at 14 threads: before repair -140.3/-83.7; 8646 hold cells; 845 on input port trees (382 of 550 ports take two); mean register arrival 471.7 ps; misses: scan_in[32] (flow only) and five res_tready paths
 groute-top-5,sugarbird_eq,global route (trial; stopped in repair),-328.1,-74430.1,,0,,,,global_route.tcl of 42689ad by hand on cts-top-12 (14 threads): repair_design on the placement estimate first (2 slew violations; 3 buffers); no overflow after extra iterations; 21.62% of tracks; 1059786 um; 810 endpoints missing setup before repair (u_recursion/update_step[0][0]); repair_timing stopped after 10 min
+place-top-10,sugarbird_eq,detailed placement,-40.4,,11.3,,,77496,,5d43d25 flow at 14 threads: exclusive regions for the feeders in the four SRAM gaps; repair_design 586 buffers (319 slew and 29 capacitance violations); setup repair from -183.1 to -43.3 ps; ideal clocks; not judged at global route

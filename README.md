@@ -8,7 +8,7 @@ The routed tile (run signoff-tile-8), metal 2 to 6 from its GDS.
 
 ![sugarbird_eq after routing](runs/img/sugarbird_eq_routed.png)
 
-The final top (repair round of run eco-top-4 and the grid stage, GDS of run signoff-top-4), metal 2 to 7 and the M9 straps, one of each supply every 12.5 µm: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The top after detailed placement on the signed-off tile (run place-top-9, density 0.35) is in `runs/img/sugarbird_eq_placed.png`: tiles and SRAMs grey, and the top's own cells coloured by unit (red u_recursion, yellow u_adder_tree and the column hubs, teal the SRAM feeders and u_chan_in, blue-grey u_sample_in, u_result_out, u_scheduler and u_regs, purple the bus stages).
+The final top (repair round of run eco-top-4 and the grid stage, GDS of run signoff-top-4), metal 2 to 7 and the M9 straps, one of each supply every 12.5 µm: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The top after detailed placement on the signed-off tile (run place-top-10, density 0.35, feeder regions in the SRAM gaps) is in `runs/img/sugarbird_eq_placed.png`: tiles and SRAMs grey, and the top's own cells coloured by unit (red u_recursion, yellow u_adder_tree and the column hubs, teal the SRAM feeders and u_chan_in, blue-grey u_sample_in, u_result_out, u_scheduler and u_regs, purple the bus stages).
 
 The design is not signed off. The tile is rebuilt from the committed flow, from synthesis to GDS, and is SIGNOFF PASS in every group (run signoff-tile-8, commit db89c02); its repair round is now a touch-up of 22 resized cells and 43 rerouted nets. The top's RTL changed for its setup paths (freeze at 07375a8: carry-save adder tree, four result data clock gates, with the design review worked again) and is being built on the signed-off tile's views, so far through placement and its clock tree (runs place-top-9 and cts-top-12). The last top built to GDS is that of runs eco-top-4 and signoff-top-4 (RTL of 258238c), SIGNOFF OPEN: 24 checks pass, DRC, IR, gatesim, power and levels among them, and routing, LVS, slack, clocks and electrical are open with their rows. What is open is listed under Status.
 
@@ -66,7 +66,7 @@ Closed: the specification (`doc/`), the bit-exact reference model and its genera
 
 Open, with figures in `signoff/pending` where sign-off has judged them:
 
-- sugarbird_eq on the RTL of 07375a8, on the signed-off tile's views: placed at a density of 0.35 (+2.0 ps setup, +11.2 ps hold with ideal clocks; run place-top-9) and through its clock tree (run cts-top-12): setup -33.4 ps on six endpoints after repair (scan_in[32] through its port buffer and a HB4xp67 on long wires, which only the flow times at the core clock, and five res_tready paths to -19.1 ps), hold +6.4 ps with 8,646 hold cells, 845 of them on input port trees (382 of 550 ports take two, against 450 in the trial). The density was lowered from 0.50 because the trial's global route (run groute-top-4) detoured the nets of the dense block at the spine's centre up to eight times their length, and its worst path read -653.4 ps before any repair (+37.7 ps on the placement estimate); the figure of +205.1 ps given for that run before was the slack of one endpoint at one corner. The global-route stage of this build was stopped: its repair_design reroutes globally after every buffer it inserts and had not finished its first thousand nets after 12 minutes. The top now takes that repair on the placement estimate ahead of routing (GRT_DESIGN_REPAIR), which found 2 slew violations there. Tried so on the tree's database of run cts-top-12, global routing ends with no overflow (21.62% of tracks), but 810 endpoints miss setup on its estimate before repair, the worst by -328.1 ps in u_recursion, against -33.4 ps on the placement estimate (run groute-top-5, stopped in its repair). The four 14 µm feeder gaps between the SRAMs of each pair, whose wires can leave only through the gaps' ends, held 10,256 cells in the trial where their feeders need about 1,200, so each gap now has an exclusive region for its two feeders (flow/scripts/sugarbird_eq_macros.tcl). A build with it was started at the end of this pass and is not recorded. Changing flow/scripts/global_route.tcl makes the next `make top` rerun the tile from its global route; the tile's flow is otherwise unchanged, so the rerun is expected to give the database of run signoff-tile-8 again, which is not yet checked. The design review found the adder tree's column_valid enable redundant, a high-fanout net on its first stage.
+- sugarbird_eq on the RTL of 07375a8, on the signed-off tile's views: placed at a density of 0.35 (+2.0 ps setup, +11.2 ps hold with ideal clocks; run place-top-9) and through its clock tree (run cts-top-12): setup -33.4 ps on six endpoints after repair (scan_in[32] through its port buffer and a HB4xp67 on long wires, which only the flow times at the core clock, and five res_tready paths to -19.1 ps), hold +6.4 ps with 8,646 hold cells, 845 of them on input port trees (382 of 550 ports take two, against 450 in the trial). The density was lowered from 0.50 because the trial's global route (run groute-top-4) detoured the nets of the dense block at the spine's centre up to eight times their length, and its worst path read -653.4 ps before any repair (+37.7 ps on the placement estimate); the figure of +205.1 ps given for that run before was the slack of one endpoint at one corner. The global-route stage of this build was stopped: its repair_design reroutes globally after every buffer it inserts and had not finished its first thousand nets after 12 minutes. The top now takes that repair on the placement estimate ahead of routing (GRT_DESIGN_REPAIR), which found 2 slew violations there. Tried so on the tree's database of run cts-top-12, global routing ends with no overflow (21.62% of tracks), but 810 endpoints miss setup on its estimate before repair, the worst by -328.1 ps in u_recursion, against -33.4 ps on the placement estimate (run groute-top-5, stopped in its repair). The four 14 µm feeder gaps between the SRAMs of each pair, whose wires can leave only through the gaps' ends, held 10,256 cells in the trial where their feeders need about 1,200, so each gap now has an exclusive region for its two feeders (flow/scripts/sugarbird_eq_macros.tcl). With the regions the top places at -40.4 ps setup on the placement estimate, worse than the +2.0 ps without them (run place-top-10); whether they remove the global route's detours is not yet known, since its tree and global-route stages had not run at the end of this pass. Changing flow/scripts/global_route.tcl makes the next `make top` rerun the tile from its global route; the tile's flow is otherwise unchanged, so the rerun is expected to give the database of run signoff-tile-8 again, which is not yet checked. The design review found the adder tree's column_valid enable redundant, a high-fanout net on its first stage.
 
 The items below describe the last top built to GDS (runs eco-top-4 and signoff-top-4, RTL of 258238c) and stay open until the top is built again:
 
