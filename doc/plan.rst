@@ -352,9 +352,12 @@ at the west and at the east edge of the die.
 The SRAM (fakeram_256x128, 16.72 by 84 µm) has all its pins on its left edge,
 on M4. Over an SRAM only M6 routes horizontally, so the spine is made 8 µm
 taller than the SRAM on each side for full-stack routing. The SRAMs stand in a
-pair under each column, centred on it, with their pin edges facing a 14 µm
-gap. The gap holds the column's two feeders and its hub, which reach both tiles
-of the column directly.
+pair under each column, with their pin edges facing a 14 µm gap. The pairs of
+columns 0 and 3 are centred on their columns, and those of columns 1 and 2
+stand at the outer ends of theirs, flush with the tiles' outer edges, so that
+the spine between them is 149 µm wide (flow/sugarbird_eq/config.mk,
+SRAM_COLUMN_SHIFT; runs groute-top-6 and later). The gap holds the column's two
+feeders and its hub, which reach both tiles of the column directly.
 
 The die follows from the tile's die (W × H above), the edge strips, the
 channels between tile columns, the spine and its clearances. The core keeps
@@ -389,7 +392,11 @@ The floorplan of run place-top-1 prints this die::
 The first estimate of the tile's outline gave a die of about 460 by 210 µm.
 
 The adder tree, recursion unit, scheduler, result buffer and registers sit in
-the spine between the SRAM pairs of columns 1 and 2. The sample buffer sits at
+the spine between the SRAM pairs of columns 1 and 2. With the pairs centred
+that part was 79 µm wide, about 7,900 µm², where those units have about
+4,950 µm² of cells; at the placement density of 0.35 the recursion unit spread
+past SRAM column 2 and its nets crossed the column through the 11 µm bands
+above and below the SRAMs, which global routing filled (run groute-top-6). The sample buffer sits at
 the west end of the spine and the channel port at the east end. The spine's
 logic is sparse and leaves room for hold buffers and decap.
 

@@ -95,3 +95,7 @@ place-top-9,sugarbird_eq,detailed placement,2.0,0.0,11.2,,,77249,,125c349 flow a
 cts-top-12,sugarbird_eq,clock tree,-33.4,-100.3,6.4,,,78545,,125c349 flow at 14 threads: before repair -140.3/-83.7; 8646 hold cells; 845 on input port trees (382 of 550 ports take two); mean register arrival 471.7 ps; misses: scan_in[32] (flow only) and five res_tready paths
 groute-top-5,sugarbird_eq,global route (trial; stopped in repair),-328.1,-74430.1,,0,,,,global_route.tcl of 42689ad by hand on cts-top-12 (14 threads): repair_design on the placement estimate first (2 slew violations; 3 buffers); no overflow after extra iterations; 21.62% of tracks; 1059786 um; 810 endpoints missing setup before repair (u_recursion/update_step[0][0]); repair_timing stopped after 10 min
 place-top-10,sugarbird_eq,detailed placement,-40.4,,11.3,,,77496,,5d43d25 flow at 14 threads: exclusive regions for the feeders in the four SRAM gaps; repair_design 586 buffers (319 slew and 29 capacitance violations); setup repair from -183.1 to -43.3 ps; ideal clocks; not judged at global route
+cts-top-13,sugarbird_eq,clock tree (stopped in repair),-305.8,-46561.5,-112.8,,,,,2ac00b5 flow at 14 threads on place-top-10 (feeder regions): before repair; target 602.8 ps and mean register arrival 561.0 ps (cts-top-12: 506.4 and 471.7) with the result unit's gated word nets at 120 to 137 um of average sink wire; regions taken out
+place-top-11,sugarbird_eq,detailed placement,0.7,0.0,11.6,,,77244,,working tree after 2ac00b5 (no feeder regions; routability-driven placement; flow bound on scan_in[32] to [35]) at 14 threads on the views of signoff-tile-8: routability inflation 0.49%; repair_design 235 buffers; setup repair -117.4 to +0.5 ps; ideal clocks
+cts-top-14,sugarbird_eq,clock tree,-36.2,,4.4,,,,,as place-top-11: before repair -127.6/-99.5; target 556.6 ps; mean register arrival 520.1 ps; 8832 hold cells; input ports with 0/1/2 hold cells 79/39/432; misses: five res_tready paths and two in u_recursion
+groute-top-6,sugarbird_eq,global route,-172.6,-9830.8,,0,,78629,,as place-top-11: no overflow (21.62% of tracks; 1058805 um); before repair -272.7 ps on 726 endpoints; repair on the route's estimate to -135.0 ps (20 min); after the incremental route -172.6 ps and 455 pins over the slew limit (up to 759.8 ps); the band below SRAM column 2 at 79 to 99% of its horizontal tracks

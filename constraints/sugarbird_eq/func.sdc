@@ -46,6 +46,18 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
+# Before the tree the clocks are ideal, but a port path's budget counts from
+# the mean register arrival, and the derates act on the latency of both of
+# its clock paths, which share only the root: about a tenth of the top's
+# 520 ps mean arrival at the slow corner. The res_tready paths met at
+# placement and missed by 36.2 ps after the tree (runs place-top-11 and
+# cts-top-14). Until the tree is built the flow takes that tenth off each
+# core port budget, so that placement and its repair see those paths.
+set port_margin 0
+if {![info exists ::env(SIGNOFF_MODE)] && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set port_margin 50
+}
+
 # resets
 # rst_n and cfg_rst_n are asynchronous and each meets a two-flop synchronizer
 # in its own domain. The bound of one core period keeps their wires short, and
@@ -56,27 +68,27 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] 943
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # pass-through bus, 377 ps outside
-set_input_delay {*}$core_outside -max 377 [get_ports {bus_in_lo_* bus_in_hi_*}]
+set_input_delay {*}$core_outside -max [expr {377 + $port_margin}] [get_ports {bus_in_lo_* bus_in_hi_*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {bus_in_lo_* bus_in_hi_*}]
-set_output_delay {*}$core_outside -max 377 [get_ports {bus_out_lo_* bus_out_hi_*}]
+set_output_delay {*}$core_outside -max [expr {377 + $port_margin}] [get_ports {bus_out_lo_* bus_out_hi_*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {bus_out_lo_* bus_out_hi_*}]
 
 # channel updates, 377 ps outside
-set_input_delay {*}$core_outside -max 377 [get_ports {chn_data chn_addr chn_last chn_valid}]
+set_input_delay {*}$core_outside -max [expr {377 + $port_margin}] [get_ports {chn_data chn_addr chn_last chn_valid}]
 set_input_delay {*}$core_outside -min 0 [get_ports {chn_data chn_addr chn_last chn_valid}]
-set_output_delay {*}$core_outside -max 377 [get_ports chn_ready]
+set_output_delay {*}$core_outside -max [expr {377 + $port_margin}] [get_ports chn_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports chn_ready]
 
 # sample stream, 472 ps outside
-set_input_delay {*}$core_outside -max 472 [get_ports {smp_tdata smp_tuser smp_tlast smp_tvalid}]
+set_input_delay {*}$core_outside -max [expr {472 + $port_margin}] [get_ports {smp_tdata smp_tuser smp_tlast smp_tvalid}]
 set_input_delay {*}$core_outside -min 0 [get_ports {smp_tdata smp_tuser smp_tlast smp_tvalid}]
-set_output_delay {*}$core_outside -max 472 [get_ports smp_tready]
+set_output_delay {*}$core_outside -max [expr {472 + $port_margin}] [get_ports smp_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports smp_tready]
 
 # result stream, 472 ps outside
-set_input_delay {*}$core_outside -max 472 [get_ports res_tready]
+set_input_delay {*}$core_outside -max [expr {472 + $port_margin}] [get_ports res_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports res_tready]
-set_output_delay {*}$core_outside -max 472 [get_ports {res_tdata res_tuser res_tlast res_tvalid}]
+set_output_delay {*}$core_outside -max [expr {472 + $port_margin}] [get_ports {res_tdata res_tuser res_tlast res_tvalid}]
 set_output_delay {*}$core_outside -min 0 [get_ports {res_tdata res_tuser res_tlast res_tvalid}]
 
 # register port, half the configuration period outside
@@ -97,13 +109,20 @@ for {set chain 0} {$chain < 36} {incr chain} {
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay {*}$core_outside -max 377 [get_ports scan_en]
+set_input_delay {*}$core_outside -max [expr {377 + $port_margin}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$cfg_outside -max 2500 -add_delay [get_ports scan_en]
 set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$core_outside -max 377 $core_scan_in
+set_input_delay {*}$core_outside -max [expr {377 + $port_margin}] $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 377 $core_scan_out
+# scan_in[32] to scan_in[35] begin the top's own chains at a register's scan
+# input, which loads only in shift (10 ns cycles); sign-off holds scan_en at 0
+# here, which cuts them. The flow leaves scan_en free, so it bounds them at
+# the shift period and keeps their hold check.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_delay 10000 -from [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+}
+set_output_delay {*}$core_outside -max [expr {377 + $port_margin}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$cfg_outside -max 2500 [get_ports {scan_in[36]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[36]}]

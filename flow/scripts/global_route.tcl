@@ -31,6 +31,10 @@ global_route -congestion_iterations 100 -allow_congestion -verbose \
 
 # repair on global-route parasitics, then route what the repair moved
 estimate_parasitics -global_routing
+# the worst paths on the router's estimate before any repair, to set against
+# the tree stage's report on the placement estimate
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 1 > $reports/5_1_setup_before_repair.rpt
 if {!$design_repair_first} {
   repair_design
 }

@@ -50,8 +50,9 @@ for {set column 0} {$column < 4} {incr column} {
   place_macro -macro_name [[dict get $tiles [expr {$column + 4}]] getName] -location [list $x $upper_row] -orientation R0
 
   # SRAM pair under the column, pins facing the feeder gap at its centre: the
-  # lower tile's SRAM to the west in MY, the upper tile's to the east in R0
-  set centre [expr {$x + $tile_width / 2}]
+  # lower tile's SRAM to the west in MY, the upper tile's to the east in R0.
+  # SRAM_COLUMN_SHIFT moves each pair east (um) from its column's centre.
+  set centre [expr {$x + $tile_width / 2 + [lindex $::env(SRAM_COLUMN_SHIFT) $column]}]
   set y [expr {$spine_centre - $sram_height / 2}]
   place_macro -macro_name [[dict get $srams $column] getName] \
     -location [list [expr {$centre - $::env(FEEDER_GAP) / 2.0 - $sram_width}] $y] -orientation MY
@@ -69,40 +70,5 @@ cut_rows -halo_width_x 1 -halo_width_y 1
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L
-
-# Feeder gaps: only the two feeders of a pair may sit between its SRAMs.
-# Left free, the placer filled the four gaps with 10,256 cells, 2,246 of them
-# of u_recursion, whose wires have no way out but the gap's ends, since the
-# SRAMs block the lower layers on both sides; global routing took such nets
-# up to eight times their length (run cts-top-12).
-for {set column 0} {$column < 4} {incr column} {
-  set west [dict get $srams $column]
-  set east [dict get $srams [expr {$column + 4}]]
-  set x_low [[$west getBBox] xMax]
-  set x_high [[$east getBBox] xMin]
-  set y_low [[$west getBBox] yMin]
-  set y_high [[$west getBBox] yMax]
-  set region [odb::dbRegion_create $block feeder_gap_$column]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x_low $y_low $x_high $y_high
-  set group [odb::dbGroup_create $region feeder_gap_$column]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set name [$inst getName]
-    foreach tile [list $column [expr {$column + 4}]] {
-      if {[string first "g_tile\\\[$tile\\\].u_sram/" $name] == 0} {
-        $group addInst $inst
-        incr members
-      }
-    }
-  }
-  if {$members == 0} {
-    error "feeder gap $column: no feeder cell found"
-  }
-  puts "feeder gap $column: [format %.1f [micron [expr {$x_high - $x_low}]]] um wide, $members feeder cells"
-}
 
 save_stage $::env(STAGE_OUT)

@@ -36,6 +36,16 @@ export TILE_SPACING = 8
 export SPINE_HEIGHT = 100
 export SPINE_CLEARANCE = 3
 export FEEDER_GAP = 14
+# The SRAM pairs of columns 1 and 2 stand at the outer ends of their columns
+# (flush with the tiles' outer edges), which widens the spine between them
+# from 79 to 149 um. Centred, that part held 34% of the recursion unit's
+# cells, and the rest sat beyond the SRAMs, so the unit's own nets and the
+# result unit's crossed SRAM column 2 through the 11 um bands above and below
+# it (only M6 runs horizontally over an SRAM): the band below column 2 was
+# at 79 to 99% of its horizontal tracks in the global route's guides, and
+# the route took the recursion unit's nets at up to twice their length
+# (runs cts-top-14 and groute-top-6).
+export SRAM_COLUMN_SHIFT = 0 -35 35 0
 
 # placement
 # The spine's free area holds the top's cells at about 23%. At a density of
@@ -44,6 +54,13 @@ export FEEDER_GAP = 14
 # their length and the worst path fell from +37.7 ps to -653.4 ps (run
 # groute-top-4).
 export PLACE_DENSITY = 0.35
+# Even at 0.35 the global route detoured the nets at the spine's centre and
+# read -328.1 ps before repair against -33.4 ps on the placement estimate
+# (run groute-top-5), so the placer also spreads cells where its wire-density
+# estimate runs over the tracks. In run place-top-11 that estimate counted the
+# macros as overflowed area and inflated only 0.49% of the cells; the cause
+# was the spine's layout (SRAM_COLUMN_SHIFT below).
+export GPL_ROUTABILITY = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
