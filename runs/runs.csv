@@ -99,3 +99,4 @@ cts-top-13,sugarbird_eq,clock tree (stopped in repair),-305.8,-46561.5,-112.8,,,
 place-top-11,sugarbird_eq,detailed placement,0.7,0.0,11.6,,,77244,,working tree after 2ac00b5 (no feeder regions; routability-driven placement; flow bound on scan_in[32] to [35]) at 14 threads on the views of signoff-tile-8: routability inflation 0.49%; repair_design 235 buffers; setup repair -117.4 to +0.5 ps; ideal clocks
 cts-top-14,sugarbird_eq,clock tree,-36.2,,4.4,,,,,as place-top-11: before repair -127.6/-99.5; target 556.6 ps; mean register arrival 520.1 ps; 8832 hold cells; input ports with 0/1/2 hold cells 79/39/432; misses: five res_tready paths and two in u_recursion
 groute-top-6,sugarbird_eq,global route,-172.6,-9830.8,,0,,78629,,as place-top-11: no overflow (21.62% of tracks; 1058805 um); before repair -272.7 ps on 726 endpoints; repair on the route's estimate to -135.0 ps (20 min); after the incremental route -172.6 ps and 455 pins over the slew limit (up to 759.8 ps); the band below SRAM column 2 at 79 to 99% of its horizontal tracks
+place-top-12,sugarbird_eq,detailed placement,-61.7,,11.1,,,77224,,4276efd flow at 14 threads on the views of signoff-tile-9 (SRAM pairs of columns 1 and 2 at the outer ends): routability inflation 0.30%; repair_design 227 buffers; setup repair -196.1 to -61.7 ps with the 50 ps port margin; one miss left: scan_out[35] from a bus edge register in the north-west corner (chain cut by rows); ideal clocks

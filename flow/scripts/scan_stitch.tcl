@@ -59,8 +59,14 @@ foreach inst $flops {
 }
 set followers [dict values $second_stage]
 
-# bands of eight rows, in alternate directions, cut into equal chains
+# Chains are cut from an order of the flops. By rows (the default): bands of
+# eight rows in alternate directions, cut into equal chains, so that a chain
+# may end anywhere along its band. By columns (SCAN_ORDER = columns): the flops
+# are cut by height into equal chains, and each chain runs west to east in
+# 10 um bands of alternate direction, so that it starts beside scan_in on the
+# west edge and ends beside scan_out on the east edge.
 set band [expr {8 * 0.27 * $dbu}]
+set column_band [expr {10 * $dbu}]
 proc chain_order {insts} {
   set keyed {}
   foreach inst $insts {
@@ -69,6 +75,57 @@ proc chain_order {insts} {
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+proc column_order {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set column [expr {int($x / $::column_band)}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# each first stage of a synchronizer takes its second stage right behind it
+proc with_second_stages {insts} {
+  set ordered {}
+  foreach inst $insts {
+    lappend ordered $inst
+    if {[dict exists $::second_stage $inst]} {
+      lappend ordered [dict get $::second_stage $inst]
+    }
+  }
+  return $ordered
+}
+
+# count chains from the flops in insts, each a list of flops in chain order
+proc cut_chains {insts count} {
+  set chains {}
+  if {[env_or_empty SCAN_ORDER] eq "columns"} {
+    set keyed [lmap inst $insts {list [lindex [$inst getLocation] 1] $inst}]
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set start 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set length [expr {int(ceil(([llength $sorted] - $start) / double($count - $chain)))}]
+      set part [lrange $sorted $start [expr {$start + $length - 1}]]
+      set start [expr {$start + $length}]
+      lappend chains [with_second_stages [column_order $part]]
+    }
+    return $chains
+  }
+  set ordered [with_second_stages [chain_order $insts]]
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set length [expr {int(ceil(([llength $ordered] - $start) / double($count - $chain)))}]
+    set end [expr {$start + $length - 1}]
+    # a chain never ends between the two stages of a synchronizer
+    if {$end < [llength $ordered] - 1 && [dict exists $::second_stage [lindex $ordered $end]]} {
+      incr end
+    }
+    lappend chains [lrange $ordered $start $end]
+    set start [expr {$end + 1}]
+  }
+  return $chains
 }
 
 foreach entry $::env(SCAN_CHAINS) {
@@ -83,26 +140,11 @@ foreach entry $::env(SCAN_CHAINS) {
       lappend members $inst
     }
   }
-  set ordered {}
-  foreach inst [chain_order $members] {
-    lappend ordered $inst
-    if {[dict exists $second_stage $inst]} {
-      lappend ordered [dict get $second_stage $inst]
-    }
-  }
   set count [expr {$last - $first + 1}]
-  set start 0
-  for {set chain 0} {$chain < $count} {incr chain} {
+  set chain 0
+  foreach members [cut_chains $members $count] {
     set index [expr {$first + $chain}]
-    set length [expr {int(ceil(([llength $ordered] - $start) / double($count - $chain)))}]
-    set end [expr {$start + $length - 1}]
-    # a chain never ends between the two stages of a synchronizer
-    if {$end < [llength $ordered] - 1 && [dict exists $second_stage [lindex $ordered $end]]} {
-      incr end
-    }
-    set members [lrange $ordered $start $end]
-    set start [expr {$end + 1}]
-
+    incr chain
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
     set previous_inst ""
     foreach inst $members {

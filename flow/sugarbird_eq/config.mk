@@ -27,6 +27,11 @@ export MACRO_LIBS = $(ADDITIONAL_LIBS) build/eq_tile/eq_tile_%CORNER%.lib
 
 # scan: the top's own chains by clock port, and four chains in each tile
 export SCAN_CHAINS = clk:32-35 cfg_clk:36
+# Cut by rows, chain 35 ended at a bus edge register in the north-west corner,
+# 520 um from its scan_out pin in the channel beside tile 2: -61.7 ps after
+# placement's repair on a path of eight wire buffers (run place-top-12). By
+# columns each chain starts at the west end and ends at the east end.
+export SCAN_ORDER = columns
 export BLOCK_CHAINS = eq_tile:4
 export ASYNC_PORTS = rst_n cfg_rst_n
 
