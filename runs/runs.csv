@@ -100,3 +100,6 @@ place-top-11,sugarbird_eq,detailed placement,0.7,0.0,11.6,,,77244,,working tree 
 cts-top-14,sugarbird_eq,clock tree,-36.2,,4.4,,,,,as place-top-11: before repair -127.6/-99.5; target 556.6 ps; mean register arrival 520.1 ps; 8832 hold cells; input ports with 0/1/2 hold cells 79/39/432; misses: five res_tready paths and two in u_recursion
 groute-top-6,sugarbird_eq,global route,-172.6,-9830.8,,0,,78629,,as place-top-11: no overflow (21.62% of tracks; 1058805 um); before repair -272.7 ps on 726 endpoints; repair on the route's estimate to -135.0 ps (20 min); after the incremental route -172.6 ps and 455 pins over the slew limit (up to 759.8 ps); the band below SRAM column 2 at 79 to 99% of its horizontal tracks
 place-top-12,sugarbird_eq,detailed placement,-61.7,,11.1,,,77224,,4276efd flow at 14 threads on the views of signoff-tile-9 (SRAM pairs of columns 1 and 2 at the outer ends): routability inflation 0.30%; repair_design 227 buffers; setup repair -196.1 to -61.7 ps with the 50 ps port margin; one miss left: scan_out[35] from a bus edge register in the north-west corner (chain cut by rows); ideal clocks
+route-tile-4,eq_tile,detailed routing,,,,,0,,,4276efd flow at 12 threads from the floorplan of signoff-tile-8 (beside the top's build): placement and tree as cts-tile-3; first global route differs (204707 um against 204737); 17 rounds in 44 min; no marker left; 12.3 GB; extracted setup +7.1 ps and hold +6.4 ps
+eco-tile-15,eq_tile,repair round,14.0,,6.4,,0,,,as route-tile-4: 27 cells resized; no port buffer needed; one attempt (125 to 0 markers in 3 passes; 20 min); guard passed
+signoff-tile-9,eq_tile,sign-off,11.9,,6.4,,0,4101,30151,as route-tile-4 and signoff run --record -j 4: SIGNOFF PASS; 27 groups passed; skew 55.3 ps; latency 269.2 ps; clock slew 53.1 ps (TT); port skew 24.2 ps; IR 0.32%; 12.74 mW; 13393 stock DRC markers; own checks pass

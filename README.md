@@ -4,7 +4,7 @@ sugarbird-EQ is the uplink MIMO equalizer of a 64-antenna radio-unit baseband ch
 
 ![eq_tile after routing](runs/img/eq_tile_routed.png)
 
-The routed tile (run signoff-tile-8), metal 2 to 6 from its GDS.
+The routed tile (run signoff-tile-9), metal 2 to 6 from its GDS.
 
 ![sugarbird_eq after routing](runs/img/sugarbird_eq_routed.png)
 
@@ -18,15 +18,15 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 
 | Figure | Target | Measured | Commit and run |
 |---|---|---|---|
-| worst setup slack, eq_tile, func and shift, SS and FF | not negative | +8.9 ps (func, SS) | db89c02, run signoff-tile-8 |
-| worst hold slack, eq_tile, both modes and corners | not negative | +6.5 ps (FF) | db89c02, run signoff-tile-8 |
-| clock skew / latency / clock-pin slew, eq_tile | skew at most 80 ps; slew at most 60 ps | 54.6 ps / 269.4 ps / 48.8 ps | db89c02, run signoff-tile-8 |
-| port skew, eq_tile | within 5% of the period or 30 ps | 24.5 ps | db89c02, run signoff-tile-8 |
-| static IR drop, eq_tile | at most 0.75% | 0.32% (2.23 mV, VDD) | db89c02, run signoff-tile-8 |
-| power, eq_tile, test=mf | reported | 12.74 mW | db89c02, run signoff-tile-8 |
-| placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,149 with clock, hold and 375 port buffers; 58% placed, 61.4% routed | db89c02, runs place-7 and signoff-tile-8 |
-| router markers, DRC and LVS, eq_tile | none | none at sign-off (13,508 DRC markers in classes that stock blocks break too, not judged; the router's own count after the repair round is 1, an M5 spacing between the clk and scan_out[1] pins, which sign-off's routing check and DRC pass) | db89c02, runs eco-tile-14 and signoff-tile-8 |
-| sign-off verdict, eq_tile | SIGNOFF PASS | SIGNOFF PASS, 27 groups passed, from a rebuild of the committed flow from synthesis (the tile of record before it: runs signoff-tile-5 to signoff-tile-7) | db89c02, run signoff-tile-8 |
+| worst setup slack, eq_tile, func and shift, SS and FF | not negative | +11.9 ps (func, SS) | 4276efd, run signoff-tile-9 |
+| worst hold slack, eq_tile, both modes and corners | not negative | +6.4 ps (FF) | 4276efd, run signoff-tile-9 |
+| clock skew / latency / clock-pin slew, eq_tile | skew at most 80 ps; slew at most 60 ps | 55.3 ps / 269.2 ps / 53.1 ps | 4276efd, run signoff-tile-9 |
+| port skew, eq_tile | within 5% of the period or 30 ps | 24.2 ps (SS) | 4276efd, run signoff-tile-9 |
+| static IR drop, eq_tile | at most 0.75% | 0.32% (2.22 mV, VDD) | 4276efd, run signoff-tile-9 |
+| power, eq_tile, test=mf | reported | 12.74 mW | 4276efd, run signoff-tile-9 |
+| placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,151 with clock, hold and 375 port buffers; 58% placed, 61.4% routed | 4276efd, runs place-7 and signoff-tile-9 |
+| router markers, DRC and LVS, eq_tile | none | none at sign-off (13,393 DRC markers in classes that stock blocks break too, not judged); none in the router's own count after the repair round | 4276efd, runs eco-tile-15 and signoff-tile-9 |
+| sign-off verdict, eq_tile | SIGNOFF PASS | SIGNOFF PASS, 27 groups passed, from a rebuild from global placement after the shared placement and global-route scripts changed (the rebuild from synthesis before it: run signoff-tile-8, db89c02) | 4276efd, run signoff-tile-9 |
 | worst setup / hold slack, sugarbird_eq after its tree (flow, slow and fast corners, placement parasitics) | not negative | -35.8 ps / -75.0 ps (2,801 hold buffers in one call; the smp_tdata port paths left) | 5286988, run cts-top-8 |
 | global-route overflow, sugarbird_eq | none | none on any layer, 18.15% of tracks; setup -116.7 ps, hold -84.9 ps on its parasitics | 5286988, run groute-top-2 |
 | routing markers and extracted slack, sugarbird_eq (flow, before its repair round) | none; not negative | 8 Metal Spacing markers after 12 rounds; setup -82.8 ps, hold -36.6 ps | 6437b84, run route-top-2 |
@@ -40,11 +40,11 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | sign-off verdict, sugarbird_eq | SIGNOFF PASS | final top: SIGNOFF OPEN (run signoff-top-4; routing, LVS, slack, clocks and electrical open, 24 checks passing); run signoff-top-3 read FAIL on a stale drc row and on the levels, power and IR checks that ran while the tile's own run had emptied its folder. Routed top before its repair round: SIGNOFF OPEN (run signoff-top-2) | 25556eb, runs signoff-top-2, signoff-top-3 and signoff-top-4 |
 | element interval × LANES | at most 448 cycles | 144 × 3 = 432 | top bench test=workload, in every CI run |
 | fusion-loop latency | at most 32 cycles | 30 cycles in every one of 817 loops over the 12 top runs at three lanes, with the review's bound checker; 30 cycles in 841 loops on a copy of the RTL with LANES set to 4 | scripts/sim.mk check-fusion-latency on the RTL of 27a9bac (three lanes) and of h-rev3 at 0990f16 (four lanes; the same recursion and adder tree) |
-| register-file cell area | reported | 929.8 µm² | db89c02, scripts/checks.mk on the routed tile of run signoff-tile-8 |
-| register-file worst read / write slack | reported, not negative | setup SS +70.5 / +343.1 ps, FF +427.3 / +633.5 ps; hold SS +123.9 / +43.5 ps, FF +55.2 / +16.8 ps | db89c02, scripts/checks.mk on the routed tile of run signoff-tile-8 |
+| register-file cell area | reported | 929.8 µm² | 4276efd, scripts/checks.mk on the routed tile of run signoff-tile-9 |
+| register-file worst read / write slack | reported, not negative | setup SS +71.6 / +338.1 ps, FF +432.7 / +631.8 ps; hold SS +121.5 / +43.9 ps, FF +53.3 / +16.4 ps | 4276efd, scripts/checks.mk on the routed tile of run signoff-tile-9 |
 | clock skew across levels | at most 100 ps | final top: within each tile 59.7 ps (slow) and 33.6 ps (fast); across seven tile boundaries 34.8 to 86.5 ps, across tile 4's 140.3 ps (slow), at the west bus edge registers whose clock net the rerouting shorted to VDD; before the repair round at most 87.5 ps (layout of run signoff-top-1) | 6c27d72, scripts/checks.mk flat timing on the layout of run signoff-top-3 |
 | tile clock pins against their targets at the top | reported | -19.7 to +45.6 ps at the tree stage (tile 7 +45.6, tile 4 +32.4); the tiles' registers clock 555 to 596 ps after clk on average (flat timing, func, slow) | 5286988, run cts-top-8; flat timing as above |
-| SLVT share of cells | at most 25% | 0%: routed tile 9,535 LVT and 20,614 RVT (db89c02, run signoff-tile-8); last final top 20,373 LVT and 52,717 RVT (25556eb, run signoff-top-3) | scripts/checks.mk on the final layouts |
+| SLVT share of cells | at most 25% | 0%: routed tile 9,540 LVT and 20,611 RVT (4276efd, run signoff-tile-9); last final top 20,373 LVT and 52,717 RVT (25556eb, run signoff-top-3) | scripts/checks.mk on the final layouts |
 | static IR drop, sugarbird_eq | at most 2.25% | 2.00% on VDD, 1.99% on VSS with the grid stage's M8 and M9 mesh and each tile at its own power, bump feed points (estimate: SRAMs at 4 mW); 2.79% on both with the floorplan's mesh (run signoff-top-1) | 25556eb, run ir-top-2 (--only power,ir) and run signoff-top-4 |
 | power, sugarbird_eq | reported | 178 mW with each tile at its own 12.74 mW and each SRAM at 4 mW (estimate) | 25556eb, run ir-top-2 and run signoff-top-4 |
 | cells of the top's own logic (sign-off size check) | at most 54,000 (1.5 × 36,000) | 50,360 synthesized with scan flops (plan estimate 18,000); size check passes | 1cca499, run signoff-top-1 |
@@ -52,8 +52,8 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | benches on RTL, both levels | pass | top 12 runs, tile 9 runs | 5ed206d, `.ci/run` in a clean clone with an empty HOME (45 min at low priority beside the tile's build and a trial top) |
 | coverage, both levels | 90% of lines and branches | 100% and 100% at both levels (top 1,265 lines and 365 branches, three exclusions; tile 313 lines and 58 branches) | 27a9bac, signoff --only lock,design,bench,coverage,mutants -j 2 |
 | mutants, both levels | 26 of 30 and 14 of 20 caught | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | 27a9bac, signoff --only lock,design,bench,coverage,mutants -j 2 |
-| scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages on the netlist of run signoff-tile-8 (db89c02); top: 37 chains of 89 to 3,086 stages (12,433 scan flops) on the netlist of run signoff-top-3 (25556eb) | scripts/sim.mk |
-| four-state reset simulation | no control output unknown after reset | pass at both levels: tile on the netlist of run signoff-tile-8 (db89c02), top on that of run signoff-top-3 (25556eb) | scripts/sim.mk |
+| scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages on the netlist of run signoff-tile-9 (4276efd); top: 37 chains of 89 to 3,086 stages (12,433 scan flops) on the netlist of run signoff-top-3 (25556eb) | scripts/sim.mk |
+| four-state reset simulation | no control output unknown after reset | pass at both levels: tile on the netlist of run signoff-tile-9 (4276efd), top on that of run signoff-top-3 (25556eb) | scripts/sim.mk |
 | bench runs on the netlists (gatesim; DR-1 to DR-4 and DR-8 among them) | pass | tile: pass (runs signoff-tile-5 and signoff-tile-6); top: every run passes on the synthesized and final netlists from all ones and three random starts (24 of 24), with the bench judging nothing before the resets have acted | 25556eb, run signoff-top-4 |
 
 Runs are listed in `runs/runs.csv`, each run that decided something has a record in `runs/`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
