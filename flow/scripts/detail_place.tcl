@@ -10,8 +10,13 @@ estimate_parasitics -placement
 source flow/scripts/port_buffers.tcl
 buffer_ports [unbuffered_ports] $::env(PORT_BUF) portbuf
 
-# slew, capacitance and fanout, then legal rows
-repair_design
+# slew, capacitance and fanout, then legal rows; a level may keep a margin
+# (REPAIR_SLEW_MARGIN, percent of the limits) for what the router adds
+set design_margins {}
+if {[env_or_empty REPAIR_SLEW_MARGIN] ne ""} {
+  set design_margins [list -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)]
+}
+repair_design {*}$design_margins
 global_connect
 detailed_placement
 

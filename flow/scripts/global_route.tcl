@@ -18,9 +18,13 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
 # finishing its first thousand nets (run cts-top-12), so a level may take
 # that repair on the placement estimate ahead of routing.
 set design_repair_first [expr {[env_or_empty GRT_DESIGN_REPAIR] eq "placement"}]
+set design_margins {}
+if {[env_or_empty REPAIR_SLEW_MARGIN] ne ""} {
+  set design_margins [list -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)]
+}
 if {$design_repair_first} {
   estimate_parasitics -placement
-  repair_design
+  repair_design {*}$design_margins
   global_connect
   detailed_placement
 }

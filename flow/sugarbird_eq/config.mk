@@ -125,6 +125,13 @@ export ROUTE_HOLD_REPAIR = 0
 # slew and capacitance repair of the global-route stage on the placement
 # estimate, ahead of routing (flow/scripts/global_route.tcl)
 export GRT_DESIGN_REPAIR = placement
+# The router takes long nets at up to twice their placed length, so slew and
+# capacitance repair on the placement estimate keeps 30% below the limits: in
+# run groute-top-7 an INVx1 of a column hub drove 60.3 fF to the adder tree
+# at 982 ps of slew on the router's estimate, where the placement repair had
+# found 57 violations in all, and 324 pins stood over their limits after the
+# stage.
+export REPAIR_SLEW_MARGIN = 30
 
 # The repair round puts a buffer on each port whose net reaches a cell other
 # than a buffer or an inverter: 89 ports on the routed top.
