@@ -103,3 +103,5 @@ place-top-12,sugarbird_eq,detailed placement,-61.7,,11.1,,,77224,,4276efd flow a
 route-tile-4,eq_tile,detailed routing,,,,,0,,,4276efd flow at 12 threads from the floorplan of signoff-tile-8 (beside the top's build): placement and tree as cts-tile-3; first global route differs (204707 um against 204737); 17 rounds in 44 min; no marker left; 12.3 GB; extracted setup +7.1 ps and hold +6.4 ps
 eco-tile-15,eq_tile,repair round,14.0,,6.4,,0,,,as route-tile-4: 27 cells resized; no port buffer needed; one attempt (125 to 0 markers in 3 passes; 20 min); guard passed
 signoff-tile-9,eq_tile,sign-off,11.9,,6.4,,0,4101,30151,as route-tile-4 and signoff run --record -j 4: SIGNOFF PASS; 27 groups passed; skew 55.3 ps; latency 269.2 ps; clock slew 53.1 ps (TT); port skew 24.2 ps; IR 0.32%; 12.74 mW; 13393 stock DRC markers; own checks pass
+cts-top-15,sugarbird_eq,clock tree,-14.0,,8.6,,,,,4276efd flow at 14 threads on place-top-12: before repair -150.6/-209.0; mean register arrival 530.2 ps; 8840 hold cells; input ports with 0/1/2 hold cells 93/80/377; one miss: res_tready into a result data clock gate
+groute-top-7,sugarbird_eq,global route,-174.2,-10097.1,-184.1,0,,78628,,as cts-top-15: no overflow after 23 extra iterations (21.04%; 1030004 um); before repair -583.9 ps (a scan link across the die; flow only) and -326.7 ps (hub 2 into the adder tree); repair to -174.0 ps (25 min); after the incremental route -174.2 ps on tile 3 into hub 3 (tile 3's clock feed: two BUFx12 191 um apart; 660.2 ps at the pin against 304.3 at the tree); 313 slew and 11 capacitance violations

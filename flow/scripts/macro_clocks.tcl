@@ -323,7 +323,9 @@ proc build_feed {inst iterm source x0 y0 {pads 0}} {
   set dx [expr {$x1 - $x0}]
   set dy [expr {$y1 - $y0}]
   set length [expr {abs($dx) + abs($dy)}]
-  set count [expr {max(1, int(ceil($length / ($::env(CTS_FEED_SPACING) * $dbu))))}]
+  # in floating point: with both in database units the quotient was an
+  # integer, so a feed of up to 200 um got one span (run groute-top-7)
+  set count [expr {max(1, int(ceil(double($length) / ($::env(CTS_FEED_SPACING) * $dbu))))}]
   regsub -all {[^A-Za-z0-9]+} [$inst getName] _ tag
   append tag _[incr ::feed_count]
   set net $source
