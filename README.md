@@ -8,9 +8,9 @@ The routed tile (run signoff-tile-9), metal 2 to 6 from its GDS.
 
 ![sugarbird_eq after routing](runs/img/sugarbird_eq_routed.png)
 
-The final top (repair round of run eco-top-4 and the grid stage, GDS of run signoff-top-4), metal 2 to 7 and the M9 straps, one of each supply every 12.5 µm: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The top after detailed placement on the signed-off tile (run place-top-10, density 0.35, feeder regions in the SRAM gaps) is in `runs/img/sugarbird_eq_placed.png`: tiles and SRAMs grey, and the top's own cells coloured by unit (red u_recursion, yellow u_adder_tree and the column hubs, teal the SRAM feeders and u_chan_in, blue-grey u_sample_in, u_result_out, u_scheduler and u_regs, purple the bus stages).
+The final top (repair round of run eco-top-4 and the grid stage, GDS of run signoff-top-4), metal 2 to 7 and the M9 straps, one of each supply every 12.5 µm: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The top after detailed placement on the signed-off tile (run place-top-12, density 0.35, the SRAM pairs of columns 1 and 2 at their columns' outer ends) is in `runs/img/sugarbird_eq_placed.png`: tiles and SRAMs grey, and the top's own cells coloured by unit (red u_recursion, yellow u_adder_tree and the column hubs, teal the SRAM feeders and u_chan_in, blue-grey u_sample_in, u_result_out, u_scheduler and u_regs, purple the bus stages).
 
-The design is not signed off. The tile is rebuilt from the committed flow, from synthesis to GDS, and is SIGNOFF PASS in every group (run signoff-tile-8, commit db89c02); its repair round is now a touch-up of 22 resized cells and 43 rerouted nets. The top's RTL changed for its setup paths (freeze at 07375a8: carry-save adder tree, four result data clock gates, with the design review worked again) and is being built on the signed-off tile's views, so far through placement and its clock tree (runs place-top-9 and cts-top-12). The last top built to GDS is that of runs eco-top-4 and signoff-top-4 (RTL of 258238c), SIGNOFF OPEN: 24 checks pass, DRC, IR, gatesim, power and levels among them, and routing, LVS, slack, clocks and electrical are open with their rows. What is open is listed under Status.
+The design is not signed off. The tile is rebuilt from the committed flow and is SIGNOFF PASS in every group (run signoff-tile-9, flow of 4276efd; before it run signoff-tile-8 from synthesis, db89c02); its repair round is a touch-up of 27 resized cells. The top's RTL changed for its setup paths (freeze at 07375a8: carry-save adder tree, four result data clock gates, with the design review worked again) and is being built on the signed-off tile's views, so far through global route (runs place-top-12, cts-top-15 and groute-top-7). The last top built to GDS is that of runs eco-top-4 and signoff-top-4 (RTL of 258238c), SIGNOFF OPEN: 24 checks pass, DRC, IR, gatesim, power and levels among them, and routing, LVS, slack, clocks and electrical are open with their rows. What is open is listed under Status.
 
 ## Targets and results
 
@@ -62,11 +62,11 @@ Runs are listed in `runs/runs.csv`, each run that decided something has a record
 
 RTL freeze is declared at commit 07375a8 (doc/plan.rst, RTL freeze), moved from 258238c and then from 5678e45 because sign-off of the routed top missed setup by 82.8 ps on 913 ps of logic from the adder tree into the recursion unit, which sizing cannot close (run rtl-adder-path), and because res_tready missed setup into the result data clock gate after the tree (runs cts-top-10 and groute-top-3, flow reports): a later RTL change needs a reason from a sign-off report, a review finding or a failing test.
 
-Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at both levels (`make top`; the top's layout is not yet clean). The tile, rebuilt from synthesis with the committed flow, is SIGNOFF PASS (run signoff-tile-8, every group) and passes the project's floorplan, scan shift, four-state, register-file, outline and Vt checks on its final layout. Its repair round had stalled at 332 router markers on the clock tree's doubled spacing against the rails (runs eco-tile-11 to eco-tile-13); it now routes the tree's M1 and M2 stubs at the kit's spacing, which sign-off's routing check also applies, locks every cell it does not change, and finds the port buffers already placed. Gatesim passes at the top on both netlists from every start (runs gatesim-top-1 and signoff-top-4), and static IR drop at the top meets its 2.25% share (run ir-top-2). The design review of the carry-save adder tree and the p selects (doc/design_review.rst, cases C-1 to C-9) holds at three and four lanes, each case with its assertion in the checker that the fusion-loop probe binds to eq_recursion; case C-6, the timing of the new paths, stays open until the top is routed.
+Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at both levels (`make top`; the top's layout is not yet clean). The tile, rebuilt with the committed flow, is SIGNOFF PASS (run signoff-tile-9, every group; run signoff-tile-8 from synthesis before it) and passes the project's floorplan, scan shift, four-state, register-file, outline and Vt checks on its final layout. A rebuild is not the same layout byte for byte (the first global route's layer assignment differed in run signoff-tile-9), so each rebuild takes its own sign-off. Its repair round had stalled at 332 router markers on the clock tree's doubled spacing against the rails (runs eco-tile-11 to eco-tile-13); it now routes the tree's M1 and M2 stubs at the kit's spacing, which sign-off's routing check also applies, locks every cell it does not change, and finds the port buffers already placed. Gatesim passes at the top on both netlists from every start (runs gatesim-top-1 and signoff-top-4), and static IR drop at the top meets its 2.25% share (run ir-top-2). The design review of the carry-save adder tree and the p selects (doc/design_review.rst, cases C-1 to C-9) holds at three and four lanes, each case with its assertion in the checker that the fusion-loop probe binds to eq_recursion; case C-6, the timing of the new paths, stays open until the top is routed.
 
 Open, with figures in `signoff/pending` where sign-off has judged them:
 
-- sugarbird_eq on the RTL of 07375a8, on the signed-off tile's views: placed at a density of 0.35 (+2.0 ps setup, +11.2 ps hold with ideal clocks; run place-top-9) and through its clock tree (run cts-top-12): setup -33.4 ps on six endpoints after repair (scan_in[32] through its port buffer and a HB4xp67 on long wires, which only the flow times at the core clock, and five res_tready paths to -19.1 ps), hold +6.4 ps with 8,646 hold cells, 845 of them on input port trees (382 of 550 ports take two, against 450 in the trial). The density was lowered from 0.50 because the trial's global route (run groute-top-4) detoured the nets of the dense block at the spine's centre up to eight times their length, and its worst path read -653.4 ps before any repair (+37.7 ps on the placement estimate); the figure of +205.1 ps given for that run before was the slack of one endpoint at one corner. The global-route stage of this build was stopped: its repair_design reroutes globally after every buffer it inserts and had not finished its first thousand nets after 12 minutes. The top now takes that repair on the placement estimate ahead of routing (GRT_DESIGN_REPAIR), which found 2 slew violations there. Tried so on the tree's database of run cts-top-12, global routing ends with no overflow (21.62% of tracks), but 810 endpoints miss setup on its estimate before repair, the worst by -328.1 ps in u_recursion, against -33.4 ps on the placement estimate (run groute-top-5, stopped in its repair). The four 14 µm feeder gaps between the SRAMs of each pair, whose wires can leave only through the gaps' ends, held 10,256 cells in the trial where their feeders need about 1,200, so each gap now has an exclusive region for its two feeders (flow/scripts/sugarbird_eq_macros.tcl). With the regions the top places at -40.4 ps setup on the placement estimate, worse than the +2.0 ps without them (run place-top-10); whether they remove the global route's detours is not yet known, since its tree and global-route stages had not run at the end of this pass. Changing flow/scripts/global_route.tcl makes the next `make top` rerun the tile from its global route; the tile's flow is otherwise unchanged, so the rerun is expected to give the database of run signoff-tile-8 again, which is not yet checked. The design review found the adder tree's column_valid enable redundant, a high-fanout net on its first stage.
+- sugarbird_eq on the RTL of 07375a8, on the signed-off tile's views, is built through global route and not yet routed. Runs groute-top-5 to groute-top-7 traced the loss between the placement estimate and the global route's to the spine's layout: with the SRAM pairs centred, the 79 µm between the pairs of columns 1 and 2 held a third of the recursion unit, whose nets, with the result unit's, crossed SRAM column 2 through the 11 µm bands above and below it (only M6 runs horizontally over an SRAM), which the router filled to 79–99% of their horizontal tracks (run groute-top-6: -272.7 ps before repair, -172.6 ps after the stage). The feeder regions tried in run place-top-10 made placement and the tree worse (runs place-top-10 and cts-top-13) and are out again. The pairs of columns 1 and 2 now stand at the outer ends of their columns, which gives the centre 149 µm and puts the recursion unit in one block (run place-top-12); after the tree the top reads -14.0 ps setup (one res_tready path) and +8.6 ps hold with 8,840 hold cells, of which input ports take 0, 1 or 2 (93, 80 and 377 ports; run cts-top-15). Its global route (run groute-top-7) still ends at -174.2 ps setup, -184.1 ps hold and 313 slew violations on the router's estimate, from three causes found in it: tile 3's clock feed had one 191 µm span (a feed-builder bug, fixed in 41aa97c), the column hubs' long nets to the adder tree were left unbuffered by placement's repair (which now keeps a 30% margin, 81af5f9), and the row data of column 2's feeders now runs under its SRAMs to the tile's pins. The flow also takes 50 ps off each core port budget until the tree is built, since the derates on both clock paths cost about a tenth of the ~520 ps mean register arrival, and cuts the top's scan chains west to east (chain 35 had ended 520 µm from its pin; run place-top-12). Detailed routing waits for a global route within a few ps.
 
 The items below describe the last top built to GDS (runs eco-top-4 and signoff-top-4, RTL of 258238c) and stay open until the top is built again:
 
