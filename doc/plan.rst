@@ -435,16 +435,26 @@ Pins
      - res_*, reg_*, clk, cfg_clk, rst_n, cfg_rst_n
      - south, in the channel between u_tile_1 and u_tile_2, M5 and M7
    * - top
-     - scan_en, scan_in
-     - west, beside the spine
+     - scan_in, scan_out of the tiles' chains (0 to 31)
+     - beside their tile: the lower row's on the south edge, the upper row's
+       on the north edge
    * - top
-     - scan_out
-     - east, beside the spine
+     - scan_en, scan_in of the top's chains (32 to 36)
+     - south, in the channel between u_tile_0 and u_tile_1
+   * - top
+     - scan_out of the top's chains (32 to 36)
+     - south, in the channel between u_tile_2 and u_tile_3
 
-The south channel is 8 µm wide, and its 152 ports already take half of the M5
-and M7 tracks at its mouth (166 and 125). The 75 scan ports therefore go to
-the west and east edges beside the spine, where the sample and channel ports
-leave ample room.
+The south channel between u_tile_1 and u_tile_2 is 8 µm wide, and its 152
+ports already take half of the M5 and M7 tracks at its mouth (166 and 125),
+so the scan ports go elsewhere. A tile's chain port across the die would be
+a path of over 600 ps in func, so each tile's chains leave on the die edge
+beside it (flow/scripts/sugarbird_eq_pins.tcl). The top's own chains start
+in the channel west of the centre and end in the one east of it, and the
+flow cuts them by height and runs each west to east (SCAN_ORDER): on the
+placement of run place-top-12, stitched so by a probe, each chain's last flop
+lay 160 to 250 µm from its scan_out pin, where the row order had left chain
+35's 520 µm away.
 
 Orientation
 ~~~~~~~~~~~
