@@ -453,7 +453,7 @@ beside it (flow/scripts/sugarbird_eq_pins.tcl). The top's own chains start
 in the channel west of the centre and end in the one east of it, and the
 flow cuts them by height and runs each west to east (SCAN_ORDER): on the
 placement of run place-top-12, stitched so by a probe, each chain's last flop
-lay 160 to 250 µm from its scan_out pin, where the row order had left chain
+lay 160 to 270 µm from its scan_out pin, where the row order had left chain
 35's 520 µm away.
 
 Orientation

@@ -26,7 +26,7 @@ The last flop of chain 35, cut from the row order, is a bus edge register in
 the north-west corner, 520 um from its pin in the channel between tiles 2
 and 3. The scan stitch now cuts the top's chains by height and runs each
 west to east (SCAN_ORDER = columns, commit d21d6c6); on this placement a
-probe found the chains' last flops 160 to 250 um from their pins.
+probe found the chains' last flops 160 to 270 um from their pins.
 
 Clock tree (run cts-top-15)
 ---------------------------
