@@ -5,7 +5,7 @@ Top with the feed fix, the slew margin and the column scan order (runs place-top
 synthesis on commit 81af5f9 (scan chains cut by height and run west to east,
 placement repair with a 30% slew and capacitance margin), with the clock
 feed builder of 41aa97c (a buffer every 100 um of feed), on the views of run
-signoff-tile-9. It started at 05:05, beside a CI run in a clean clone.
+signoff-tile-9. It ran from 05:05 to 06:30, beside two CI runs in clean clones.
 
 Placement (run place-top-13)
 ----------------------------
@@ -56,5 +56,21 @@ which only extraction after detailed routing can settle (run est-top-1 found
 the extracted clock nets at 0.08 to 0.11 fF/um); the stage's repair acts on
 it as if it were real.
 
-The stage's setup repair was still running when this record was written;
-its result is not part of it.
+The stage's setup repair on the router's estimate took about 12 minutes
+(777 resized, 271 buffers, 7 clones) and left 24 endpoints at -100.8 ps;
+after the incremental route the stage reads::
+
+    tns max -1386.2
+    wns max -101.5
+    worst slack max -101.5
+    worst slack min -78.4
+
+    -101.5 u_result_out/g_data_slice[0].data[15] -> res_tdata[15]
+     -88.1 u_result_out/g_data_slice[0].data[5]  -> res_tdata[5]
+     -84.4 u_recursion/scale_carry[0][39]        -> u_recursion/update_step[0][30]
+
+with 108 pins over the slew limit (worst 595.3 ps in u_adder_tree) and none
+over its capacitance limit; run groute-top-7 ended at -174.2 ps, -184.1 ps,
+313 and 11. The worst class is now the result data outputs, then the
+recursion unit. Detailed routing waits: the stage is far from within a few
+ps, and its clock estimate has yet to be set against extraction.

@@ -107,4 +107,4 @@ cts-top-15,sugarbird_eq,clock tree,-14.0,,8.6,,,,,4276efd flow at 14 threads on 
 groute-top-7,sugarbird_eq,global route,-174.2,-10097.1,-184.1,0,,78628,,as cts-top-15: no overflow after 23 extra iterations (21.04%; 1030004 um); before repair -583.9 ps (a scan link across the die; flow only) and -326.7 ps (hub 2 into the adder tree); repair to -174.0 ps (25 min); after the incremental route -174.2 ps on tile 3 into hub 3 (tile 3's clock feed: two BUFx12 191 um apart; 660.2 ps at the pin against 304.3 at the tree); 313 slew and 11 capacitance violations
 place-top-13,sugarbird_eq,detailed placement,2.0,0.0,11.1,,,77227,,81af5f9 flow at 14 threads on the views of signoff-tile-9: scan chains by columns; repair_design with a 30% margin (267 slew and 4 capacitance violations; 210 buffers); setup repair -40.9 to +1.5 ps; ideal clocks with the 50 ps port margin
 cts-top-16,sugarbird_eq,clock tree,-10.4,,6.9,,,,,81af5f9 flow with the feed builder of 41aa97c: before repair -141.9/-139.7; tile pins within 7.0 ps of their targets; mean register arrival 520.7 ps; 8537 hold cells; input ports with 0/1/2/3 hold cells 91/12/443/4; misses: res_tready into a result data clock gate and u_result_out/head[1]
-groute-top-8,sugarbird_eq,global route (before repair),-191.9,-53522.7,,0,,,,as cts-top-16: no overflow after 14 extra iterations (20.54%; 1007183 um); 486 endpoints missing setup before repair, worst u_recursion/scale_sum[0][41] into update_step[0][27] with 149 ps of clock skew on the router's estimate; repair not finished when recorded
+groute-top-8,sugarbird_eq,global route,-101.5,-1386.2,-78.4,0,,78607,,as cts-top-16: no overflow after 14 extra iterations (20.54%; 1007183 um); before repair -191.9 ps on 486 endpoints (u_recursion/scale_sum[0][41] into update_step[0][27] with 149 ps of clock skew on the router's estimate); repair 12 min; after the incremental route -101.5 ps (res_tdata outputs; recursion -84.4 ps) and 108 slew violations

@@ -66,7 +66,7 @@ Closed: the specification (`doc/`), the bit-exact reference model and its genera
 
 Open, with figures in `signoff/pending` where sign-off has judged them:
 
-- sugarbird_eq on the RTL of 07375a8, on the signed-off tile's views, is built through global route and not yet routed. Runs groute-top-5 to groute-top-7 traced the loss between the placement estimate and the global route's to the spine's layout: with the SRAM pairs centred, the 79 µm between the pairs of columns 1 and 2 held a third of the recursion unit, whose nets, with the result unit's, crossed SRAM column 2 through the 11 µm bands above and below it (only M6 runs horizontally over an SRAM), which the router filled to 79–99% of their horizontal tracks (run groute-top-6: -272.7 ps before repair, -172.6 ps after the stage). The feeder regions tried in run place-top-10 made placement and the tree worse (runs place-top-10 and cts-top-13) and are out again. The pairs of columns 1 and 2 now stand at the outer ends of their columns, which gives the centre 149 µm and puts the recursion unit in one block (run place-top-12); after the tree the top reads -14.0 ps setup (one res_tready path) and +8.6 ps hold with 8,840 hold cells, of which input ports take 0, 1 or 2 (93, 80 and 377 ports; run cts-top-15). Its global route (run groute-top-7) still ends at -174.2 ps setup, -184.1 ps hold and 313 slew violations on the router's estimate, from three causes found in it: tile 3's clock feed had one 191 µm span (a feed-builder bug, fixed in 41aa97c), the column hubs' long nets to the adder tree were left unbuffered by placement's repair (which now keeps a 30% margin, 81af5f9), and the row data of column 2's feeders now runs under its SRAMs to the tile's pins. Built again with both fixes and the column scan order (runs place-top-13, cts-top-16, groute-top-8), the top places at +2.0 ps, reads -10.4 ps setup and +6.9 ps hold after the tree (res_tready and one result-unit path; every tile clock pin within 7 ps of its target), and global-routes with no overflow over 1,007,183 µm, with -191.9 ps on 486 endpoints before repair against -583.9 ps on 794 before. Its worst path carries 149 ps of clock skew on the router's estimate, which takes the layers' wire capacitance (0.17 fF/µm) for the tree that was balanced on the extracted 0.095 fF/µm; that repair had not finished at the end of this pass. Input ports still take two hold cells each in most cases (443 of 550). The tile-to-hub paths keep only a few ps at placement: the hub adds the two tiles' sums before its register, behind a tile port with 421 ps of clock-to-output. The flow also takes 50 ps off each core port budget until the tree is built, since the derates on both clock paths cost about a tenth of the ~520 ps mean register arrival, and cuts the top's scan chains west to east (chain 35 had ended 520 µm from its pin; run place-top-12). Detailed routing waits for a global route within a few ps.
+- sugarbird_eq on the RTL of 07375a8, on the signed-off tile's views, is built through global route and not yet routed. Runs groute-top-5 to groute-top-7 traced the loss between the placement estimate and the global route's to the spine's layout: with the SRAM pairs centred, the 79 µm between the pairs of columns 1 and 2 held a third of the recursion unit, whose nets, with the result unit's, crossed SRAM column 2 through the 11 µm bands above and below it (only M6 runs horizontally over an SRAM), which the router filled to 79–99% of their horizontal tracks (run groute-top-6: -272.7 ps before repair, -172.6 ps after the stage). The feeder regions tried in run place-top-10 made placement and the tree worse (runs place-top-10 and cts-top-13) and are out again. The pairs of columns 1 and 2 now stand at the outer ends of their columns, which gives the centre 149 µm and puts the recursion unit in one block (run place-top-12); after the tree the top reads -14.0 ps setup (one res_tready path) and +8.6 ps hold with 8,840 hold cells, of which input ports take 0, 1 or 2 (93, 80 and 377 ports; run cts-top-15). Its global route (run groute-top-7) still ends at -174.2 ps setup, -184.1 ps hold and 313 slew violations on the router's estimate, from three causes found in it: tile 3's clock feed had one 191 µm span (a feed-builder bug, fixed in 41aa97c), the column hubs' long nets to the adder tree were left unbuffered by placement's repair (which now keeps a 30% margin, 81af5f9), and the row data of column 2's feeders now runs under its SRAMs to the tile's pins. Built again with both fixes and the column scan order (runs place-top-13, cts-top-16, groute-top-8), the top places at +2.0 ps, reads -10.4 ps setup and +6.9 ps hold after the tree (res_tready and one result-unit path; every tile clock pin within 7 ps of its target), and global-routes with no overflow over 1,007,183 µm, with -191.9 ps on 486 endpoints before repair against -583.9 ps on 794 before. Its worst path carries 149 ps of clock skew on the router's estimate, which takes the layers' wire capacitance (0.17 fF/µm) for the tree that was balanced on the extracted 0.095 fF/µm; after the stage's repair it reads -101.5 ps setup (the res_tdata outputs, then the recursion unit at -84.4 ps), -78.4 ps hold and 108 slew violations (run groute-top-7: -174.2 ps, -184.1 ps and 313). Input ports still take two hold cells each in most cases (443 of 550). The tile-to-hub paths keep only a few ps at placement: the hub adds the two tiles' sums before its register, behind a tile port with 421 ps of clock-to-output. The flow also takes 50 ps off each core port budget until the tree is built, since the derates on both clock paths cost about a tenth of the ~520 ps mean register arrival, and cuts the top's scan chains west to east (chain 35 had ended 520 µm from its pin; run place-top-12). Detailed routing waits for a global route within a few ps.
 
 The items below describe the last top built to GDS (runs eco-top-4 and signoff-top-4, RTL of 258238c) and stay open until the top is built again:
 
