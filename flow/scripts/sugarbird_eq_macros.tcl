@@ -71,4 +71,71 @@ tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L
 
+# Result port registers: the result stream's ports sit at the south end of the
+# channel between tiles 1 and 2, and the registers that drive them (with the
+# inverters after their QN and the data slices' clock gates) are kept in that
+# channel and in a strip of the spine at its north end. Left free, the placer
+# put 13 of data slice 0's 16 registers at the south end of the channel
+# between tiles 2 and 3, 125 um east of their ports, the tree builder moved
+# the slice's clock gate to the middle of its registers (over tile 2, so onto
+# the spine's edge), and the gate's output then ran 123 um: 354 ps of slew and
+# 295 ps of extra clock latency on the router's estimate, with the slice's
+# res_tdata outputs at -101.5 ps (run groute-top-8). The strip reaches
+# 25 um beyond the channel on each side and 20 um up.
+set reach 25
+set depth 20
+set west [[[dict get $tiles 1] getBBox] xMax]
+set east [[[dict get $tiles 2] getBBox] xMin]
+set to_dbu [expr {double($dbu)}]
+set spine_low [expr {int(round($spine_bottom * $to_dbu))}]
+set region [odb::dbRegion_create $block result_ports]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $west [[$block getCoreArea] yMin] $east $spine_low
+odb::dbBox_create $region [expr {$west - int($reach * $to_dbu)}] $spine_low \
+  [expr {$east + int($reach * $to_dbu)}] [expr {$spine_low + int($depth * $to_dbu)}]
+set group [odb::dbGroup_create $region result_ports]
+set members {}
+foreach port [$block getBTerms] {
+  if {![string match res_t* [$port getName]] || [$port getIoType] ne "OUTPUT"} {
+    continue
+  }
+  # back from the port through inverters and buffers to its register
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    dict set members [$inst getName] $inst
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(INV|BUF)} $master]} {
+      break
+    }
+    set input [$inst findITerm A]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match {u_result_out/g_data_slice*u_data_gate/*} [$inst getName]]} {
+    dict set members [$inst getName] $inst
+  }
+}
+set registers 0
+dict for {name inst} $members {
+  $group addInst $inst
+  if {[[$inst getMaster] isSequential]} {
+    incr registers
+  }
+}
+if {$registers < 71} {
+  error "result region: $registers registers found on the result ports, expected at least 71"
+}
+puts "result region: [dict size $members] cells, $registers of them registers"
+
 save_stage $::env(STAGE_OUT)
