@@ -108,3 +108,5 @@ groute-top-7,sugarbird_eq,global route,-174.2,-10097.1,-184.1,0,,78628,,as cts-t
 place-top-13,sugarbird_eq,detailed placement,2.0,0.0,11.1,,,77227,,81af5f9 flow at 14 threads on the views of signoff-tile-9: scan chains by columns; repair_design with a 30% margin (267 slew and 4 capacitance violations; 210 buffers); setup repair -40.9 to +1.5 ps; ideal clocks with the 50 ps port margin
 cts-top-16,sugarbird_eq,clock tree,-10.4,,6.9,,,,,81af5f9 flow with the feed builder of 41aa97c: before repair -141.9/-139.7; tile pins within 7.0 ps of their targets; mean register arrival 520.7 ps; 8537 hold cells; input ports with 0/1/2/3 hold cells 91/12/443/4; misses: res_tready into a result data clock gate and u_result_out/head[1]
 groute-top-8,sugarbird_eq,global route,-101.5,-1386.2,-78.4,0,,78607,,as cts-top-16: no overflow after 14 extra iterations (20.54%; 1007183 um); before repair -191.9 ps on 486 endpoints (u_recursion/scale_sum[0][41] into update_step[0][27] with 149 ps of clock skew on the router's estimate); repair 12 min; after the incremental route -101.5 ps (res_tdata outputs; recursion -84.4 ps) and 108 slew violations
+route-top-5,sugarbird_eq,detailed route,-25.9,,-91.4,,5,,,as groute-top-8 at 14 threads: 12 rounds in 1 h 58 min; peak 33.9 GB; 5 Metal Spacing markers; figures from the flow's extraction (compare_parasitics); estimate minus extracted setup median -9.4 ps at slow; clock arrival estimate 90.4 ps late (group medians spread 42.8 ps)
+signoff-top-route5,sugarbird_eq,sign-off before repair (partial),-44.5,,-92.9,,,,,layout 5_3_fill of route-top-5; --only slack clocks electrical corners parasitics routing levels placement; setup res_tready into slice 0's gate (9 endpoints); hold SS/TT/FF -78.7/-84.2/-92.9 on 296/372/661 endpoints; 81 slew pins over at SS (worst 594 ps)

@@ -10,7 +10,7 @@ The routed tile (run signoff-tile-9), metal 2 to 6 from its GDS.
 
 The final top (repair round of run eco-top-4 and the grid stage, GDS of run signoff-top-4), metal 2 to 7 and the M9 straps, one of each supply every 12.5 µm: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The top after detailed placement on the signed-off tile (run place-top-12, density 0.35, the SRAM pairs of columns 1 and 2 at their columns' outer ends) is in `runs/img/sugarbird_eq_placed.png`: tiles and SRAMs grey, and the top's own cells coloured by unit (red u_recursion, yellow u_adder_tree and the column hubs, teal the SRAM feeders and u_chan_in, blue-grey u_sample_in, u_result_out, u_scheduler and u_regs, purple the bus stages).
 
-The design is not signed off. The tile is rebuilt from the committed flow and is SIGNOFF PASS in every group (run signoff-tile-9, flow of 4276efd; before it run signoff-tile-8 from synthesis, db89c02); its repair round is a touch-up of 27 resized cells. The top's RTL changed for its setup paths (freeze at 07375a8: carry-save adder tree, four result data clock gates, with the design review worked again) and is being built on the signed-off tile's views, so far through global route (runs place-top-13, cts-top-16 and groute-top-8). The last top built to GDS is that of runs eco-top-4 and signoff-top-4 (RTL of 258238c), SIGNOFF OPEN: 24 checks pass, DRC, IR, gatesim, power and levels among them, and routing, LVS, slack, clocks and electrical are open with their rows. What is open is listed under Status.
+The design is not signed off. The tile is rebuilt from the committed flow and is SIGNOFF PASS in every group (run signoff-tile-9, flow of 4276efd; before it run signoff-tile-8 from synthesis, db89c02); its repair round is a touch-up of 27 resized cells. The top's RTL changed for its setup paths (freeze at 07375a8: carry-save adder tree, four result data clock gates, with the design review worked again) and is being built on the signed-off tile's views, so far through detailed routing before its repair round (runs place-top-13, cts-top-16, groute-top-8 and route-top-5: 5 router markers; on the flow's extraction setup -25.9 ps and hold -91.4 ps, against -101.5 ps and -78.4 ps on the global-route estimate; partial sign-off run signoff-top-route5: setup -44.5 ps, hold -92.9 ps at FF, 81 slew pins over at SS). The last top built to GDS is that of runs eco-top-4 and signoff-top-4 (RTL of 258238c), SIGNOFF OPEN: 24 checks pass, DRC, IR, gatesim, power and levels among them, and routing, LVS, slack, clocks and electrical are open with their rows. What is open is listed under Status.
 
 ## Targets and results
 
