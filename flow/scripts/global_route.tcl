@@ -42,7 +42,10 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 if {!$design_repair_first} {
   repair_design
 }
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 85
+# A level may pass more options to this setup repair (GRT_SETUP_OPTIONS), for
+# example -skip_buffer_removal where the tree stage's hold cells must stay.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 85 \
+  {*}[env_or_empty GRT_SETUP_OPTIONS]
 # a hold repair that reaches its buffer limit keeps what it inserted, and the
 # misses it leaves stand in the report below
 if {$::env(ROUTE_HOLD_REPAIR)} {

@@ -122,6 +122,10 @@ export ECO_SETUP_MARGIN = 0
 # ending its first pass, so the top repairs hold after the tree and in the
 # repair round only.
 export ROUTE_HOLD_REPAIR = 0
+# The global-route stage repairs setup only (ROUTE_HOLD_REPAIR above), so a
+# hold cell of the tree stage that its setup repair took out would stay out
+# until the repair round after routing. Its setup repair keeps them.
+export GRT_SETUP_OPTIONS = -skip_buffer_removal
 # slew and capacitance repair of the global-route stage on the placement
 # estimate, ahead of routing (flow/scripts/global_route.tcl)
 export GRT_DESIGN_REPAIR = placement
