@@ -128,20 +128,24 @@ $(ECO_OUT): $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/
 	mkdir -p $(OUT)/logs && STAGE_SPEF=$(OUT)/5_3_fill.spef STAGE_IN=$< STAGE_OUT=$@ $(ROUTE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
 
 # The tree and global-route stages' parasitic estimates against the
-# extraction of the routed level, on the kept databases. RC_CORRECTION names
+# extraction of the routed level, on the kept databases: the placement
+# estimate on the tree stage's database (tree) and on the global-route
+# stage's (placement), which tells the estimate's error from what the
+# global-route stage changed, and the global-route estimate. RC_CORRECTION names
 # a file of set_layer_rc or set_wire_rc lines to try with the estimates.
 COMPARE = $(OUT)/compare
 .PHONY: compare_parasitics
 compare_parasitics:
-	test -f $(OUT)/5_1_route.odb && test -f $(OUT)/5_3_fill.odb && test -f $(OUT)/5_3_fill.spef
+	test -f $(OUT)/4_cts.odb && test -f $(OUT)/5_1_route.odb && test -f $(OUT)/5_3_fill.odb && test -f $(OUT)/5_3_fill.spef
 	mkdir -p $(COMPARE)
 	STAGE_IN=$(OUT)/5_3_fill.odb STAGE_SPEF=$(OUT)/5_3_fill.spef PARASITICS=extracted COMPARE_DIR=$(COMPARE)/extracted \
 	  $(OPENROAD) flow/scripts/compare_parasitics.tcl 2>&1 | tee $(COMPARE)/extracted.log
-	for parasitics in placement global_route; do \
-	  STAGE_IN=$(OUT)/5_1_route.odb PARASITICS=$$parasitics COMPARE_DIR=$(COMPARE)/$$parasitics \
-	    $(OPENROAD) flow/scripts/compare_parasitics.tcl 2>&1 | tee $(COMPARE)/$$parasitics.log || exit 1; \
-	  python3 flow/scripts/compare_parasitics.py $(COMPARE)/$$parasitics $(COMPARE)/extracted \
-	    --hold-margin $(ECO_HOLD_MARGIN) | tee $(COMPARE)/$$parasitics.txt || exit 1; \
+	for view in tree:4_cts:placement placement:5_1_route:placement global_route:5_1_route:global_route; do \
+	  IFS=: read name odb parasitics <<< "$$view"; \
+	  STAGE_IN=$(OUT)/$$odb.odb PARASITICS=$$parasitics COMPARE_DIR=$(COMPARE)/$$name \
+	    $(OPENROAD) flow/scripts/compare_parasitics.tcl 2>&1 | tee $(COMPARE)/$$name.log || exit 1; \
+	  python3 flow/scripts/compare_parasitics.py $(COMPARE)/$$name $(COMPARE)/extracted \
+	    --hold-margin $(ECO_HOLD_MARGIN) | tee $(COMPARE)/$$name.txt || exit 1; \
 	done
 
 $(OUT)/6_final.v $(OUT)/6_final.def &: $(OUT)/6_final.odb $(call hashed,flow/scripts/write_outputs.tcl)

@@ -11,9 +11,16 @@ file mkdir $out_dir
 # the stage's own settings, so that a proposed value can be held against the
 # extraction.
 set parasitics $::env(PARASITICS)
+# The placement estimate is the tree stage's: M3 for signals, and for the
+# clock the extracted figure of CTS_CLOCK_WIRE_RC where the level sets it
+# (clock_balance.tcl), M5 otherwise.
 if {$parasitics eq "placement"} {
   set_wire_rc -clock -layer M5
   set_wire_rc -signal -layer M3
+  if {[env_or_empty CTS_CLOCK_WIRE_RC] ne ""} {
+    lassign $::env(CTS_CLOCK_WIRE_RC) resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+  }
 }
 if {[env_or_empty RC_CORRECTION] ne ""} {
   source $::env(RC_CORRECTION)
