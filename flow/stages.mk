@@ -131,7 +131,9 @@ $(ECO_OUT): $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/
 # extraction of the routed level, on the kept databases: the placement
 # estimate on the tree stage's database (tree) and on the global-route
 # stage's (placement), which tells the estimate's error from what the
-# global-route stage changed, and the global-route estimate. RC_CORRECTION names
+# global-route stage changed, the global-route estimate, and that estimate
+# with the clock nets at the extracted capacitance of CTS_CLOCK_WIRE_RC
+# (global_route_clock). RC_CORRECTION names
 # a file of set_layer_rc or set_wire_rc lines to try with the estimates.
 COMPARE = $(OUT)/compare
 .PHONY: compare_parasitics
@@ -140,12 +142,13 @@ compare_parasitics:
 	mkdir -p $(COMPARE)
 	STAGE_IN=$(OUT)/5_3_fill.odb STAGE_SPEF=$(OUT)/5_3_fill.spef PARASITICS=extracted COMPARE_DIR=$(COMPARE)/extracted \
 	  $(OPENROAD) flow/scripts/compare_parasitics.tcl 2>&1 | tee $(COMPARE)/extracted.log
-	for view in tree:4_cts:placement placement:5_1_route:placement global_route:5_1_route:global_route; do \
-	  IFS=: read name odb parasitics <<< "$$view"; \
+	for view in tree:4_cts:placement:--common placement:5_1_route:placement: global_route:5_1_route:global_route: \
+	    global_route_clock:5_1_route:global_route_clock:; do \
+	  IFS=: read name odb parasitics options <<< "$$view"; \
 	  STAGE_IN=$(OUT)/$$odb.odb PARASITICS=$$parasitics COMPARE_DIR=$(COMPARE)/$$name \
 	    $(OPENROAD) flow/scripts/compare_parasitics.tcl 2>&1 | tee $(COMPARE)/$$name.log || exit 1; \
 	  python3 flow/scripts/compare_parasitics.py $(COMPARE)/$$name $(COMPARE)/extracted \
-	    --hold-margin $(ECO_HOLD_MARGIN) | tee $(COMPARE)/$$name.txt || exit 1; \
+	    --hold-margin $(ECO_HOLD_MARGIN) $$options | tee $(COMPARE)/$$name.txt || exit 1; \
 	done
 
 $(OUT)/6_final.v $(OUT)/6_final.def &: $(OUT)/6_final.odb $(call hashed,flow/scripts/write_outputs.tcl)

@@ -110,3 +110,13 @@ cts-top-16,sugarbird_eq,clock tree,-10.4,,6.9,,,,,81af5f9 flow with the feed bui
 groute-top-8,sugarbird_eq,global route,-101.5,-1386.2,-78.4,0,,78607,,as cts-top-16: no overflow after 14 extra iterations (20.54%; 1007183 um); before repair -191.9 ps on 486 endpoints (u_recursion/scale_sum[0][41] into update_step[0][27] with 149 ps of clock skew on the router's estimate); repair 12 min; after the incremental route -101.5 ps (res_tdata outputs; recursion -84.4 ps) and 108 slew violations
 route-top-5,sugarbird_eq,detailed route,-25.9,,-91.4,,5,,,as groute-top-8 at 14 threads: 12 rounds in 1 h 58 min; peak 33.9 GB; 5 Metal Spacing markers; figures from the flow's extraction (compare_parasitics); estimate minus extracted setup median -9.4 ps at slow; clock arrival estimate 90.4 ps late (group medians spread 42.8 ps)
 signoff-top-route5,sugarbird_eq,sign-off before repair (partial),-44.5,,-92.9,,,,,layout 5_3_fill of route-top-5; --only slack clocks electrical corners parasitics routing levels placement; setup res_tready into slice 0's gate (9 endpoints); hold SS/TT/FF -78.7/-84.2/-92.9 on 296/372/661 endpoints; 81 slew pins over at SS (worst 594 ps)
+route-tile-5,eq_tile,detailed routing,7.1,,6.4,,0,,,9421ae7 flow at 12 threads from synthesis on a new machine (make tile; 37 min to views): the same figures as route-tile-4 (HPWL 119236.0 um; first global route 204707 um); 18 rounds in 17 min 49 s; 12.6 GB
+eco-tile-16,eq_tile,repair round,14.0,,6.4,,0,,,as route-tile-5: 27 cells resized; one attempt (125 to 0 markers in 3 passes; 8 min); guard passed
+signoff-tile-10,eq_tile,sign-off,11.9,,6.4,,0,4101,30151,as route-tile-5 and signoff run --record -j 2: SIGNOFF PASS; 27 groups passed; every recorded figure as signoff-tile-9
+place-top-14,sugarbird_eq,detailed placement (scratch),,,,,,,,9fdab11 flow at 3 threads on views of the placed tile of route-tile-5 (not of record): DPL-0036 on 65 cells (42 port buffers and 22 u_regs cells) that the region over the whole channel shut out; 47 with those ports' first cells as members; with the strip alone it legalized
+place-top-15,sugarbird_eq,detailed placement,0.6,0.0,12.5,,,77342,,9421ae7 flow at 14 threads on the views of signoff-tile-10 (result region on the spine strip): repair_design 358 slew and 5 capacitance violations (55 buffers); data slices at x 230 to 252 um in the strip; ideal clocks
+cts-top-17,sugarbird_eq,clock tree,-38.4,-209.2,-10.9,,,,,as place-top-15: before repair -157.9/-97.8; target 577.4 ps; 7856 hold endpoints and 667 hold buffers; worst setup u_recursion/update_step into column 0's hub through two wire buffers
+groute-top-9,sugarbird_eq,global route,-316.6,-52682.4,-573.1,0,,78752,,as cts-top-17: no overflow after 35 extra iterations (22.60%; 1106281 um); before repair -605.3 ps on 1077 endpoints; cells pushed out of the strip into the band under the spine with nets routed round by the die's south edge (cfg_clk leaf 411 um of guides for 100 um); stopped; region moved to the channel's east half
+place-top-16,sugarbird_eq,detailed placement,1.7,0.0,11.6,,,77259,,working tree after 9421ae7 (result region in the channel's east half) at 14 threads on the views of signoff-tile-10: repair_design 203 slew and 4 capacitance violations (9 buffers); data slices at x 259.6 to 260.0 um beside their ports; 401 cells in the band under the spine
+cts-top-18,sugarbird_eq,clock tree,-14.1,-32.1,-10.7,,,78592,,as place-top-16: before repair -194.6/-92.6; 7299 hold endpoints and 419 hold buffers; hold repair left a u_recursion scan input at -10.7 ps
+groute-top-10,sugarbird_eq,global route,-284.3,-5178.0,-235.3,0,,78673,,as cts-top-18: no overflow after 18 extra iterations (21.72%; 1061908 um); before repair -383.9 ps on 778 endpoints; setup on one hub gate (479 ps); hold through a macro-branch clock net split by the tree's long-wire buffers in the band under the spine; with the clock nets at 0.095 fF/um (scratch probe) -287.7/-110.8 ps; routed for measurement only

@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser(description="Join two tables of compare_parasit
 parser.add_argument("estimate", help="directory of the estimate's tables")
 parser.add_argument("extracted", help="directory of the extracted tables")
 parser.add_argument("--hold-margin", type=float, default=5.0, help="hold repair margin in ps")
+parser.add_argument("--common", action="store_true",
+                    help="join on the keys that both tables hold (an earlier stage's netlist), and say how many were left out")
 arguments = parser.parse_args()
 
 COLUMNS = {
@@ -49,6 +51,14 @@ def read_table(directory, name, key):
 # both tables must hold the same keys, or a corner, an endpoint or a net was lost
 def join(estimate, extracted, what):
     missing = estimate.keys() ^ extracted.keys()
+    if missing and arguments.common:
+        only_estimate = len(estimate.keys() - extracted.keys())
+        only_extracted = len(extracted.keys() - estimate.keys())
+        print(f"{what}: {only_estimate} keys only in the estimate and {only_extracted} only in the extraction, left out")
+        common = estimate.keys() & extracted.keys()
+        if not common:
+            sys.exit(f"{what}: no key in both tables")
+        return [(estimate[key], extracted[key]) for key in sorted(common)]
     if missing:
         sample = sorted(missing)[:5]
         sys.exit(f"{what}: {len(missing)} keys in one table only, for example {sample}")

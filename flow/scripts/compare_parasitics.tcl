@@ -32,6 +32,49 @@ switch $parasitics {
   global_route {
     estimate_parasitics -global_routing
   }
+  global_route_clock {
+    # The router's estimate, with the clock nets' capacitance a micron on
+    # their layers set to the extracted figure of CTS_CLOCK_WIRE_RC (the
+    # kit's resistance kept): one estimate of every net with the kit's
+    # figures, one with the clock layers' capacitance changed, and the clock
+    # nets of the second merged into the first (flow/scripts/spef_merge.py).
+    set spef_dir [file join $out_dir spef]
+    file mkdir $spef_dir
+    estimate_parasitics -global_routing -spef_file $spef_dir/base.spef
+    set capacitance [lindex $::env(CTS_CLOCK_WIRE_RC) 1]
+    set kit_rc [read [set channel [open $::kit_dir/setRC.tcl]]]
+    close $channel
+    set tech [[ord::get_db] getTech]
+    lassign [split $::env(CLOCK_LAYERS) -] low high
+    set low [[$tech findLayer $low] getRoutingLevel]
+    set high [[$tech findLayer $high] getRoutingLevel]
+    foreach layer [$tech getLayers] {
+      set level [$layer getRoutingLevel]
+      if {$level < $low || $level > $high} {
+        continue
+      }
+      set name [$layer getName]
+      if {![regexp -line "^set_layer_rc -layer $name -resistance (\\S+) " $kit_rc -> resistance]} {
+        error "setRC.tcl gives no resistance for $name"
+      }
+      set_layer_rc -layer $name -resistance $resistance -capacitance $capacitance
+    }
+    estimate_parasitics -global_routing -spef_file $spef_dir/clock.spef
+    set_parasitic_models
+    set stream [open $spef_dir/clock_nets.txt w]
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "CLOCK"} {
+        puts $stream [$net getName]
+      }
+    }
+    close $stream
+    foreach corner {slow fast} {
+      puts [exec python3 flow/scripts/spef_merge.py $spef_dir/base_$corner.spef $spef_dir/clock_$corner.spef \
+        $spef_dir/clock_nets.txt $spef_dir/merged_$corner.spef]
+      read_spef -corner $corner $spef_dir/merged_$corner.spef
+    }
+    report_parasitic_annotation
+  }
   extracted {
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(STAGE_SPEF)
@@ -39,7 +82,7 @@ switch $parasitics {
     report_parasitic_annotation
   }
   default {
-    error "PARASITICS must be placement, global_route or extracted, not $parasitics"
+    error "PARASITICS must be placement, global_route, global_route_clock or extracted, not $parasitics"
   }
 }
 report_worst_slack -max -digits 1

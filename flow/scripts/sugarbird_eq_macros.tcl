@@ -73,29 +73,32 @@ tapcell -distance 25 \
 
 # Result port registers: the result stream's ports sit at the south end of the
 # channel between tiles 1 and 2, and the registers that drive them (with the
-# inverters after their QN and the data slices' clock gates) are kept in a
-# strip of the spine at the channel's north end. Left free, the placer put 13
-# of data slice 0's 16 registers at the south end of the channel between
-# tiles 2 and 3, 125 um east of their ports, the tree builder moved the
-# slice's clock gate to the middle of its registers (over tile 2, so onto the
-# spine's edge), and the gate's output then ran 123 um: 354 ps of slew and
-# 295 ps of extra clock latency on the router's estimate, with the slice's
-# res_tdata outputs at -101.5 ps (run groute-top-8). The strip reaches 25 um
-# beyond the channel on each side and 20 um up. The channel itself stays out
-# of the region: detailed placement puts no cell that is not a member into a
-# region, and with the channel in it the ports' buffers and the register
-# port's cells, which the placer puts in the channel, could not be legalized
-# (65 cells, then 47 with those ports' first cells made members).
-set reach 25
-set depth 20
+# inverters after their QN and the data slices' clock gates) are kept in the
+# east half of that channel. Left free, the placer put 13 of data slice 0's
+# 16 registers at the south end of the channel between tiles 2 and 3, 125 um
+# east of their ports, the tree builder moved the slice's clock gate to the
+# middle of its registers (over tile 2, so onto the spine's edge), and the
+# gate's output then ran 123 um: 354 ps of slew and 295 ps of extra clock
+# latency on the router's estimate, with the slice's res_tdata outputs at
+# -101.5 ps (run groute-top-8).
+# Detailed placement puts no cell that is not a member into a region, so the
+# region leaves room beside it for the cells that the placer also puts near
+# these ports. With the whole channel in the region, 65 cells (port buffers at
+# their ports and the register port's first cells) could not be legalized.
+# With a strip of the spine at the channel's north end instead (25 um beyond
+# the channel on each side, 20 um up), the cells pushed out of it went into
+# the 3 um band between the lower tile row and the spine, and east along it
+# to the channel beside tile 3, and the global route took their nets round
+# through the channels and the die's south edge (the register port's
+# cfg_clk leaf at 411 um of guides for 100 um of pins; -573.1 ps hold and
+# -316.6 ps setup after the stage's repair, run groute-top-9).
 set west [[[dict get $tiles 1] getBBox] xMax]
 set east [[[dict get $tiles 2] getBBox] xMin]
-set to_dbu [expr {double($dbu)}]
-set spine_low [expr {int(round($spine_bottom * $to_dbu))}]
+set middle [expr {($west + $east) / 2}]
+set spine_low [expr {int(round($spine_bottom * $dbu))}]
 set region [odb::dbRegion_create $block result_ports]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {$west - int($reach * $to_dbu)}] $spine_low \
-  [expr {$east + int($reach * $to_dbu)}] [expr {$spine_low + int($depth * $to_dbu)}]
+odb::dbBox_create $region $middle [[$block getCoreArea] yMin] $east $spine_low
 set group [odb::dbGroup_create $region result_ports]
 set members {}
 foreach port [$block getBTerms] {
