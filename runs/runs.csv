@@ -120,3 +120,5 @@ groute-top-9,sugarbird_eq,global route,-316.6,-52682.4,-573.1,0,,78752,,as cts-t
 place-top-16,sugarbird_eq,detailed placement,1.7,0.0,11.6,,,77259,,working tree after 9421ae7 (result region in the channel's east half) at 14 threads on the views of signoff-tile-10: repair_design 203 slew and 4 capacitance violations (9 buffers); data slices at x 259.6 to 260.0 um beside their ports; 401 cells in the band under the spine
 cts-top-18,sugarbird_eq,clock tree,-14.1,-32.1,-10.7,,,78592,,as place-top-16: before repair -194.6/-92.6; 7299 hold endpoints and 419 hold buffers; hold repair left a u_recursion scan input at -10.7 ps
 groute-top-10,sugarbird_eq,global route,-284.3,-5178.0,-235.3,0,,78673,,as cts-top-18: no overflow after 18 extra iterations (21.72%; 1061908 um); before repair -383.9 ps on 778 endpoints; setup on one hub gate (479 ps); hold through a macro-branch clock net split by the tree's long-wire buffers in the band under the spine; with the clock nets at 0.095 fF/um (scratch probe) -287.7/-110.8 ps; routed for measurement only
+route-top-6,sugarbird_eq,detailed route,-256.1,,-253.7,,7,,,as groute-top-10 at 14 threads (for measurement): 12 rounds in 52 min 44 s; peak 30.3 GB; 918916 um; 7 Metal Spacing markers; figures from the flow's extraction (compare_parasitics); the tree stage's clock estimate 57.5 ps early (group medians 88.7 ps apart) and 1968 endpoints under the 5 ps hold margin against 3 on that estimate; clock nets extract at 0.152 fF/um
+signoff-top-route6,sugarbird_eq,sign-off before repair (partial),-256.1,,-254.6,,,,,layout 5_3_fill of route-top-6; --only slack clocks electrical corners parasitics routing levels placement; setup tile 6 into hub 2 (85 endpoints); hold -248.3/-254.6/-253.7 at SS/TT/FF on 482/992/1710 endpoints; 184 slew and 8 capacitance pins over at SS; port skew 350.8 ps; clock-pin slew 261.8 ps at TT; 4 M3 spacing errors

@@ -79,8 +79,15 @@ export CLOCK_LAYERS = M4-M7
 # short of hold against their port budget.
 export CTS_ROOT_BUF = BUFx4_ASAP7_75t_L
 # clock wire resistance and capacitance per um from the tree's balance on,
-# M5's resistance and the extracted capacitance of the routed top's clock nets
-export CTS_CLOCK_WIRE_RC = 0.0193 0.095
+# from the extraction of the routed top of run route-top-6: its 3,469 clock
+# nets hold 60,885 um of wire (38% of it on M2 and M3) and 9,232 fF, which
+# is 0.152 fF/um and, weighted by layer, 22.4 ohm/um. The figure before,
+# 0.095 fF/um on M5's 19.3 ohm/um (run est-top-1), put the tree stage's
+# clock arrival 57.5 ps early at the slow corner (median, with the group
+# medians 88.7 ps apart; compare_parasitics, view tree), so the balance left
+# 1,968 endpoints under the 5 ps hold margin on extraction, against 3 on its
+# own estimate.
+export CTS_CLOCK_WIRE_RC = 0.0224 0.152
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Leaf clusters of up to 24 registers within 40 um read 72 to 80 ps of clock
 # slew at the slow corner against 60 ps at the typical one (run signoff-top-4).

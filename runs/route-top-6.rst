@@ -1,0 +1,92 @@
+Top of run groute-top-10 routed, extracted and set against its estimates (runs route-top-6, signoff-top-route6)
+=============================================================================================================
+
+``make -f flow/stages.mk LEVEL=sugarbird_eq THREADS=14
+build/sugarbird_eq/5_3_fill.spef`` routed the global-route database of run
+groute-top-10 (commit 0375441, tile of run signoff-tile-10) in detail, then
+filled and extracted it. It was routed for measurement only: its
+global-route estimate read -284.3 ps setup and -235.3 ps hold. The repair
+round was not run.
+
+Detailed routing
+----------------
+
+12 rounds in 52 min 44 s, peak 30.3 GB (DRT-0267), 14 threads, alone on the
+machine::
+
+    round      0     1     2    3   4   5   6  7  8  9 10 11
+    markers 20019  2652  1960  147  24  18  19  8  8  7  7  7
+
+918,916 um of wire and 700,895 vias; the 7 markers left are Metal
+Spacing (5_2_route_drc.rpt). Run route-top-5 took 1 h 58 min for the same
+12 rounds.
+
+Sign-off before the repair round
+--------------------------------
+
+``signoff run signoff/sugarbird_eq.toml -D layout=5_3_fill --only
+slack,clocks,electrical,corners,parasitics,routing,levels,placement -j 6
+--out build/signoff-top-route6`` (SIGNOFF PARTIAL, not a sign-off):
+placement, parasitics, corners and levels pass; slack, clocks, electrical
+and routing are open.
+
+- setup -256.1 ps (func, SS; 85 endpoints), g_tile[6].u_tile/sum_data[97]
+  into g_column[2].u_hub/column_data[106]; -31.6 ps at TT (1 endpoint).
+- hold -248.3, -254.6 and -253.7 ps at SS, TT and FF (482, 992 and 1,710
+  endpoints), g_tile[3].u_tile/sum_beat into g_column[3].u_hub/column_beat.
+- electrical: 184 slew pins over 320 ps at SS (worst 1.254 ns at
+  g_tile[6].u_sram/_368_/Y) and 8 capacitance pins over 46.08 fF.
+- clocks: port skew 350.8 ps at SS against 47.15 ps (21 of 832 port
+  registers over, u_bus_east_lo/out_valid clocked at 902.6 ps against a mean
+  of 551.9 ps); clock-pin slew 261.8 ps at TT on 44 of 12,814 pins.
+- routing: 4 M3 spacing errors between VSS and signal nets.
+
+Estimates against the extraction
+--------------------------------
+
+``make -f flow/stages.mk LEVEL=sugarbird_eq THREADS=8 compare_parasitics``
+(commit 0375441) ran five sessions: the extraction, the placement estimate
+on 4_cts.odb (view tree, joined on the endpoints and nets that both
+netlists hold; 667 nets only in the routed one), the placement estimate on
+5_1_route.odb, the router's estimate, and the router's estimate with the
+clock nets at 0.095 fF/um (global_route_clock). Estimate minus extracted,
+in ps, at the slow corner::
+
+    view                 setup median  p5      p95    hold median  p5      p95    late clock arrival, median (group medians' range)
+    tree                     -1.0    -102.7   60.5       -0.5    -49.7   76.4     -57.5 (88.7)
+    placement                -0.9    -101.4   62.1       -0.3    -48.6   76.1     -55.3 (90.8)
+    global_route            -13.7     -79.8    9.4        5.6    -16.9   79.3     +54.6 (38.1)
+    global_route_clock       -5.7    -109.1   27.8        6.2    -17.1   77.0     -52.2 (42.7)
+
+    endpoints under the 5 ps hold margin    extracted   tree   global_route   global_route_clock
+                                                 1968      3           2065                  907
+
+The tree stage balanced the clock and repaired hold on an estimate that
+puts the clock 57.5 ps early, and the error differs by group (u_adder_tree
+-135.1 ps, u_bus_east_hi -111.6 ps, the hubs -66.1 ps, the west bus edges
+-48 to -52 ps, the tile pins -34.7 ps), so the registers that it saw
+balanced are up to about 100 ps apart on extraction: the tree stage saw 3
+endpoints under the hold margin and the extraction 1,968. Its wire
+figure for the clock (CTS_CLOCK_WIRE_RC, 0.095 fF/um from run est-top-1)
+is too low for this layout: flow/scripts/net_layers.py and
+flow/scripts/layer_rc_fit.py on the routed database and its SPEF give the
+clock nets 0.139 to 0.200 fF/um on M4 to M7 (0.152 fF/um over their
+60,885 um of wire and 9,232 fF), with 38% of the clock wire on M2 and M3
+at about 31 ohm/um. The long clock nets (50 to 200 um of pins' half
+perimeter) extract at 1.6 to 1.8 times the tree's estimate.
+
+The router's estimate puts the clock 54.6 ps late instead, with a smaller
+spread between groups (38.1 ps), and the corrected view at 0.095 fF/um
+swings it to 52.2 ps early. Neither estimate of the global-route stage
+matches the extraction's clock; the router's is the closer of the two for
+hold (2,065 endpoints under the margin against 1,968 extracted, 412 of
+these seen only on the extraction).
+
+Fix committed after it
+----------------------
+
+CTS_CLOCK_WIRE_RC is 0.0224 kohm/um and 0.152 fF/um, the layer-weighted
+resistance and the capacitance of this extraction's clock nets, so that the
+balance and the tree stage's hold repair see the clock that the extraction
+shows. A trial from synthesis with it (run cts-top-19) had not been read
+when this record was written.
