@@ -88,5 +88,29 @@ Fix committed after it
 CTS_CLOCK_WIRE_RC is 0.0224 kohm/um and 0.152 fF/um, the layer-weighted
 resistance and the capacitance of this extraction's clock nets, so that the
 balance and the tree stage's hold repair see the clock that the extraction
-shows. A trial from synthesis with it (run cts-top-19) had not been read
-when this record was written.
+shows. Trial with the corrected figure (runs cts-top-19, groute-top-11)
+---------------------------------------------------------------
+
+``make -f flow/stages.mk LEVEL=sugarbird_eq OUT=build/top_rc THREADS=12``
+rebuilt the top from synthesis with the new figure (commit b79b191's
+config; 12 threads beside CI, so not at the pinned count). Placement came
+out as in run place-top-16 (+1.7 / +11.6 ps, 77,259 um2), since the figure
+acts from the tree's balance on.
+
+- Tree: before repair -196.2 ps setup and -123.5 ps hold (run cts-top-18:
+  -194.6 and -92.6); 135 late groups got feeds of their own (28 before);
+  after repair -1.1 ps setup and +5.0 ps hold, with 149 hold buffers (419
+  before) and 7,401 hold endpoints found before repair.
+- Global route: no overflow after 13 extra iterations (20.87%),
+  1,022,100 um; before repair -214.4 ps on 816 endpoints; after the stage's
+  repair -122.5 ps setup (u_recursion scale_sum into update_step) and
+  -137.2 ps hold on the router's estimate, against -284.3 and -235.3 ps in
+  run groute-top-10. The router's estimate is itself about 55 ps late on
+  the clock (above), so these figures are not extraction's.
+- The worst hold path ends at a register of u_result_out's place 1, layer
+  5, whose clock gate is fed (clkfeed_..._g_layer_5_u_gate_u_icg_345, one
+  stage at 100.3 ps) from clkbuf_leaf_7_clk behind wire13712, a long-wire
+  buffer that the tree stage's clock-net repair put into the macro branch:
+  the same pattern as the hold path of run groute-top-10.
+
+This build was not routed.

@@ -122,3 +122,5 @@ cts-top-18,sugarbird_eq,clock tree,-14.1,-32.1,-10.7,,,78592,,as place-top-16: b
 groute-top-10,sugarbird_eq,global route,-284.3,-5178.0,-235.3,0,,78673,,as cts-top-18: no overflow after 18 extra iterations (21.72%; 1061908 um); before repair -383.9 ps on 778 endpoints; setup on one hub gate (479 ps); hold through a macro-branch clock net split by the tree's long-wire buffers in the band under the spine; with the clock nets at 0.095 fF/um (scratch probe) -287.7/-110.8 ps; routed for measurement only
 route-top-6,sugarbird_eq,detailed route,-256.1,,-253.7,,7,,,as groute-top-10 at 14 threads (for measurement): 12 rounds in 52 min 44 s; peak 30.3 GB; 918916 um; 7 Metal Spacing markers; figures from the flow's extraction (compare_parasitics); the tree stage's clock estimate 57.5 ps early (group medians 88.7 ps apart) and 1968 endpoints under the 5 ps hold margin against 3 on that estimate; clock nets extract at 0.152 fF/um
 signoff-top-route6,sugarbird_eq,sign-off before repair (partial),-256.1,,-254.6,,,,,layout 5_3_fill of route-top-6; --only slack clocks electrical corners parasitics routing levels placement; setup tile 6 into hub 2 (85 endpoints); hold -248.3/-254.6/-253.7 at SS/TT/FF on 482/992/1710 endpoints; 184 slew and 8 capacitance pins over at SS; port skew 350.8 ps; clock-pin slew 261.8 ps at TT; 4 M3 spacing errors
+cts-top-19,sugarbird_eq,clock tree,-1.1,,5.0,,,78601,,b79b191 config (CTS_CLOCK_WIRE_RC 0.0224 0.152) from synthesis at 12 threads beside CI (placement as place-top-16): before repair -196.2/-123.5; 135 late groups with feeds of their own; 7401 hold endpoints and 149 hold buffers
+groute-top-11,sugarbird_eq,global route,-122.5,-2276.5,-137.2,0,,,,as cts-top-19: no overflow after 13 extra iterations (20.87%; 1022100 um); before repair -214.4 ps on 816 endpoints; setup u_recursion scale_sum into update_step; hold into u_result_out place 1 layer 5 through a feed behind the tree's long-wire buffer wire13712; router's estimate (clock about 55 ps late on extraction); not routed
