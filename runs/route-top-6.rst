@@ -113,4 +113,27 @@ acts from the tree's balance on.
   buffer that the tree stage's clock-net repair put into the macro branch:
   the same pattern as the hold path of run groute-top-10.
 
-This build was not routed.
+Routed for measurement (run route-top-7)
+----------------------------------------
+
+After the landing above, the database of run groute-top-11 was routed,
+filled and extracted by the stage scripts called directly (make would have
+rebuilt it from synthesis, since config.mk had since changed in its
+comments only), 14 threads, alone: 12 rounds in 43 min 34 s, peak
+32.5 GB, 891,555 um, 3 Metal Spacing markers::
+
+    markers 18982 2679 1865 126 43 23 22 22 7 3 3 3
+
+Then ``make -f flow/stages.mk LEVEL=sugarbird_eq OUT=build/top_rc THREADS=8
+compare_parasitics``. On extraction setup is -101.5 ps and hold -111.7 ps,
+with 1,466 endpoints under the 5 ps hold margin (route-top-6: -256.1 ps,
+-253.7 ps and 1,968). The tree stage's clock nets now extract at their
+estimate (capacitance over extracted 0.87 to 1.00 in every length class),
+and its clock estimate is 21.7 ps late at the median, but the group
+medians spread over 152.9 ps: u_bus_east_lo's registers clock at 783.5 ps
+on extraction, 104.6 ps later than the tree stage saw, and u_sample_in's
+48.3 ps earlier. Without u_bus_east_lo the spread is 80.8 ps. The tree
+stage still sees 11 endpoints under the margin where extraction has 1,466,
+so one figure for all clock nets does not close the hold class; the
+branches that part (the east bus edge's, and the feeds behind the tree's
+long-wire buffers) are the next to read.

@@ -124,3 +124,4 @@ route-top-6,sugarbird_eq,detailed route,-256.1,,-253.7,,7,,,as groute-top-10 at 
 signoff-top-route6,sugarbird_eq,sign-off before repair (partial),-256.1,,-254.6,,,,,layout 5_3_fill of route-top-6; --only slack clocks electrical corners parasitics routing levels placement; setup tile 6 into hub 2 (85 endpoints); hold -248.3/-254.6/-253.7 at SS/TT/FF on 482/992/1710 endpoints; 184 slew and 8 capacitance pins over at SS; port skew 350.8 ps; clock-pin slew 261.8 ps at TT; 4 M3 spacing errors
 cts-top-19,sugarbird_eq,clock tree,-1.1,,5.0,,,78601,,b79b191 config (CTS_CLOCK_WIRE_RC 0.0224 0.152) from synthesis at 12 threads beside CI (placement as place-top-16): before repair -196.2/-123.5; 135 late groups with feeds of their own; 7401 hold endpoints and 149 hold buffers
 groute-top-11,sugarbird_eq,global route,-122.5,-2276.5,-137.2,0,,,,as cts-top-19: no overflow after 13 extra iterations (20.87%; 1022100 um); before repair -214.4 ps on 816 endpoints; setup u_recursion scale_sum into update_step; hold into u_result_out place 1 layer 5 through a feed behind the tree's long-wire buffer wire13712; router's estimate (clock about 55 ps late on extraction); not routed
+route-top-7,sugarbird_eq,detailed route,-101.5,,-111.7,,3,,,as groute-top-11 at 14 threads (for measurement; stage scripts called directly): 12 rounds in 43 min 34 s; peak 32.5 GB; 891555 um; 3 Metal Spacing markers; figures from the flow's extraction (compare_parasitics); 1466 endpoints under the 5 ps hold margin; tree stage's clock 21.7 ps late at the median with group medians 152.9 ps apart (u_bus_east_lo 104.6 ps later on extraction)

@@ -10,7 +10,7 @@ The routed tile (run signoff-tile-9), metal 2 to 6 from its GDS.
 
 The final top (repair round of run eco-top-4 and the grid stage, GDS of run signoff-top-4), metal 2 to 7 and the M9 straps, one of each supply every 12.5 µm: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The top after detailed placement on the signed-off tile (run place-top-12, density 0.35, the SRAM pairs of columns 1 and 2 at their columns' outer ends) is in `runs/img/sugarbird_eq_placed.png`: tiles and SRAMs grey, and the top's own cells coloured by unit (red u_recursion, yellow u_adder_tree and the column hubs, teal the SRAM feeders and u_chan_in, blue-grey u_sample_in, u_result_out, u_scheduler and u_regs, purple the bus stages).
 
-The design is not signed off. The tile is SIGNOFF PASS in every group, rebuilt from synthesis with the committed flow on a new machine in 37 minutes (runs route-tile-5 and signoff-tile-10, 9421ae7), with every recorded figure as in run signoff-tile-9; its repair round is a touch-up of 27 resized cells. The top's RTL changed for its setup paths (freeze at 07375a8: carry-save adder tree, four result data clock gates, with the design review worked again) and is being built on the signed-off tile's views. Its last routed build before this pass (runs groute-top-8 and route-top-5) read setup -25.9 ps and hold -91.4 ps on the flow's extraction, against -101.5 ps and -78.4 ps on the global-route estimate, and a partial sign-off (run signoff-top-route5) setup -44.5 ps into result data slice 0's clock gate, whose registers had been placed 125 µm from their ports. The result stream's registers, inverters and data clock gates now stand in a region in the east half of the channel beside their ports (0375441; runs place-top-14 to groute-top-10: the whole channel or a spine strip as the region failed placement or pushed cells into the band under the spine). That build's global route reads -284.3 ps setup and -235.3 ps hold on the router's estimate, from one hub gate and a clock feed split by long-wire buffers in the band under the spine; it was routed for measurement only (run route-top-6: 52 min, 7 router markers) and on the flow's extraction reads setup -256.1 ps and hold -253.7 ps, with 1,968 endpoints under the 5 ps hold margin. The comparison of its estimates with that extraction (compare_parasitics) finds the cause of the hold misses in the tree stage: it balanced the clock on 0.095 fF/µm where the clock nets extract at 0.152 fF/µm, so its clock estimate was 57.5 ps early with the group medians 88.7 ps apart, and it saw 3 endpoints under the margin. The clock wire figure is corrected in the flow (CTS_CLOCK_WIRE_RC, b79b191); a build with it (runs cts-top-19 and groute-top-11, not routed) reads -1.1 ps setup and +5.0 ps hold after the tree with 149 hold buffers, and -122.5 ps setup and -137.2 ps hold on the router's estimate after its stage. The last top built to GDS is that of runs eco-top-4 and signoff-top-4 (RTL of 258238c), SIGNOFF OPEN: 24 checks pass, DRC, IR, gatesim, power and levels among them, and routing, LVS, slack, clocks and electrical are open with their rows. What is open is listed under Status.
+The design is not signed off. The tile is SIGNOFF PASS in every group, rebuilt from synthesis with the committed flow on a new machine in 37 minutes (runs route-tile-5 and signoff-tile-10, 9421ae7), with every recorded figure as in run signoff-tile-9; its repair round is a touch-up of 27 resized cells. The top's RTL changed for its setup paths (freeze at 07375a8: carry-save adder tree, four result data clock gates, with the design review worked again) and is being built on the signed-off tile's views. Its last routed build before this pass (runs groute-top-8 and route-top-5) read setup -25.9 ps and hold -91.4 ps on the flow's extraction, against -101.5 ps and -78.4 ps on the global-route estimate, and a partial sign-off (run signoff-top-route5) setup -44.5 ps into result data slice 0's clock gate, whose registers had been placed 125 µm from their ports. The result stream's registers, inverters and data clock gates now stand in a region in the east half of the channel beside their ports (0375441; runs place-top-14 to groute-top-10: the whole channel or a spine strip as the region failed placement or pushed cells into the band under the spine). That build's global route reads -284.3 ps setup and -235.3 ps hold on the router's estimate, from one hub gate and a clock feed split by long-wire buffers in the band under the spine; it was routed for measurement only (run route-top-6: 52 min, 7 router markers) and on the flow's extraction reads setup -256.1 ps and hold -253.7 ps, with 1,968 endpoints under the 5 ps hold margin. The comparison of its estimates with that extraction (compare_parasitics) finds the cause of the hold misses in the tree stage: it balanced the clock on 0.095 fF/µm where the clock nets extract at 0.152 fF/µm, so its clock estimate was 57.5 ps early with the group medians 88.7 ps apart, and it saw 3 endpoints under the margin. The clock wire figure is corrected in the flow (CTS_CLOCK_WIRE_RC, b79b191); a build with it (runs cts-top-19 and groute-top-11, not routed) reads -1.1 ps setup and +5.0 ps hold after the tree with 149 hold buffers, and -122.5 ps setup and -137.2 ps hold on the router's estimate after its stage; routed for measurement (run route-top-7) it reads -101.5 ps setup and -111.7 ps hold on extraction with 1,466 endpoints under the hold margin, the clock nets now at their estimate but the east bus edge's registers 104.6 ps later than the tree stage saw. The last top built to GDS is that of runs eco-top-4 and signoff-top-4 (RTL of 258238c), SIGNOFF OPEN: 24 checks pass, DRC, IR, gatesim, power and levels among them, and routing, LVS, slack, clocks and electrical are open with their rows. What is open is listed under Status.
 
 ## Targets and results
 
@@ -66,7 +66,7 @@ Closed: the specification (`doc/`), the bit-exact reference model and its genera
 
 Open, with figures in `signoff/pending` where sign-off has judged them:
 
-- sugarbird_eq, this pass (records runs/groute-top-9.rst, runs/groute-top-10.rst and runs/route-top-6.rst): the result region in the channel's east half keeps the data slices beside their ports, but the top of run groute-top-10 misses by far. On its extraction (run route-top-6; partial sign-off run signoff-top-route6, not a sign-off) setup is -256.1 ps (a hub gate behind tile 6, 85 endpoints), hold -248.3 to -254.6 ps on 482 to 1,710 endpoints, 184 slew pins over at SS, port skew 350.8 ps and clock-pin slew 261.8 ps at TT, and 4 M3 spacing errors. The hold misses come from the tree stage's clock estimate (0.095 fF/µm against 0.152 extracted), now corrected; the build with the new figure (runs cts-top-19 and groute-top-11) is not yet routed, and its worst hold path again runs through a feed behind one of the tree's long-wire buffers. Also found and not yet fixed: the tree stage's clock-net repair split a macro-branch net with two long-wire buffers in the 3 µm band under the spine, and the balance fed hub 3's leaf from it (640 ps at that register against 176 ps at the tile port; run groute-top-10); 401 cells stand in that band. Neither estimate of the global-route stage matches the extraction's clock (the router's is 54.6 ps late, with the clock nets at 0.095 fF/µm 52.2 ps early), so detailed routing is judged on the tree stage's estimate with the corrected figure until a global-route estimate is shown to agree.
+- sugarbird_eq, this pass (records runs/groute-top-9.rst, runs/groute-top-10.rst and runs/route-top-6.rst): the result region in the channel's east half keeps the data slices beside their ports, but the top of run groute-top-10 misses by far. On its extraction (run route-top-6; partial sign-off run signoff-top-route6, not a sign-off) setup is -256.1 ps (a hub gate behind tile 6, 85 endpoints), hold -248.3 to -254.6 ps on 482 to 1,710 endpoints, 184 slew pins over at SS, port skew 350.8 ps and clock-pin slew 261.8 ps at TT, and 4 M3 spacing errors. The hold misses come from the tree stage's clock estimate (0.095 fF/µm against 0.152 extracted), now corrected; the build with the new figure (runs cts-top-19, groute-top-11 and route-top-7) reads -101.5 ps setup and -111.7 ps hold on extraction, and its worst hold path at global route again runs through a feed behind one of the tree's long-wire buffers. Also found and not yet fixed: the tree stage's clock-net repair split a macro-branch net with two long-wire buffers in the 3 µm band under the spine, and the balance fed hub 3's leaf from it (640 ps at that register against 176 ps at the tile port; run groute-top-10); 401 cells stand in that band. Neither estimate of the global-route stage matches the extraction's clock (the router's is 54.6 ps late, with the clock nets at 0.095 fF/µm 52.2 ps early), so detailed routing is judged on the tree stage's estimate with the corrected figure until a global-route estimate is shown to agree.
 - Before this pass, sugarbird_eq on the RTL of 07375a8, on the signed-off tile's views, was built through global route. Runs groute-top-5 to groute-top-7 traced the loss between the placement estimate and the global route's to the spine's layout: with the SRAM pairs centred, the 79 µm between the pairs of columns 1 and 2 held a third of the recursion unit, whose nets, with the result unit's, crossed SRAM column 2 through the 11 µm bands above and below it (only M6 runs horizontally over an SRAM), which the router filled to 79–99% of their horizontal tracks (run groute-top-6: -272.7 ps before repair, -172.6 ps after the stage). The feeder regions tried in run place-top-10 made placement and the tree worse (runs place-top-10 and cts-top-13) and are out again. The pairs of columns 1 and 2 now stand at the outer ends of their columns, which gives the centre 149 µm and puts the recursion unit in one block (run place-top-12); after the tree the top reads -14.0 ps setup (one res_tready path) and +8.6 ps hold with 8,840 hold cells, of which input ports take 0, 1 or 2 (93, 80 and 377 ports; run cts-top-15). Its global route (run groute-top-7) still ends at -174.2 ps setup, -184.1 ps hold and 313 slew violations on the router's estimate, from three causes found in it: tile 3's clock feed had one 191 µm span (a feed-builder bug, fixed in 41aa97c), the column hubs' long nets to the adder tree were left unbuffered by placement's repair (which now keeps a 30% margin, 81af5f9), and the row data of column 2's feeders now runs under its SRAMs to the tile's pins. Built again with both fixes and the column scan order (runs place-top-13, cts-top-16, groute-top-8), the top places at +2.0 ps, reads -10.4 ps setup and +6.9 ps hold after the tree (res_tready and one result-unit path; every tile clock pin within 7 ps of its target), and global-routes with no overflow over 1,007,183 µm, with -191.9 ps on 486 endpoints before repair against -583.9 ps on 794 before. Its worst path carries 149 ps of clock skew on the router's estimate, which takes the layers' wire capacitance (0.17 fF/µm) for the tree that was balanced on the extracted 0.095 fF/µm; after the stage's repair it reads -101.5 ps setup (the res_tdata outputs, then the recursion unit at -84.4 ps), -78.4 ps hold and 108 slew violations (run groute-top-7: -174.2 ps, -184.1 ps and 313). Input ports still take two hold cells each in most cases (443 of 550). The tile-to-hub paths keep only a few ps at placement: the hub adds the two tiles' sums before its register, behind a tile port with 421 ps of clock-to-output. The flow also takes 50 ps off each core port budget until the tree is built, since the derates on both clock paths cost about a tenth of the ~520 ps mean register arrival, and cuts the top's scan chains west to east (chain 35 had ended 520 µm from its pin; run place-top-12). Detailed routing waits for a global route within a few ps.
 
 The items below describe the last top built to GDS (runs eco-top-4 and signoff-top-4, RTL of 258238c) and stay open until the top is built again:
