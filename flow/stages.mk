@@ -91,8 +91,20 @@ CTS_SCRIPTS = flow/scripts/clock_tree.tcl $(if $(CTS_MACRO_SINKS),flow/scripts/m
 $(OUT)/4_cts.odb: $(OUT)/3_place.odb $(call hashed,$(CTS_SCRIPTS)) $(STAGE_INPUTS)
 	$(STAGE) flow/scripts/clock_tree.tcl 2>&1 | tee $(OUT)/logs/4_cts.log
 
+# A level may repair hold after global routing on the router's estimate with
+# the clock nets at the extracted figure (ROUTE_HOLD_STAGE = 1,
+# flow/scripts/route_hold.tcl); the global route's own database is then
+# 5_1_global.odb.
+ifeq ($(ROUTE_HOLD_STAGE),1)
+$(OUT)/5_1_global.odb: $(OUT)/4_cts.odb $(call hashed,flow/scripts/global_route.tcl) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/global_route.tcl 2>&1 | tee $(OUT)/logs/5_1_global_route.log
+
+$(OUT)/5_1_route.odb: $(OUT)/5_1_global.odb $(call hashed,flow/scripts/route_hold.tcl flow/scripts/router_estimate.tcl flow/scripts/spef_merge.py) $(STAGE_INPUTS)
+	$(STAGE) flow/scripts/route_hold.tcl 2>&1 | tee $(OUT)/logs/5_1_route_hold.log
+else
 $(OUT)/5_1_route.odb: $(OUT)/4_cts.odb $(call hashed,flow/scripts/global_route.tcl) $(STAGE_INPUTS)
 	$(STAGE) flow/scripts/global_route.tcl 2>&1 | tee $(OUT)/logs/5_1_global_route.log
+endif
 
 # detailed routing holds a copy of its region for each thread, so a level may
 # route with fewer threads than the other stages (ROUTE_THREADS)

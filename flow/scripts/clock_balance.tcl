@@ -146,7 +146,7 @@ proc clock_balance::balance {port buffer_cell {target ""}} {
   set added {}
   set before {}
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    estimate_parasitics -placement
+    legal_estimate
     set means {}
     foreach {driver pins} $groups {
       dict set means $driver [mean_arrival $pins]
@@ -325,7 +325,7 @@ proc clock_balance::align_ports {port buffer_cell {passes 3}} {
   }
   puts "port alignment: [dict size $registers] port registers in [dict size $owners] groups"
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    estimate_parasitics -placement
+    legal_estimate
     set mean [mean_arrival $all]
     set early {}
     set late {}
@@ -393,7 +393,7 @@ proc clock_balance::run {port buffer_cell {target ""}} {
   if {$target eq "" && [env_or_empty CTS_CLOCK_WIRE_RC] ne ""} {
     lassign $::env(CTS_CLOCK_WIRE_RC) resistance capacitance
     set_wire_rc -clock -resistance $resistance -capacitance $capacitance
-    estimate_parasitics -placement
+    legal_estimate
   }
   if {$target eq ""} {
     split_leaves $port $::env(CTS_LEAF_BUF)

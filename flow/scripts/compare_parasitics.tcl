@@ -1,4 +1,5 @@
 source flow/scripts/kit.tcl
+source flow/scripts/router_estimate.tcl
 
 # port budgets follow the propagated tree, as in the stages after it
 set ::clock_tree_built 1
@@ -33,47 +34,11 @@ switch $parasitics {
     estimate_parasitics -global_routing
   }
   global_route_clock {
-    # The router's estimate, with the clock nets' capacitance a micron on
-    # their layers set to the extracted figure of CTS_CLOCK_WIRE_RC (the
-    # kit's resistance kept): one estimate of every net with the kit's
-    # figures, one with the clock layers' capacitance changed, and the clock
-    # nets of the second merged into the first (flow/scripts/spef_merge.py).
+    # the router's estimate with the clock nets at the extracted figure
+    # (flow/scripts/router_estimate.tcl)
     set spef_dir [file join $out_dir spef]
-    file mkdir $spef_dir
-    estimate_parasitics -global_routing -spef_file $spef_dir/base.spef
-    set capacitance [lindex $::env(CTS_CLOCK_WIRE_RC) 1]
-    set kit_rc [read [set channel [open $::kit_dir/setRC.tcl]]]
-    close $channel
-    set tech [[ord::get_db] getTech]
-    lassign [split $::env(CLOCK_LAYERS) -] low high
-    set low [[$tech findLayer $low] getRoutingLevel]
-    set high [[$tech findLayer $high] getRoutingLevel]
-    foreach layer [$tech getLayers] {
-      set level [$layer getRoutingLevel]
-      if {$level < $low || $level > $high} {
-        continue
-      }
-      set name [$layer getName]
-      if {![regexp -line "^set_layer_rc -layer $name -resistance (\\S+) " $kit_rc -> resistance]} {
-        error "setRC.tcl gives no resistance for $name"
-      }
-      set_layer_rc -layer $name -resistance $resistance -capacitance $capacitance
-    }
-    estimate_parasitics -global_routing -spef_file $spef_dir/clock.spef
-    set_parasitic_models
-    set stream [open $spef_dir/clock_nets.txt w]
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] eq "CLOCK"} {
-        puts $stream [$net getName]
-      }
-    }
-    close $stream
-    foreach corner {slow fast} {
-      puts [exec python3 flow/scripts/spef_merge.py $spef_dir/base_$corner.spef $spef_dir/clock_$corner.spef \
-        $spef_dir/clock_nets.txt $spef_dir/merged_$corner.spef]
-      read_spef -corner $corner $spef_dir/merged_$corner.spef
-    }
-    report_parasitic_annotation
+    router_clock_spef $spef_dir
+    read_router_clock_spef $spef_dir
   }
   extracted {
     foreach corner {slow fast} {

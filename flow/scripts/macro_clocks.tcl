@@ -7,6 +7,20 @@
 # joined straight to a leaf net had delayed that leaf's registers by 170 ps,
 # so it gets a feed too.
 
+# The tree builder, the feeds and the balance put clock buffers where the
+# tree wants them, over a tile or an SRAM too, and the placer moves them to
+# legal sites only at the end of the stage. There the first legalisation
+# after the balance moved a cell by 60.3 um, and the east bus edge's
+# registers, which the balance had brought to within 12 ps of the mean
+# arrival (595.7 ps), read 679 ps on the tree stage's own estimate of its
+# saved database and 783.5 ps on extraction (run route-top-7;
+# compare_parasitics, view tree). Every measurement of the clock is therefore
+# taken on a legal placement.
+proc legal_estimate {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 proc macro_clock_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -31,7 +45,33 @@ proc detach_macro_clocks {masters} {
     $iterm disconnect
   }
   puts "clock pins of [llength $detached] macros detached from the tree"
+  gate_clusters
   return $detached
+}
+
+# With the macros gone, the tree builder's macro tree carries the clock
+# gates, and it clusters them by its own rule: at the top, groups of up to 4
+# gates within 236.8 um. One such leaf buffer stood at the die's south edge
+# in the channel beside tile 2 and drove a result gate 125 um west of it and,
+# through two long-wire buffers of the tree's clock-net repair, the east bus
+# edge's gate 190 um north-east: 245 um of wire, whose delay the extraction
+# put at 101.5 ps against the tree stage's 39.3 ps, so the east bus edge's
+# registers clocked 104.6 ps later than the tree stage saw (run route-top-7;
+# compare_parasitics, views tree and extracted). CTS_GATE_CLUSTER_SIZE and
+# CTS_GATE_CLUSTER_DIAMETER set that tree's clusters as the registers' are
+# set.
+proc gate_clusters {} {
+  set options {}
+  if {[env_or_empty CTS_GATE_CLUSTER_SIZE] ne ""} {
+    lappend options -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE)
+  }
+  if {[env_or_empty CTS_GATE_CLUSTER_DIAMETER] ne ""} {
+    lappend options -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER)
+  }
+  if {[llength $options]} {
+    set_cts_config {*}$options
+    puts "clock gates clustered with $options"
+  }
 }
 
 # insertion delay of a hardened block in ps at the slow corner, as its own
@@ -191,7 +231,7 @@ proc feed_pins {entries {measure late} {passes 3} {tolerance 10.0}} {
     if {!$built} {
       break
     }
-    estimate_parasitics -placement
+    legal_estimate
     sta::worst_slack_cmd max
     set worst 0.0
     foreach entry $entries {
@@ -303,7 +343,7 @@ proc delay_root {port delay} {
     # insert_buffer makes the net name unique, so the new net is taken from a load
     set net [[lindex $loads 0] getNet]
   }
-  estimate_parasitics -placement
+  legal_estimate
   set ::root_shift_ps [expr {[get_property $probe arrival_max_rise] - $before}]
   puts [format "%d root buffers for %.1f ps ahead of the top's own tree, which moves %.1f ps" $count $delay $::root_shift_ps]
 }

@@ -96,6 +96,13 @@ export CTS_CLUSTER_DIAMETER = 30
 # registers on an upper level of the tree get a leaf buffer of their own
 export CTS_LEAF_BUF = BUFx8_ASAP7_75t_L
 export CTS_MACRO_SINKS = fakeram_256x128 eq_tile
+# With the macros detached, the tree builder's macro tree carries the 72
+# clock gates, which it clustered in groups of up to 4 within 236.8 um: one
+# leaf net ran 245 um from the die's south edge to the east bus edge's gate
+# (run route-top-7). Clusters as small as the registers' keep each leaf
+# net short (flow/scripts/macro_clocks.tcl, gate_clusters).
+export CTS_GATE_CLUSTER_SIZE = 4
+export CTS_GATE_CLUSTER_DIAMETER = 40
 export CTS_FEED_BUF = BUFx12_ASAP7_75t_L
 # Feeds with a buffer every 50 um took about 45 ps a stage and reached the far
 # tiles of the upper row up to 75 ps late.
@@ -129,6 +136,11 @@ export ECO_SETUP_MARGIN = 0
 # ending its first pass, so the top repairs hold after the tree and in the
 # repair round only.
 export ROUTE_HOLD_REPAIR = 0
+# Hold is repaired after global routing instead, on the router's estimate
+# with the clock nets at CTS_CLOCK_WIRE_RC read back as SPEF, which found the
+# same endpoints under the margin as the extraction of run route-top-7
+# (flow/scripts/route_hold.tcl).
+export ROUTE_HOLD_STAGE = 1
 # The global-route stage repairs setup only (ROUTE_HOLD_REPAIR above), so a
 # hold cell of the tree stage that its setup repair took out would stay out
 # until the repair round after routing. Its setup repair keeps them.
