@@ -99,7 +99,7 @@ ifeq ($(ROUTE_HOLD_STAGE),1)
 $(OUT)/5_1_global.odb: $(OUT)/4_cts.odb $(call hashed,flow/scripts/global_route.tcl) $(STAGE_INPUTS)
 	$(STAGE) flow/scripts/global_route.tcl 2>&1 | tee $(OUT)/logs/5_1_global_route.log
 
-$(OUT)/5_1_route.odb: $(OUT)/5_1_global.odb $(call hashed,flow/scripts/route_hold.tcl flow/scripts/router_estimate.tcl flow/scripts/spef_merge.py) $(STAGE_INPUTS)
+$(OUT)/5_1_route.odb: $(OUT)/5_1_global.odb $(call hashed,flow/scripts/route_hold.tcl flow/scripts/router_estimate.tcl flow/scripts/spef_merge.py flow/scripts/route_balance.tcl flow/scripts/clock_balance.tcl flow/scripts/macro_clocks.tcl) $(STAGE_INPUTS)
 	$(STAGE) flow/scripts/route_hold.tcl 2>&1 | tee $(OUT)/logs/5_1_route_hold.log
 else
 $(OUT)/5_1_route.odb: $(OUT)/4_cts.odb $(call hashed,flow/scripts/global_route.tcl) $(STAGE_INPUTS)

@@ -1,7 +1,8 @@
-# Hold repair after global routing, on the router's estimate with the clock
-# nets at the extracted figure (flow/scripts/router_estimate.tcl), so that
-# detailed routing starts with hold met on the estimate that agrees with the
-# extraction.
+# Clock balance, then hold repair after global routing with a setup repair
+# ahead of it, on the
+# router's estimate with the clock nets at the extracted figure
+# (flow/scripts/router_estimate.tcl), so that detailed routing starts with
+# hold met on the estimate that agrees with the extraction.
 #
 # The top repaired hold after its tree only, on the placement estimate, and
 # routed with the rest left to the repair round after detailed routing: on
@@ -47,12 +48,24 @@ proc ps_text {seconds} {
 
 # The placement estimate first, so that what the repair changes is estimated
 # without the router; the merged estimate then replaces it on every net.
-router_clock_spef $spef_dir
 set_wire_rc -signal -layer M3
 lassign $::env(CTS_CLOCK_WIRE_RC) resistance capacitance
 set_wire_rc -clock -resistance $resistance -capacitance $capacitance
-estimate_parasitics -placement
-read_router_clock_spef $spef_dir
+
+# A level whose tree stage balances the clock (CTS_BALANCE) balances it again
+# on this estimate (flow/scripts/route_balance.tcl), and the port budgets,
+# which count from the registers' mean arrival, are read again after it.
+if {[env_or_empty CTS_BALANCE] eq "1"} {
+  source flow/scripts/macro_clocks.tcl
+  source flow/scripts/clock_balance.tcl
+  source flow/scripts/route_balance.tcl
+  route_balance::run $::env(CTS_MACRO_CLOCK_PORT) $::env(CTS_BALANCE_BUF) $spef_dir
+  read_constraints $::env(SDC_FLOW)
+} else {
+  router_clock_spef $spef_dir
+  estimate_parasitics -placement
+  read_router_clock_spef $spef_dir
+}
 
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
@@ -72,6 +85,17 @@ proc cell_masters {} {
 set block [ord::get_db_block]
 set before [cell_masters]
 global_route -start_incremental
+
+# Setup first, on the same estimate. The router takes some nets that cross
+# the SRAM spine at more than twice their length: in run route-top-7 a
+# buffer of u_chan_in drove 148 um of pins over 350 um of wire (52 fF,
+# 173 ps), which the placement estimate had put at 22.6 fF, and the input
+# chn_valid missed setup by 77.6 ps on extraction. Rebuffering on this
+# estimate splits such nets where the router's length shows. The options of
+# the global-route stage's setup repair apply (GRT_SETUP_OPTIONS).
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 85 \
+  {*}[env_or_empty GRT_SETUP_OPTIONS]
+puts "after setup repair: worst setup [ps_text [sta::worst_slack_cmd max]] ps, worst hold [ps_text [sta::worst_slack_cmd min]] ps"
 
 # One call of hold repair can stop with endpoints left that a second call
 # repairs (run cts-top-8), so it is called again while misses are left and
