@@ -125,3 +125,8 @@ signoff-top-route6,sugarbird_eq,sign-off before repair (partial),-256.1,,-254.6,
 cts-top-19,sugarbird_eq,clock tree,-1.1,,5.0,,,78601,,b79b191 config (CTS_CLOCK_WIRE_RC 0.0224 0.152) from synthesis at 12 threads beside CI (placement as place-top-16): before repair -196.2/-123.5; 135 late groups with feeds of their own; 7401 hold endpoints and 149 hold buffers
 groute-top-11,sugarbird_eq,global route,-122.5,-2276.5,-137.2,0,,,,as cts-top-19: no overflow after 13 extra iterations (20.87%; 1022100 um); before repair -214.4 ps on 816 endpoints; setup u_recursion scale_sum into update_step; hold into u_result_out place 1 layer 5 through a feed behind the tree's long-wire buffer wire13712; router's estimate (clock about 55 ps late on extraction); not routed
 route-top-7,sugarbird_eq,detailed route,-101.5,,-111.7,,3,,,as groute-top-11 at 14 threads (for measurement; stage scripts called directly): 12 rounds in 43 min 34 s; peak 32.5 GB; 891555 um; 3 Metal Spacing markers; figures from the flow's extraction (compare_parasitics); 1466 endpoints under the 5 ps hold margin; tree stage's clock 21.7 ps late at the median with group medians 152.9 ps apart (u_bus_east_lo 104.6 ps later on extraction)
+cts-top-20,sugarbird_eq,clock tree,-17.3,-58.1,-15.0,,,78483,,5e741a4 from synthesis at 14 threads: gate clusters of 4 within 40 um (236.8 um before); clock measured after legalisation (first legalisation after the tree 10.6 um against 60.3 um); before repair -181.5/-91.3; 143 late groups fed after the macros joined
+groute-top-12,sugarbird_eq,global route,-99.2,-1614.3,-2.4,0,,78810,,5e741a4 global route (no overflow; 20.89%; 1021792 um; -211.0/-159.0 on the router's estimate) then 59417bf's stage on the router's estimate with the clock at 0.152 fF/um: balance in 3 passes (groups 588.8-732.9 to 682.9-725.5 ps; 1289 buffers added and 11 removed); setup repair; hold repair (1765 cells in all); without the balance -188.9/-2.5 (scratch); setup misses are derate on clock branches that share only the port
+route-top-8,sugarbird_eq,detailed route,-111.8,,-53.1,,6,,,59417bf at 14 threads: 13 rounds in 48 min 44 s; peak 30.1 GB; 895257 um; 6 Metal Spacing markers; figures on the flow's extraction; the router's estimate with the clock at 0.152 fF/um had read -99.2/+3.8 (group medians 60.7 ps apart against extraction)
+eco-top-5,sugarbird_eq,repair round,-122.4,,-23.8,,1107,,,59417bf: slew 32 buffers; setup -111.8 to -86.3; hold 1263 endpoints and 1202 insertions to +5.0 on extraction; 1236 cells added and 2598 nets rerouted; DRT-1231 twice; 1107 markers after 6 passes; rejected by its own check (1 h 4 min; peak 28.5 GB)
+signoff-top-5,sugarbird_eq,sign-off before repair,-111.8,,-53.1,,,,,layout 5_3_fill of route-top-8 streamed as for the final top; full run at -j 14 in 17 min (not recorded): SIGNOFF FAIL; failed ir (2.55%/3.10%) lvs (stale pending row; LVS clean) record; open routing (3 M3 spacing) slack clocks (clock-pin slew 144.8 ps; port skew 49.6 ps) electrical (124 slew pins)

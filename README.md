@@ -8,9 +8,9 @@ The routed tile (run signoff-tile-9), metal 2 to 6 from its GDS.
 
 ![sugarbird_eq after routing](runs/img/sugarbird_eq_routed.png)
 
-The final top (repair round of run eco-top-4 and the grid stage, GDS of run signoff-top-4), metal 2 to 7 and the M9 straps, one of each supply every 12.5 µm: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The top after detailed placement on the signed-off tile (run place-top-12, density 0.35, the SRAM pairs of columns 1 and 2 at their columns' outer ends) is in `runs/img/sugarbird_eq_placed.png`: tiles and SRAMs grey, and the top's own cells coloured by unit (red u_recursion, yellow u_adder_tree and the column hubs, teal the SRAM feeders and u_chan_in, blue-grey u_sample_in, u_result_out, u_scheduler and u_regs, purple the bus stages).
+The last top built to GDS with its repair round (repair round of run eco-top-4 and the grid stage, GDS of run signoff-top-4, RTL of 258238c), metal 2 to 7 and the M9 straps, one of each supply every 12.5 µm: tiles in the two outer rows (lower row mirrored to face the spine), SRAM pairs under each column, and the top's own cells in the spine. The current top after detailed placement on the signed-off tile (commit 5e741a4, the placement under runs cts-top-20 to signoff-top-5; density 0.35, the SRAM pairs of columns 1 and 2 at their columns' outer ends) is in `runs/img/sugarbird_eq_placed.png`: tiles and SRAMs grey, and the top's own cells coloured by unit (red u_recursion, yellow u_adder_tree and the column hubs, teal the SRAM feeders and u_chan_in, blue-grey u_sample_in, u_result_out, u_scheduler and u_regs, purple the bus stages).
 
-The design is not signed off. The tile is SIGNOFF PASS in every group, rebuilt from synthesis with the committed flow on a new machine in 37 minutes (runs route-tile-5 and signoff-tile-10, 9421ae7), with every recorded figure as in run signoff-tile-9; its repair round is a touch-up of 27 resized cells. The top's RTL changed for its setup paths (freeze at 07375a8: carry-save adder tree, four result data clock gates, with the design review worked again) and is being built on the signed-off tile's views. Its last routed build before this pass (runs groute-top-8 and route-top-5) read setup -25.9 ps and hold -91.4 ps on the flow's extraction, against -101.5 ps and -78.4 ps on the global-route estimate, and a partial sign-off (run signoff-top-route5) setup -44.5 ps into result data slice 0's clock gate, whose registers had been placed 125 µm from their ports. The result stream's registers, inverters and data clock gates now stand in a region in the east half of the channel beside their ports (0375441; runs place-top-14 to groute-top-10: the whole channel or a spine strip as the region failed placement or pushed cells into the band under the spine). That build's global route reads -284.3 ps setup and -235.3 ps hold on the router's estimate, from one hub gate and a clock feed split by long-wire buffers in the band under the spine; it was routed for measurement only (run route-top-6: 52 min, 7 router markers) and on the flow's extraction reads setup -256.1 ps and hold -253.7 ps, with 1,968 endpoints under the 5 ps hold margin. The comparison of its estimates with that extraction (compare_parasitics) finds the cause of the hold misses in the tree stage: it balanced the clock on 0.095 fF/µm where the clock nets extract at 0.152 fF/µm, so its clock estimate was 57.5 ps early with the group medians 88.7 ps apart, and it saw 3 endpoints under the margin. The clock wire figure is corrected in the flow (CTS_CLOCK_WIRE_RC, b79b191); a build with it (runs cts-top-19 and groute-top-11, not routed) reads -1.1 ps setup and +5.0 ps hold after the tree with 149 hold buffers, and -122.5 ps setup and -137.2 ps hold on the router's estimate after its stage; routed for measurement (run route-top-7) it reads -101.5 ps setup and -111.7 ps hold on extraction with 1,466 endpoints under the hold margin, the clock nets now at their estimate but the east bus edge's registers 104.6 ps later than the tree stage saw. The last top built to GDS is that of runs eco-top-4 and signoff-top-4 (RTL of 258238c), SIGNOFF OPEN: 24 checks pass, DRC, IR, gatesim, power and levels among them, and routing, LVS, slack, clocks and electrical are open with their rows. What is open is listed under Status.
+The design is not signed off. The tile is SIGNOFF PASS in every group, rebuilt from synthesis with the committed flow on a new machine in 37 minutes (runs route-tile-5 and signoff-tile-10, 9421ae7), with every recorded figure as in run signoff-tile-9; its repair round is a touch-up of 27 resized cells. The top (RTL freeze 07375a8) is routed but its repair round does not yet converge. In this pass (records runs/groute-top-12.rst and runs/route-top-8.rst; commits 5e741a4 and 59417bf) the tree stage measures the clock only on a legal placement (the stage's first legalisation had moved a clock cell by 60.3 µm after the balance), the tree builder's gate tree clusters within 40 µm instead of 236.8 µm, and a new stage after global routing balances the clock again and repairs setup and hold on the router's estimate with the clock nets at their extracted capacitance, since the tree stage's estimate misses the router's detours round the SRAMs (group medians 98.1 ps apart against that estimate). Before detailed routing the top then reads -99.2 ps setup and -2.4 ps hold on that estimate (-188.9 ps and -2.5 ps without the second balance). Routed (run route-top-8: 48 min 44 s, 30.1 GB, 6 markers) it reads -111.8 ps setup and -53.1 ps hold on extraction; its repair round added 1,236 cells for 1,263 hold endpoints, stalled at 1,107 router markers and was rejected by its own check (run eco-top-5). Sign-off of the routed top before repair (run signoff-top-5, not recorded) is SIGNOFF FAIL: 23 checks pass, DRC, gatesim, equivalence, power and levels among them, and LVS is clean (its stale pending row failed the check and is removed); IR (2.55% and 3.10% against 2.25%) and the record fail, and routing (3 M3 spacing errors), slack, clocks and electrical are open with their rows. The worst setup paths are mostly the 5% derates on clock branches that share only the clock port (launch groups on feeds from the gate tree, capture groups on the register tree), which clock reconvergence pessimism removal cannot credit. What is open is listed under Status.
 
 ## Targets and results
 
@@ -27,17 +27,20 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,151 with clock, hold and 375 port buffers; 58% placed, 61.4% routed | 4276efd, runs place-7 and signoff-tile-9 |
 | router markers, DRC and LVS, eq_tile | none | none at sign-off (13,393 DRC markers in classes that stock blocks break too, not judged); none in the router's own count after the repair round | 9421ae7, runs eco-tile-16 and signoff-tile-10 (the same in runs eco-tile-15 and signoff-tile-9, 4276efd) |
 | sign-off verdict, eq_tile | SIGNOFF PASS | SIGNOFF PASS, 27 groups passed, from a rebuild from synthesis on a new machine that repeats run signoff-tile-9 in every recorded figure (runs route-tile-5 and signoff-tile-10; earlier rebuilds: runs signoff-tile-9, 4276efd, and signoff-tile-8, db89c02) | 9421ae7, run signoff-tile-10 |
-| worst setup / hold slack, sugarbird_eq after its tree (flow, slow and fast corners, placement parasitics) | not negative | -35.8 ps / -75.0 ps (2,801 hold buffers in one call; the smp_tdata port paths left) | 5286988, run cts-top-8 |
-| global-route overflow, sugarbird_eq | none | none on any layer, 18.15% of tracks; setup -116.7 ps, hold -84.9 ps on its parasitics | 5286988, run groute-top-2 |
-| routing markers and extracted slack, sugarbird_eq (flow, before its repair round) | none; not negative | 8 Metal Spacing markers after 12 rounds; setup -82.8 ps, hold -36.6 ps | 6437b84, run route-top-2 |
-| repair round, sugarbird_eq (flow) | not negative; no marker | estimates after repair: setup -9.4 ps after sizing, hold +5.0 ps after 1,826 buffers, 87 port buffers; rerouting restarted twice after DRT-1231 and stalled at 4,138 router markers (about 1,500 within 25 µm of the west edge) | 4a6c94a, run eco-top-4 |
+| worst setup / hold slack, sugarbird_eq after its tree (flow, slow and fast corners, placement parasitics) | not negative | -17.3 ps / -15.0 ps (468 setup endpoints repaired; the hold repair left -15.0 ps with RSZ-0064) | 5e741a4, run cts-top-20 |
+| global-route overflow, sugarbird_eq | none | none on any layer, 20.89% of tracks; setup -211.0 ps, hold -159.0 ps on the router's estimate after the stage's setup repair | 5e741a4, run groute-top-12 |
+| worst setup / hold slack, sugarbird_eq before detailed routing (flow, the router's estimate with the clock nets at the extracted figure, after the clock balance, setup and hold repair of that stage) | not negative | -99.2 ps / -2.4 ps (scale_sum into update_step in u_recursion; without the balance -188.9 ps / -2.5 ps) | 59417bf, run groute-top-12 |
+| routing markers and extracted slack, sugarbird_eq (flow, before its repair round) | none; not negative | 6 Metal Spacing markers after 13 rounds (48 min 44 s, 30.1 GB); setup -111.8 ps, hold -53.1 ps | 59417bf, run route-top-8 |
+| repair round, sugarbird_eq (flow) | not negative; no marker | rejected by its own check: 1,236 cells added (1,263 hold endpoints), 2,598 nets routed again, stopped twice on DRT-1231, then 1,107 router markers after 6 passes; setup -122.4 ps, hold -23.8 ps on its extraction | 59417bf, run eco-top-5 |
 | register clock arrivals at the top, 5th to 95th percentile (tree stage, estimated) | within the 100 ps skew target | 613 to 643 ps (603 to 694 ps earliest to latest) with the balanced tree, against 549 to 690 ps as routed in the first pass | 5286988, run cts-top-8; 9e1fd16, run cts-top-6 |
-| worst setup / hold slack, sugarbird_eq at sign-off, before its repair round | not negative | setup -82.8 ps (func, SS; 45 endpoints); hold -28.8 ps (SS), -28.4 ps (TT), -30.9 ps (FF; 537 endpoints) | 1cca499, run signoff-top-1 |
+| worst setup / hold slack, sugarbird_eq at sign-off, before its repair round | not negative | setup -111.8 ps (func, SS; 56 endpoints, u_recursion scale_sum into update_step); hold -53.1 ps (SS), -37.4 ps (TT), -40.7 ps (FF; 84 to 775 endpoints, u_chan_in write data into the SRAM feeders) | 59417bf, run signoff-top-5 (routed top of run route-top-8) |
 | worst setup / hold slack, sugarbird_eq at sign-off, final | not negative | setup -1,454.8 ps (func, SS; 74 endpoints, bus_in_lo_data[42] into u_bus_west_lo); hold -80.5 ps (SS), -94.0 ps (TT), -115.3 ps (FF; 224 to 235 endpoints), all through the west edge | 25556eb, runs signoff-top-3 and signoff-top-4 |
-| electrical, sugarbird_eq, before its repair round | no slew over 320 ps; a buffer at every port | 12 pins over (worst 360 ps); 79 ports meet logic with no buffer | 1cca499, run signoff-top-1 |
+| electrical, sugarbird_eq, before its repair round | no slew over 320 ps; a buffer at every port | 124 pins over at SS (worst 622 ps), 21 at TT, 37 at FF; one pin over its capacitance limit (24.2 fF against 23.04 fF) | 59417bf, run signoff-top-5 |
 | electrical, sugarbird_eq, final | no slew over 320 ps; a buffer at every port | 162 pins over at SS (worst 1.68 ns), one output over its capacitance limit, all at the west bus edge; a buffer at every port | 25556eb, runs signoff-top-3 and signoff-top-4 |
+| DRC, LVS and IR, sugarbird_eq, before its repair round | none; IR at most 2.25% | no DRC marker beyond the stock rules in 240 of 1,196 windows (224,100 stock markers, not judged); LVS clean (metal and vias traced to the cells' pins; the SRAMs as black boxes); IR 2.55% (VDD) and 3.10% (VSS), an estimate on the SRAMs' stated power | 59417bf, run signoff-top-5 |
 | DRC and LVS, sugarbird_eq | none | final top: no marker beyond the stock rules in 240 of 1,196 windows (231,561 stock markers, not judged); LVS finds 2 shorts at the west edge (VDD to a bus clock net, VSS to a signal), which routing also reports with 3 M3 spacing errors. Before the repair round: no DRC marker beyond the stock rules and LVS clean (run signoff-top-1) | 25556eb, runs signoff-top-3 and signoff-top-4 |
-| sign-off verdict, sugarbird_eq | SIGNOFF PASS | final top: SIGNOFF OPEN (run signoff-top-4; routing, LVS, slack, clocks and electrical open, 24 checks passing); run signoff-top-3 read FAIL on a stale drc row and on the levels, power and IR checks that ran while the tile's own run had emptied its folder. Routed top before its repair round: SIGNOFF OPEN (run signoff-top-2) | 25556eb, runs signoff-top-2, signoff-top-3 and signoff-top-4 |
+| clocks, sugarbird_eq, before its repair round | clock-pin slew at most 60 ps at TT; port skew within 47.15 ps | clock-pin slew 144.8 ps (65 of 12,814 pins); port skew 49.6 ps at FF (6 of 832 port registers) | 59417bf, run signoff-top-5 |
+| sign-off verdict, sugarbird_eq | SIGNOFF PASS | routed top before its repair round (run signoff-top-5, 59417bf, not recorded): SIGNOFF FAIL, 23 passed; failed ir, lvs (its pending row was stale: nothing fails under it) and record (figures of an older top in runs/signoff.csv); open routing, slack, clocks, electrical. Last final top: SIGNOFF OPEN (run signoff-top-4; routing, LVS, slack, clocks and electrical open, 24 checks passing); run signoff-top-3 read FAIL on a stale drc row and on the levels, power and IR checks that ran while the tile's own run had emptied its folder. Routed top before its repair round: SIGNOFF OPEN (run signoff-top-2) | 25556eb, runs signoff-top-2, signoff-top-3 and signoff-top-4 |
 | element interval × LANES | at most 448 cycles | 144 × 3 = 432 | top bench test=workload, in every CI run |
 | fusion-loop latency | at most 32 cycles | 30 cycles in every one of 817 loops over the 12 top runs at three lanes, with the review's bound checker; 30 cycles in 841 loops on a copy of the RTL with LANES set to 4 | scripts/sim.mk check-fusion-latency on the RTL of 27a9bac (three lanes) and of h-rev3 at 0990f16 (four lanes; the same recursion and adder tree) |
 | register-file cell area | reported | 929.8 µm² | 4276efd, scripts/checks.mk on the routed tile of run signoff-tile-9 |
@@ -66,7 +69,8 @@ Closed: the specification (`doc/`), the bit-exact reference model and its genera
 
 Open, with figures in `signoff/pending` where sign-off has judged them:
 
-- sugarbird_eq, this pass (records runs/groute-top-9.rst, runs/groute-top-10.rst and runs/route-top-6.rst): the result region in the channel's east half keeps the data slices beside their ports, but the top of run groute-top-10 misses by far. On its extraction (run route-top-6; partial sign-off run signoff-top-route6, not a sign-off) setup is -256.1 ps (a hub gate behind tile 6, 85 endpoints), hold -248.3 to -254.6 ps on 482 to 1,710 endpoints, 184 slew pins over at SS, port skew 350.8 ps and clock-pin slew 261.8 ps at TT, and 4 M3 spacing errors. The hold misses come from the tree stage's clock estimate (0.095 fF/µm against 0.152 extracted), now corrected; the build with the new figure (runs cts-top-19, groute-top-11 and route-top-7) reads -101.5 ps setup and -111.7 ps hold on extraction, and its worst hold path at global route again runs through a feed behind one of the tree's long-wire buffers. Also found and not yet fixed: the tree stage's clock-net repair split a macro-branch net with two long-wire buffers in the 3 µm band under the spine, and the balance fed hub 3's leaf from it (640 ps at that register against 176 ps at the tile port; run groute-top-10); 401 cells stand in that band. Neither estimate of the global-route stage matches the extraction's clock (the router's is 54.6 ps late, with the clock nets at 0.095 fF/µm 52.2 ps early), so detailed routing is judged on the tree stage's estimate with the corrected figure until a global-route estimate is shown to agree.
+- sugarbird_eq, this pass (records runs/groute-top-12.rst and runs/route-top-8.rst): the routed top of run route-top-8 misses setup by 111.8 ps (u_recursion scale_sum into update_step, 56 endpoints) and hold by 53.1 ps (u_chan_in write data into the SRAM feeders, 84 to 775 endpoints), with 124 slew pins over at SS, clock-pin slew 144.8 ps at TT (65 pins, not yet traced), port skew 49.6 ps at FF against 47.15 ps, 3 M3 spacing errors and IR 2.55% (VDD) and 3.10% (VSS) at clock buffers in the spine (run signoff-top-5). Its repair round (run eco-top-5) needed 1,202 hold insertions, because the router's estimate with the clock at the extracted figure, balanced on, parted from the extraction by group (medians 60.7 ps apart against 15.8 ps on run route-top-7; u_chan_in 58.9 ps, not traced); its rerouting of 2,598 nets stopped twice on DRT-1231 and ended at 1,107 markers spread over the spine. Next: give the gate tree's groups and the register groups a common clock path (feeds from the register tree only, or one tree), so that the derates are credited back; find where the router's clock estimate parts from the extraction after the balance; then route, repair with tens of cells, and sign off.
+- sugarbird_eq, the pass before (records runs/groute-top-9.rst, runs/groute-top-10.rst and runs/route-top-6.rst): the result region in the channel's east half keeps the data slices beside their ports, but the top of run groute-top-10 misses by far. On its extraction (run route-top-6; partial sign-off run signoff-top-route6, not a sign-off) setup is -256.1 ps (a hub gate behind tile 6, 85 endpoints), hold -248.3 to -254.6 ps on 482 to 1,710 endpoints, 184 slew pins over at SS, port skew 350.8 ps and clock-pin slew 261.8 ps at TT, and 4 M3 spacing errors. The hold misses come from the tree stage's clock estimate (0.095 fF/µm against 0.152 extracted), now corrected; the build with the new figure (runs cts-top-19, groute-top-11 and route-top-7) reads -101.5 ps setup and -111.7 ps hold on extraction, and its worst hold path at global route again runs through a feed behind one of the tree's long-wire buffers. Also found and not yet fixed: the tree stage's clock-net repair split a macro-branch net with two long-wire buffers in the 3 µm band under the spine, and the balance fed hub 3's leaf from it (640 ps at that register against 176 ps at the tile port; run groute-top-10); 401 cells stand in that band. Neither estimate of the global-route stage matches the extraction's clock (the router's is 54.6 ps late, with the clock nets at 0.095 fF/µm 52.2 ps early), so detailed routing is judged on the tree stage's estimate with the corrected figure until a global-route estimate is shown to agree.
 - Before this pass, sugarbird_eq on the RTL of 07375a8, on the signed-off tile's views, was built through global route. Runs groute-top-5 to groute-top-7 traced the loss between the placement estimate and the global route's to the spine's layout: with the SRAM pairs centred, the 79 µm between the pairs of columns 1 and 2 held a third of the recursion unit, whose nets, with the result unit's, crossed SRAM column 2 through the 11 µm bands above and below it (only M6 runs horizontally over an SRAM), which the router filled to 79–99% of their horizontal tracks (run groute-top-6: -272.7 ps before repair, -172.6 ps after the stage). The feeder regions tried in run place-top-10 made placement and the tree worse (runs place-top-10 and cts-top-13) and are out again. The pairs of columns 1 and 2 now stand at the outer ends of their columns, which gives the centre 149 µm and puts the recursion unit in one block (run place-top-12); after the tree the top reads -14.0 ps setup (one res_tready path) and +8.6 ps hold with 8,840 hold cells, of which input ports take 0, 1 or 2 (93, 80 and 377 ports; run cts-top-15). Its global route (run groute-top-7) still ends at -174.2 ps setup, -184.1 ps hold and 313 slew violations on the router's estimate, from three causes found in it: tile 3's clock feed had one 191 µm span (a feed-builder bug, fixed in 41aa97c), the column hubs' long nets to the adder tree were left unbuffered by placement's repair (which now keeps a 30% margin, 81af5f9), and the row data of column 2's feeders now runs under its SRAMs to the tile's pins. Built again with both fixes and the column scan order (runs place-top-13, cts-top-16, groute-top-8), the top places at +2.0 ps, reads -10.4 ps setup and +6.9 ps hold after the tree (res_tready and one result-unit path; every tile clock pin within 7 ps of its target), and global-routes with no overflow over 1,007,183 µm, with -191.9 ps on 486 endpoints before repair against -583.9 ps on 794 before. Its worst path carries 149 ps of clock skew on the router's estimate, which takes the layers' wire capacitance (0.17 fF/µm) for the tree that was balanced on the extracted 0.095 fF/µm; after the stage's repair it reads -101.5 ps setup (the res_tdata outputs, then the recursion unit at -84.4 ps), -78.4 ps hold and 108 slew violations (run groute-top-7: -174.2 ps, -184.1 ps and 313). Input ports still take two hold cells each in most cases (443 of 550). The tile-to-hub paths keep only a few ps at placement: the hub adds the two tiles' sums before its register, behind a tile port with 421 ps of clock-to-output. The flow also takes 50 ps off each core port budget until the tree is built, since the derates on both clock paths cost about a tenth of the ~520 ps mean register arrival, and cuts the top's scan chains west to east (chain 35 had ended 520 µm from its pin; run place-top-12). Detailed routing waits for a global route within a few ps.
 
 The items below describe the last top built to GDS (runs eco-top-4 and signoff-top-4, RTL of 258238c) and stay open until the top is built again:
@@ -101,7 +105,7 @@ make early                    # early sign-off of the placed tile and the synthe
 make pictures                 # layout pictures of both placed levels into runs/img
 ```
 
-Stages follow the content of their inputs, so a fresh checkout over a kept build folder rebuilds only what changed. `build/` may be a link to a folder elsewhere. Each level runs synthesis, scan, floorplan, placement, clock tree, global and detailed routing, fill and a repair round on the extracted parasitics. Detailed routing repeats exactly only at the same thread count, so `make tile` and `make top` run with the counts of the builds of record (12 for the tile, 14 for the top); the top's last build through global route (runs place-top-7 to groute-top-3, lost with the build folder) ran every stage with 14, and the top built to GDS before it (run eco-top-4) ran its stages up to detailed placement with 4. The hand-off views of a level are its GDS, abstract LEF, Liberty at the slow, typical and fast corners (each written in a session of its own, from the functional SDC without the clock's driving cell), final netlist, SPEF for each corner (ASAP7 has one set of RC rules, so the three are the same extraction) and the SDC of each mode.
+Stages follow the content of their inputs, so a fresh checkout over a kept build folder rebuilds only what changed. `build/` may be a link to a folder elsewhere. Each level runs synthesis, scan, floorplan, placement, clock tree, global and detailed routing, fill and a repair round on the extracted parasitics; the top also balances its clock again and repairs setup and hold after global routing, on the router's estimate with the clock nets at their extracted capacitance (flow/scripts/route_hold.tcl and route_balance.tcl). Detailed routing repeats exactly only at the same thread count, so `make tile` and `make top` run with the counts of the builds of record (12 for the tile, 14 for the top); the top's last build through global route (runs place-top-7 to groute-top-3, lost with the build folder) ran every stage with 14, and the top built to GDS before it (run eco-top-4) ran its stages up to detailed placement with 4. The hand-off views of a level are its GDS, abstract LEF, Liberty at the slow, typical and fast corners (each written in a session of its own, from the functional SDC without the clock's driving cell), final netlist, SPEF for each corner (ASAP7 has one set of RC rules, so the three are the same extraction) and the SDC of each mode.
 
 ## Tools
 
