@@ -130,5 +130,7 @@ Next
 - Find where the router's clock estimate parts from the extraction once the
   clock has been balanced on it (u_chan_in, 58.9 ps), before trusting it
   for the hold repair; the repair round must then stay at tens of cells.
-- Trace the clock-pin slew (65 pins at TT) and the IR hot spots among the
-  spine's clock buffers.
+- Hold the gated subtrees' leaves to the cluster diameter: the worst
+  clock-pin slew (144.8 ps at TT) is on a leaf of u_recursion's product_clk
+  whose 16 registers span 99.7 um. Trace the IR hot spots among the spine's
+  clock buffers.
