@@ -130,3 +130,5 @@ groute-top-12,sugarbird_eq,global route,-99.2,-1614.3,-2.4,0,,78810,,5e741a4 glo
 route-top-8,sugarbird_eq,detailed route,-111.8,,-53.1,,6,,,59417bf at 14 threads: 13 rounds in 48 min 44 s; peak 30.1 GB; 895257 um; 6 Metal Spacing markers; figures on the flow's extraction; the router's estimate with the clock at 0.152 fF/um had read -99.2/+3.8 (group medians 60.7 ps apart against extraction)
 eco-top-5,sugarbird_eq,repair round,-122.4,,-23.8,,1107,,,59417bf: slew 32 buffers; setup -111.8 to -86.3; hold 1263 endpoints and 1202 insertions to +5.0 on extraction; 1236 cells added and 2598 nets rerouted; DRT-1231 twice; 1107 markers after 6 passes; rejected by its own check (1 h 4 min; peak 28.5 GB)
 signoff-top-5,sugarbird_eq,sign-off before repair,-111.8,,-53.1,,,,,layout 5_3_fill of route-top-8 streamed as for the final top; full run at -j 14 in 17 min (not recorded): SIGNOFF FAIL; failed ir (2.55%/3.10%) lvs (stale pending row; LVS clean) record; open routing (3 M3 spacing) slack clocks (clock-pin slew 144.8 ps; port skew 49.6 ps) electrical (124 slew pins)
+cts-top-21,sugarbird_eq,clock tree (probe),-20.2,,-15.2,,,,,scratch from the placement of route-top-8 with CTS_FEED_TREE=registers (late register groups fed from the register tree only; 10 threads): before repair -154.5/-102.3; 150 late groups fed
+groute-top-13,sugarbird_eq,global route (probe),-334.6,,8.8,,,,,scratch as cts-top-21 at 14 threads: router's estimate -322.0/-130.4; balance groups 674.8-746.7 ps; after repair and reroute -334.6/+8.8 on tile 6 into hub 2 (4 endpoints below -200; not read); u_recursion scale_sum into update_step -35.0 ps (-99.2 in groute-top-12)

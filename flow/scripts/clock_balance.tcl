@@ -356,7 +356,9 @@ proc clock_balance::align_ports {port buffer_cell {passes 3}} {
       lappend feeds [list $driver $input [expr {$arrival - [dict get $late $driver]}]]
     }
     if {[llength $feeds]} {
+      set ::feed_from_registers [expr {[env_or_empty CTS_FEED_TREE] eq "registers"}]
       feed_pins $feeds
+      set ::feed_from_registers 0
     }
   }
 }
@@ -378,7 +380,9 @@ proc clock_balance::feed_late {port target} {
   }
   puts "clock balance: [llength $feeds] late groups get feeds of their own"
   if {[llength $feeds]} {
+    set ::feed_from_registers [expr {[env_or_empty CTS_FEED_TREE] eq "registers"}]
     feed_pins $feeds
+    set ::feed_from_registers 0
   }
 }
 

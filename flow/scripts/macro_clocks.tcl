@@ -107,24 +107,34 @@ proc clock_arrival_ps {pin_name clock} {
 # Outputs of the tree's buffers between the clock port and the first clock
 # gate, so that no feed lands behind a gate: {net arrival x y} in ps at the
 # slow corner, late or midway between early and late.
+# With ::feed_from_registers set (clock_balance.tcl sets it for the feeds of
+# late register groups where CTS_FEED_TREE = registers), only nodes below the
+# register tree's root buffer (clkbuf_regs_*) are offered. A group fed from
+# the tree builder's gate tree shares only the clock port with the register
+# tree, so the derates on both clock paths count in full: in run route-top-8
+# about 70 ps of the -111.8 ps worst setup path. In a probe from the placement
+# of that build (run groute-top-13) that path class went from -99.2 to -35.0 ps
+# on the router's estimate. Not yet the level's default.
 proc clock_nodes {measure {exclude {}}} {
   set block [ord::get_db_block]
   set nodes {}
+  set registers_only [expr {[info exists ::feed_from_registers] && $::feed_from_registers}]
   set root [[$block findBTerm $::env(CTS_MACRO_CLOCK_PORT)] getNet]
   set arrival [pin_arrival_ps $::env(CTS_MACRO_CLOCK_PORT) $measure]
-  if {$arrival ne ""} {
+  if {$arrival ne "" && !$registers_only} {
     set box [[lindex [[$block findBTerm $::env(CTS_MACRO_CLOCK_PORT)] getBPins] 0] getBBox]
     lappend nodes [list $root $arrival [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set queue [list $root]
+  set queue [list [list $root 0]]
   while {[llength $queue]} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net inside
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
+      set below [expr {$inside || [string match clkbuf_regs_* [$inst getName]]}]
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
           continue
@@ -133,7 +143,10 @@ proc clock_nodes {measure {exclude {}}} {
         if {[$node getName] in $exclude} {
           continue
         }
-        lappend queue $node
+        lappend queue [list $node $below]
+        if {$registers_only && !$below} {
+          continue
+        }
         set arrival [pin_arrival_ps [$inst getName]/[[$output getMTerm] getName] $measure]
         if {$arrival ne ""} {
           lappend nodes [list $node $arrival {*}[pin_location $output]]
