@@ -83,74 +83,95 @@ proc cell_masters {} {
 }
 
 set block [ord::get_db_block]
-set before [cell_masters]
-global_route -start_incremental
-
-# Setup first, on the same estimate. The router takes some nets that cross
-# the SRAM spine at more than twice their length: in run route-top-7 a
-# buffer of u_chan_in drove 148 um of pins over 350 um of wire (52 fF,
-# 173 ps), which the placement estimate had put at 22.6 fF, and the input
-# chn_valid missed setup by 77.6 ps on extraction. Rebuffering on this
-# estimate splits such nets where the router's length shows. The options of
-# the global-route stage's setup repair apply (GRT_SETUP_OPTIONS).
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 85 \
-  {*}[env_or_empty GRT_SETUP_OPTIONS]
-puts "after setup repair: worst setup [ps_text [sta::worst_slack_cmd max]] ps, worst hold [ps_text [sta::worst_slack_cmd min]] ps"
-
-# One call of hold repair can stop with endpoints left that a second call
-# repairs (run cts-top-8), so it is called again while misses are left and
-# each call gains, at most four times. Setup keeps its margin: the repair
-# does not take a hold cell that breaks a setup path.
 set hold_margin [expr {$::env(HOLD_MARGIN) * 1e-12}]
-for {set call 1} {$call <= 4} {incr call} {
-  set worst [sta::worst_slack_cmd min]
-  if {$worst >= $hold_margin} {
-    break
+
+# One round of repair on the estimate, then the changed nets routed again.
+# The router takes some nets that cross the SRAM spine at more than twice
+# their length: in run route-top-7 a buffer of u_chan_in drove 148 um of pins
+# over 350 um of wire (52 fF, 173 ps), which the placement estimate had put
+# at 22.6 fF, and the input chn_valid missed setup by 77.6 ps on extraction.
+# Slew and capacitance repair and rebuffering on this estimate split such
+# nets where the router's length shows. The options of the global-route
+# stage's setup repair apply (GRT_SETUP_OPTIONS).
+proc repair_round {round block hold_margin reports} {
+  set before [cell_masters]
+  global_route -start_incremental
+  repair_design -max_utilization 85
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 85 \
+    {*}[env_or_empty GRT_SETUP_OPTIONS]
+  puts "round $round, after slew and setup repair: worst setup [ps_text [sta::worst_slack_cmd max]] ps, worst hold [ps_text [sta::worst_slack_cmd min]] ps"
+
+  # One call of hold repair can stop with endpoints left that a second call
+  # repairs (run cts-top-8), so it is called again while misses are left and
+  # each call gains, at most four times. Setup keeps its margin: the repair
+  # does not take a hold cell that breaks a setup path.
+  for {set call 1} {$call <= 4} {incr call} {
+    set worst [sta::worst_slack_cmd min]
+    if {$worst >= $hold_margin} {
+      break
+    }
+    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 \
+        -max_utilization 85 -max_buffer_percent 10} message]} {
+      puts "hold repair stopped: $message"
+      break
+    }
+    set after [sta::worst_slack_cmd min]
+    puts "round $round, hold repair call $call: worst hold [ps_text $worst] ps to [ps_text $after] ps"
+    if {$after <= $worst} {
+      break
+    }
   }
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 \
-      -max_utilization 85 -max_buffer_percent 10} message]} {
-    puts "hold repair stopped: $message"
-    break
+
+  # Only the new cells move: the rest are locked while the placer legalises,
+  # so that the incremental route changes the nets of the new cells and not
+  # those of neighbours pushed aside.
+  set locked {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  set after [sta::worst_slack_cmd min]
-  puts "hold repair call $call: worst hold [ps_text $worst] ps to [ps_text $after] ps"
-  if {$after <= $worst} {
-    break
+  global_connect
+  set placed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  if {$placed} {
+    error "detailed placement of the repair's cells stopped: $message"
+  }
+  puts "round $round added $added cells"
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/5_1_congestion_hold_$round.rpt
+  check_placement -verbose
 }
 
-# Only the new cells move: the rest are locked while the placer legalises, so
-# that the incremental route changes the nets of the new cells and not those
-# of neighbours pushed aside.
-set locked {}
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-    continue
+# The nets that a round changes are timed on the placement estimate until
+# the round's incremental route, and the router can take them longer: in the
+# probe of run groute-top-13 one AO22x2 of column hub 2 then took 427.7 ps
+# on a net that the router had routed long after the round, and tile 6 into
+# the hub read -334.6 ps. A second round repairs on the estimate of the
+# rerouted nets. Each round starts from the placement estimate, so that the
+# repair does not route each net it changes before it times the next.
+for {set round 1} {$round <= 2} {incr round} {
+  if {$round > 1} {
+    estimate_parasitics -placement
+    read_router_clock_spef $spef_dir
   }
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  repair_round $round $block $hold_margin $reports
+  router_clock_spef $spef_dir
+  read_router_clock_spef $spef_dir
+  puts "round $round, rerouted: worst setup [ps_text [sta::worst_slack_cmd max]] ps, worst hold [ps_text [sta::worst_slack_cmd min]] ps"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_hold_drv_$round.rpt
 }
-global_connect
-set placed [catch {detailed_placement} message]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if {$placed} {
-  error "detailed placement of the hold cells stopped: $message"
-}
-puts "hold repair added $added cells"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/5_1_congestion_hold.rpt
-check_placement -verbose
 
-# The report reads the same estimate again, now with the repair's nets routed.
-router_clock_spef $spef_dir
-read_router_clock_spef $spef_dir
+# The report reads the same estimate, with the second round's nets routed.
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/5_1_hold_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/5_1_hold_hold.rpt

@@ -174,8 +174,13 @@ export PORT_BUF = BUFx2_ASAP7_75t_L
 # sign-off's routing check leaves out as false (at the edges of its tiles),
 # and the repair round's rerouting stalled on that many for three rounds
 # (runs eco-tile-1 and eco-tile-2), so its detailed routing stops after a few
-# rounds and sign-off judges what is left.
-export ECO_DROUTE_END_ITER = 6
+# rounds and sign-off judges what is left. At the top the round of run
+# eco-top-5 ran its 6 passes from 4,299 to 1,107 markers (1,231, 1,197,
+# 1,116, 1,108 and 1,107 after passes 1 to 5): it stopped in the router's
+# first, weaker passes, where the top's own detailed routing needed 13 to
+# reach 6 markers (run route-top-8). The top's round now routes up to 20
+# passes, as the tile's does.
+export ECO_DROUTE_END_ITER = 20
 
 # detailed routing
 # The last few markers can hold the router for dozens of rounds of a minute
