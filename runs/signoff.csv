@@ -1,16 +1,16 @@
 name,figure,value
-eq_tile,cell_area_um2,4101.25
+eq_tile,cell_area_um2,4101.12
 eq_tile,core_area_um2,6717.62
 eq_tile,die_area_um2,7098.21
 eq_tile,excepted_endpoints,0
 eq_tile,exceptions,2
-eq_tile,hold_slack_ns,0.006443
+eq_tile,hold_slack_ns,0.006495
 eq_tile,period_ns,0.943
-eq_tile,power_mw,12.7383
-eq_tile,setup_slack_ns,0.011915
+eq_tile,power_mw,12.7376
+eq_tile,setup_slack_ns,0.008859
 eq_tile,synth_cells,28199
 eq_tile,timed_endpoints,14206
-eq_tile,wire_length_um,158378
+eq_tile,wire_length_um,158345
 sugarbird_eq,bench_lanes,3
 sugarbird_eq,bench_re_interval_cycles,144
 sugarbird_eq,cell_area_um2,10305.7
