@@ -71,9 +71,11 @@ in those delays.
 Hand-off views
 --------------
 
-``make views`` writes every view of both levels into ``build/views/LEVEL/``,
-where LEVEL is sugarbird_eq or eq_tile. The corners are the kit's SS, TT and
-FF, and the modes func and shift.
+``make tile`` writes the views of eq_tile into ``build/eq_tile/handoff/``, and
+``make top`` those of both levels, the top's into ``build/sugarbird_eq/handoff/``
+(flow/stages.mk, target handoff). The corners are the kit's SS, TT and FF, and
+the modes func and shift. ASAP7 has one set of extraction rules, so the three
+SPEF files of a level are one extraction under three names.
 
 .. list-table::
    :header-rows: 1
