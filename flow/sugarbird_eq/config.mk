@@ -107,16 +107,16 @@ export CTS_FEED_BUF = BUFx12_ASAP7_75t_L
 # Feeds with a buffer every 50 um took about 45 ps a stage and reached the far
 # tiles of the upper row up to 75 ps late.
 export CTS_FEED_SPACING = 100
-# Late register groups take their feeds from the register tree only, so that
-# the launch and capture clocks of paths between them and the other register
-# groups share the tree's upper levels and their derates are credited back.
-# Fed from the gate tree, u_recursion's scale_sum into update_step read
-# -99.2 ps on the router's estimate; fed from the register tree, -35.0 ps
-# (runs groute-top-12 and groute-top-13). The probe's worst path, tile 6 into
-# column hub 2 at -334.6 ps, was read after it: its clock arrivals are normal,
-# and one AO22x2 of the hub takes 427.7 ps on a long net that the stage after
-# global routing leaves unrepaired (runs/groute-top-13.rst).
-export CTS_FEED_TREE = registers
+# Late register groups take their feeds from wherever the tree builder's
+# nodes meet their target, the gate tree included (CTS_FEED_TREE empty). Fed
+# from the register tree only (CTS_FEED_TREE = registers), u_recursion's
+# scale_sum into update_step read -35.0 ps on the router's estimate against
+# -99.2 ps (runs groute-top-12 and groute-top-13), but in the level's build
+# 196 late groups took feeds against 143, and feeds from register-tree
+# leaves crossing SRAM column 2 on M6 kept the global route from converging:
+# 223 overflows after 3 extra iterations, all within 333 to 374 um by 62 to
+# 112 um, and still overflowed after 75 of 100 (run groute-top-14, stopped),
+# where the build without it converged after 17 (run groute-top-15).
 export CTS_FEED_STAGE_PS = 70
 export MACRO_INSERTION = build/eq_tile/%MASTER%.insertion
 # The tree builder balances the clock gates' subtrees against the register
