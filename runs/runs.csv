@@ -133,3 +133,9 @@ signoff-top-5,sugarbird_eq,sign-off before repair,-111.8,,-53.1,,,,,layout 5_3_f
 cts-top-21,sugarbird_eq,clock tree (probe),-20.2,,-15.2,,,,,scratch from the placement of route-top-8 with CTS_FEED_TREE=registers (late register groups fed from the register tree only; 10 threads): before repair -154.5/-102.3; 150 late groups fed
 groute-top-13,sugarbird_eq,global route (probe),-334.6,,8.8,,,,,scratch as cts-top-21 at 14 threads: router's estimate -322.0/-130.4; balance groups 674.8-746.7 ps; after repair and reroute -334.6/+8.8 on tile 6 into hub 2 (4 endpoints below -200; not read); u_recursion scale_sum into update_step -35.0 ps (-99.2 in groute-top-12)
 signoff-tile-11,eq_tile,sign-off,8.9,,6.5,,0,4101.1,,87b27c9 rebuilt from synthesis on a new machine (route-tile-6 at 12 threads: DR 40 rounds 21 min 12.3 GB; repair round 22 resized; placement as route-tile-5 but first global route 204737 um against 204707): SIGNOFF PASS 27 groups; skew 54.6 ps; clock-pin slew 48.8 ps; port skew 24.5 ps; IR 0.32%
+cts-top-22,sugarbird_eq,clock tree,-14.1,,7.5,,,78507,,7b0dea6 from synthesis on the tile of signoff-tile-11 with CTS_FEED_TREE=registers at 14 threads: 196 late groups fed; before repair -185.1/-80.9; 1483 hold buffers; 1 of 555 input ports with a hold cell
+groute-top-14,sugarbird_eq,global route,,,,overflow,,,,as cts-top-22: extra iterations from 05:47 still running at 75 of 100 at 06:58 (about 85 s each) and stopped; a scratch copy stopped after 3 extra iterations read 223 overflows all over SRAM column 2 and the band below it (x 333-374 um; clock feeds from register-tree leaves on M6)
+cts-top-23,sugarbird_eq,clock tree,1.2,,5.3,,,78535,,placement of cts-top-22 with CTS_FEED_TREE empty (the configuration of 5c309cc) at 14 threads in a second folder: 143 late groups fed; before repair -188.8/-84.1; 238 hold buffers; 1 of 555 input ports with a hold cell (377 with two in cts-top-15)
+groute-top-15,sugarbird_eq,global route,-147.1,-1060.4,10.0,0,,78835,,as cts-top-23: no overflow after 17 extra iterations (21.60%; 1056547 um); -382.0 before and -74.3/-151.8 after the stage's repair; after the balance -147.1/-95.0; two repair rounds (1670 and 22 cells) end at -147.1/+10.0 on the router's estimate with the clock at the extracted figure; 125 slew pins on nets along the band under the SRAMs routed at about five times their half perimeter
+route-top-9,sugarbird_eq,detailed route,-138.9,,-21.6,,1,,,as groute-top-15 at 14 threads: 13 rounds in 45 min 10 s; peak 30.3 GB; 910601 um; 1 marker; figures on the flow's extraction; estimate with the clock at the extracted figure 20.0 ps late (group medians 35.1 ps apart); 367 hold endpoints under 5 ps
+eco-top-6,sugarbird_eq,repair round,-136.6,,0.9,,452,,,as route-top-9: slew 7 buffers; 25 setup endpoints not gained; hold 368 endpoints and 362 insertions to +5.0; 370 cells added and 777 nets rerouted; DRT-1231 once; 452 markers from pass 3 to 20; rejected by its own check (37 min; peak 28.1 GB)

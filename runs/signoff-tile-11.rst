@@ -1,5 +1,5 @@
 Tile rebuilt from synthesis on a new machine, signed off (runs route-tile-6, eco-tile-17, signoff-tile-11)
-=========================================================================================================
+==========================================================================================================
 
 The build folder was gone again, so ``make tile`` built the tile from
 synthesis with the committed flow (commit 87b27c9, the tile's flow as in
