@@ -127,3 +127,18 @@ um. The round's own check rejected the result, as it is meant to
 So the round's repair is now near a touch-up for hold (362 cells against
 1,202), and its extraction meets hold; what stops it is the rerouting,
 whose later passes stall on the markers that the first passes leave.
+
+Probe: routing the rejected round again from its guides
+-------------------------------------------------------
+
+A scratch script read the round's rejected database (6_eco_rejected.odb)
+and called detailed_route on the whole block with the round's options (20
+passes, 14 threads; 08:51 to 09:03, beside a sign-off run at four jobs).
+The router took every net again from its guides (track assignment of all
+537,530 wires), and stopped in its first pass at 60% with DRT-1231 on the
+same pin as the round's first attempt,
+u_result_out/g_place[0].g_layer[2].word[30]$_DFF_P_/D. In the round, the
+second attempt passed that pin once its net's wires were removed; the
+probe's database also holds the round's fill cells. Why the pin loses its
+access points was not traced. Not a stage of
+the flow; nothing of it is used.
