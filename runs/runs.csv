@@ -139,3 +139,4 @@ cts-top-23,sugarbird_eq,clock tree,1.2,,5.3,,,78535,,placement of cts-top-22 wit
 groute-top-15,sugarbird_eq,global route,-147.1,-1060.4,10.0,0,,78835,,as cts-top-23: no overflow after 17 extra iterations (21.60%; 1056547 um); -382.0 before and -74.3/-151.8 after the stage's repair; after the balance -147.1/-95.0; two repair rounds (1670 and 22 cells) end at -147.1/+10.0 on the router's estimate with the clock at the extracted figure; 125 slew pins on nets along the band under the SRAMs routed at about five times their half perimeter
 route-top-9,sugarbird_eq,detailed route,-138.9,,-21.6,,1,,,as groute-top-15 at 14 threads: 13 rounds in 45 min 10 s; peak 30.3 GB; 910601 um; 1 marker; figures on the flow's extraction; estimate with the clock at the extracted figure 20.0 ps late (group medians 35.1 ps apart); 367 hold endpoints under 5 ps
 eco-top-6,sugarbird_eq,repair round,-136.6,,0.9,,452,,,as route-top-9: slew 7 buffers; 25 setup endpoints not gained; hold 368 endpoints and 362 insertions to +5.0; 370 cells added and 777 nets rerouted; DRT-1231 once; 452 markers from pass 3 to 20; rejected by its own check (37 min; peak 28.1 GB)
+signoff-top-6,sugarbird_eq,sign-off before repair,-138.9,,-21.6,,0,10445.9,68235,layout 5_3_fill of route-top-9 streamed as for the final top; full run at -j 4 in 42 min (not recorded): SIGNOFF FAIL 24 passed; failed routing (stale pending row: routing clean) and record (figures of the older final top); open ir (VSS 3.08%; VDD 2.24% passes) slack clocks (clock-pin slew 137.1 ps; port skew 50.7 ps) electrical (120 slew pins)
