@@ -142,3 +142,34 @@ second attempt passed that pin once its net's wires were removed; the
 probe's database also holds the round's fill cells. Why the pin loses its
 access points was not traced. Not a stage of
 the flow; nothing of it is used.
+
+Probe: clock capacitance by net length (run est-top-2)
+------------------------------------------------------
+
+router_clock_spef (flow/scripts/router_estimate.tcl) now takes
+CTS_CLOCK_CAP_SCALE, pairs of a half perimeter and a scale, and scales each
+clock net's capacitance by its length when it merges the estimate
+(flow/scripts/spef_merge.py); empty, as the level's configuration leaves
+it, every scale is 1 and the merged files are byte for byte those of the
+script before (checked on this build's fast-corner files). The
+global_route_clock view of compare_parasitics was run again on this
+build's 5_1_route.odb against the same extraction, with the scales that
+invert the ratios above (``CTS_CLOCK_CAP_SCALE="5:0.716 10:0.816 20:0.822
+50:0.915 100:0.950"`` in the environment, 8 threads)::
+
+                                           one figure    by length
+    clock-net capacitance, 0-5 um nets        1.397         1.006    (estimate over extraction)
+    wire delay, 0-5 um nets                   1.472         1.420
+    clock late at SS, median                 +20.0 ps       +3.7 ps
+    clock late at FF, median                  +9.4 ps       +1.4 ps
+    group medians apart, SS / FF          35.1 / 28.0   35.7 / 29.7 ps
+    hold endpoints under 5 ps, est / ext      0 / 367       0 / 367
+    worst setup, estimate / extracted   -147.1 / -138.9  -155.3 / -138.9 ps
+
+The scales put the estimate's clock on the extraction's at the median, but
+leave the groups as far apart as before, and the hold endpoints that the
+extraction finds are still not seen: what parts the groups is not the
+clock nets' capacitance. The short nets' wire delay stays 1.42 times the
+extracted with their capacitance matched, so their resistance (vias and
+the layers that the estimate assigns) is the next thing to compare. The
+setting stays empty in the level's configuration.

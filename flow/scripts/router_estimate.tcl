@@ -36,13 +36,50 @@ proc router_clock_spef {spef_dir} {
   }
   estimate_parasitics -global_routing -spef_file $spef_dir/clock.spef
   set_parasitic_models
+  # CTS_CLOCK_CAP_SCALE, pairs of a half perimeter in um and a scale, sets
+  # each clock net's capacitance by its length: a net scales by the first pair
+  # whose length is at least its own half perimeter, and by 1 beyond the last.
+  set bins {}
+  foreach pair [env_or_empty CTS_CLOCK_CAP_SCALE] {
+    if {![regexp {^([0-9.]+):([0-9.]+)$} $pair -> limit scale] || $scale <= 0} {
+      error "CTS_CLOCK_CAP_SCALE: $pair is not a length and a positive scale"
+    }
+    lappend bins [expr {$limit * 1000}] $scale
+  }
   set stream [open $spef_dir/clock_nets.txt w]
   set count 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      puts $stream [$net getName]
-      incr count
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
     }
+    set scale 1
+    if {[llength $bins]} {
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs]} {
+        set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        foreach {limit bin_scale} $bins {
+          if {$hpwl <= $limit} {
+            set scale $bin_scale
+            break
+          }
+        }
+      }
+    }
+    puts $stream "[$net getName] $scale"
+    incr count
   }
   close $stream
   if {$count == 0} {
