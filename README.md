@@ -70,7 +70,7 @@ Closed: the specification (`doc/`), the bit-exact reference model and its genera
 
 Open, with figures in `signoff/pending` where sign-off has judged them:
 
-- sugarbird_eq, this pass (records runs/groute-top-14.rst, runs/route-top-9.rst and runs/signoff-top-6.rst; configuration of 5c309cc): the routed top of run route-top-9 misses setup by 138.9 ps (tile 6 into column hub 2, 25 endpoints) and hold by 5.3 ps at SS and 21.6 ps at FF (181 endpoints, u_recursion), with 120 slew pins over at SS, clock-pin slew 137.1 ps at TT (56 pins), port skew 50.7 ps at FF (one port register, u_core_rst_sync/q) and VSS drop 3.08% (run signoff-top-6). Found in this pass: (1) the worst setup paths and every slew pin over its limit lie on nets of two to four pins along the 11 µm band between the lower tile row and the SRAMs, which the global route takes mostly on M2 and M3 at about five times their half perimeter (53 to 75 µm spans, 360 to 400 µm of guides); slew, setup and hold repair after global routing judge the nets they change on the placement estimate, so a second round of it (commit 14ee916) changed nothing (runs/route-top-9.rst). (2) The router's clock estimate after the balance still runs 20.0 ps late with the group medians 35.1 ps apart (60.7 ps in run route-top-8), and the clock nets' estimated capacitance is 1.40 times the extracted on nets under 5 µm, 1.22 on 5 to 20 µm and about 1.05 to 1.09 above (the balance's pad chains), as in run route-top-8; the one figure of CTS_CLOCK_WIRE_RC is not yet split by length. (3) The repair round's rerouting stalls at a fixed count from its third pass (452 markers, 277 of them shorts between signal nets on M2 and M3 over the spine), and a full reroute of its database from the guides stopped on DRT-1231 at the same register pin as the round's first attempt (a scratch probe). (4) Both IR worst points lie at the ends of rows cut by an SRAM, among the clock pads. Next: keep the band's traffic off M2 and M3 or out of the band (placement of the adder tree against the hubs, or layer assignment for those nets), split the clock capacitance by net length, find what stalls the round's rerouting, and keep the clock pads off the rows' ends beside the SRAMs.
+- sugarbird_eq, this pass (records runs/groute-top-14.rst, runs/route-top-9.rst and runs/signoff-top-6.rst; configuration of 5c309cc): the routed top of run route-top-9 misses setup by 138.9 ps (tile 6 into column hub 2, 25 endpoints) and hold by 5.3 ps at SS and 21.6 ps at FF (181 endpoints, u_recursion), with 120 slew pins over at SS, clock-pin slew 137.1 ps at TT (56 pins), port skew 50.7 ps at FF (one port register, u_core_rst_sync/q) and VSS drop 3.08% (run signoff-top-6). Found in this pass: (1) the worst setup paths and every slew pin over its limit lie on nets of two to four pins along the 11 µm band between the lower tile row and the SRAMs, which the global route takes mostly on M2 and M3 at about five times their half perimeter (53 to 75 µm spans, 360 to 400 µm of guides); slew, setup and hold repair after global routing judge the nets they change on the placement estimate, so a second round of it (commit 14ee916) changed nothing (runs/route-top-9.rst). (2) The router's clock estimate after the balance still runs 20.0 ps late with the group medians 35.1 ps apart (60.7 ps in run route-top-8), and the clock nets' estimated capacitance is 1.40 times the extracted on nets under 5 µm, 1.22 on 5 to 20 µm and about 1.05 to 1.09 above (the balance's pad chains), as in run route-top-8. Scaled by length (CTS_CLOCK_CAP_SCALE, probe est-top-2) the estimate's median clock comes within 3.7 ps of the extraction's, but the group medians stay 35.7 ps apart and the short nets' wire delay 1.42 times the extracted, so the next thing to compare is their resistance; the setting stays empty. (3) The repair round's rerouting stalls at a fixed count from its third pass (452 markers, 277 of them shorts between signal nets on M2 and M3 over the spine), and a full reroute of its database from the guides stopped on DRT-1231 at the same register pin as the round's first attempt (a scratch probe). (4) Both IR worst points lie at the ends of rows cut by an SRAM, among the clock pads. Next: keep the band's traffic off M2 and M3 or out of the band (placement of the adder tree against the hubs, or layer assignment for those nets), compare the short clock nets' resistance, find what stalls the round's rerouting, and keep the clock pads off the rows' ends beside the SRAMs.
 - sugarbird_eq, the pass before (records runs/groute-top-12.rst and runs/route-top-8.rst): the routed top of run route-top-8 misses setup by 111.8 ps (u_recursion scale_sum into update_step, 56 endpoints) and hold by 53.1 ps (u_chan_in write data into the SRAM feeders, 84 to 775 endpoints), with 124 slew pins over at SS, clock-pin slew 144.8 ps at TT (65 pins; the worst on a 99.7 um leaf of a gated subtree of u_recursion), port skew 49.6 ps at FF against 47.15 ps, 3 M3 spacing errors and IR 2.55% (VDD) and 3.10% (VSS) at clock buffers in the spine (run signoff-top-5). Its repair round (run eco-top-5) needed 1,202 hold insertions, because the router's estimate with the clock at the extracted figure, balanced on, parted from the extraction by group (medians 60.7 ps apart against 15.8 ps on run route-top-7; u_chan_in 58.9 ps, not traced); its rerouting of 2,598 nets stopped twice on DRT-1231 and ended at 1,107 markers spread over the spine. Next: give the gate tree's groups and the register groups a common clock path, so that the derates are credited back (a probe with the late register groups fed from the register tree only, CTS_FEED_TREE = registers, took that path class from -99.2 to -35.0 ps on the router's estimate, with tile 6 into hub 2 at -334.6 ps not yet read; runs cts-top-21 and groute-top-13, 60d4ea8); find where the router's clock estimate parts from the extraction after the balance; then route, repair with tens of cells, and sign off.
 - sugarbird_eq, two passes before (records runs/groute-top-9.rst, runs/groute-top-10.rst and runs/route-top-6.rst): the result region in the channel's east half keeps the data slices beside their ports, but the top of run groute-top-10 misses by far. On its extraction (run route-top-6; partial sign-off run signoff-top-route6, not a sign-off) setup is -256.1 ps (a hub gate behind tile 6, 85 endpoints), hold -248.3 to -254.6 ps on 482 to 1,710 endpoints, 184 slew pins over at SS, port skew 350.8 ps and clock-pin slew 261.8 ps at TT, and 4 M3 spacing errors. The hold misses come from the tree stage's clock estimate (0.095 fF/µm against 0.152 extracted), now corrected; the build with the new figure (runs cts-top-19, groute-top-11 and route-top-7) reads -101.5 ps setup and -111.7 ps hold on extraction, and its worst hold path at global route again runs through a feed behind one of the tree's long-wire buffers. Also found and not yet fixed: the tree stage's clock-net repair split a macro-branch net with two long-wire buffers in the 3 µm band under the spine, and the balance fed hub 3's leaf from it (640 ps at that register against 176 ps at the tile port; run groute-top-10); 401 cells stand in that band. Neither estimate of the global-route stage matches the extraction's clock (the router's is 54.6 ps late, with the clock nets at 0.095 fF/µm 52.2 ps early), so detailed routing is judged on the tree stage's estimate with the corrected figure until a global-route estimate is shown to agree.
 - Before this pass, sugarbird_eq on the RTL of 07375a8, on the signed-off tile's views, was built through global route. Runs groute-top-5 to groute-top-7 traced the loss between the placement estimate and the global route's to the spine's layout: with the SRAM pairs centred, the 79 µm between the pairs of columns 1 and 2 held a third of the recursion unit, whose nets, with the result unit's, crossed SRAM column 2 through the 11 µm bands above and below it (only M6 runs horizontally over an SRAM), which the router filled to 79–99% of their horizontal tracks (run groute-top-6: -272.7 ps before repair, -172.6 ps after the stage). The feeder regions tried in run place-top-10 made placement and the tree worse (runs place-top-10 and cts-top-13) and are out again. The pairs of columns 1 and 2 now stand at the outer ends of their columns, which gives the centre 149 µm and puts the recursion unit in one block (run place-top-12); after the tree the top reads -14.0 ps setup (one res_tready path) and +8.6 ps hold with 8,840 hold cells, of which input ports take 0, 1 or 2 (93, 80 and 377 ports; run cts-top-15). Its global route (run groute-top-7) still ends at -174.2 ps setup, -184.1 ps hold and 313 slew violations on the router's estimate, from three causes found in it: tile 3's clock feed had one 191 µm span (a feed-builder bug, fixed in 41aa97c), the column hubs' long nets to the adder tree were left unbuffered by placement's repair (which now keeps a 30% margin, 81af5f9), and the row data of column 2's feeders now runs under its SRAMs to the tile's pins. Built again with both fixes and the column scan order (runs place-top-13, cts-top-16, groute-top-8), the top places at +2.0 ps, reads -10.4 ps setup and +6.9 ps hold after the tree (res_tready and one result-unit path; every tile clock pin within 7 ps of its target), and global-routes with no overflow over 1,007,183 µm, with -191.9 ps on 486 endpoints before repair against -583.9 ps on 794 before. Its worst path carries 149 ps of clock skew on the router's estimate, which takes the layers' wire capacitance (0.17 fF/µm) for the tree that was balanced on the extracted 0.095 fF/µm; after the stage's repair it reads -101.5 ps setup (the res_tdata outputs, then the recursion unit at -84.4 ps), -78.4 ps hold and 108 slew violations (run groute-top-7: -174.2 ps, -184.1 ps and 313). Input ports still take two hold cells each in most cases (443 of 550). The tile-to-hub paths keep only a few ps at placement: the hub adds the two tiles' sums before its register, behind a tile port with 421 ps of clock-to-output. The flow also takes 50 ps off each core port budget until the tree is built, since the derates on both clock paths cost about a tenth of the ~520 ps mean register arrival, and cuts the top's scan chains west to east (chain 35 had ended 520 µm from its pin; run place-top-12). Detailed routing waits for a global route within a few ps.
