@@ -132,7 +132,7 @@ eco-top-5,sugarbird_eq,repair round,-122.4,,-23.8,,1107,,,59417bf: slew 32 buffe
 signoff-top-5,sugarbird_eq,sign-off before repair,-111.8,,-53.1,,,,,layout 5_3_fill of route-top-8 streamed as for the final top; full run at -j 14 in 17 min (not recorded): SIGNOFF FAIL; failed ir (2.55%/3.10%) lvs (stale pending row; LVS clean) record; open routing (3 M3 spacing) slack clocks (clock-pin slew 144.8 ps; port skew 49.6 ps) electrical (124 slew pins)
 cts-top-21,sugarbird_eq,clock tree (probe),-20.2,,-15.2,,,,,scratch from the placement of route-top-8 with CTS_FEED_TREE=registers (late register groups fed from the register tree only; 10 threads): before repair -154.5/-102.3; 150 late groups fed
 groute-top-13,sugarbird_eq,global route (probe),-334.6,,8.8,,,,,scratch as cts-top-21 at 14 threads: router's estimate -322.0/-130.4; balance groups 674.8-746.7 ps; after repair and reroute -334.6/+8.8 on tile 6 into hub 2 (4 endpoints below -200; not read); u_recursion scale_sum into update_step -35.0 ps (-99.2 in groute-top-12)
-route-tile-6,eq_tile,detailed route,14.6,,6.5,,1,,,87b27c9 from synthesis on a new machine at 12 threads: placement and tree as route-tile-5 to the digit; first global route 204737 um (204707 in route-tile-5); 40 rounds in 21 min 4 s; peak 12.3 GB; figures on the flow's extraction
+route-tile-6,eq_tile,detailed route,14.6,,6.5,,0,,,87b27c9 from synthesis on a new machine at 12 threads: placement and tree as route-tile-5 to the digit; first global route 204737 um (204707 in route-tile-5); 40 rounds in 21 min 4 s; peak 12.3 GB; figures on the flow's extraction
 eco-tile-17,eq_tile,repair round,14.6,,6.5,,1,,,as route-tile-6: 22 cells resized and none added; 43 nets routed again in one attempt (132 6 4 1 ... 1 markers); one router marker left that sign-off does not count (10 min)
 signoff-tile-11,eq_tile,sign-off,8.9,,6.5,,0,4101.1,,87b27c9 rebuilt from synthesis on a new machine (route-tile-6 at 12 threads: DR 40 rounds 21 min 12.3 GB; repair round 22 resized; placement as route-tile-5 but first global route 204737 um against 204707): SIGNOFF PASS 27 groups; skew 54.6 ps; clock-pin slew 48.8 ps; port skew 24.5 ps; IR 0.32%
 cts-top-22,sugarbird_eq,clock tree,-14.1,,7.5,,,78507,,7b0dea6 from synthesis on the tile of signoff-tile-11 with CTS_FEED_TREE=registers at 14 threads: 196 late groups fed; before repair -185.1/-80.9; 1483 hold buffers; 1 of 555 input ports with a hold cell
