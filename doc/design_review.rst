@@ -65,12 +65,17 @@ no run covers yet names the run that will.
        flight. The element read one new row and 63 old ones.
      - serious
      - One arbiter in eq_scheduler decides admission and an update's first
-       beat, and the update goes first.
+       beat. A first beat already taken goes first, and the element waits for
+       the end of the update. A first beat taken at the admission edge waits
+       until the element has read its last row, and the element uses the old
+       slice.
      - test=hazard presents an update's first beat and the last sample beat
-       of an element of the same block in one cycle, eight times (half of
-       them behind an element of that block in flight), and requires the new
-       slice in each element. It also runs the update case, whose new slice
-       arrives while its elements are sent.
+       of an element of the same block in one cycle, so that the beat is
+       taken before the admission edge, eight times (half of them behind an
+       element of that block in flight), and requires the new slice in each
+       element. It also runs the update case, whose new slice arrives while
+       its elements are sent. A first beat taken at the admission edge has no
+       test.
    * - DR-5
      - In MF and P2 every row adds to all eight layer sums. At three lanes,
        two accumulators a lane held only six sums, and a row took 3 cycles,

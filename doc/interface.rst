@@ -170,9 +170,10 @@ An element of exactly 32 beats is kept. An element of any other length is
 discarded whole, and the count of discarded elements in register DROPPED rises
 by one. Beats past the 32nd are accepted and dropped until ``smp_tlast``.
 
-The sample buffer holds one element. While it holds a complete element that has
-not been admitted, ``smp_tready`` is low. An element is admitted when all of
-these hold:
+The sample buffer holds one element. ``smp_tready`` is low from the edge after
+the last beat of a kept element to the edge after its admission, and high at
+every other edge outside a core reset. An element is admitted when all of these
+hold:
 
 * a thread is free at the start of its slot,
 * a place in the result buffer can be reserved,
@@ -188,11 +189,13 @@ Results leave in the order in which elements were admitted, four beats an
 element, with ``res_tuser`` equal to the element's block on every beat and
 ``res_tlast`` on the fourth. The result buffer holds four elements. A place is
 reserved at admission, so a full buffer stops admission and never an element in
-flight. While ``res_tvalid`` is high and ``res_tready`` is low, ``res_tdata``,
+flight. A place is freed when the element's fourth beat enters the output
+register, which can be while that beat still waits for ``res_tready``. While ``res_tvalid`` is high and ``res_tready`` is low, ``res_tdata``,
 ``res_tuser`` and ``res_tlast`` hold.
 
-With ``res_tready`` held high, no update open on its block and the settings
-loaded, the last beat of an element leaves at most 12 slot lengths after the
+With ``res_tready`` held high, and from the element's last sample beat to its
+last result beat its block valid, no beat of an update of its block offered or
+held, and the settings loaded, the last beat of an element leaves at most 12 slot lengths after the
 element's last sample beat (384 cycles at four lanes, 576 at three). This bound
 holds when the samples stop after the element, because a thread with a third
 iteration pending runs it in its next slot whether or not a new element is
@@ -214,16 +217,23 @@ for each cluster and row. An update of another length writes its rows and
 leaves the bit as it was. The sender must give the 64 beats of a full update 64
 different addresses. Elements of an invalid block wait for admission.
 
-While an update is open, no element of its block is admitted. The port holds
+An update is open from the edge that takes its first beat until its last beat
+has been written, which is when ``chn_ready`` is high again after it. While an
+update is open, no element of its block is admitted. An element waits while
+updates of its block follow each other, and is admitted only at a free slot
+start that falls between two of them. The port holds
 one beat in a register until it is written, so it takes at most one beat every
 two cycles. The first beat of an update is taken into that register and is not
 written while its block is used by an element in flight, and ``chn_ready``
 stays low until that element has read its last row and the beat is written. An element is in
-flight from its admission until its last row has been read from the SRAMs. When
-an update's first beat and an element of the same block are both waiting in the
-same cycle, the update goes first, and the element sees the new slice.
-``chn_ready`` can also be low for a few cycles while an SRAM is busy with a
-read, because writes use the cycles between reads.
+flight from its admission until its last row has been read from the SRAMs. An
+update whose first beat was taken before an element's admission edge goes
+first, and the element waits for its end and sees the new slice. A first beat
+taken at that edge, or still waiting for ``chn_ready`` then, waits until that
+element has read its last row, and the element uses the old slice. Apart from a
+first beat that waits for an element in flight, an offered beat waits at most
+three cycles for ``chn_ready``, because writes use the cycles between SRAM
+reads.
 
 Registers
 ---------
@@ -269,13 +279,17 @@ unused addresses return zero.
 
 An access is a four-phase handshake. The requester sets ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds them until
-``reg_ack`` is high. The block raises ``reg_ack`` at least one cycle later and
-performs a write in that cycle. For a read, ``reg_rdata`` is valid while
-``reg_ack`` is high and zero otherwise. The requester then lowers ``reg_req``,
+``reg_ack`` is high. The block raises ``reg_ack`` one cycle after it sees
+``reg_req`` high, outside a configuration reset, and performs a write in that
+cycle. For a read, ``reg_rdata`` holds the value read while ``reg_ack`` is high.
+It is zero at every other edge, also while ``reg_ack`` answers a write. The
+requester then lowers ``reg_req``,
 and the block lowers ``reg_ack`` one cycle after it sees ``reg_req`` low.
 
-DROPPED is counted in the core domain and read through a synchronizer, so a
-read can trail the event by a few configuration cycles.
+DROPPED is counted in the core domain and crosses to the register bank by a
+request and acknowledge handshake. A read includes every element discarded at
+least 12 ``cfg_clk`` cycles before the edge that first samples ``reg_req``
+high.
 
 Settings crossing
 -----------------
@@ -286,6 +300,8 @@ configuration reset ends and after a core reset ends. An element admitted
 before the write's ``reg_ack`` rises uses the old value. An element admitted
 more than 16 ``cfg_clk`` cycles after it uses the new value. In between either
 can be used, but once an element uses the new value every later element does.
+An element admitted more than 16 ``cfg_clk`` cycles after a configuration reset
+ends uses the reset values or a later write's.
 
 Resets
 ------
@@ -294,7 +310,10 @@ Both resets are asynchronous inputs, each followed by a two-flop synchronizer in
 its own domain, and act synchronously inside the block.
 
 A core reset takes effect two cycles after ``rst_n`` falls and ends two cycles
-after it rises, which is the delay of its synchronizer. While it is in effect,
+after it rises, which is the delay of its synchronizer. Counted from the first
+edge that samples ``rst_n`` low as edge 0, transfers can still be taken at edges
+0 and 1, and ``smp_tready``, ``chn_ready`` and ``res_tvalid`` are low from edge
+2. While it is in effect,
 ``smp_tready``, ``chn_ready`` and ``res_tvalid`` are low and no transfer is
 taken. A core reset alone discards every element in flight, the sample buffer
 and the result buffer, closes any open update and clears every block's valid
@@ -317,7 +336,10 @@ number of slot lengths after it (48 cycles at three lanes, 32 at four), and
 edges after its admission.
 
 A configuration reset alone returns the registers to their reset values and
-holds ``reg_ack`` low. Counted in rising edges of ``cfg_clk`` from the first at
+holds ``reg_ack`` low. Counted in ``cfg_clk`` edges from the first that samples
+``cfg_rst_n`` low, ``reg_ack`` is low from edge 3. Elements discarded while
+``cfg_rst_n`` is low are not counted, and every element discarded from the
+fourth ``cfg_clk`` edge after it rises is. Counted in rising edges of ``cfg_clk`` from the first at
 which ``cfg_rst_n`` is high, ``reg_ack`` is low at edges 0 to 2. A request that
 is high at edge 2, also one held through the reset, is served at that edge, and
 ``reg_ack`` is high at edge 3. Elements in flight keep their snapshots, and
@@ -339,8 +361,13 @@ Ordering where requests meet
 
    * - Requests
      - Outcome
-   * - update's first beat and an element of the same block, same cycle
-     - the update is accepted first and the element waits for its end
+   * - update's first beat taken before the admission edge of an element of
+       the same block
+     - the update goes first and the element waits for its end
+   * - update's first beat taken at that admission edge, or waiting for
+       ``chn_ready`` then
+     - the element goes first with the old slice, and the beat waits until
+       the element has read its last row
    * - update beat for a block in use by an element in flight
      - the beat waits until the element has read its last row
    * - element of a block with an open update
@@ -433,7 +460,8 @@ monitor that is always on.
      - every run, reset_mid
      - the result comparison, ``an element of a block whose update was cut
        was used before a full update``
-   * - update's first beat and an element of its block in one cycle
+   * - update's first beat taken before the admission edge of an element of
+       its block (offered with the element's last sample beat)
      - hazard
      - ``presented with the update's first beat used the old slice``,
        ``element_block_in_flight``
@@ -539,6 +567,9 @@ The following rules have no test:
   taken at edges 4 to 17 after a core reset. Only edge 3 is checked.
 * Admission at edge 18 itself. The check also allows a later slot.
 * A full result buffer that never stops an element in flight.
+* An update's first beat taken at the admission edge of an element of its
+  block, which waits for that element's last row while the element uses the
+  old slice.
 * ``reg_ack`` held while ``reg_req`` stays high, and falling exactly one cycle
   after ``reg_req`` is seen low. The testbench checks only that it falls
   within two cycles.
