@@ -43,7 +43,8 @@
       "+test=extremes +seed=6",
       "+test=reset +seed=7",
       "+test=bus +seed=8",
-      "+test=cut +seed=9"
+      "+test=cut +seed=9",
+      "+test=sample_timing +seed=10"
     ]
   },
   "spec": "doc/tile.rst",

@@ -547,3 +547,43 @@ Cases
        bank entries they stand for, zero outside their steps), with
        scale_operands_free in eq_recursion. At three lanes a select left set
        in step 23 meets no operand load, so only the assertions find it.
+
+Samples are loaded across the admission
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler loads an element's samples into the register files from the
+second edge after its last beat, and admits it once the load has begun (at
+three lanes) or run 3 cycles (at four). The sample buffer writes each element
+where the one before it is read from, turning its map by one transpose an
+element, so the port takes the next element while the load still runs. The
+tiles do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - ID
+     - Case to work through
+     - Outcome
+     - Covered by
+   * - C-10
+     - Beats one every four cycles at three lanes and every two at four, each
+       element complete before the next free slot start. Single elements whose
+       last beat comes 5 to 34 cycles before a free slot start. A second
+       element sent at full rate behind the first, at three lanes.
+     - Failed. The load started two cycles after the element was complete
+       and had to finish before admission, and a hold of a slot after each
+       admission kept the next load back. An element needed its last beat 35
+       cycles before a slot start, the spaced elements were admitted every 240
+       cycles at three lanes and 160 at four instead of 144 and 96, and the
+       second element missed the slot after the first. Fixed as above. Each
+       beat is checked against the tile's rule for the MF command of its own
+       element (C + 2R·m − 4 at the latest) and of the element before
+       (C + 2R·(m + 1) at the earliest). An element is now admitted at a free
+       slot start 2 or more cycles after its last beat at three lanes and 5
+       or more at four.
+     - Assertions sample_before_read, sample_lead_on_mf, sample_after_read
+       and admit_after_load_start in eq_scheduler, and write_after_read,
+       read_before_next, read_while_loaded and read_count_in_step in
+       eq_sample_in. Top bench test=spaced_samples, at three lanes and at
+       four.

@@ -154,10 +154,25 @@ slots of two phases.
 A thread with a third iteration pending runs that P1 in its next slot whether
 or not a new element is admitted (DR-1). Every element therefore finishes
 within four slots of its thread, even when the samples stop. A slot of an idle
-thread stays empty. An element is admitted only at the start of its thread's slot and
-only when its 32 sample beats are buffered and a result place is reserved, so
-the lanes never stall inside an element. The other admission conditions are
-given in :doc:`interface` (Samples).
+thread stays empty. An element is admitted only at the start of its thread's
+slot, and only when its 32 sample beats are buffered, their load into the
+register files has begun and a result place is reserved, so the lanes never
+stall inside an element. The other admission conditions are given in
+:doc:`interface` (Samples).
+
+The scheduler reads the first beat of the load at the second edge after the
+edge that takes the element's last beat, and sends one beat a cycle in pair
+order, the beat of tile k and pair m at count 8m + k. The MF command leaves
+the scheduler 8R + 5 cycles after the admission edge, on the same register
+stages as the beats, and every beat must meet the sample rule of :doc:`tile`
+(Samples). The load may therefore start no later than 3 cycles before the
+admission edge at four lanes and 11 cycles after it at three, so an element is
+admitted only once its load has run 3 cycles at four lanes and once it has
+begun at three. The next element enters the sample buffer only after this
+admission, so its load starts at least 35 cycles after it, by which time the
+MF has read the first pair (10R + 4 cycles). The sample buffer writes each
+element where the one before it is read from, so a new element can arrive
+while the previous one is still being loaded.
 
 A thread completes one element every three of its slots, and the two threads
 interleave, so the block accepts one element every three slot lengths. At

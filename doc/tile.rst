@@ -210,11 +210,11 @@ The u writes of a P1 with command C are presented in cycles C + R·(a + 1) + 6
 for a = 0 to 7, and take write port 0 first. Samples therefore never delay a u
 write, and a sample beat waits at most one cycle for each of its two writes.
 
-An MF with command C reads the samples in cycles C + 1 to C + 8R. All eight
-samples of its element must be on smp_* no later than cycle C − 4, and no
-sample beat may be on the port in cycles C − 3 to C + 8R − 1. The top loads
-the samples of the next element after the MF of the previous one, while other
-phases run.
+An MF with command C reads row a from entry 24 + a in cycles C + 1 + R·a to
+C + R·(a + 1). The beat of pair m (entries 24 + 2m and 25 + 2m) of its element
+must be on smp_* no later than cycle C + 2R·m − 4, and a beat of pair m of the
+next element no earlier than cycle C + 2R·(m + 1). The top loads the samples
+in pair order.
 
 Outputs
 -------

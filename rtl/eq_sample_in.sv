@@ -24,10 +24,25 @@ module eq_sample_in (
   logic        held;
   logic        held_next;
   logic [5:0]  beat_index;
+  logic [2:0]  turn;
   logic        write_pending;
   logic [4:0]  write_slot;
+  logic [4:0]  write_address;
   logic [63:0] write_word;
-  logic [63:0] chain_head [4];
+  logic        reading;
+  logic [4:0]  read_count;
+  logic [4:0]  read_address;
+  logic [63:0] word [32];
+
+  function automatic logic [4:0] rotate(input logic [4:0] index, input logic [2:0] amount);
+    case (amount)
+      3'd1: return {index[3:0], index[4]};
+      3'd2: return {index[2:0], index[4:3]};
+      3'd3: return {index[1:0], index[4:2]};
+      3'd4: return {index[0], index[4:1]};
+      default: return index;
+    endcase
+  endfunction
 
   // gated by the reset itself, so that no transfer is taken in its first cycle
   logic ready_flop;
@@ -60,14 +75,30 @@ module eq_sample_in (
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= 1'b0;
-      element_ready <= 1'b0;
       ready_flop <= 1'b0;
       dropped <= 1'b0;
     end else begin
       held <= held_next;
-      element_ready <= held & ~element_release;
       ready_flop <= ~held_next;
       dropped <= accept & smp_tlast & (beat_index != LAST_BEAT);
+    end
+  end
+
+  // ready while the last beat is still being written, a cycle ahead of the
+  // first read that the core can make
+  assign element_ready = held;
+
+  // buffer map
+  // The core reads an element in pair order, tile k of pair m at read 8m + k,
+  // which is beat 4k + m, the read index turned left by two bits. Each element
+  // is written where the one before it is read from, so the next element can
+  // arrive while the core still reads this one, and the map turns by two more
+  // bits with every element, back to the start after five.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn <= 3'd0;
+    end else if (complete) begin
+      turn <= turn >= 3'd3 ? turn - 3'd3 : turn + 3'd2;
     end
   end
 
@@ -82,41 +113,60 @@ module eq_sample_in (
 
   always_ff @(posedge clk) begin
     write_slot <= beat_index[4:0];
+    write_address <= rotate(beat_index[4:0], turn);
     write_word <= smp_tdata;
   end
 
   // element buffer
-  // Beat b goes to chain b mod 4, an eight-word shift register. The core reads
-  // the chains one after the other, each from its oldest word, which is the
-  // order in which the tiles take their beats, so no wide read mux is needed.
-  // A read shifts the chain as a write does and the element is read once.
-  for (genvar chain = 0; chain < 4; chain++) begin : g_chain
-    logic        chain_clk;
-    logic [63:0] word [8];
+  for (genvar w = 0; w < 32; w++) begin : g_word
+    logic        word_clk;
+    logic [63:0] stored;
 
     eq_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((write_pending && write_slot[1:0] == 2'(chain)) || (read_shift && read_chain == 2'(chain))),
+      .enable    (write_pending && write_address == 5'(w)),
       .scan_en   (scan_en),
-      .gated_clk (chain_clk)
+      .gated_clk (word_clk)
     );
 
-    // ASAP7's scan flop has an inverted output only, so every other word is
-    // kept inverted, which saves an inverter a bit between the stages
-    always_ff @(posedge chain_clk) begin
-      word[0] <= write_word;
-      for (int position = 1; position < 8; position++) begin
-        word[position] <= ~word[position - 1];
-      end
+    always_ff @(posedge word_clk) begin
+      stored <= write_word;
     end
 
-    assign chain_head[chain] = ~word[7];
+    assign word[w] = stored;
   end
 
-  assign read_data = chain_head[read_chain];
+  // reads, one for each read_shift
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_count <= 5'd0;
+      reading <= 1'b0;
+    end else begin
+      if (read_shift) begin
+        read_count <= read_count + 5'd1;
+      end
+      if (complete) begin
+        reading <= 1'b1;
+      end else if (read_shift && read_count == 5'd31) begin
+        reading <= 1'b0;
+      end
+    end
+  end
+
+  assign read_address = rotate(read_count, turn);
+
+  // an AND-OR of the words maps to fewer cells than a 32-way multiplexer
+  always_comb begin
+    read_data = 64'd0;
+    for (int w = 0; w < 32; w++) begin
+      read_data = read_data | (word[w] & {64{read_address == 5'(w)}});
+    end
+  end
 
   release_when_ready : assert property (@(posedge clk) disable iff (rst) !element_release || element_ready);
-  no_write_while_ready : assert property (@(posedge clk) disable iff (rst) !element_ready || !write_pending);
-  read_only_when_ready : assert property (@(posedge clk) disable iff (rst) !read_shift || element_ready);
+  read_while_loaded : assert property (@(posedge clk) disable iff (rst) !read_shift || reading);
+  read_count_in_step : assert property (@(posedge clk) disable iff (rst) !read_shift || read_chain == read_count[4:3]);
+  write_after_read : assert property (@(posedge clk) disable iff (rst) !(write_pending && reading && !held) || write_slot < read_count || (write_slot == read_count && read_shift));
+  read_before_next : assert property (@(posedge clk) disable iff (rst) !(complete && reading));
 
 endmodule

@@ -49,7 +49,19 @@ module eq_scheduler #(
   localparam logic [1:0] PHASE_P2 = 2'd2;
   localparam int COMMAND_OFFSET = 4;
   localparam int READ_OFFSET = 1;
-  localparam int SAMPLE_HOLD = SLOT + 4;
+
+  // The MF command leaves 8R + 5 cycles after its admission edge, and the beat
+  // of tile k and pair m leaves a cycle after load count 8m + k. Every beat of
+  // pair m must lead the command by 4 - 2mR cycles, so the load may start no
+  // later than LATEST_START cycles after the admission edge.
+  localparam int LATEST_START = ROW_CYCLES >= 4 ? 8 * ROW_CYCLES - 7 : 14 * ROW_CYCLES - 31;
+  localparam int LOAD_LEAD = LATEST_START < 0 ? -LATEST_START : 0;
+
+  // The next element's load follows this one's release, which keeps it behind
+  // the MF's reads only at two or three cycles a row.
+  if (ROW_CYCLES != 2 && ROW_CYCLES != 3) begin : g_lanes_checked
+    $error("eq_scheduler supports three or four lanes, not %0d", LANES);
+  end
 
   // the last row read reaches the SRAM four cycles after its flop, so the
   // tail of a finished element protects its block until then
@@ -99,9 +111,10 @@ module eq_scheduler #(
     end
   end
 
-  // admission and update arbitration, the update first
-  logic       staged;
-  logic [4:0] staged_block;
+  // admission and update arbitration, a held first beat first
+  logic       pending;
+  logic [4:0] pending_block;
+  logic       load_in_time;
   logic       thread_free;
   logic       first_in_flight;
   logic       admit;
@@ -121,9 +134,9 @@ module eq_scheduler #(
     end
   end
 
-  assign admit = slot_start && thread_free && staged && reserve_ready && settings_loaded && block_valid[staged_block] && !(update_open && open_block == staged_block) && !(first_request && first_block == staged_block);
-  assign first_grant = first_request && !first_in_flight && !(admit && first_block == staged_block);
-  assign admitted = '{staged_block, sigma2, mf_shift, reserve_index};
+  assign admit = slot_start && thread_free && pending && load_in_time && reserve_ready && settings_loaded && block_valid[pending_block] && !(update_open && open_block == pending_block) && !(first_request && first_block == pending_block);
+  assign first_grant = first_request && !first_in_flight && !(admit && first_block == pending_block);
+  assign admitted = '{pending_block, sigma2, mf_shift, reserve_index};
   assign current = '{record_block[slot_thread], record_sigma2[slot_thread], record_mf_shift[slot_thread], record_index[slot_thread]};
 
   // Admission depends on the channel port at the east end, so the result
@@ -135,12 +148,12 @@ module eq_scheduler #(
     end else begin
       reserve <= admit;
     end
-    reserve_block <= staged_block;
+    reserve_block <= pending_block;
   end
 
   // The sample buffer sits at the west end of the spine, so the release goes
   // out from a flop. The element stays ready one cycle after its admission,
-  // when the sample hold below already keeps it from loading again.
+  // and the release itself keeps it from loading again then.
   always_ff @(posedge clk) begin
     if (reset) begin
       element_release <= 1'b0;
@@ -176,7 +189,7 @@ module eq_scheduler #(
         plan_second.iteration <= 2'd0;
         plan_second.element <= admitted;
         stage[slot_thread] <= 2'd1;
-        record_block[slot_thread] <= staged_block;
+        record_block[slot_thread] <= pending_block;
         record_sigma2[slot_thread] <= sigma2;
         record_mf_shift[slot_thread] <= mf_shift;
         record_index[slot_thread] <= reserve_index;
@@ -241,45 +254,50 @@ module eq_scheduler #(
   // sample loading, one beat a cycle, each tile every eighth cycle
   logic       loading;
   logic [4:0] load_count;
-  logic [6:0] sample_hold;
+  logic       load_start;
   logic       load_valid;
   logic [2:0] load_tile;
   logic [1:0] load_pair;
 
-  // beat 4 * (count mod 8) + count / 8, so chain count / 8 of the sample buffer
+  // the sample buffer maps load count 8m + k to beat 4k + m itself
   assign read_shift = loading;
   assign read_chain = load_count[4:3];
+
+  // A load starts as soon as its element is complete, and the element can be
+  // admitted once the load has run LOAD_LEAD cycles. The next element enters
+  // the sample buffer only after this one's release, so its load starts at
+  // least 35 cycles after this admission, when this MF has read the first
+  // pair (10R + 4 cycles at two or three cycles a row).
+  assign load_start = element_ready && !pending && !element_release && !loading;
+  assign load_in_time = !loading || int'(load_count) >= LOAD_LEAD;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       loading <= 1'b0;
       load_count <= 5'd0;
-      staged <= 1'b0;
-      sample_hold <= 7'd0;
+      pending <= 1'b0;
     end else begin
-      if (admit) begin
-        staged <= 1'b0;
-        sample_hold <= 7'(SAMPLE_HOLD);
-      end else if (sample_hold != 7'd0) begin
-        sample_hold <= sample_hold - 7'd1;
-      end
-      if (!loading && !staged && element_ready && sample_hold == 7'd0 && !admit) begin
+      if (load_start) begin
         loading <= 1'b1;
         load_count <= 5'd0;
       end else if (loading) begin
         load_count <= load_count + 5'd1;
         if (load_count == 5'd31) begin
           loading <= 1'b0;
-          staged <= 1'b1;
         end
+      end
+      if (load_start) begin
+        pending <= 1'b1;
+      end else if (admit) begin
+        pending <= 1'b0;
       end
     end
   end
 
   // the held element's block is stable from its first beat to its release
   always_ff @(posedge clk) begin
-    if (loading && load_count == 5'd31) begin
-      staged_block <= element_block;
+    if (load_start) begin
+      pending_block <= element_block;
     end
   end
 
@@ -340,12 +358,55 @@ module eq_scheduler #(
     end
   end
 
+  // sample rules of the tiles against the MF commands, which follow the
+  // loads in order
+  logic       mf_now;
+  logic [1:0] mf_tag;
+  logic [1:0] mf_tag_now;
+  logic [6:0] mf_age;
+  logic [6:0] mf_age_now;
+  logic [1:0] load_tag;
+  logic [1:0] beat_tag;
+  logic [1:0] first_pair_tag;
+  logic [2:0] first_pair_age;
+
+  assign mf_now = cmd_valid && cmd_phase == PHASE_MF;
+  assign mf_tag_now = mf_tag + 2'(mf_now);
+  assign mf_age_now = mf_now ? 7'd0 : mf_age;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mf_tag <= 2'd0;
+      mf_age <= 7'd127;
+      load_tag <= 2'd0;
+      first_pair_age <= 3'd7;
+    end else begin
+      mf_tag <= mf_tag_now;
+      mf_age <= mf_age_now == 7'd127 ? 7'd127 : mf_age_now + 7'd1;
+      if (load_start) begin
+        load_tag <= load_tag + 2'd1;
+      end
+      if (load_valid && load_pair == 2'd0) begin
+        first_pair_age <= 3'd1;
+      end else if (first_pair_age != 3'd7) begin
+        first_pair_age <= first_pair_age + 3'd1;
+      end
+    end
+    beat_tag <= load_tag;
+    if (load_valid && load_pair == 2'd0) begin
+      first_pair_tag <= beat_tag;
+    end
+  end
+
   direction_for_p1 : assert property (@(posedge clk) disable iff (reset) (!(op_push && op_kind == PHASE_P1) || (direction_fresh[op_thread] || direction_now[op_thread] || !direction_wait[op_thread])));
   direction_in_time_0 : assert property (@(posedge clk) disable iff (reset) (!(direction_wait[0] && !direction_now[0]) || (32'(direction_late[0]) + 32'd1 < 32'(DIRECTION_SLACK))));
   direction_in_time_1 : assert property (@(posedge clk) disable iff (reset) (!(direction_wait[1] && !direction_now[1]) || (32'(direction_late[1]) + 32'd1 < 32'(DIRECTION_SLACK))));
-  admit_when_staged : assert property (@(posedge clk) disable iff (reset) (!(admit) || (staged && element_ready && staged_block == element_block)));
+  admit_after_load_start : assert property (@(posedge clk) disable iff (reset) (!(admit) || (pending && element_ready && pending_block == element_block)));
   no_grant_in_flight : assert property (@(posedge clk) disable iff (reset) (!(first_grant) || (!first_in_flight)));
-  admission_not_in_update : assert property (@(posedge clk) disable iff (reset) (!(admit) || (!(update_open && open_block == staged_block))));
-  element_block_in_flight : assert property (@(posedge clk) disable iff (reset) (!(admit) || (!(first_grant && first_block == staged_block))));
+  admission_not_in_update : assert property (@(posedge clk) disable iff (reset) (!(admit) || (!(update_open && open_block == pending_block))));
+  sample_before_read : assert property (@(posedge clk) disable iff (reset) (!(load_valid && mf_tag_now == beat_tag) || (32'(mf_age_now) + 4 <= 2 * ROW_CYCLES * 32'(load_pair))));
+  sample_lead_on_mf : assert property (@(posedge clk) disable iff (reset) (!(mf_now && first_pair_tag == mf_tag_now) || (first_pair_age >= 3'd4)));
+  sample_after_read : assert property (@(posedge clk) disable iff (reset) (!(load_valid && mf_tag_now != beat_tag) || (mf_tag_now == beat_tag - 2'd1 && 32'(mf_age_now) >= 2 * ROW_CYCLES * (32'(load_pair) + 1))));
+  element_block_in_flight : assert property (@(posedge clk) disable iff (reset) (!(admit) || (!(first_grant && first_block == pending_block))));
 
 endmodule

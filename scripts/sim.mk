@@ -1,5 +1,6 @@
-# fusion-loop latency on the RTL, four-state reset and scan shift on the
-# netlists, and each of them failing on its bad inputs in tests/cases/sim
+# fusion-loop latency and the top testbench at four lanes on the RTL,
+# four-state reset and scan shift on the netlists, and the fusion, four-state
+# and scan checks failing on their bad inputs in tests/cases/sim
 
 SIM = build/sim
 SIM_TIMEOUT ?= 3600
@@ -13,7 +14,7 @@ CHAIN_CLOCKS_sugarbird_eq ?= clk:0-35 cfg_clk:36
 SIM_CASES = $(wildcard tests/cases/sim/*)
 VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j 3
 
-.PHONY: check-fusion-latency check-four-state check-scan-shift check-sim-cases sim-always
+.PHONY: check-fusion-latency check-four-lanes check-four-state check-scan-shift check-sim-cases sim-always
 .PHONY: four-state-eq_tile four-state-sugarbird_eq scan-shift-eq_tile scan-shift-sugarbird_eq
 
 sim-always:
@@ -48,6 +49,38 @@ check-fusion-latency: $(patsubst %,$(SIM)/fusion/%.log,$(FUSION_RUNS))
 	  /^FUSION LOOP PASS: worst/ { passed++; if ($$5 > worst) worst = $$5 } \
 	  END { if (passed != runs || loops == 0) { print "FUSION LOOP FAIL: " passed " of " runs " runs passed"; exit 1 } \
 	        print "FUSION LOOP PASS: worst " worst " cycles over " loops " loops in " runs " runs of the top testbench, limit " limit }'
+
+# four lanes
+# A copy of the RTL with LANES set to 4 in the top runs every run of the top
+# testbench. A run passes with BENCH PASS, no BENCH FAIL and a clean exit
+# within FOUR_LANES_TIMEOUT seconds, and the workload run must read four lanes.
+FOUR_LANES = $(SIM)/four_lanes
+FOUR_LANES_TIMEOUT ?= 120
+FOUR_LANES_RTL = $(patsubst rtl/%,$(FOUR_LANES)/rtl/%,$(DESIGN_FILES))
+FOUR_LANES_BENCH = $(FOUR_LANES)/obj/four_lanes_tb
+
+$(FOUR_LANES)/rtl/%.sv: rtl/%.sv
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(FOUR_LANES)/rtl/sugarbird_eq.sv: rtl/sugarbird_eq.sv
+	@mkdir -p $(dir $@)
+	sed 's/^\(  parameter int LANES = \)[0-9]*$$/\14/' $< > $@.part
+	@grep -q '^  parameter int LANES = 4$$' $@.part || { echo "FOUR LANES FAIL: no LANES parameter to set in $<"; exit 1; }
+	mv $@.part $@
+
+$(FOUR_LANES_BENCH): tb/sim/clock_gates.sv tb/sim/fakeram_256x128.sv $(FOUR_LANES_RTL) $(BENCH_FILES)
+	$(VERILATOR) --Mdir $(FOUR_LANES)/obj --top-module sugarbird_eq_tb -o four_lanes_tb $^ > $(FOUR_LANES)/build.log 2>&1 || { tail -20 $(FOUR_LANES)/build.log; echo "FOUR LANES FAIL: the bench did not build"; exit 1; }
+
+$(FOUR_LANES)/%.log: $(FOUR_LANES_BENCH) sim-always
+	@timeout $(FOUR_LANES_TIMEOUT) $(FOUR_LANES_BENCH) +test=$(basename $*) +seed=$(subst .,,$(suffix $*)) > $@ 2>&1; status=$$?; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $@ && ! grep -q 'BENCH FAIL' $@ \
+	    && echo "test=$(basename $*) seed=$(subst .,,$(suffix $*)): pass" \
+	    || { grep -m 3 'BENCH FAIL\|%Error' $@; echo "FOUR LANES FAIL: test=$(basename $*) seed=$(subst .,,$(suffix $*)) (exit $$status), see $@"; exit 1; }
+
+check-four-lanes: $(patsubst %,$(FOUR_LANES)/%.log,$(FUSION_RUNS))
+	@grep -q '^FIGURE lanes 4$$' $(FOUR_LANES)/$(filter workload.%,$(FUSION_RUNS)).log || { echo "FOUR LANES FAIL: the workload run does not read four lanes"; exit 1; }
+	@echo "FOUR LANES PASS: $(words $^) runs of the top testbench with LANES set to 4"
 
 # cells for the netlists
 # The kit has behavioural models of its RVT cells only. The LVT and SLVT

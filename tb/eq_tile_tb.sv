@@ -125,7 +125,7 @@ module eq_tile_tb;
   logic [3:0] plan_dir_index[PLAN];
   logic [31:0] plan_dir_data[PLAN];
   logic plan_rst_n[PLAN];
-  bit plan_no_smp[PLAN];
+  logic [3:0] plan_no_pair[PLAN];
 
   // expected outputs
   bit expect_valid[PLAN];
@@ -153,7 +153,7 @@ module eq_tile_tb;
       plan_dir_index[n] = 0;
       plan_dir_data[n] = 0;
       plan_rst_n[n] = 1;
-      plan_no_smp[n] = 0;
+      plan_no_pair[n] = 0;
       expect_valid[n] = 0;
       expect_beat[n] = 0;
       expect_energy[n] = 0;
@@ -194,8 +194,11 @@ module eq_tile_tb;
     endfunction
 
     function automatic void plan_sample_beat(int at, int pair, logic [63:0] data);
-      if (plan_smp_valid[at] || plan_no_smp[at])
-        fail($sformatf("plan puts a sample beat in cycle %0d where none may go", at));
+      if (plan_smp_valid[at] || plan_no_pair[at][pair])
+        fail($sformatf("plan puts a sample beat of pair %0d in cycle %0d where none may go", pair, at));
+      for (int n = at - 3; n <= at + 3; n++)
+        if (n != at && plan_smp_valid[n])
+          fail($sformatf("plan puts sample beats in cycles %0d and %0d, less than four apart", n, at));
       plan_smp_valid[at] = 1;
       plan_smp_pair[at] = 2'(pair);
       plan_smp_data[at] = data;
@@ -273,9 +276,11 @@ module eq_tile_tb;
         if (phase != P1)
           rows_done = 0;
       end
+      // pair m of the MF's element by cycle C + 2mR - 4, of the next element from C + 2R(m + 1)
       if (phase == MF)
-        for (int n = c - 3; n < c + 8 * rows_per_cycle; n++)
-          plan_no_smp[n] = 1;
+        for (int m = 0; m < 4; m++)
+          for (int n = c + 2 * m * rows_per_cycle - 3; n < c + 2 * rows_per_cycle * (m + 1); n++)
+            plan_no_pair[n][m] = 1;
 
       for (int l = 0; l < 8; l++) begin
         sum_i[l] = 0;
@@ -441,6 +446,90 @@ module eq_tile_tb;
       return c;
     endfunction
 
+    // MFs whose samples come as late as allowed, with beats of the next element as early as allowed. An
+    // MF follows either a P1, whose u writes delay the first sample writes, or the previous MF.
+    function automatic int plan_sample_timing(int start, int count);
+      slice_t rows;
+      logic [31:0] samples[8];
+      bit early[4];
+      int late_placed[4];
+      int early_placed[4];
+      int c;
+      int next;
+      c = start;
+      for (int l = 0; l < 16; l++)
+        plan_direction(c - 60 + l, l, random_word(12000));
+      random_samples(samples, 12000);
+      for (int m = 0; m < 4; m++) begin
+        early[m] = 0;
+        late_placed[m] = 0;
+        early_placed[m] = 0;
+      end
+      for (int n = 0; n < count; n++) begin
+        int masks[$];
+        int widest;
+        int mask;
+
+        for (int m = 0; m < 4; m++)
+          if (!early[m]) begin
+            plan_sample_beat(c + 2 * m * rows_per_cycle - 4, m, {samples[2 * m + 1], samples[2 * m]});
+            late_placed[m]++;
+          end
+        if (n % 3 != 2) begin
+          random_rows(rows, 60);
+          plan_phase(c - 8 * rows_per_cycle, P1, n % 2, rows);
+        end
+        random_rows(rows, n % 5 == 0 ? 128 : 60);
+        plan_phase(c, MF, $urandom_range(1, 0), rows);
+        if (n == count - 1)
+          break;
+
+        // pairs of the next element placed now at their earliest cycle, the others at their latest
+        next = c + (n % 3 == 1 ? 8 : 16) * rows_per_cycle;
+        widest = 0;
+        for (int candidate = 0; candidate < 16; candidate++) begin
+          int at[4];
+          bit clear;
+          clear = 1;
+          for (int m = 0; m < 4; m++)
+            at[m] = candidate[m] ? c + 2 * rows_per_cycle * (m + 1) : next + 2 * m * rows_per_cycle - 4;
+          for (int m = 0; m < 4; m++) begin
+            for (int k = at[m] - 3; k <= at[m] + 3; k++)
+              if (plan_smp_valid[k])
+                clear = 0;
+            for (int o = 0; o < m; o++)
+              if (at[o] - at[m] < 4 && at[m] - at[o] < 4)
+                clear = 0;
+          end
+          if (clear) begin
+            masks.push_back(candidate);
+            if ($countones(candidate) > widest)
+              widest = $countones(candidate);
+          end
+        end
+        mask = masks[$urandom_range(masks.size() - 1, 0)];
+        if ($urandom_range(1, 0))
+          foreach (masks[i])
+            if ($countones(masks[i]) == widest)
+              mask = masks[i];
+        random_samples(samples, n % 4 == 0 ? 32767 : 12000);
+        for (int m = 0; m < 4; m++) begin
+          early[m] = mask[m];
+          if (early[m]) begin
+            plan_sample_beat(c + 2 * rows_per_cycle * (m + 1), m, {samples[2 * m + 1], samples[2 * m]});
+            early_placed[m]++;
+          end
+        end
+        c = next;
+      end
+
+      for (int m = 0; m < 4; m++)
+        if (late_placed[m] == 0 || early_placed[m] == 0)
+          fail($sformatf("plan puts pair %0d at its latest cycle %0d times and at its earliest %0d times", m, late_placed[m],
+                         early_placed[m]));
+      return last_cycle(c);
+    endfunction
+
     function automatic void build(string test_name);
       int c;
       slice_t rows;
@@ -479,6 +568,9 @@ module eq_tile_tb;
 
         // directions on the port at the last allowed cycle, samples at C - 4
         "bypass": c = plan_schedule(c, 160, 0, 1);
+
+        // sample beats at the edges of the MF's window
+        "sample_timing": c = plan_sample_timing(c + 40, 60);
 
         // phases ended by the next command
         "cut": begin

@@ -250,6 +250,7 @@ module sugarbird_eq_tb;
     longint admit_cycle;
     realtime admit_time;
     bit admit_seen;
+    longint result_cycle;
     bit latency_bound;
     longint ready_low_mark;
     int case_index;
@@ -277,6 +278,7 @@ module sugarbird_eq_tb;
 
   // expected state
   Element expected[$];
+  Element kept_log[$];
   Element awaiting_admission;
   bit admission_waiting;
   bit update_open;
@@ -688,6 +690,7 @@ module sugarbird_eq_tb;
     kept_elements++;
     outstanding_since_reset++;
     expected.push_back(element);
+    kept_log.push_back(element);
     awaiting_admission = element;
     admission_waiting = 1;
   endfunction
@@ -831,6 +834,7 @@ module sugarbird_eq_tb;
       return;
     end
     element = expected.pop_front();
+    element.result_cycle = cycle;
     if (admission_waiting && awaiting_admission.number == element.number)
       admission_waiting = 0;
     if (!element.admit_seen) begin
@@ -1764,6 +1768,9 @@ module sugarbird_eq_tb;
       end
       if (latency_checked != results_checked)
         fail($sformatf("latency bound applied to %0d of %0d elements", latency_checked, results_checked));
+
+      // the admission rule with spaced beats, single elements and pairs after silence
+      spaced_samples();
       finish_run();
     endtask
 
@@ -2165,6 +2172,240 @@ module sugarbird_eq_tb;
       finish_run();
     endtask
 
+    // one beat every spacing cycles from the first, the last held back by delay cycles more
+    function automatic void queue_paced_element(int block, int spacing, int delay);
+      logic [31:0] samples[64];
+      random_samples(samples, 3000);
+      for (int j = 0; j < 32; j++)
+        queue_sample_beat({j == 31, 5'(block), samples[2 * j + 1], samples[2 * j]},
+                          (j == 0 ? 0 : spacing - 1) + (j == 31 ? delay : 0), 0);
+    endfunction
+
+    // the falling edge before the given edge, at which the driver offers a queued beat
+    task automatic wait_for_edge(input longint goal);
+      do
+        @(negedge clk);
+      while (cycle < goal);
+      if (cycle != goal)
+        fail($sformatf("bench: reached edge %0d, past the aim of edge %0d", cycle, goal));
+    endtask
+
+    // slot starts lie a whole number of slots from the admission of the first element kept
+    function automatic longint slot_grid();
+      if (kept_log.size() == 0 || !kept_log[0].admit_seen)
+        return -1;
+      return kept_log[0].admit_cycle - 2;
+    endfunction
+
+    function automatic longint slot_from(longint grid, longint earliest);
+      return grid + slot_cycles * ((earliest - grid + slot_cycles - 1) / slot_cycles);
+    endfunction
+
+    // A thread admits at most every sixth slot, because its element takes its slots n, n + 2 and n + 4
+    // and the P1 that it runs at n + 6 leaves room for the next MF. Slot starts within four edges of
+    // the last beat may take the element but need not. Each part reports its first miss and a count.
+    function automatic void check_admissions(int first, int last, string part);
+      longint grid;
+      longint slots[$];
+      int misses;
+      grid = slot_grid();
+      if (grid < 0) begin
+        fail("bench: no admission seen to place the slot grid");
+        return;
+      end
+      misses = 0;
+      for (int k = 0; k <= last && k < kept_log.size(); k++) begin
+        Element element;
+        longint admitted;
+        longint required;
+        bit early;
+        element = kept_log[k];
+        admitted = element.admit_cycle - 2;
+        // an admission off the grid stays out of the thread history
+        if (!element.admit_seen || (admitted - grid) % slot_cycles != 0) begin
+          slots.push_back(-100);
+          if (k >= first) begin
+            misses++;
+            if (misses == 1)
+              fail($sformatf("%s: element %0d of block %0d has smp_tready high again at edge %0d, not two edges after a slot start",
+                             part, element.number, element.block, element.admit_cycle));
+          end
+          continue;
+        end
+        slots.push_back((admitted - grid) / slot_cycles);
+        if (k < first)
+          continue;
+
+        required = -1;
+        early = 0;
+        for (longint start = slot_from(grid, element.last_cycle + 1); required < 0; start += slot_cycles) begin
+          longint slot;
+          bit free;
+          int holding;
+          slot = (start - grid) / slot_cycles;
+          free = 1;
+          holding = 0;
+          for (int j = 0; j < k; j++) begin
+            if (slots[j] == slot || slots[j] == slot - 2 || slots[j] == slot - 4)
+              free = 0;
+            if (kept_log[j].admit_cycle - 2 < start && kept_log[j].result_cycle >= start)
+              holding++;
+          end
+          if (!free)
+            continue;
+          if (start >= element.last_cycle + 5 && holding >= 4)
+            fail($sformatf("%s: four elements hold result places at the slot start at edge %0d", part, start));
+          if (start >= element.last_cycle + 5)
+            required = start;
+          else if (start == admitted)
+            early = 1;
+        end
+        if (admitted != required && !early) begin
+          misses++;
+          if (misses == 1)
+            fail($sformatf("%s: element %0d of block %0d has its last sample beat at edge %0d and is admitted at edge %0d, not at the free slot start at edge %0d",
+                           part, element.number, element.block, element.last_cycle, admitted, required));
+        end
+      end
+      if (misses > 1)
+        fail($sformatf("%s: %0d of %0d elements not admitted at the first free slot start after their last beat", part, misses,
+                       last - first + 1));
+      $display("%s: %0d elements, %0d admitted at the first free slot start after their last beat", part, last - first + 1,
+               last - first + 1 - misses);
+    endfunction
+
+    // admission at the first free slot start once an element is complete
+    task automatic spaced_samples();
+      int first;
+      int single_first;
+      int pair_first;
+      int spacing;
+      int reach;
+      int intervals_missed;
+      int aim_misses;
+      int slot_misses;
+      longint grid;
+      longint target;
+      int leads[$];
+      longint aims[$];
+      longint slot_aims[$];
+      drain(4000);
+      first = kept_log.size();
+
+      // beats spaced so that each element completes in the slot before the other thread's next one
+      spacing = lanes == 3 ? 4 : 2;
+      for (int e = 0; e < 24; e++)
+        queue_paced_element($urandom_range(3, 0), spacing, 0);
+      drain(24 * 6 * slot_cycles);
+      intervals_missed = 0;
+      for (int k = first + 1; k < kept_log.size(); k++)
+        if (kept_log[k].admit_cycle - kept_log[k - 1].admit_cycle != 3 * slot_cycles) begin
+          intervals_missed++;
+          if (intervals_missed == 1)
+            fail($sformatf("spaced elements %0d and %0d admitted %0d cycles apart, not three slots (%0d)",
+                           kept_log[k - 1].number, kept_log[k].number, kept_log[k].admit_cycle - kept_log[k - 1].admit_cycle,
+                           3 * slot_cycles));
+        end
+      if (intervals_missed > 1)
+        fail($sformatf("%0d of %0d intervals between spaced elements other than three slots", intervals_missed,
+                       kept_log.size() - first - 1));
+      if (kept_log.size() - first >= 2)
+        $display("spaced samples: %0d elements, one every %0.1f cycles, three slots are %0d cycles", kept_log.size() - first,
+                 real'(kept_log[kept_log.size() - 1].admit_cycle - kept_log[first].admit_cycle) / real'(kept_log.size() - first - 1),
+                 3 * slot_cycles);
+      grid = slot_grid();
+      if (grid < 0) begin
+        fail("bench: no admission seen to place the slot grid");
+        finish_run();
+      end
+
+      // Single elements have the last beat 5 to 34 edges before a slot start. They are five slots apart,
+      // so that the thread of that slot is idle and the slot before it is taken. The first of them, at
+      // 20 edges, takes the slot before the second.
+      for (int lead = 5; lead <= 34; lead++)
+        leads.push_back(lead);
+      for (int i = leads.size() - 1; i > 0; i--) begin
+        int other;
+        int held;
+        other = $urandom_range(i, 0);
+        held = leads[i];
+        leads[i] = leads[other];
+        leads[other] = held;
+      end
+      leads.push_front(20);
+      single_first = kept_log.size();
+      target = slot_from(grid, cycle + 3 * slot_cycles);
+      foreach (leads[i]) begin
+        wait_for_edge(target - leads[i] - 32);
+        queue_paced_element($urandom_range(3, 0), 1, 0);
+        aims.push_back(target - leads[i]);
+        slot_aims.push_back(target);
+        target += 5 * slot_cycles;
+      end
+      drain(8000);
+
+      // After an idle period two elements follow each other. The second completes before the first slot
+      // of the other thread that it can reach, one slot after the first at three lanes and three at four.
+      reach = 1;
+      while (reach * slot_cycles < 38)
+        reach += 2;
+      leads = '{5, reach * slot_cycles - 33, $urandom_range(reach * slot_cycles - 33, 5), $urandom_range(reach * slot_cycles - 33, 5)};
+      pair_first = kept_log.size();
+      foreach (leads[i]) begin
+        int lead;
+        drain(8000);
+        target = slot_from(grid, cycle + 3 * slot_cycles);
+        lead = $urandom_range(slot_cycles - 5 < 34 ? slot_cycles - 5 : 34, 5);
+        wait_for_edge(target - lead - 32);
+        queue_paced_element($urandom_range(3, 0), 1, 0);
+        queue_paced_element($urandom_range(3, 0), 1, reach * slot_cycles - 33 - leads[i]);
+        aims.push_back(target - lead);
+        aims.push_back(target + reach * slot_cycles - leads[i]);
+        slot_aims.push_back(target);
+        slot_aims.push_back(target + reach * slot_cycles);
+      end
+      drain(8000);
+
+      // the aims hold only while smp_tready is high whenever a beat is offered
+      if (kept_log.size() != pair_first + 8)
+        fail($sformatf("%0d elements kept, the run sent %0d", kept_log.size() - first, pair_first + 8 - first));
+      aim_misses = 0;
+      slot_misses = 0;
+      foreach (aims[i]) begin
+        Element element;
+        if (single_first + i >= kept_log.size())
+          break;
+        element = kept_log[single_first + i];
+        if (element.last_cycle != aims[i]) begin
+          aim_misses++;
+          if (aim_misses == 1)
+            fail($sformatf("element %0d: last sample beat at edge %0d, the run aimed it at edge %0d", element.number,
+                           element.last_cycle, aims[i]));
+        end else if (element.admit_cycle - 2 != slot_aims[i]) begin
+          slot_misses++;
+          if (slot_misses == 1)
+            fail($sformatf("element %0d: last sample beat %0d edges before the slot start at edge %0d, but smp_tready high again at edge %0d, not %0d",
+                           element.number, slot_aims[i] - aims[i], slot_aims[i], element.admit_cycle, slot_aims[i] + 2));
+        end
+      end
+      if (aim_misses > 1)
+        fail($sformatf("%0d of %0d elements with their last beat off the edge that the run aimed at", aim_misses, aims.size()));
+      if (slot_misses > 1)
+        fail($sformatf("%0d of %0d single and paired elements not admitted at the slot start that the run aimed at", slot_misses,
+                       aims.size()));
+      check_admissions(first, single_first - 1, "spaced samples");
+      check_admissions(single_first, pair_first - 1, "single elements");
+      check_admissions(pair_first, kept_log.size() - 1, "idle pairs");
+    endtask
+
+    task automatic run_spaced_samples();
+      bus_valid_percent = 20;
+      write_settings(int'($urandom_range(900, 32)), 8);
+      load_random_blocks(0, 4, 60, 0);
+      spaced_samples();
+      finish_run();
+    endtask
+
   endclass
 
   Runs runs;
@@ -2191,6 +2432,7 @@ module sugarbird_eq_tb;
       "registers": runs.run_registers();
       "lengths": runs.run_lengths();
       "reset_mid": runs.run_reset_mid();
+      "spaced_samples": runs.run_spaced_samples();
       default: begin
         fail({"unknown test ", test_name});
         runs.finish_run();
