@@ -83,7 +83,10 @@ proc cell_masters {} {
 }
 
 set block [ord::get_db_block]
-set hold_margin [expr {$::env(HOLD_MARGIN) * 1e-12}]
+# A level may repair hold here to a margin of its own (ROUTE_HOLD_MARGIN),
+# for the error of this estimate against the extraction of the routed level.
+set ::route_hold_margin [expr {[env_or_empty ROUTE_HOLD_MARGIN] ne "" ? $::env(ROUTE_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
+set hold_margin [expr {$::route_hold_margin * 1e-12}]
 
 # One round of repair on the estimate, then the changed nets routed again.
 # The router takes some nets that cross the SRAM spine at more than twice
@@ -110,7 +113,7 @@ proc repair_round {round block hold_margin reports} {
     if {$worst >= $hold_margin} {
       break
     }
-    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 \
+    if {[catch {repair_timing -hold -hold_margin $::route_hold_margin -setup_margin 0 \
         -max_utilization 85 -max_buffer_percent 10} message]} {
       puts "hold repair stopped: $message"
       break
