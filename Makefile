@@ -10,7 +10,7 @@ TILE_THREADS = 12
 TOP_THREADS = 14
 STAGES = $(MAKE) --no-print-directory -f flow/stages.mk
 
-.PHONY: all synth place placed tile top signoff signoff-tile signoff-top own-checks bench early check-floorplan pictures ci clean
+.PHONY: all synth place placed tile top signoff signoff-tile signoff-top own-checks handoff-sdc bench early check-floorplan pictures ci clean
 .PHONY: ci-model ci-tile-signoff ci-top-signoff ci-tile ci-top ci-top-synth
 
 # both levels to GDS and hand-off views; the top takes the routed tile's views
@@ -31,7 +31,13 @@ placed:
 # its figures recorded, then the project's own checks; -k so that a failing
 # check leaves the others to run
 signoff: top
-	$(MAKE) --no-print-directory -k signoff-tile signoff-top own-checks
+	$(MAKE) --no-print-directory -k signoff-tile signoff-top own-checks handoff-sdc
+
+# hand-off constraints of both levels from their sign-off folders, each read
+# back in plain sta against the project's SDC, and the check on its bad inputs
+handoff-sdc:
+	$(STAGES) LEVEL=eq_tile handoff-sdc check-handoff-sdc check-handoff-sdc-cases
+	$(STAGES) LEVEL=sugarbird_eq handoff-sdc check-handoff-sdc check-handoff-sdc-cases
 
 # own checks on the final layouts and netlists, each with its bad inputs
 own-checks:

@@ -77,6 +77,15 @@ Hand-off views
 the modes func and shift. ASAP7 has one set of extraction rules, so the three
 SPEF files of a level are one extraction under three names.
 
+The constraints are written from sign-off's copy of the layout, its
+parasitics and its Liberty views, so they follow the level's sign-off run
+and are not written by ``make tile`` or ``make top``. After ``make
+signoff-tile`` or ``make signoff-top`` they are written into the same folder
+by::
+
+    make -f flow/stages.mk LEVEL=eq_tile handoff-sdc
+    make -f flow/stages.mk LEVEL=sugarbird_eq handoff-sdc
+
 .. list-table::
    :header-rows: 1
    :widths: 25 35 40
@@ -100,11 +109,75 @@ SPEF files of a level are one extraction under three names.
      - LEVEL_CORNER.spef, one for each corner
      - extraction of the routed database
    * - constraints
-     - LEVEL_MODE.sdc, one for each mode
-     - the committed SDC
+     - LEVEL_MODE_CORNER.sdc, one for each mode and corner
+     - the committed SDC as sign-off read it, on sign-off's copy of the
+       routed database and its parasitics (flow/scripts/handoff_sdc.tcl)
 
 The Liberty views are written from an SDC without a driving cell on the clock
 port, because that cell's delay would otherwise be counted into every arc.
+
+Constraints
+-----------
+
+Each hand-off SDC holds the constraints that sign-off's timer held for one
+mode at one corner, and reads alike in any timing session, without the
+project's scripts or variables. Times are in ps and loads in fF. The
+committed SDCs under ``constraints/`` serve the flow and are not handed off,
+because they take part of their content from the session: the mode that
+sign-off sets, whether the clock tree is built, and the clock arrivals that
+they measure while they are read.
+
+Clocks are propagated, with on-chip variation and derates of 5% early and
+late on cells and nets (10% on the SRAM at the top). The port delays count
+from the mean arrival of the clock at the registers, which sign-off takes at
+the register nearest that mean. Each file adds that register's early
+arrival to every -min delay and its late arrival to every -max delay of an
+input, and takes them from the delays of an output, so a file holds for its
+own corner only. Its first comment lines name the register and give both
+arrivals and the mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 14 34
+
+   * - File
+     - Clocks
+     - Case analysis
+     - Delays outside the block
+   * - eq_tile_func_CORNER.sdc
+     - core_clk 943 ps
+     - scan_en at 0
+     - 660 ps on every signal port
+   * - eq_tile_shift_CORNER.sdc
+     - core_clk 10 ns
+     - scan_en at 1
+     - 7 ns on every signal port
+   * - sugarbird_eq_func_CORNER.sdc
+     - core_clk 943 ps, cfg_clk 5 ns
+     - scan_en at 0
+     - those of :doc:`plan` (Timing budgets), 377 ps on the scan ports of
+       core_clk and 2.5 ns on those of cfg_clk
+   * - sugarbird_eq_shift_CORNER.sdc
+     - core_clk and cfg_clk 10 ns
+     - scan_en at 1
+     - 5 ns on every signal port
+
+At the top, rst_n, cfg_rst_n and every path between the two clocks are
+bounded by one core_clk period in func and by 10 ns in shift, without a hold
+check. Sign-off also times recovery and removal and the clock-gating checks,
+which OpenSTA enables by the variables sta_recovery_removal_checks_enabled
+and sta_gated_clock_checks_enabled. Note that in the kit's Liberty view of
+ICGx1_ASAP7_75t_R a clock gate whose SE is held at 1 passes no rising edge in
+OpenSTA, so in shift the registers behind the clock gates are unclocked there.
+Sign-off reads that cell without the condition on its falling arc, and the
+hand-off files were written with that view.
+
+``make -f flow/stages.mk LEVEL=eq_tile check-handoff-sdc`` reads each file in
+plain sta on sign-off's netlist, Liberty views and parasitics, and compares
+the worst setup and hold slack over every endpoint and through every port
+with those of the committed SDC read as sign-off reads it. Every slack must
+agree within 0.01 ps. ``check-handoff-sdc-cases`` runs the same check on the
+bad inputs under ``tests/cases/handoff_sdc``, each of which must fail.
 
 Limits of the abstracts
 -----------------------

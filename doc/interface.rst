@@ -176,6 +176,8 @@ every other edge outside a core reset. An element is admitted when all of these
 hold:
 
 * a thread is free at the start of its slot,
+* its last beat was taken at least 2 edges before that slot start at three
+  lanes, or 5 edges before at four,
 * a place in the result buffer can be reserved,
 * its block is valid (see Channel updates) and has no update open,
 * the core's copy of the settings has been loaded since the last core reset.
@@ -431,6 +433,17 @@ monitor that is always on.
      - every run (the element of power-up), hazard, reset_mid
      - ``not complete and valid by then``, ``sent during its update used the
        old slice``, ``admission_not_in_update``
+   * - admission at the first free slot start at least 5 edges after the
+       last beat, one element every three slots with beats one every four
+       cycles (three lanes) or two (four lanes), single elements with the
+       last beat 5 to 34 edges ahead, and the second of two elements after
+       silence
+     - drain (its last part, which test=spaced_samples runs alone), at three
+       lanes and at four (scripts/sim.mk check-four-lanes)
+     - ``not admitted at the first free slot start after their last beat``,
+       ``cycles apart, not three slots``, ``single and paired elements not
+       admitted at the slot start that the run aimed at``,
+       ``sample_before_read``, ``sample_after_read``, ``sample_lead_on_mf``
    * - admission only at edge 18 after a core reset or a whole number of
        slots later, with ``smp_tready`` high two edges after it
      - every run
@@ -566,6 +579,8 @@ The following rules have no test:
 * The update port's limit of one beat every two cycles, and update beats
   taken at edges 4 to 17 after a core reset. Only edge 3 is checked.
 * Admission at edge 18 itself. The check also allows a later slot.
+* Admission of an element whose last beat was taken 2 to 4 edges before a
+  free slot start. The check allows the element to wait for the next one.
 * A full result buffer that never stops an element in flight.
 * An update's first beat taken at the admission edge of an element of its
   block, which waits for that element's last row while the element uses the

@@ -807,7 +807,9 @@ in every run.
        stay low and at most five elements may be accepted
    * - test=drain
      - bursts of one to six elements, each followed by silence, with every
-       result required within 12 slots (DR-1)
+       result required within 12 slots (DR-1), then elements with spaced
+       beats, single elements 5 to 34 cycles ahead of a slot start and pairs
+       after silence, each required at its first free slot start (C-10)
    * - test=hazard
      - the update case, an update's first beat and an element of its block
        in one cycle (DR-4), an update of a block in flight, an element of a

@@ -198,16 +198,88 @@ $(OUT)/$(LEVEL)_%.lib: $(OUT)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_SPEF) $(call has
 $(OUT)/$(LEVEL).insertion: $(OUT)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_SPEF) $(call hashed,flow/scripts/abstract.tcl) $(STAGE_INPUTS)
 	STAGE_IN=$< STAGE_OUT=$@ CORNER_VIEW=insertion $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(OUT)/logs/8_insertion.log
 
-# hand-off: layout, views, netlist, parasitics by corner and constraints by mode
+# hand-off: layout, views, netlist and parasitics by corner
 HANDOFF = $(OUT)/handoff
 handoff: $(OUT)/$(LEVEL).gds views $(OUT)/6_final.v $(OUT)/6_final.spef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(OUT)/$(LEVEL).gds $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_slow.lib $(OUT)/$(LEVEL)_typical.lib $(OUT)/$(LEVEL)_fast.lib $(HANDOFF)/
 	cp $(OUT)/6_final.v $(HANDOFF)/$(LEVEL).v
 	for corner in slow typical fast; do cp $(OUT)/6_final.spef $(HANDOFF)/$(LEVEL)_$$corner.spef; done
-	cp $(SDC_FILE) $(HANDOFF)/$(LEVEL)_func.sdc
-	cp $(SDC_SHIFT) $(HANDOFF)/$(LEVEL)_shift.sdc
 	ls -l $(HANDOFF)
+
+# Hand-off constraints for each mode and corner, written from the layout
+# that sign-off read, with its parasitics and Liberty views, so they follow
+# a sign-off run of the level (make handoff-sdc after make signoff-tile or
+# signoff-top). Each file holds what sign-off's timer held, with the clock
+# arrivals that the SDC asks for at run time resolved to numbers.
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
+# Sign-off's own copy of the layout, in which the tree's escaped slashes
+# are plain, as in its parasitics.
+HANDOFF_ODB ?= $(SIGNOFF_OUT)/layout/final.odb
+HANDOFF_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typical fast
+MODE_SDC_func = $(SDC_FILE)
+MODE_SDC_shift = $(SDC_SHIFT)
+corner_tag = $(patsubst $(1):%,%,$(filter $(1):%,slow:SS typical:TT fast:FF))
+
+# The corner's Liberty as sign-off reads it: the kit's views of RVT and the
+# level's flavours, and the macros'. Where sign-off mends a kit view (a clock
+# gate whose SE is held at 1 passes no rising edge in the kit's, which leaves
+# the gated registers unclocked in shift), its copy is read instead.
+signoff_view = $(or $(firstword $(shell find $(SIGNOFF_OUT)/liberty -name $(notdir $(1)) 2>/dev/null)),$(1))
+KIT_LIBERTY = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz
+corner_liberty = $(foreach vt,$(sort RVT $(ASAP7_USE_VT)),$(foreach part,$(KIT_LIBERTY), \
+  $(KIT)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(call corner_tag,$(1))_nldm,$(part)))) $(subst %CORNER%,$(1),$(MACRO_LIBS))
+handoff_liberty = $(foreach file,$(call corner_liberty,$(1)),$(call signoff_view,$(file)))
+handoff_env = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_CORNER_TAG=$(call corner_tag,$(2)) \
+  HANDOFF_LIBERTY='$(call handoff_liberty,$(2))' HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$(call corner_tag,$(2)).spef
+
+HANDOFF_SDC_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-$(mode)-$(corner)))
+.PHONY: handoff-sdc $(HANDOFF_SDC_RUNS)
+handoff-sdc: $(HANDOFF_SDC_RUNS)
+
+$(HANDOFF_SDC_RUNS): handoff-sdc-%:
+	test -f $(HANDOFF_ODB) && test -d $(SIGNOFF_OUT)/parasitics
+	mkdir -p $(HANDOFF) $(OUT)/logs
+	$(call handoff_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) HANDOFF_SDC='$(MODE_SDC_$(word 1,$(subst -, ,$*)))' \
+	  STAGE_IN=$(HANDOFF_ODB) STAGE_OUT=$(HANDOFF)/$(LEVEL)_$(subst -,_,$*).sdc $(OPENROAD) flow/scripts/handoff_sdc.tcl \
+	  2>&1 | tee $(OUT)/logs/9_handoff_sdc_$*.log
+
+# Each hand-off SDC against the project's SDC read as sign-off reads it,
+# in plain sta on sign-off's netlist: every slack must agree within
+# HANDOFF_TOLERANCE_PS. The same check must fail on each bad input under
+# tests/cases/handoff_sdc.
+HANDOFF_TOLERANCE_PS ?= 0.01
+HANDOFF_CHECKS = $(patsubst handoff-sdc-%,check-handoff-sdc-%,$(HANDOFF_SDC_RUNS))
+HANDOFF_CHECK = $(call handoff_env,$(word 1,$(subst -, ,$(1))),$(word 2,$(subst -, ,$(1)))) \
+  HANDOFF_SDC=$(HANDOFF)/$(LEVEL)_$(subst -,_,$(1)).sdc PROJECT_SDC='$(MODE_SDC_$(word 1,$(subst -, ,$(1))))' \
+  NETLIST=$(HANDOFF_NETLIST) TOP=$(LEVEL) CASE=$(CASE) TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) CHECK_OUT=$(OUT)/handoff_check/$(1) \
+  nice sta -no_splash -exit scripts/check_handoff_sdc.tcl
+HANDOFF_CASES = $(wildcard tests/cases/handoff_sdc/$(LEVEL)_*.tcl)
+.PHONY: check-handoff-sdc check-handoff-sdc-cases $(HANDOFF_CHECKS)
+check-handoff-sdc: $(HANDOFF_CHECKS)
+
+$(HANDOFF_CHECKS): check-handoff-sdc-%:
+	mkdir -p $(OUT)/logs
+	$(call HANDOFF_CHECK,$*) 2>&1 | tee $(OUT)/logs/check_handoff_sdc_$*.log
+	grep -q '^PASS ' $(OUT)/logs/check_handoff_sdc_$*.log
+
+check-handoff-sdc-cases:
+	@test -n "$(HANDOFF_CASES)" || { echo "no hand-off SDC cases for $(LEVEL)"; exit 1; }
+	@mkdir -p $(OUT)/logs
+	@for case in $(HANDOFF_CASES); do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  run=$$(sed -n 's/^# run: //p' $$case); \
+	  log=$(OUT)/logs/$$(basename $$case .tcl).log; \
+	  test -n "$$expected" -a -n "$$run" || { echo "$$case: no expect or run line"; exit 1; }; \
+	  if $(MAKE) --no-print-directory -f flow/stages.mk LEVEL=$(LEVEL) OUT=$(OUT) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	      check-handoff-sdc-$$run CASE=$(CURDIR)/$$case > $$log 2>&1; then \
+	    echo "$$case: the check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -qF -- "$$expected" $$log || { echo "$$case: the check failed without '$$expected'"; exit 1; }; \
+	  echo "$$case: failed as expected ($$expected)"; \
+	done
 
 # floorplan and scan targets on a placed database, and the same check failing
 # on each damaged copy under tests/cases/floorplan

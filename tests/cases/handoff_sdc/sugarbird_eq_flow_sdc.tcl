@@ -1,0 +1,9 @@
+# run: func-slow
+# expect: is not self-contained
+# the committed SDC of the mode handed off as it stands, which picks its content from the session
+proc damage {text} {
+  set channel [open constraints/sugarbird_eq/func.sdc]
+  set text [read $channel]
+  close $channel
+  return $text
+}

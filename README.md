@@ -100,6 +100,7 @@ make top                      # the tile, then sugarbird_eq to GDS and hand-off 
 make placed                   # both levels through detailed placement only
 make own-checks               # floorplan, scan shift, four-state, fusion-loop, flat timing,
                               # outline, Vt, register-file and bump checks on the final layouts
+make handoff-sdc              # hand-off SDCs of both levels from their sign-off folders, read back in sta
 make bench                    # top and tile testbenches on RTL
 make synth LEVEL=eq_tile      # synthesis of one level (eq_tile or sugarbird_eq)
 make check-floorplan          # floorplan and scan check of both placed levels, with its damaged cases
@@ -107,7 +108,7 @@ make early                    # early sign-off of the placed tile and the synthe
 make pictures                 # layout pictures of both placed levels into runs/img
 ```
 
-Stages follow the content of their inputs, so a fresh checkout over a kept build folder rebuilds only what changed. `build/` may be a link to a folder elsewhere. Each level runs synthesis, scan, floorplan, placement, clock tree, global and detailed routing, fill and a repair round on the extracted parasitics; the top also balances its clock again and repairs setup and hold after global routing, on the router's estimate with the clock nets at their extracted capacitance (flow/scripts/route_hold.tcl and route_balance.tcl). Detailed routing repeats exactly only at the same thread count, so `make tile` and `make top` run with the counts of the builds of record (12 for the tile, 14 for the top); the top's last build through global route (runs place-top-7 to groute-top-3, lost with the build folder) ran every stage with 14, and the top built to GDS before it (run eco-top-4) ran its stages up to detailed placement with 4. The hand-off views of a level are its GDS, abstract LEF, Liberty at the slow, typical and fast corners (each written in a session of its own, from the functional SDC without the clock's driving cell), final netlist, SPEF for each corner (ASAP7 has one set of RC rules, so the three are the same extraction) and the SDC of each mode.
+Stages follow the content of their inputs, so a fresh checkout over a kept build folder rebuilds only what changed. `build/` may be a link to a folder elsewhere. Each level runs synthesis, scan, floorplan, placement, clock tree, global and detailed routing, fill and a repair round on the extracted parasitics; the top also balances its clock again and repairs setup and hold after global routing, on the router's estimate with the clock nets at their extracted capacitance (flow/scripts/route_hold.tcl and route_balance.tcl). Detailed routing repeats exactly only at the same thread count, so `make tile` and `make top` run with the counts of the builds of record (12 for the tile, 14 for the top); the top's last build through global route (runs place-top-7 to groute-top-3, lost with the build folder) ran every stage with 14, and the top built to GDS before it (run eco-top-4) ran its stages up to detailed placement with 4. The hand-off views of a level are its GDS, abstract LEF, Liberty at the slow, typical and fast corners (each written in a session of its own, from the functional SDC without the clock's driving cell), final netlist and SPEF for each corner (ASAP7 has one set of RC rules, so the three are the same extraction); the SDC of each mode and corner is written after sign-off from sign-off's reading of the level (`make handoff-sdc`, doc/integration.rst, Constraints).
 
 ## Tools
 
