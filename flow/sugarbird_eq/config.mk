@@ -139,11 +139,10 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L 
 # where 20 saw 41 (run est-top-1).
 export SETUP_MARGIN = 20
 export HOLD_MARGIN = 10
-# The stage after global routing repairs hold to 30 ps: its estimate read
-# +10.0 ps where the routed top's extraction read -21.6 ps, with 367
-# endpoints under 5 ps, and the repair round's 362 hold buffers then did not
-# route clean (runs route-top-9 and eco-top-6).
-export ROUTE_HOLD_MARGIN = 30
+# The stage after global routing repairs hold to HOLD_MARGIN. Its estimate
+# read +10.0 ps where the routed top's extraction read -21.6 ps (run
+# route-top-9), but a margin of 30 ps there (ROUTE_HOLD_MARGIN) took 11,535
+# cells and reached only 18.6 ps (run groute-top-16), so it is not used.
 export ECO_HOLD_MARGIN = 5
 # setup margin of the repair round in ps
 export ECO_SETUP_MARGIN = 0
