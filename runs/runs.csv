@@ -143,3 +143,4 @@ route-top-9,sugarbird_eq,detailed route,-138.9,,-21.6,,1,,,as groute-top-15 at 1
 eco-top-6,sugarbird_eq,repair round,-136.6,,0.9,,452,,,as route-top-9: slew 7 buffers; 25 setup endpoints not gained; hold 368 endpoints and 362 insertions to +5.0; 370 cells added and 777 nets rerouted; DRT-1231 once; 452 markers from pass 3 to 20; rejected by its own check (37 min; peak 28.1 GB)
 signoff-top-6,sugarbird_eq,sign-off before repair,-138.9,,-21.6,,0,10445.9,68235,layout 5_3_fill of route-top-9 streamed as for the final top; full run at -j 4 in 42 min (not recorded): SIGNOFF FAIL 24 passed; failed routing (stale pending row: routing clean) and record (figures of the older final top); open ir (VSS 3.08%; VDD 2.24% passes) slack clocks (clock-pin slew 137.1 ps; port skew 50.7 ps) electrical (120 slew pins)
 est-top-2,sugarbird_eq,estimate probe,-155.3,,9.5,,,,,compare_parasitics view global_route_clock on 5_1_route of route-top-9 with CTS_CLOCK_CAP_SCALE inverting the extracted ratios by net length: clock-net capacitance ratio 1.006 on 0-5 um nets (1.397); median clock +3.7 ps late (+20.0); group medians 35.7 ps apart (35.1); hold endpoints under 5 ps 0 on the estimate against 367 extracted (unchanged); setting left empty
+groute-top-16,sugarbird_eq,global route probe,-147.1,,18.6,,,,,5eaa3b1 scratch work tree; route_hold with ROUTE_HOLD_MARGIN=30: 11535 cells in round 1 (1670 at 10 ps), hold reached +18.6 ps on the estimate; not used
