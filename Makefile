@@ -11,7 +11,7 @@ TOP_THREADS = 14
 STAGES = $(MAKE) --no-print-directory -f flow/stages.mk
 
 .PHONY: all synth place placed tile top signoff signoff-tile signoff-top own-checks handoff-sdc bench early check-floorplan pictures ci clean
-.PHONY: ci-model ci-tile-signoff ci-top-signoff ci-tile ci-top ci-top-synth
+.PHONY: ci-model ci-tile-signoff ci-top-signoff ci-tile ci-top ci-top-synth ci-four-lanes
 
 # both levels to GDS and hand-off views; the top takes the routed tile's views
 all: top
@@ -43,7 +43,7 @@ handoff-sdc:
 own-checks:
 	$(STAGES) LEVEL=eq_tile CHECK_ODB=build/eq_tile/6_final.odb check-floorplan check-floorplan-cases
 	$(STAGES) LEVEL=sugarbird_eq CHECK_ODB=build/sugarbird_eq/6_final.odb check-floorplan check-floorplan-cases
-	$(MAKE) --no-print-directory -k -f scripts/sim.mk check-fusion-latency check-four-state check-scan-shift check-sim-cases
+	$(MAKE) --no-print-directory -k -f scripts/sim.mk check-fusion-latency check-four-lanes check-four-state check-scan-shift check-sim-cases
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk checks check-layout-cases
 
 signoff-tile:
@@ -77,14 +77,18 @@ check-floorplan:
 	$(STAGES) LEVEL=eq_tile check-floorplan check-floorplan-cases check-flow-cases
 	$(STAGES) LEVEL=sugarbird_eq check-floorplan check-floorplan-cases check-flow-cases
 
-# CI: the model's tests, both benches with coverage and mutants, the tile through global
-# placement with its checks, the top through macro placement on the tile's
-# views, and early sign-off of both levels
+# CI: the model's tests, both benches with coverage and mutants, the top
+# bench at four lanes, the tile through global placement with its checks, the
+# top through macro placement on the tile's views, and early sign-off of both
+# levels
 ci:
-	$(MAKE) --no-print-directory -j5 ci-model ci-tile-signoff ci-top-signoff ci-top
+	$(MAKE) --no-print-directory -j6 ci-model ci-tile-signoff ci-top-signoff ci-top ci-four-lanes
 
 ci-model:
 	python3 -m pytest -q tests/model
+
+ci-four-lanes:
+	$(MAKE) --no-print-directory -f scripts/sim.mk check-four-lanes
 
 ci-tile-signoff:
 	signoff run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants -j 2
