@@ -266,14 +266,14 @@ own.
      - Latency (limit 32 cycles)
    * - 3
      - 12 of 12 pass
-     - 817
+     - 953
      - 30 cycles in every loop
    * - 4
      - 12 of 12 pass
-     - 841
+     - 953
      - 30 cycles in every loop
 
-The figures are from the RTL of commit 4e7f2e4 with the checker of commit
+The figures are from the RTL of commit 9c9cfb0 with the checker of commit
 0f8b365. Before that checker, product_for_tree compared the entry given to
 the tree in V − 1, the cycle in which the tree of commit 5678e45 read it. On
 the carry-save tree it stopped test=workload at four lanes at the first P2

@@ -250,7 +250,7 @@ eq_recursion counts the loop from the last P2 beat at the adder tree output to
 the direction of layer 7, adds the six cycles of the loop outside the unit,
 and fails any top run in which the total exceeds a slot. The fusion-loop probe
 (scripts/sim.mk check-fusion-latency) prints the measured latency: 30 cycles in
-every loop of the 12 top runs, 817 loops at three lanes and 841 on a copy of
+every loop of the 12 top runs, 953 loops at three lanes and 953 on a copy of
 the RTL with LANES set to 4.
 
 The recursion unit handles one layer a cycle. Both threads share its
@@ -754,6 +754,13 @@ register and registers the commands, samples and directions on their way to
 the tiles, and each eq_sram_feeder registers a 128-bit row on each side of
 its SRAM.
 
+The table predates the sample buffer of commit 9c9cfb0, which keeps its 32
+words at addresses, so that a new element can be written while the last one
+is read, and reads them through a 64-bit multiplexer of 32 words. Its
+synthesis at that commit gives eq_sample_in 4,989 cells and 2,140 flops,
+eq_scheduler 1,142 and 260, and the top 53,134 cells without the tiles and
+SRAMs.
+
 Verification
 ------------
 
@@ -920,7 +927,7 @@ run on a placed top.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 07375a8, the RTL from which both levels are
+The RTL is frozen at commit 9c9cfb0, the RTL from which both levels are
 built and signed off. Coverage is measured from the freeze on, in every CI
 run. A later change to ``rtl/`` needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit.
@@ -939,4 +946,7 @@ split behind four clock gates on the tree stage's and global route's reports
 (runs cts-top-10 and groute-top-3: res_tready into the one gate's enable
 missed setup by 49.6 and 54.7 ps), not on a sign-off report, because sign-off
 of the final top hid that path behind the west bus paths.
-The tile's RTL did not change.
+It moved from 07375a8 to 9c9cfb0 for a failing test: an element completed
+less than 35 cycles before a free slot start waited up to two slots, which
+the top bench sequence spaced_samples found (case C-10 of
+:doc:`design_review`). The tile's RTL did not change.
