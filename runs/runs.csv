@@ -144,3 +144,6 @@ eco-top-6,sugarbird_eq,repair round,-136.6,,0.9,,452,,,as route-top-9: slew 7 bu
 signoff-top-6,sugarbird_eq,sign-off before repair,-138.9,,-21.6,,0,10445.9,68235,layout 5_3_fill of route-top-9 streamed as for the final top; full run at -j 4 in 42 min (not recorded): SIGNOFF FAIL 24 passed; failed routing (stale pending row: routing clean) and record (figures of the older final top); open ir (VSS 3.08%; VDD 2.24% passes) slack clocks (clock-pin slew 137.1 ps; port skew 50.7 ps) electrical (120 slew pins)
 est-top-2,sugarbird_eq,estimate probe,-155.3,,9.5,,,,,compare_parasitics view global_route_clock on 5_1_route of route-top-9 with CTS_CLOCK_CAP_SCALE inverting the extracted ratios by net length: clock-net capacitance ratio 1.006 on 0-5 um nets (1.397); median clock +3.7 ps late (+20.0); group medians 35.7 ps apart (35.1); hold endpoints under 5 ps 0 on the estimate against 367 extracted (unchanged); setting left empty
 groute-top-16,sugarbird_eq,global route probe,-147.1,,18.6,,,,,5eaa3b1 scratch work tree; route_hold with ROUTE_HOLD_MARGIN=30: 11535 cells in round 1 (1670 at 10 ps), hold reached +18.6 ps on the estimate; not used
+route-tile-7,eq_tile,detailed route,14.6,,6.5,,0,,,f8da22f from synthesis on a new machine at 12 threads: first global route 204737 um as route-tile-6; 40 rounds in 23 min 8 s; peak 12.4 GB; figures on the flow's extraction
+eco-tile-18,eq_tile,repair round,14.6,,6.5,,1,,,as route-tile-7: 22 cells resized and none added; 43 nets routed again in one attempt; one router marker left that sign-off does not count
+signoff-tile-12,eq_tile,sign-off,8.9,,6.5,,0,4101.1,,tile of route-tile-7 (tile RTL and flow unchanged since 87b27c9): SIGNOFF PASS 27 groups with the same figures as signoff-tile-11 (setup +8.859 ps; hold +6.495 ps); bench with the tile test sample_timing (10 runs)
