@@ -1,0 +1,40 @@
+Top on the RTL of 9c9cfb0: global route did not converge (runs cts-top-24, groute-top-17)
+========================================================================================
+
+The top was built from synthesis on the RTL of commit 9c9cfb0 (the sample
+buffer of 32 addressed words; 53,134 cells of the top's own logic against
+about 50,400 before) and the tile of run route-tile-7, 14 threads, in a work
+tree at commit 79d5e8b.
+
+Tree stage (run cts-top-24): setup -144.4 ps and hold -95.1 ps before the
+stage's repair, +5.2 ps and +1.4 ps after it, with 184 buffers and 902 hold
+buffers (238 in run cts-top-23).
+
+Global route (run groute-top-17): the router was still in its extra
+iterations after 55 of 100, three quarters of an hour after it started
+(run groute-top-15 had no overflow after 17), and the stage was stopped. A
+scratch session on the tree stage's database, with the stage's repair and
+layer adjustments and three extra iterations, wrote the congestion report::
+
+    Layer   Usage    Overflow
+    M2      26.55%         26
+    M3      29.67%          0
+    M4      23.52%         32
+    M5      19.36%          1
+    M6      26.18%         38
+    M7       2.60%          5
+    Total   21.53%        102
+
+Of its 67 regions, 45 lie in the 11 um band between the lower tile row and
+the SRAMs of column 2 (x 320 to 360 um, y 60 to 90 um) and 19 in the band
+above that column's eastern SRAM (x 360 to 380 um, y 140 to 166 um). The
+tree stage's placement had put 1,429 cells into the lower band between x 300
+and 400 um: 633 of column hub 2, 401 of the adder tree, 212 of the SRAM
+feeder of tile 2 and 137 of the top's own buffers. The same band held the
+long two- to four-pin nets of run route-top-9 and the overflow of run
+groute-top-14.
+
+Fix for the next run: soft placement blockages over the bands of every
+SRAM column, 15 um beyond its SRAMs on each side
+(flow/scripts/sugarbird_eq_macros.tcl), so that the global placer leaves
+the bands to the wires. Judged at global route in the run that follows.
