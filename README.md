@@ -18,15 +18,15 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 
 | Figure | Target | Measured | Commit and run |
 |---|---|---|---|
-| worst setup slack, eq_tile, func and shift, SS and FF | not negative | +8.9 ps (func, SS; bus_in_valid into the bus's first clock gate; +11.9 ps in runs signoff-tile-9 and signoff-tile-10) | 112f8e9, run signoff-tile-11 (tile of 87b27c9 rebuilt on a new machine) |
-| worst hold slack, eq_tile, both modes and corners | not negative | +6.5 ps (FF) | 112f8e9, run signoff-tile-11 (tile of 87b27c9 rebuilt on a new machine) |
-| clock skew / latency / clock-pin slew, eq_tile | skew at most 80 ps; slew at most 60 ps | 54.6 ps / 269.4 ps / 48.8 ps | 112f8e9, run signoff-tile-11 (tile of 87b27c9 rebuilt on a new machine) |
-| port skew, eq_tile | within 5% of the period or 30 ps | 24.5 ps (SS) | 112f8e9, run signoff-tile-11 (tile of 87b27c9 rebuilt on a new machine) |
-| static IR drop, eq_tile | at most 0.75% | 0.32% (2.23 mV, VDD); 0.30% on VSS | 112f8e9, run signoff-tile-11 (tile of 87b27c9 rebuilt on a new machine) |
-| power, eq_tile, test=mf | reported | 12.74 mW | 112f8e9, run signoff-tile-11 (tile of 87b27c9 rebuilt on a new machine) |
+| worst setup slack, eq_tile, func and shift, SS and FF | not negative | +8.9 ps (func, SS; bus_in_valid into the bus's first clock gate; +11.9 ps in runs signoff-tile-9 and signoff-tile-10) | run signoff-tile-12 (tile rebuilt at f8da22f on this machine; figures equal to signoff-tile-11, 112f8e9) |
+| worst hold slack, eq_tile, both modes and corners | not negative | +6.5 ps (FF) | run signoff-tile-12 (tile rebuilt at f8da22f on this machine; figures equal to signoff-tile-11, 112f8e9) |
+| clock skew / latency / clock-pin slew, eq_tile | skew at most 80 ps; slew at most 60 ps | 54.6 ps / 269.4 ps / 48.8 ps | run signoff-tile-12 (tile rebuilt at f8da22f on this machine; figures equal to signoff-tile-11, 112f8e9) |
+| port skew, eq_tile | within 5% of the period or 30 ps | 24.5 ps (SS) | run signoff-tile-12 (tile rebuilt at f8da22f on this machine; figures equal to signoff-tile-11, 112f8e9) |
+| static IR drop, eq_tile | at most 0.75% | 0.32% (2.23 mV, VDD); 0.30% on VSS | run signoff-tile-12 (tile rebuilt at f8da22f on this machine; figures equal to signoff-tile-11, 112f8e9) |
+| power, eq_tile, test=mf | reported | 12.74 mW | run signoff-tile-12 (tile rebuilt at f8da22f on this machine; figures equal to signoff-tile-11, 112f8e9) |
 | placed cells and utilization, eq_tile | about 27,000; 58% at the start | 30,151 with clock, hold and 375 port buffers; 58% placed, 61.4% routed | 4276efd, runs place-7 and signoff-tile-9 |
-| router markers, DRC and LVS, eq_tile | none | none at sign-off (13,508 DRC markers in 15 rules that stock blocks break too, not judged); one in the router's own count after the repair round, which sign-off's routing check does not count; LVS clean | 112f8e9, run signoff-tile-11 (tile of 87b27c9 rebuilt on a new machine) |
-| sign-off verdict, eq_tile | SIGNOFF PASS | SIGNOFF PASS, 27 groups passed, from a rebuild from synthesis on a new machine (run signoff-tile-11; its global route differs from run route-tile-5, so its figures are its own; earlier rebuilds: runs signoff-tile-10, 9421ae7, and signoff-tile-9, 4276efd) | 112f8e9, run signoff-tile-11 (tile of 87b27c9 rebuilt on a new machine) |
+| router markers, DRC and LVS, eq_tile | none | none at sign-off (13,508 DRC markers in 15 rules that stock blocks break too, not judged); one in the router's own count after the repair round, which sign-off's routing check does not count; LVS clean | run signoff-tile-12 (tile rebuilt at f8da22f on this machine; figures equal to signoff-tile-11, 112f8e9) |
+| sign-off verdict, eq_tile | SIGNOFF PASS | SIGNOFF PASS, 27 groups passed, from a rebuild from synthesis on a new machine (run signoff-tile-11; its global route differs from run route-tile-5, so its figures are its own; earlier rebuilds: runs signoff-tile-10, 9421ae7, and signoff-tile-9, 4276efd) | run signoff-tile-12 (tile rebuilt at f8da22f on this machine; figures equal to signoff-tile-11, 112f8e9) |
 | worst setup / hold slack, sugarbird_eq after its tree (flow, slow and fast corners, placement parasitics) | not negative | +1.2 ps / +5.3 ps (before repair -188.8 / -84.1 ps; 238 hold buffers) | 5c309cc (configuration), run cts-top-23 |
 | input ports with hold cells at the tree stage, sugarbird_eq | one cell or none per bit | 1 of 555 input ports with one hold cell, none with two (run cts-top-15: 93, 80 and 377 ports with 0, 1 and 2) | 5c309cc (configuration), run cts-top-23 (count from a scratch script on its database) |
 | global-route overflow, sugarbird_eq | none | none on any layer after 17 extra iterations, 21.60% of tracks; setup -74.3 ps, hold -151.8 ps on the router's estimate after the stage's setup repair (with the register-tree feeds of 7b0dea6 still overflowed after 75 iterations, run groute-top-14) | 5c309cc, run groute-top-15 |
@@ -42,8 +42,8 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | DRC and LVS, sugarbird_eq | none | final top: no marker beyond the stock rules in 240 of 1,196 windows (231,561 stock markers, not judged); LVS finds 2 shorts at the west edge (VDD to a bus clock net, VSS to a signal), which routing also reports with 3 M3 spacing errors. Before the repair round: no DRC marker beyond the stock rules and LVS clean (run signoff-top-1) | 25556eb, runs signoff-top-3 and signoff-top-4 |
 | clocks, sugarbird_eq, before its repair round | clock-pin slew at most 60 ps at TT; port skew within 47.15 ps | clock-pin slew 137.1 ps (56 of 12,814 pins); port skew 50.7 ps at FF (1 of 832 port registers) | 5c309cc (configuration; records b3865a0), run signoff-top-6 (routed top of run route-top-9) |
 | sign-off verdict, sugarbird_eq | SIGNOFF PASS | routed top before its repair round: SIGNOFF FAIL, 24 passed; failed routing (its pending row is stale: nothing fails under it, row removed) and record (figures of the older final top in runs/signoff.csv); open ir, slack, clocks, electrical (run signoff-top-6, not recorded). Last final top: SIGNOFF OPEN (run signoff-top-4, 25556eb) | 5c309cc (configuration; records b3865a0), run signoff-top-6 (routed top of run route-top-9); 25556eb, run signoff-top-4 |
-| element interval × LANES | at most 448 cycles | 144 × 3 = 432 | top bench test=workload, in every CI run |
-| fusion-loop latency | at most 32 cycles | 30 cycles in every one of 817 loops over the 12 top runs at three lanes, with the review's bound checker; 30 cycles in 841 loops on a copy of the RTL with LANES set to 4 | scripts/sim.mk check-fusion-latency on the RTL of 27a9bac (three lanes) and of h-rev3 at 0990f16 (four lanes; the same recursion and adder tree) |
+| element interval × LANES | at most 448 cycles | 144 × 3 = 432; 96 × 4 = 384 on a copy of the RTL with LANES set to 4; the same with beats spaced one every four (three lanes) or two (four lanes) cycles | top bench test=workload and the spaced-samples sequence of test=drain, in every CI run (scripts/sim.mk check-four-lanes for four lanes) |
+| fusion-loop latency | at most 32 cycles | 30 cycles in every one of 953 loops over the 12 top runs at three lanes, with the review's bound checker; 30 cycles in 953 loops on a copy of the RTL with LANES set to 4 | scripts/sim.mk check-fusion-latency on the RTL of 9c9cfb0 |
 | register-file cell area | reported | 929.8 µm² | 4276efd, scripts/checks.mk on the routed tile of run signoff-tile-9 |
 | register-file worst read / write slack | reported, not negative | setup SS +71.6 / +338.1 ps, FF +432.7 / +631.8 ps; hold SS +121.5 / +43.9 ps, FF +53.3 / +16.4 ps | 4276efd, scripts/checks.mk on the routed tile of run signoff-tile-9 |
 | clock skew across levels | at most 100 ps | final top: within each tile 59.7 ps (slow) and 33.6 ps (fast); across seven tile boundaries 34.8 to 86.5 ps, across tile 4's 140.3 ps (slow), at the west bus edge registers whose clock net the rerouting shorted to VDD; before the repair round at most 87.5 ps (layout of run signoff-top-1) | 6c27d72, scripts/checks.mk flat timing on the layout of run signoff-top-3 |
@@ -53,9 +53,9 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | power, sugarbird_eq | reported | 183.65 mW with each tile at its own 12.74 mW and each SRAM at 4 mW (estimate) | 5c309cc (configuration), run signoff-top-6 (routed top of run route-top-9) |
 | cells of the top's own logic (sign-off size check) | at most 54,000 (1.5 × 36,000) | 50,360 synthesized with scan flops (plan estimate 18,000); size check passes | 1cca499, run signoff-top-1 |
 | die of sugarbird_eq | derived from the tile | 517.698 × 227.070 µm | run place-top-1 |
-| benches on RTL, both levels | pass | top 12 runs, tile 9 runs | 5ed206d, `.ci/run` in a clean clone with an empty HOME (45 min at low priority beside the tile's build and a trial top) |
-| coverage, both levels | 90% of lines and branches | 100% and 100% at both levels (top 1,265 lines and 365 branches, three exclusions; tile 313 lines and 58 branches) | 27a9bac, signoff --only lock,design,bench,coverage,mutants -j 2 |
-| mutants, both levels | 26 of 30 and 14 of 20 caught | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | 27a9bac, signoff --only lock,design,bench,coverage,mutants -j 2 |
+| benches on RTL, both levels | pass | top 12 runs at three lanes and 12 at four; tile 10 runs | 9c9cfb0, signoff --only lock,design,bench,coverage,mutants (top) and run signoff-tile-12 (tile); scripts/sim.mk check-four-lanes |
+| coverage, both levels | 90% of lines and branches | 100% and 100% at both levels (top 1,300 lines and 390 branches, three exclusions; tile 313 lines and 58 branches) | 9c9cfb0, signoff --only lock,design,bench,coverage,mutants -j 2 (top) and run signoff-tile-12 (tile) |
+| mutants, both levels | 26 of 30 and 14 of 20 caught | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | 9c9cfb0, signoff --only lock,design,bench,coverage,mutants -j 2 (top) and run signoff-tile-12 (tile) |
 | scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages on the netlist of run signoff-tile-9 (4276efd); top: 37 chains of 89 to 3,086 stages (12,433 scan flops) on the netlist of run signoff-top-3 (25556eb) | scripts/sim.mk |
 | four-state reset simulation | no control output unknown after reset | pass at both levels: tile on the netlist of run signoff-tile-9 (4276efd), top on that of run signoff-top-3 (25556eb) | scripts/sim.mk |
 | bench runs on the netlists (gatesim; DR-1 to DR-4 and DR-8 among them) | pass | tile: pass (runs signoff-tile-5 and signoff-tile-6); top: every run passes on the synthesized and final netlists from all ones and three random starts (24 of 24), with the bench judging nothing before the resets have acted | 25556eb, run signoff-top-4 |
@@ -64,9 +64,9 @@ Runs are listed in `runs/runs.csv`, each run that decided something has a record
 
 ## Status
 
-RTL freeze is declared at commit 07375a8 (doc/plan.rst, RTL freeze), moved from 258238c and then from 5678e45 because sign-off of the routed top missed setup by 82.8 ps on 913 ps of logic from the adder tree into the recursion unit, which sizing cannot close (run rtl-adder-path), and because res_tready missed setup into the result data clock gate after the tree (runs cts-top-10 and groute-top-3, flow reports): a later RTL change needs a reason from a sign-off report, a review finding or a failing test.
+RTL freeze is declared at commit 9c9cfb0 (doc/plan.rst, RTL freeze). It moved there from 07375a8 for a failing test: the top bench's spaced-samples sequence found an element completed less than 35 cycles before a free slot start admitted up to two slots later (review case C-10), and the scheduler now admits it once its load has begun, with the sample buffer kept as 32 addressed words. Before that it moved from 258238c and then from 5678e45 because sign-off of the routed top missed setup by 82.8 ps on 913 ps of logic from the adder tree into the recursion unit, which sizing cannot close (run rtl-adder-path), and because res_tready missed setup into the result data clock gate after the tree (runs cts-top-10 and groute-top-3, flow reports): a later RTL change needs a reason from a sign-off report, a review finding or a failing test.
 
-Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at both levels (`make top`; the top's layout is not yet clean). The tile, rebuilt with the committed flow, is SIGNOFF PASS (run signoff-tile-11, every group; runs signoff-tile-10, signoff-tile-9 and signoff-tile-8 from synthesis before it) and passes the project's floorplan, scan shift, four-state, register-file, outline and Vt checks on its final layout. A rebuild is not the same layout byte for byte (the first global route's layer assignment differed in run signoff-tile-9), so each rebuild takes its own sign-off. Its repair round had stalled at 332 router markers on the clock tree's doubled spacing against the rails (runs eco-tile-11 to eco-tile-13); it now routes the tree's M1 and M2 stubs at the kit's spacing, which sign-off's routing check also applies, locks every cell it does not change, and finds the port buffers already placed. Gatesim passes at the top on both netlists from every start (runs gatesim-top-1 and signoff-top-4), and static IR drop at the top met its 2.25% share in run ir-top-2 (the mesh then added after routing); the current build misses it on VSS (open, below). The design review of the carry-save adder tree and the p selects (doc/design_review.rst, cases C-1 to C-9) holds at three and four lanes, each case with its assertion in the checker that the fusion-loop probe binds to eq_recursion; case C-6, the timing of the new paths, stays open until the top is routed.
+Closed: the specification (`doc/`), the bit-exact reference model and its generated cases, the RTL of every unit at full size, both testbenches with their mutants and full coverage, the constraints for both modes, and the flow from synthesis to GDS and hand-off views at both levels (`make top`; the top's layout is not yet clean). The tile, rebuilt with the committed flow, is SIGNOFF PASS (run signoff-tile-12, every group, with the bench's sample_timing test of the tile's sample rule; runs signoff-tile-11 to signoff-tile-8 from synthesis before it), and its hand-off SDCs of both modes at the three corners read back in plain sta within 0.01 ps of sign-off's slack (run handoff-sdc-tile-1, and again on the folder of run signoff-tile-12) and passes the project's floorplan, scan shift, four-state, register-file, outline and Vt checks on its final layout. A rebuild is not the same layout byte for byte (the first global route's layer assignment differed in run signoff-tile-9), so each rebuild takes its own sign-off. Its repair round had stalled at 332 router markers on the clock tree's doubled spacing against the rails (runs eco-tile-11 to eco-tile-13); it now routes the tree's M1 and M2 stubs at the kit's spacing, which sign-off's routing check also applies, locks every cell it does not change, and finds the port buffers already placed. Gatesim passes at the top on both netlists from every start (runs gatesim-top-1 and signoff-top-4), and static IR drop at the top met its 2.25% share in run ir-top-2 (the mesh then added after routing); the current build misses it on VSS (open, below). The design review of the carry-save adder tree and the p selects (doc/design_review.rst, cases C-1 to C-9) and of the sample load across the admission (C-10) holds at three and four lanes, each case with its assertion in the checker that the fusion-loop probe binds to eq_recursion; case C-6, the timing of the new paths, stays open until the top is routed.
 
 Open, with figures in `signoff/pending` where sign-off has judged them:
 
