@@ -34,7 +34,27 @@ feeder of tile 2 and 137 of the top's own buffers. The same band held the
 long two- to four-pin nets of run route-top-9 and the overflow of run
 groute-top-14.
 
-Fix for the next run: soft placement blockages over the bands of every
-SRAM column, 15 um beyond its SRAMs on each side
-(flow/scripts/sugarbird_eq_macros.tcl), so that the global placer leaves
-the bands to the wires. Judged at global route in the run that follows.
+Tried: soft placement blockages over the bands of every SRAM column, 15 um
+beyond its SRAMs on each side (flow/scripts/sugarbird_eq_macros.tcl, commit
+1925e91), so that the global placer leaves the bands to the wires. The
+placer counts every blockage into the fixed area of each region, so the
+result-port region read 6,862.5 um2 of fixed area in its 250.6 um2 and the
+placement stopped at its first iteration::
+
+    [INFO GPL-0019] Utilization:                    -0.410 %
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+Hard and partial blockages read the same in a scratch session. Filling the
+blockages with 20,800 fixed DECAPx10 cells for global placement instead
+(commit f8f81f9) gave the region a fixed area of 0, but the placement then
+stopped at iteration 689 with GPL-0305 (overflow 0.195), and again with
+routability-driven placement off (iteration 378 and later, a scratch
+build). Both changes are reverted, so the committed flow places the top as
+in run cts-top-24 and its global route does not converge.
+
+The top therefore has no routed layout on the RTL of 9c9cfb0. What is left
+to try: keep the bands free by a fence for the hub and adder-tree cells
+(a region of their own, which the placer handles), move SRAM column 2
+(SRAM_COLUMN_SHIFT) so that the adder tree and hubs 2 and 3 do not trade
+across it, or thin the traffic across the band in the RTL. The die may not
+grow: the spine height is held by the outline goal of 117,560 um2.

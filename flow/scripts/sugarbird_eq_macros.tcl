@@ -65,26 +65,6 @@ foreach inst [concat [dict values $tiles] [dict values $srams]] {
 }
 check_macros
 
-# The 11 um bands between the SRAMs and the tile rows carry the traffic
-# between the column hubs, the adder tree and the tiles. Placed full of hub
-# and tree cells, the band of column 2 overflowed in global routing
-# (runs groute-top-14 and groute-top-17) and its nets ran at five times their
-# length (run route-top-9). Soft blockages keep the global placer out of
-# each column's bands, 15 um beyond its SRAMs on both sides.
-set band_reach 15
-for {set column 0} {$column < 4} {incr column} {
-  set west [dict get $srams $column]
-  set east [dict get $srams [expr {$column + 4}]]
-  set x0 [expr {[[$west getBBox] xMin] - $band_reach * 1000}]
-  set x1 [expr {[[$east getBBox] xMax] + $band_reach * 1000}]
-  set tile [dict get $tiles $column]
-  set upper_tile [dict get $tiles [expr {$column + 4}]]
-  foreach {y0 y1} [list [[$tile getBBox] yMax] [[$west getBBox] yMin] [[$west getBBox] yMax] [[$upper_tile getBBox] yMin]] {
-    set band [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-    $band setSoft
-  }
-}
-
 # rows stop 1 um short of every macro; well taps in what is left
 cut_rows -halo_width_x 1 -halo_width_y 1
 tapcell -distance 25 \
