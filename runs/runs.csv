@@ -150,3 +150,4 @@ signoff-tile-12,eq_tile,sign-off,8.9,,6.5,,0,4101.1,,tile of route-tile-7 (tile 
 cts-top-24,sugarbird_eq,clock tree,5.2,,1.4,,,,,RTL 9c9cfb0 from synthesis (work tree at 79d5e8b, 14 threads): -144.4/-95.1 ps before repair; 184 buffers and 902 hold buffers
 groute-top-17,sugarbird_eq,global route,,,,102,,,,as cts-top-24: stopped in extra iteration 55 of 100 after 45 min; a 3-iteration scratch route left 102 overflow (M2 26 M4 32 M6 38) in the bands of SRAM column 2 where the placement held 1429 cells
 place-top-14,sugarbird_eq,global placement probe,,,,,,,,1925e91 and f8f81f9: band blockages stop the placer at its first iteration (GPL-0304, region fixed area counts every blockage); keep-out cells in their place stop it at iteration 689 (GPL-0305), and with routability-driven placement off too; both reverted
+logic-top-1,sugarbird_eq,partial sign-off,,,,,,,,RTL 9c9cfb0 on the database of cts-top-24 (signoff --only rtl structure crossings equiv and --only gatesim with -D layout=4_cts; --only size on synth.v): all pass; gatesim 24 of 24; 53134 cells; not a sign-off

@@ -58,7 +58,7 @@ Sign-off figures are from `signoff run` at SS (0.63 V, 100 C) and FF with 5% der
 | mutants, both levels | 26 of 30 and 14 of 20 caught | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | 9c9cfb0, signoff --only lock,design,bench,coverage,mutants -j 2 (top) and run signoff-tile-12 (tile) |
 | scan shift through every chain | every chain flushes | tile: 4 chains of 838 and 839 stages on the netlist of run signoff-tile-9 (4276efd); top: 37 chains of 89 to 3,086 stages (12,433 scan flops) on the netlist of run signoff-top-3 (25556eb) | scripts/sim.mk |
 | four-state reset simulation | no control output unknown after reset | pass at both levels: tile on the netlist of run signoff-tile-9 (4276efd), top on that of run signoff-top-3 (25556eb) | scripts/sim.mk |
-| bench runs on the netlists (gatesim; DR-1 to DR-4 and DR-8 among them) | pass | tile: pass (runs signoff-tile-5 and signoff-tile-6); top: every run passes on the synthesized and final netlists from all ones and three random starts (24 of 24), with the bench judging nothing before the resets have acted | 25556eb, run signoff-top-4 |
+| bench runs on the netlists (gatesim; DR-1 to DR-4 and DR-8 among them) | pass | RTL of 9c9cfb0: top 24 of 24 on the synthesized netlist and that of the tree stage (run logic-top-1, with equiv, rtl, structure and crossings passing there; not a sign-off), tile pass (run signoff-tile-12). Before: tile pass (runs signoff-tile-5 and signoff-tile-6); top: every run passes on the synthesized and final netlists from all ones and three random starts (24 of 24), with the bench judging nothing before the resets have acted | 79d5e8b, run logic-top-1 (database of run cts-top-24); 25556eb, run signoff-top-4 |
 
 Runs are listed in `runs/runs.csv`, each run that decided something has a record in `runs/`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
