@@ -52,9 +52,17 @@ routability-driven placement off (iteration 378 and later, a scratch
 build). Both changes are reverted, so the committed flow places the top as
 in run cts-top-24 and its global route does not converge.
 
+Where the units lie (tree stage's database, cells by unit and 25 um of x):
+of the adder tree's 6,629 cells about 3,500 stand west of SRAM column 2
+(x 275 to 333 um, 526 of them in the lower band) and about 2,100 east of it
+(x 375 to 425 um), so the tree's own nets cross the column, and 927 of
+column hub 2's 2,739 cells stand in the 14 um feeder gap between the
+column's SRAMs with tile 2's feeder. Only the bands and M6 over the SRAMs
+carry horizontal wires across a column.
+
 The top therefore has no routed layout on the RTL of 9c9cfb0. What is left
-to try: keep the bands free by a fence for the hub and adder-tree cells
-(a region of their own, which the placer handles), move SRAM column 2
+to try: keep the adder tree on one side of SRAM column 2 and the bands
+free by a region for the hub and adder-tree cells, move SRAM column 2
 (SRAM_COLUMN_SHIFT) so that the adder tree and hubs 2 and 3 do not trade
 across it, or thin the traffic across the band in the RTL. The die may not
 grow: the spine height is held by the outline goal of 117,560 um2.
