@@ -151,3 +151,4 @@ cts-top-24,sugarbird_eq,clock tree,5.2,,1.4,,,,,RTL 9c9cfb0 from synthesis (work
 groute-top-17,sugarbird_eq,global route,,,,102,,,,as cts-top-24: stopped in extra iteration 55 of 100 after 45 min; a 3-iteration scratch route left 102 overflow (M2 26 M4 32 M6 38) in the bands of SRAM column 2 where the placement held 1429 cells
 place-top-14,sugarbird_eq,global placement probe,,,,,,,,1925e91 and f8f81f9: band blockages stop the placer at its first iteration (GPL-0304, region fixed area counts every blockage); keep-out cells in their place stop it at iteration 689 (GPL-0305), and with routability-driven placement off too; both reverted
 logic-top-1,sugarbird_eq,partial sign-off,,,,,,,,RTL 9c9cfb0 on the database of cts-top-24 (signoff --only rtl structure crossings equiv and --only gatesim with -D layout=4_cts; --only size on synth.v): all pass; gatesim 24 of 24; 53134 cells; not a sign-off
+place-top-15,sugarbird_eq,global placement probe,-119.0,-1615.0,,200,,,,345d5c0 scratch work trees at 4 threads; 3-iteration scratch global route on each placement: density 0.35 334 overflow; 0.35 without band rows 338; 0.40 without band rows 333; 0.40 200 (M4 1 M6 3); density 0.40 taken
