@@ -58,17 +58,18 @@ export SRAM_COLUMN_SHIFT = 0 -35 35 0
 # spine's centre, where global routing took two-pin nets up to eight times
 # their length and the worst path fell from +37.7 ps to -653.4 ps (run
 # groute-top-4).
-export PLACE_DENSITY = 0.40
+export PLACE_DENSITY = 0.45
 # At 0.35, on the RTL of 9c9cfb0 (about 2,700 cells more, most of them in the
 # sample buffer at the spine's west end), the recursion unit and the adder
 # tree spilled east of SRAM column 2, about 800 of the top's nets crossed the
-# column after the tree stage, and the global route did
-# not converge, its overflow over the SRAMs of column 2 (M6) and in the bands
-# beside them (run groute-top-17). Placed at 0.40, three extra iterations of
-# global routing on the placement left 200 overflows against 334, with 4 on
-# the horizontal layers M4 and M6 against 133; rows cut out of the bands
-# beside every SRAM pair did not help (338 at 0.35, 333 at 0.40; run
-# place-top-15).
+# column after the tree stage, and the global route did not converge, its
+# overflow over the SRAMs of column 2 (M6) and in the bands beside them (run
+# groute-top-17). Three extra iterations of global routing on the placement
+# left 334 overflows at 0.35, 133 of them on the horizontal layers M4 and M6,
+# 200 at 0.40 (4 on M4 and M6) and 211 at 0.45 (none on M4 and M6), and the
+# worst slack on the router's estimate before repair read -136.5, -119.0 and
+# -36.0 ps; rows cut out of the bands beside every SRAM pair did not help
+# (338 at 0.35, 333 at 0.40; run place-top-15).
 # Even at 0.35 the global route detoured the nets at the spine's centre and
 # read -328.1 ps before repair against -33.4 ps on the placement estimate
 # (run groute-top-5), so the placer also spreads cells where its wire-density
