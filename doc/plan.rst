@@ -413,9 +413,9 @@ that part was 79 µm wide, about 7,900 µm², where those units have about
 past SRAM column 2 and its nets crossed the column through the 11 µm bands
 above and below the SRAMs, which global routing filled (run groute-top-6). With
 the pairs at the outer ends the same happened at 0.35 once the sample buffer
-had grown to 32 words (run groute-top-17), so the top is placed at 0.40, where
-the horizontal layers over and beside SRAM column 2 keep their room (run
-place-top-15). The sample buffer sits at the west end of the spine and the
+had grown to 32 words (run groute-top-17), so the top is placed at 0.45, where
+the recursion unit stays west of SRAM column 2 and the horizontal layers over
+and beside the column keep their room (run place-top-15). The sample buffer sits at the west end of the spine and the
 channel port at the east end. The spine's
 logic is sparse and leaves room for hold buffers and decap.
 
