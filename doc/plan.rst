@@ -415,7 +415,7 @@ above and below the SRAMs, which global routing filled (run groute-top-6). With
 the pairs at the outer ends the same happened at 0.35 once the sample buffer
 had grown to 32 words (run groute-top-17), so the top is placed at 0.45, where
 the recursion unit stays west of SRAM column 2 and the horizontal layers over
-and beside the column keep their room (run place-top-15). The sample buffer sits at the west end of the spine and the
+and beside the column keep their room (run place-top-17). The sample buffer sits at the west end of the spine and the
 channel port at the east end. The spine's
 logic is sparse and leaves room for hold buffers and decap.
 

@@ -114,7 +114,7 @@ route-tile-5,eq_tile,detailed routing,7.1,,6.4,,0,,,9421ae7 flow at 12 threads f
 eco-tile-16,eq_tile,repair round,14.0,,6.4,,0,,,as route-tile-5: 27 cells resized; one attempt (125 to 0 markers in 3 passes; 8 min); guard passed
 signoff-tile-10,eq_tile,sign-off,11.9,,6.4,,0,4101,30151,as route-tile-5 and signoff run --record -j 2: SIGNOFF PASS; 27 groups passed; every recorded figure as signoff-tile-9
 place-top-14,sugarbird_eq,detailed placement (scratch),,,,,,,,9fdab11 flow at 3 threads on views of the placed tile of route-tile-5 (not of record): DPL-0036 on 65 cells (42 port buffers and 22 u_regs cells) that the region over the whole channel shut out; 47 with those ports' first cells as members; with the strip alone it legalized
-place-top-15,sugarbird_eq,global placement probe,-36.0,-906.9,,211,,,,345d5c0 scratch work trees at 4 threads (0.45 at 2); 3-iteration scratch global route on each placement: density 0.35 334 overflow; 0.35 without band rows 338; 0.40 without band rows 333; 0.40 200 (M4 1 M6 3); 0.45 211 (M4 0 M6 0) and -36.0 ps before repair; density 0.45 taken
+place-top-15,sugarbird_eq,detailed placement,0.6,0.0,12.5,,,77342,,9421ae7 flow at 14 threads on the views of signoff-tile-10 (result region on the spine strip): repair_design 358 slew and 5 capacitance violations (55 buffers); data slices at x 230 to 252 um in the strip; ideal clocks
 cts-top-17,sugarbird_eq,clock tree,-38.4,-209.2,-10.9,,,,,as place-top-15: before repair -157.9/-97.8; target 577.4 ps; 7856 hold endpoints and 667 hold buffers; worst setup u_recursion/update_step into column 0's hub through two wire buffers
 groute-top-9,sugarbird_eq,global route,-316.6,-52682.4,-573.1,0,,78752,,as cts-top-17: no overflow after 35 extra iterations (22.60%; 1106281 um); before repair -605.3 ps on 1077 endpoints; cells pushed out of the strip into the band under the spine with nets routed round by the die's south edge (cfg_clk leaf 411 um of guides for 100 um); stopped; region moved to the channel's east half
 place-top-16,sugarbird_eq,detailed placement,1.7,0.0,11.6,,,77259,,working tree after 9421ae7 (result region in the channel's east half) at 14 threads on the views of signoff-tile-10: repair_design 203 slew and 4 capacitance violations (9 buffers); data slices at x 259.6 to 260.0 um beside their ports; 401 cells in the band under the spine
@@ -149,6 +149,6 @@ eco-tile-18,eq_tile,repair round,14.6,,6.5,,1,,,as route-tile-7: 22 cells resize
 signoff-tile-12,eq_tile,sign-off,8.9,,6.5,,0,4101.1,,tile of route-tile-7 (tile RTL and flow unchanged since 87b27c9): SIGNOFF PASS 27 groups with the same figures as signoff-tile-11 (setup +8.859 ps; hold +6.495 ps); bench with the tile test sample_timing (10 runs)
 cts-top-24,sugarbird_eq,clock tree,5.2,,1.4,,,,,RTL 9c9cfb0 from synthesis (work tree at 79d5e8b, 14 threads): -144.4/-95.1 ps before repair; 184 buffers and 902 hold buffers
 groute-top-17,sugarbird_eq,global route,,,,102,,,,as cts-top-24: stopped in extra iteration 55 of 100 after 45 min; a 3-iteration scratch route left 102 overflow (M2 26 M4 32 M6 38) in the bands of SRAM column 2 where the placement held 1429 cells
-place-top-14,sugarbird_eq,global placement probe,,,,,,,,1925e91 and f8f81f9: band blockages stop the placer at its first iteration (GPL-0304, region fixed area counts every blockage); keep-out cells in their place stop it at iteration 689 (GPL-0305), and with routability-driven placement off too; both reverted
+place-top-18,sugarbird_eq,global placement probe,,,,,,,,1925e91 and f8f81f9: band blockages stop the placer at its first iteration (GPL-0304, region fixed area counts every blockage); keep-out cells in their place stop it at iteration 689 (GPL-0305), and with routability-driven placement off too; both reverted
 logic-top-1,sugarbird_eq,partial sign-off,,,,,,,,RTL 9c9cfb0 on the database of cts-top-24 (signoff --only rtl structure crossings equiv and --only gatesim with -D layout=4_cts; --only size on synth.v): all pass; gatesim 24 of 24; 53134 cells; not a sign-off
-place-top-15,sugarbird_eq,global placement probe,-36.0,-906.9,,211,,,,345d5c0 scratch work trees at 4 threads (0.45 at 2); 3-iteration scratch global route on each placement: density 0.35 334 overflow; 0.35 without band rows 338; 0.40 without band rows 333; 0.40 200 (M4 1 M6 3); 0.45 211 (M4 0 M6 0) and -36.0 ps before repair; density 0.45 taken
+place-top-17,sugarbird_eq,global placement probe,-36.0,-906.9,,211,,,,345d5c0 scratch work trees at 4 threads (0.45 at 2); 3-iteration scratch global route on each placement: density 0.35 334 overflow; 0.35 without band rows 338; 0.40 without band rows 333; 0.40 200 (M4 1 M6 3); 0.45 211 (M4 0 M6 0) and -36.0 ps before repair; density 0.45 taken

@@ -1,4 +1,4 @@
-Top placement density and band rows, judged at global route (run place-top-15)
+Top placement density and band rows, judged at global route (run place-top-17)
 ==============================================================================
 
 The top on the RTL of 9c9cfb0 did not converge in global routing at a

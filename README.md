@@ -10,7 +10,7 @@ The routed tile (run signoff-tile-11, 112f8e9; run signoff-tile-12 signed off th
 
 The last routed top (run route-top-9 before fill, configuration of 5c309cc, RTL of 07375a8, before the present freeze), its cells coloured by unit: tiles (light grey) in the two outer rows, the lower row mirrored to face the spine, SRAM pairs under each column, and the top's own cells in the spine (red u_recursion, yellow u_adder_tree and the column hubs, teal the SRAM feeders and u_chan_in, blue-grey u_sample_in, u_result_out, u_scheduler and u_regs, purple the bus stages). The placed top is in `runs/img/sugarbird_eq_placed.png`.
 
-The design is not signed off. The RTL is frozen at 9c9cfb0, which admits an element completed shortly before a free slot start at that slot (review case C-10, top bench sequence spaced_samples at three and four lanes), and the hand-off SDCs are now written from sign-off's reading of each level (`make handoff-sdc`). The tile, whose RTL did not change, is SIGNOFF PASS in every group, rebuilt from synthesis on this machine (run signoff-tile-12, the same figures as run signoff-tile-11: setup +8.9 ps, hold +6.5 ps), and its hand-off SDCs read back in plain sta within 0.01 ps of sign-off. The top on the RTL of 9c9cfb0 has no routed layout: after its tree (+5.2 ps setup, +1.4 ps hold, run cts-top-24) its global route did not converge in the bands of SRAM column 2, where placement put 1,429 cells (run groute-top-17), and placement blockages over the bands stopped the global placer (run place-top-14, reverted), so it was not signed off in this pass and has no hand-off SDCs. Everything below about the routed top is from the RTL of 07375a8. That top was built again from synthesis on that tile (records runs/groute-top-14.rst, runs/route-top-9.rst and runs/signoff-top-6.rst). Feeding late register groups from the register tree only kept its global route from converging over SRAM column 2 (run groute-top-14), so that setting is off again (5c309cc). Built without it, the tree leaves a hold cell on one of 555 input ports (377 took two in run cts-top-15), the global route has no overflow, and the top routes to one marker in 45 min at 30.3 GB (run route-top-9), reading -138.9 ps setup and -21.6 ps hold on extraction with 367 hold endpoints under 5 ps (1,262 in run route-top-8). Its repair round met hold with 362 buffers and 370 cells in all (1,236 in run eco-top-5), but its rerouting stalled at 452 router markers from its third pass on and its own check rejected it (run eco-top-6). Sign-off of the routed top before that round (run signoff-top-6, not recorded) is SIGNOFF FAIL with 24 checks passing, LVS, DRC, routing, gatesim, equivalence and levels among them: it fails on the routing row that is now stale (removed) and on the record of the older final top, and is open on slack (setup -138.9 ps, hold -5.3 ps at SS and -21.6 ps at FF), clocks (clock-pin slew 137.1 ps, port skew 50.7 ps), electrical (120 slew pins) and IR on VSS (3.08%; VDD 2.24% passes). The setup and slew misses sit on nets that the global route takes along the band between the lower tile row and the SRAMs at about five times their length, which repair on the placement estimate does not see. What is open is listed under Status.
+The design is not signed off. The RTL is frozen at 9c9cfb0, which admits an element completed shortly before a free slot start at that slot (review case C-10, top bench sequence spaced_samples at three and four lanes), and the hand-off SDCs are now written from sign-off's reading of each level (`make handoff-sdc`). The tile, whose RTL did not change, is SIGNOFF PASS in every group, rebuilt from synthesis on this machine (run signoff-tile-12, the same figures as run signoff-tile-11: setup +8.9 ps, hold +6.5 ps), and its hand-off SDCs read back in plain sta within 0.01 ps of sign-off. The top on the RTL of 9c9cfb0 has no routed layout: after its tree (+5.2 ps setup, +1.4 ps hold, run cts-top-24) its global route did not converge in the bands of SRAM column 2, where placement put 1,429 cells (run groute-top-17), and placement blockages over the bands stopped the global placer (run place-top-18, reverted), so it was not signed off in this pass and has no hand-off SDCs. Everything below about the routed top is from the RTL of 07375a8. That top was built again from synthesis on that tile (records runs/groute-top-14.rst, runs/route-top-9.rst and runs/signoff-top-6.rst). Feeding late register groups from the register tree only kept its global route from converging over SRAM column 2 (run groute-top-14), so that setting is off again (5c309cc). Built without it, the tree leaves a hold cell on one of 555 input ports (377 took two in run cts-top-15), the global route has no overflow, and the top routes to one marker in 45 min at 30.3 GB (run route-top-9), reading -138.9 ps setup and -21.6 ps hold on extraction with 367 hold endpoints under 5 ps (1,262 in run route-top-8). Its repair round met hold with 362 buffers and 370 cells in all (1,236 in run eco-top-5), but its rerouting stalled at 452 router markers from its third pass on and its own check rejected it (run eco-top-6). Sign-off of the routed top before that round (run signoff-top-6, not recorded) is SIGNOFF FAIL with 24 checks passing, LVS, DRC, routing, gatesim, equivalence and levels among them: it fails on the routing row that is now stale (removed) and on the record of the older final top, and is open on slack (setup -138.9 ps, hold -5.3 ps at SS and -21.6 ps at FF), clocks (clock-pin slew 137.1 ps, port skew 50.7 ps), electrical (120 slew pins) and IR on VSS (3.08%; VDD 2.24% passes). The setup and slew misses sit on nets that the global route takes along the band between the lower tile row and the SRAMs at about five times their length, which repair on the placement estimate does not see. What is open is listed under Status.
 
 ## Targets and results
 
@@ -70,7 +70,7 @@ Closed: the specification (`doc/`), the bit-exact reference model and its genera
 
 Open, with figures in `signoff/pending` where sign-off has judged them:
 
-- sugarbird_eq on the RTL of 9c9cfb0 (records runs/groute-top-16.rst and runs/groute-top-17.rst): the new sample buffer (32 addressed words read through a 64-bit multiplexer of 32 words) takes the top's own logic from about 50,400 to 53,134 cells at synthesis, within the size check's bar of 54,000 (signoff --only size passes). After the tree the top reads -144.4 ps setup and -95.1 ps hold before repair and +5.2 ps and +1.4 ps after it, with 902 hold buffers (run cts-top-24). Its global route was still in its extra iterations after 55 of 100 and 45 minutes and was stopped; a short route of the same database left 102 overflow (M2 26, M4 32, M6 38), 64 of its 67 regions in the bands below and above SRAM column 2, where placement put 633 cells of column hub 2, 401 of the adder tree and 212 of tile 2's feeder into the lower band (run groute-top-17). Soft, hard or partial blockages over the bands make the global placer count them into the result-port region's fixed area and stop at its first iteration (GPL-0304), and fixed keep-out cells in their place stop it later (GPL-0305), so both changes were reverted (run place-top-14). A hold margin of 30 ps in the stage after global routing took 11,535 cells for +18.6 ps on the estimate and is not used (probe groute-top-16). The adder tree itself lies on both sides of SRAM column 2 (about 3,500 cells west of it and 2,100 east), so its own nets cross the column through the bands. Next: keep the adder tree on one side of the column and the hub and tree cells out of the bands by a region of their own, or move SRAM column 2, judged at global route; the die may not grow (outline goal 117,560 um2). The rows of `signoff/pending` and the top's figures in the table are from the routed top of the RTL of 07375a8.
+- sugarbird_eq on the RTL of 9c9cfb0 (records runs/groute-top-16.rst and runs/groute-top-17.rst): the new sample buffer (32 addressed words read through a 64-bit multiplexer of 32 words) takes the top's own logic from about 50,400 to 53,134 cells at synthesis, within the size check's bar of 54,000 (signoff --only size passes). After the tree the top reads -144.4 ps setup and -95.1 ps hold before repair and +5.2 ps and +1.4 ps after it, with 902 hold buffers (run cts-top-24). Its global route was still in its extra iterations after 55 of 100 and 45 minutes and was stopped; a short route of the same database left 102 overflow (M2 26, M4 32, M6 38), 64 of its 67 regions in the bands below and above SRAM column 2, where placement put 633 cells of column hub 2, 401 of the adder tree and 212 of tile 2's feeder into the lower band (run groute-top-17). Soft, hard or partial blockages over the bands make the global placer count them into the result-port region's fixed area and stop at its first iteration (GPL-0304), and fixed keep-out cells in their place stop it later (GPL-0305), so both changes were reverted (run place-top-18). A hold margin of 30 ps in the stage after global routing took 11,535 cells for +18.6 ps on the estimate and is not used (probe groute-top-16). The adder tree itself lies on both sides of SRAM column 2 (about 3,500 cells west of it and 2,100 east), so its own nets cross the column through the bands. Next: keep the adder tree on one side of the column and the hub and tree cells out of the bands by a region of their own, or move SRAM column 2, judged at global route; the die may not grow (outline goal 117,560 um2). The rows of `signoff/pending` and the top's figures in the table are from the routed top of the RTL of 07375a8.
 - sugarbird_eq, this pass (records runs/groute-top-14.rst, runs/route-top-9.rst and runs/signoff-top-6.rst; configuration of 5c309cc): the routed top of run route-top-9 misses setup by 138.9 ps (tile 6 into column hub 2, 25 endpoints) and hold by 5.3 ps at SS and 21.6 ps at FF (181 endpoints, u_recursion), with 120 slew pins over at SS, clock-pin slew 137.1 ps at TT (56 pins), port skew 50.7 ps at FF (one port register, u_core_rst_sync/q) and VSS drop 3.08% (run signoff-top-6). Found in this pass: (1) the worst setup paths and every slew pin over its limit lie on nets of two to four pins along the 11 µm band between the lower tile row and the SRAMs, which the global route takes mostly on M2 and M3 at about five times their half perimeter (53 to 75 µm spans, 360 to 400 µm of guides); slew, setup and hold repair after global routing judge the nets they change on the placement estimate, so a second round of it (commit 14ee916) changed nothing (runs/route-top-9.rst). (2) The router's clock estimate after the balance still runs 20.0 ps late with the group medians 35.1 ps apart (60.7 ps in run route-top-8), and the clock nets' estimated capacitance is 1.40 times the extracted on nets under 5 µm, 1.22 on 5 to 20 µm and about 1.05 to 1.09 above (the balance's pad chains), as in run route-top-8. Scaled by length (CTS_CLOCK_CAP_SCALE, probe est-top-2) the estimate's median clock comes within 3.7 ps of the extraction's, but the group medians stay 35.7 ps apart and the short nets' wire delay 1.42 times the extracted, so the next thing to compare is their resistance; the setting stays empty. (3) The repair round's rerouting stalls at a fixed count from its third pass (452 markers, 277 of them shorts between signal nets on M2 and M3 over the spine), and a full reroute of its database from the guides stopped on DRT-1231 at the same register pin as the round's first attempt (a scratch probe). (4) Both IR worst points lie at the ends of rows cut by an SRAM, among the clock pads. Next: keep the band's traffic off M2 and M3 or out of the band (placement of the adder tree against the hubs, or layer assignment for those nets), compare the short clock nets' resistance, find what stalls the round's rerouting, and keep the clock pads off the rows' ends beside the SRAMs.
 - sugarbird_eq, the pass before (records runs/groute-top-12.rst and runs/route-top-8.rst): the routed top of run route-top-8 misses setup by 111.8 ps (u_recursion scale_sum into update_step, 56 endpoints) and hold by 53.1 ps (u_chan_in write data into the SRAM feeders, 84 to 775 endpoints), with 124 slew pins over at SS, clock-pin slew 144.8 ps at TT (65 pins; the worst on a 99.7 um leaf of a gated subtree of u_recursion), port skew 49.6 ps at FF against 47.15 ps, 3 M3 spacing errors and IR 2.55% (VDD) and 3.10% (VSS) at clock buffers in the spine (run signoff-top-5). Its repair round (run eco-top-5) needed 1,202 hold insertions, because the router's estimate with the clock at the extracted figure, balanced on, parted from the extraction by group (medians 60.7 ps apart against 15.8 ps on run route-top-7; u_chan_in 58.9 ps, not traced); its rerouting of 2,598 nets stopped twice on DRT-1231 and ended at 1,107 markers spread over the spine. Next: give the gate tree's groups and the register groups a common clock path, so that the derates are credited back (a probe with the late register groups fed from the register tree only, CTS_FEED_TREE = registers, took that path class from -99.2 to -35.0 ps on the router's estimate, with tile 6 into hub 2 at -334.6 ps not yet read; runs cts-top-21 and groute-top-13, 60d4ea8); find where the router's clock estimate parts from the extraction after the balance; then route, repair with tens of cells, and sign off.
 - sugarbird_eq, two passes before (records runs/groute-top-9.rst, runs/groute-top-10.rst and runs/route-top-6.rst): the result region in the channel's east half keeps the data slices beside their ports, but the top of run groute-top-10 misses by far. On its extraction (run route-top-6; partial sign-off run signoff-top-route6, not a sign-off) setup is -256.1 ps (a hub gate behind tile 6, 85 endpoints), hold -248.3 to -254.6 ps on 482 to 1,710 endpoints, 184 slew pins over at SS, port skew 350.8 ps and clock-pin slew 261.8 ps at TT, and 4 M3 spacing errors. The hold misses come from the tree stage's clock estimate (0.095 fF/µm against 0.152 extracted), now corrected; the build with the new figure (runs cts-top-19, groute-top-11 and route-top-7) reads -101.5 ps setup and -111.7 ps hold on extraction, and its worst hold path at global route again runs through a feed behind one of the tree's long-wire buffers. Also found and not yet fixed: the tree stage's clock-net repair split a macro-branch net with two long-wire buffers in the 3 µm band under the spine, and the balance fed hub 3's leaf from it (640 ps at that register against 176 ps at the tile port; run groute-top-10); 401 cells stand in that band. Neither estimate of the global-route stage matches the extraction's clock (the router's is 54.6 ps late, with the clock nets at 0.095 fF/µm 52.2 ps early), so detailed routing is judged on the tree stage's estimate with the corrected figure until a global-route estimate is shown to agree.
