@@ -152,3 +152,5 @@ groute-top-17,sugarbird_eq,global route,,,,102,,,,as cts-top-24: stopped in extr
 place-top-18,sugarbird_eq,global placement probe,,,,,,,,1925e91 and f8f81f9: band blockages stop the placer at its first iteration (GPL-0304, region fixed area counts every blockage); keep-out cells in their place stop it at iteration 689 (GPL-0305), and with routability-driven placement off too; both reverted
 logic-top-1,sugarbird_eq,partial sign-off,,,,,,,,RTL 9c9cfb0 on the database of cts-top-24 (signoff --only rtl structure crossings equiv and --only gatesim with -D layout=4_cts; --only size on synth.v): all pass; gatesim 24 of 24; 53134 cells; not a sign-off
 place-top-17,sugarbird_eq,global placement probe,-36.0,-906.9,,211,,,,345d5c0 scratch work trees at 4 threads (0.45 at 2); 3-iteration scratch global route on each placement: density 0.35 334 overflow; 0.35 without band rows 338; 0.40 without band rows 333; 0.40 200 (M4 1 M6 3); 0.45 211 (M4 0 M6 0) and -36.0 ps before repair; density 0.45 taken
+cts-top-25,sugarbird_eq,clock tree,-9.1,-38.3,7.9,,,78720,,RTL 9c9cfb0 with the configuration of d389471 (density 0.45) from synthesis at 14 threads: before repair -144.7/-88.0; 49 buffers and 1317 hold buffers; worst setup u_result_out data slice 3 clock-gate enable
+groute-top-18,sugarbird_eq,global route,-9.6,-9.6,5.5,0,,78832,,as cts-top-25: no overflow after 10 extra iterations (19.48%; 960260 um); -101.7 before and +18.5 setup after the stage's repair; clock balance 299 buffers; router estimate with the clock at the extracted figure -37.7/-30.4 before and -9.6/+5.5 after two repair rounds (688 and 1 cells)
