@@ -124,13 +124,14 @@ if {![llength $nets]} {
 puts "eco markers: $markers markers of the repair round name [llength $nets] signal nets: [lmap net $nets {$net getName}]"
 
 global_route -start_incremental
+# A net that the flow holds as dont_touch (the ports' nets behind their
+# buffers) keeps its guides and only loses its wires.
 foreach net $nets {
   set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} {
-    error "net [$net getName] has no cell pin to reconnect"
+  if {$iterm ne "" && ![$net isDoNotTouch]} {
+    $iterm disconnect
+    $iterm connect $net
   }
-  $iterm disconnect
-  $iterm connect $net
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
