@@ -154,3 +154,8 @@ logic-top-1,sugarbird_eq,partial sign-off,,,,,,,,RTL 9c9cfb0 on the database of 
 place-top-17,sugarbird_eq,global placement probe,-36.0,-906.9,,211,,,,345d5c0 scratch work trees at 4 threads (0.45 at 2); 3-iteration scratch global route on each placement: density 0.35 334 overflow; 0.35 without band rows 338; 0.40 without band rows 333; 0.40 200 (M4 1 M6 3); 0.45 211 (M4 0 M6 0) and -36.0 ps before repair; density 0.45 taken
 cts-top-25,sugarbird_eq,clock tree,-9.1,-38.3,7.9,,,78720,,RTL 9c9cfb0 with the configuration of d389471 (density 0.45) from synthesis at 14 threads: before repair -144.7/-88.0; 49 buffers and 1317 hold buffers; worst setup u_result_out data slice 3 clock-gate enable
 groute-top-18,sugarbird_eq,global route,-9.6,-9.6,5.5,0,,78832,,as cts-top-25: no overflow after 10 extra iterations (19.48%; 960260 um); -101.7 before and +18.5 setup after the stage's repair; clock balance 299 buffers; router estimate with the clock at the extracted figure -37.7/-30.4 before and -9.6/+5.5 after two repair rounds (688 and 1 cells)
+route-top-10,sugarbird_eq,detailed route,-7.5,,-9.1,,10,,,as groute-top-18: 12 rounds in 66 min 41 s at 14 threads; peak 45.3 GB; markers 21522 to 10; figures on the flow's extraction
+eco-top-7,sugarbird_eq,repair round,-0.3,,4.8,,2,,,as route-top-10: round rejected (128 cells; 113 markers after 20 passes; +5.1/+4.1 on its extraction); marker round on its database (eco_markers.tcl; 79 nets) rejected with 2 markers (M3 spacing to VSS; cfg_clk and cfg_rst_n pins); no final database
+signoff-top-7,sugarbird_eq,sign-off,-7.5,,-9.1,,6,10442.9,68060,routed top of route-top-10 before its repair round (not recorded): SIGNOFF FAIL 24 passed; failed routing (6 M3 spacings) ir and clocks (stale pending rows) record; open slack electrical; IR 2.04%; clock skew 76.0 ps
+signoff-top-8,sugarbird_eq,partial sign-off,-0.3,,,,,,,marker round's rejected database (not recorded; not complete when recorded here): slack open on 1 endpoint (-0.28 ps setup); clocks ir electrical pass; LVS fails on 8 M2 shapes missing from the stream
+handoff-sdc-top-1,sugarbird_eq,hand-off SDC,,,,,,,,from the folder of signoff-top-7: 6 files written; all 6 fail the read-back at 0.01 ps (port paths up to 2.10 ps more pessimistic than the project SDC); bad inputs fail as expected
