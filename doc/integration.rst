@@ -179,6 +179,12 @@ with those of the committed SDC read as sign-off reads it. Every slack must
 agree within 0.01 ps. ``check-handoff-sdc-cases`` runs the same check on the
 bad inputs under ``tests/cases/handoff_sdc``, each of which must fail.
 
+The tile's files pass this check. The top's files, written from the
+routed top before its repair round (run handoff-sdc-top-1), do not: on every
+port path they read 0.8 to 2.1 ps less slack than the committed SDC, while
+register paths agree. They err on the pessimistic side, but they are not
+yet the constraints that sign-off read.
+
 Limits of the abstracts
 -----------------------
 
