@@ -125,6 +125,12 @@ build/signoff-top-8``, from 04:37). Slack is open on one endpoint (setup
 ``gds/wires: 8 wires, vias or pins of the database are missing from the
 GDS``, all on M2, where the stream had warned ``Joining path (or parts of
 it) because of short-edged begin or end segments (layer M2)``. Not traced.
+Its routing check (1,333 s into the run) reads ``rules/Min_Area/M2: 30573``
+and corner spacings on every layer from M2 to M7 (402, 3,297, 904, 285, 7
+and 2), with end-of-line and spacing markers besides, on nets such as
+bus_data[1007] that neither round routed again; signoff-top-7 found only
+the 6 M3 spacings on the routed top before the rounds. Whether the repair
+round or the marker round brought them, and why, was not traced.
 
 Hand-off SDCs (run handoff-sdc-top-1)
 -------------------------------------
