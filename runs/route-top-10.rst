@@ -131,6 +131,14 @@ and 2), with end-of-line and spacing markers besides, on nets such as
 bus_data[1007] that neither round routed again; signoff-top-7 found only
 the 6 M3 spacings on the routed top before the rounds. Whether the repair
 round or the marker round brought them, and why, was not traced.
+The run ended (1,753 s)::
+
+    SIGNOFF FAIL sugarbird_eq (not signed off): 24 passed; failed: drc, lvs, electrical, record; open: routing, slack; not applicable: frozen, antenna, rebuilt, faults
+
+DRC, in its 240 windows: rule/M2.S.6 285, rule/M3.S.6 2,195 (corner-to-
+corner spacing), rule/V1.M2.EN.2 39,619 (V1 enclosure by M2), rule/V1.S.3
+10, besides the 8 missing shapes; electrical failed only on its stale
+pending row.
 
 Hand-off SDCs (run handoff-sdc-top-1)
 -------------------------------------

@@ -157,5 +157,5 @@ groute-top-18,sugarbird_eq,global route,-9.6,-9.6,5.5,0,,78832,,as cts-top-25: n
 route-top-10,sugarbird_eq,detailed route,-7.5,,-9.1,,10,,,as groute-top-18: 12 rounds in 66 min 41 s at 14 threads; peak 45.3 GB; markers 21522 to 10; figures on the flow's extraction
 eco-top-7,sugarbird_eq,repair round,-0.3,,4.8,,2,,,as route-top-10: round rejected (128 cells; 113 markers after 20 passes; +5.1/+4.1 on its extraction); marker round on its database (eco_markers.tcl; 79 nets) rejected with 2 markers (M3 spacing to VSS; cfg_clk and cfg_rst_n pins); no final database
 signoff-top-7,sugarbird_eq,sign-off,-7.5,,-9.1,,6,10442.9,68060,routed top of route-top-10 before its repair round (not recorded): SIGNOFF FAIL 24 passed; failed routing (6 M3 spacings) ir and clocks (stale pending rows) record; open slack electrical; IR 2.04%; clock skew 76.0 ps
-signoff-top-8,sugarbird_eq,partial sign-off,-0.3,,,,,,,marker round's rejected database (not recorded; not complete when recorded here): slack open on 1 endpoint (-0.28 ps setup); clocks ir electrical pass; LVS fails on 8 M2 shapes missing from the stream; routing check about 35000 markers (30573 M2 min area; 4897 corner spacing M2 to M7) against 6 before the rounds
+signoff-top-8,sugarbird_eq,sign-off,-0.3,,,,,,,marker round's rejected database (not recorded): SIGNOFF FAIL 24 passed; failed drc (M2.S.6 285; M3.S.6 2195; V1.M2.EN.2 39619) lvs electrical (stale row) record; open routing slack; slack open on 1 endpoint (-0.28 ps setup); clocks ir electrical pass; LVS fails on 8 M2 shapes missing from the stream; routing check about 35000 markers (30573 M2 min area; 4897 corner spacing M2 to M7) against 6 before the rounds
 handoff-sdc-top-1,sugarbird_eq,hand-off SDC,,,,,,,,from the folder of signoff-top-7: 6 files written; all 6 fail the read-back at 0.01 ps (port paths up to 2.10 ps more pessimistic than the project SDC); bad inputs fail as expected

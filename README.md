@@ -10,7 +10,7 @@ The routed tile (run signoff-tile-11, 112f8e9; run signoff-tile-12 signed off th
 
 The routed top on the RTL of 9c9cfb0 before its repair round (run route-top-10 after fill, configuration of d389471), metal 2 to 7 from its GDS: tiles in the two outer rows, the lower row mirrored to face the spine, SRAM pairs under each column, and the top's own cells in the spine. The placed top, its cells coloured by unit (red u_recursion, yellow u_adder_tree and the column hubs, teal the SRAM feeders and u_chan_in, blue-grey u_sample_in, u_result_out, u_scheduler and u_regs, purple the bus stages), is in `runs/img/sugarbird_eq_placed.png`.
 
-The design is not signed off. The RTL is frozen at 9c9cfb0, which admits an element completed shortly before a free slot start at that slot (review case C-10, top bench sequence spaced_samples at three and four lanes), and the hand-off SDCs are written from sign-off's reading of each level (`make handoff-sdc`). The tile, whose RTL did not change, is SIGNOFF PASS in every group (run signoff-tile-12: setup +8.9 ps, hold +6.5 ps), and its hand-off SDCs read back in plain sta within 0.01 ps of sign-off. The top on the RTL of 9c9cfb0 is placed at a density of 0.45 (0.35 before), which keeps the recursion unit west of SRAM column 2 (run place-top-17); its global route converges with no overflow after 10 extra iterations (run groute-top-18), and it routes to 10 markers in 67 min at 45.3 GB (run route-top-10). Sign-off of that routed top before its repair round (run signoff-top-7, not recorded) is SIGNOFF FAIL with 24 checks passing, LVS, DRC, clocks (skew 76.0 ps, clock-pin slew 45.4 ps, port skew 42.8 ps), IR (2.04%), gatesim, equivalence and levels among them; it fails on routing (6 M3 spacings to VSS), on two stale pending rows (clocks and IR, now removed) and on the record of the older final top, and is open on slack (setup -7.5 ps on 2 endpoints, hold -9.1 ps at FF on 60) and electrical (4 slew pins). The repair round met setup and hold (+5.1 and +4.1 ps on its extraction) but left 113 router markers over SRAM column 2, and the new marker round after it left 2 (one M3 spacing to VSS and one pin spacing at the die edge; -0.3 ps setup, +4.8 ps hold), so the flow rejected both and the top has no final database this pass (run eco-top-7, runs/route-top-10.rst). Sign-off of the marker round's rejected database (run signoff-top-8, not recorded) reads setup -0.28 ps on one endpoint and passes hold, clocks, IR and electrical, but its GDS misses 8 M2 shapes (LVS) and its routing check finds about 35,000 markers, mostly M2 minimum areas and corner spacings, which the routed top before the rounds does not have. The top's hand-off SDCs were written from the folder of run signoff-top-7; their port paths read up to 2.1 ps more pessimistic than the project SDC, so the read-back check at 0.01 ps fails on all six (run handoff-sdc-top-1). What is open is listed under Status.
+The design is not signed off. The RTL is frozen at 9c9cfb0, which admits an element completed shortly before a free slot start at that slot (review case C-10, top bench sequence spaced_samples at three and four lanes), and the hand-off SDCs are written from sign-off's reading of each level (`make handoff-sdc`). The tile, whose RTL did not change, is SIGNOFF PASS in every group (run signoff-tile-12: setup +8.9 ps, hold +6.5 ps), and its hand-off SDCs read back in plain sta within 0.01 ps of sign-off. The top on the RTL of 9c9cfb0 is placed at a density of 0.45 (0.35 before), which keeps the recursion unit west of SRAM column 2 (run place-top-17); its global route converges with no overflow after 10 extra iterations (run groute-top-18), and it routes to 10 markers in 67 min at 45.3 GB (run route-top-10). Sign-off of that routed top before its repair round (run signoff-top-7, not recorded) is SIGNOFF FAIL with 24 checks passing, LVS, DRC, clocks (skew 76.0 ps, clock-pin slew 45.4 ps, port skew 42.8 ps), IR (2.04%), gatesim, equivalence and levels among them; it fails on routing (6 M3 spacings to VSS), on two stale pending rows (clocks and IR, now removed) and on the record of the older final top, and is open on slack (setup -7.5 ps on 2 endpoints, hold -9.1 ps at FF on 60) and electrical (4 slew pins). The repair round met setup and hold (+5.1 and +4.1 ps on its extraction) but left 113 router markers over SRAM column 2, and the new marker round after it left 2 (one M3 spacing to VSS and one pin spacing at the die edge; -0.3 ps setup, +4.8 ps hold), so the flow rejected both and the top has no final database this pass (run eco-top-7, runs/route-top-10.rst). Sign-off of the marker round's rejected database (run signoff-top-8, not recorded) is SIGNOFF FAIL: it reads setup -0.28 ps on one endpoint and passes hold, clocks and IR, but its GDS misses 8 M2 shapes (LVS), DRC finds corner spacings on M2 and M3 and V1 enclosures by M2 by the thousand, and its routing check about 35,000 markers, which the routed top before the rounds does not have. The top's hand-off SDCs were written from the folder of run signoff-top-7; their port paths read up to 2.1 ps more pessimistic than the project SDC, so the read-back check at 0.01 ps fails on all six (run handoff-sdc-top-1). What is open is listed under Status.
 
 ## Targets and results
 
