@@ -136,15 +136,8 @@ else
 export ECO_MARKER_LIMIT ?= 1
 endif
 
-# A round that its check rejects leaves 6_eco_rejected.odb; the marker round
-# then routes the nets that its router markers name again, with new global
-# routes, and checks that against the round's input in the same way
-# (flow/scripts/eco_markers.tcl).
-$(ECO_OUT): $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/eco.tcl flow/scripts/eco_markers.tcl flow/scripts/eco_check.tcl flow/scripts/checks.tcl flow/scripts/port_buffers.tcl) $(STAGE_INPUTS)
-	mkdir -p $(OUT)/logs && rm -f $(OUT)/6_eco_rejected.odb
-	STAGE_SPEF=$(OUT)/5_3_fill.spef STAGE_IN=$< STAGE_OUT=$@ $(ROUTE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log \
-	  || { test -f $(OUT)/6_eco_rejected.odb && STAGE_IN=$(OUT)/6_eco_rejected.odb STAGE_OUT=$@ \
-	       $(ROUTE_OPENROAD) flow/scripts/eco_markers.tcl 2>&1 | tee $(OUT)/logs/6_eco_markers.log; }
+$(ECO_OUT): $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/checks.tcl flow/scripts/port_buffers.tcl) $(STAGE_INPUTS)
+	mkdir -p $(OUT)/logs && STAGE_SPEF=$(OUT)/5_3_fill.spef STAGE_IN=$< STAGE_OUT=$@ $(ROUTE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
 
 # The tree and global-route stages' parasitic estimates against the
 # extraction of the routed level, on the kept databases: the placement

@@ -158,3 +158,23 @@ files agree within 0.01 ps. A likely cause is the common clock path between
 the reference register and the port registers, which the timer credits
 against a reference pin but not against a number; this was not checked.
 Both bad inputs of the check fail as they should.
+
+Probe: the repair round's database at sign-off's routing check (run routing-eco-top-7)
+--------------------------------------------------------------------------------------
+
+``signoff run signoff/sugarbird_eq.toml --only routing -D
+layout=6_eco_rejected -j 2 --out build/signoff-probe-eco`` on the repair
+round's rejected database (113 router markers)::
+
+    OPEN  routing      5 of 6 items passed, 1286 s
+            fail rules/Metal_Spacing/M3: 3 ... VSS and net11856 at 208.269 118.824 um, VSS and net12048 at 262.521 85.344 um, VSS and net12105 at 510.993 112.296 um
+
+Sign-off's routing check counts 3 of the round's markers, against 6 on the
+routed top before the round, so the thousands of markers of run
+signoff-top-8 came with the marker round. The marker round is taken out of
+the final database's recipe again (flow/stages.mk); flow/scripts/eco_markers.tcl
+stays in the tree as run, outside the build and CI. The repair round's
+database is the candidate for the final top: its own check rejects it for
+router markers that sign-off's routing check does not count, as at the
+tile (ECO_MARKER_LIMIT). A full sign-off of it (run signoff-top-9) was
+started at 05:20 and had not ended when this record was written.

@@ -159,3 +159,4 @@ eco-top-7,sugarbird_eq,repair round,-0.3,,4.8,,2,,,as route-top-10: round reject
 signoff-top-7,sugarbird_eq,sign-off,-7.5,,-9.1,,6,10442.9,68060,routed top of route-top-10 before its repair round (not recorded): SIGNOFF FAIL 24 passed; failed routing (6 M3 spacings) ir and clocks (stale pending rows) record; open slack electrical; IR 2.04%; clock skew 76.0 ps
 signoff-top-8,sugarbird_eq,sign-off,-0.3,,,,,,,marker round's rejected database (not recorded): SIGNOFF FAIL 24 passed; failed drc (M2.S.6 285; M3.S.6 2195; V1.M2.EN.2 39619) lvs electrical (stale row) record; open routing slack; slack open on 1 endpoint (-0.28 ps setup); clocks ir electrical pass; LVS fails on 8 M2 shapes missing from the stream; routing check about 35000 markers (30573 M2 min area; 4897 corner spacing M2 to M7) against 6 before the rounds
 handoff-sdc-top-1,sugarbird_eq,hand-off SDC,,,,,,,,from the folder of signoff-top-7: 6 files written; all 6 fail the read-back at 0.01 ps (port paths up to 2.10 ps more pessimistic than the project SDC); bad inputs fail as expected
+routing-eco-top-7,sugarbird_eq,partial sign-off,,,,,3,,,signoff --only routing on the repair round's rejected database of eco-top-7: 3 M3 spacings to VSS (6 before the round); the marker round brought the markers of signoff-top-8; marker round taken out of the recipe

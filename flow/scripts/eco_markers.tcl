@@ -13,6 +13,13 @@
 #
 # STAGE_IN is the round's saved database (6_eco_rejected.odb), STAGE_OUT
 # the level's final database, written only when the result passes.
+#
+# Not a stage of the flow: run once on the top of run route-top-10 (commit
+# 7022690 and 4c05b27), where it left 2 router markers, but
+# sign-off's DRC and routing check then found thousands of markers that the
+# repair round's own database does not have (run signoff-top-8 and the
+# routing-only probe routing-eco-top-7, runs/route-top-10.rst). Kept for
+# the record; make does not call it.
 
 source flow/scripts/kit.tcl
 source flow/scripts/checks.tcl

@@ -10,7 +10,7 @@ The routed tile (run signoff-tile-11, 112f8e9; run signoff-tile-12 signed off th
 
 The routed top on the RTL of 9c9cfb0 before its repair round (run route-top-10 after fill, configuration of d389471), metal 2 to 7 from its GDS: tiles in the two outer rows, the lower row mirrored to face the spine, SRAM pairs under each column, and the top's own cells in the spine. The placed top, its cells coloured by unit (red u_recursion, yellow u_adder_tree and the column hubs, teal the SRAM feeders and u_chan_in, blue-grey u_sample_in, u_result_out, u_scheduler and u_regs, purple the bus stages), is in `runs/img/sugarbird_eq_placed.png`.
 
-The design is not signed off. The RTL is frozen at 9c9cfb0, which admits an element completed shortly before a free slot start at that slot (review case C-10, top bench sequence spaced_samples at three and four lanes), and the hand-off SDCs are written from sign-off's reading of each level (`make handoff-sdc`). The tile, whose RTL did not change, is SIGNOFF PASS in every group (run signoff-tile-12: setup +8.9 ps, hold +6.5 ps), and its hand-off SDCs read back in plain sta within 0.01 ps of sign-off. The top on the RTL of 9c9cfb0 is placed at a density of 0.45 (0.35 before), which keeps the recursion unit west of SRAM column 2 (run place-top-17); its global route converges with no overflow after 10 extra iterations (run groute-top-18), and it routes to 10 markers in 67 min at 45.3 GB (run route-top-10). Sign-off of that routed top before its repair round (run signoff-top-7, not recorded) is SIGNOFF FAIL with 24 checks passing, LVS, DRC, clocks (skew 76.0 ps, clock-pin slew 45.4 ps, port skew 42.8 ps), IR (2.04%), gatesim, equivalence and levels among them; it fails on routing (6 M3 spacings to VSS), on two stale pending rows (clocks and IR, now removed) and on the record of the older final top, and is open on slack (setup -7.5 ps on 2 endpoints, hold -9.1 ps at FF on 60) and electrical (4 slew pins). The repair round met setup and hold (+5.1 and +4.1 ps on its extraction) but left 113 router markers over SRAM column 2, and the new marker round after it left 2 (one M3 spacing to VSS and one pin spacing at the die edge; -0.3 ps setup, +4.8 ps hold), so the flow rejected both and the top has no final database this pass (run eco-top-7, runs/route-top-10.rst). Sign-off of the marker round's rejected database (run signoff-top-8, not recorded) is SIGNOFF FAIL: it reads setup -0.28 ps on one endpoint and passes hold, clocks and IR, but its GDS misses 8 M2 shapes (LVS), DRC finds corner spacings on M2 and M3 and V1 enclosures by M2 by the thousand, and its routing check about 35,000 markers, which the routed top before the rounds does not have. The top's hand-off SDCs were written from the folder of run signoff-top-7; their port paths read up to 2.1 ps more pessimistic than the project SDC, so the read-back check at 0.01 ps fails on all six (run handoff-sdc-top-1). What is open is listed under Status.
+The design is not signed off. The RTL is frozen at 9c9cfb0, which admits an element completed shortly before a free slot start at that slot (review case C-10, top bench sequence spaced_samples at three and four lanes), and the hand-off SDCs are written from sign-off's reading of each level (`make handoff-sdc`). The tile, whose RTL did not change, is SIGNOFF PASS in every group (run signoff-tile-12: setup +8.9 ps, hold +6.5 ps), and its hand-off SDCs read back in plain sta within 0.01 ps of sign-off. The top on the RTL of 9c9cfb0 is placed at a density of 0.45 (0.35 before), which keeps the recursion unit west of SRAM column 2 (run place-top-17); its global route converges with no overflow after 10 extra iterations (run groute-top-18), and it routes to 10 markers in 67 min at 45.3 GB (run route-top-10). Sign-off of that routed top before its repair round (run signoff-top-7, not recorded) is SIGNOFF FAIL with 24 checks passing, LVS, DRC, clocks (skew 76.0 ps, clock-pin slew 45.4 ps, port skew 42.8 ps), IR (2.04%), gatesim, equivalence and levels among them; it fails on routing (6 M3 spacings to VSS), on two stale pending rows (clocks and IR, now removed) and on the record of the older final top, and is open on slack (setup -7.5 ps on 2 endpoints, hold -9.1 ps at FF on 60) and electrical (4 slew pins). The repair round met setup and hold (+5.1 and +4.1 ps on its extraction) but left 113 router markers over SRAM column 2, and a marker round after it left 2 (one M3 spacing to VSS and one pin spacing at the die edge; -0.3 ps setup, +4.8 ps hold) but broke the layout in sign-off's DRC, so the flow has no final database this pass; sign-off's routing check counts only 3 M3 spacings to VSS in the repair round's own database (runs eco-top-7 and routing-eco-top-7, runs/route-top-10.rst). Sign-off of the marker round's rejected database (run signoff-top-8, not recorded) is SIGNOFF FAIL: it reads setup -0.28 ps on one endpoint and passes hold, clocks and IR, but its GDS misses 8 M2 shapes (LVS), DRC finds corner spacings on M2 and M3 and V1 enclosures by M2 by the thousand, and its routing check about 35,000 markers, which the routed top before the rounds does not have. The top's hand-off SDCs were written from the folder of run signoff-top-7; their port paths read up to 2.1 ps more pessimistic than the project SDC, so the read-back check at 0.01 ps fails on all six (run handoff-sdc-top-1). What is open is listed under Status.
 
 ## Targets and results
 
@@ -70,7 +70,7 @@ Closed: the specification (`doc/`), the bit-exact reference model and its genera
 
 Open, with figures in `signoff/pending` where sign-off has judged them:
 
-- sugarbird_eq on the RTL of 9c9cfb0 (records runs/place-top-17.rst, runs/route-top-10.rst and runs/groute-top-17.rst; configuration of d389471): the new sample buffer takes the top's own logic to 53,134 cells, within the size check's bar of 54,000. At a placement density of 0.35 the recursion unit and adder tree spilled east of SRAM column 2 and the global route did not converge (run groute-top-17); at 0.45 it converges after 10 extra iterations and the routed top reads -7.5 ps setup and -9.1 ps hold on extraction (-138.9 and -21.6 ps on the RTL of 07375a8, run route-top-9). Open: (1) the repair round meets setup and hold with 128 cells, but its rerouting leaves 113 router markers over SRAM column 2, where the incremental global route lays the nets it changed over the SRAMs' M6, and the marker round after it (flow/scripts/eco_markers.tcl) leaves 2: one M3 spacing between net12105 and VSS at the east edge and one pin spacing at the die's south edge between cfg_clk and cfg_rst_n on M7, which detailed routing also left and sign-off's routing check did not count in run signoff-top-7. So the flow has no final database; a second marker round, or pins of cfg_clk and cfg_rst_n set further apart, is the next step. (2) Sign-off of the routed top before the round fails on 6 M3 spacings to VSS and is open on slack and 4 slew pins (run signoff-top-7). (3) Detailed routing peaked at 45.3 GB of the machine's 47 GB with 14 threads. (4) The rows of `signoff/pending` name this build, except flat_timing, which is from the last final top and was not run again. (5) Sign-off of the marker round's rejected database (run signoff-top-8) passes electrical and hold and misses setup by 0.28 ps on one endpoint, but 8 M2 shapes of its database are missing from its GDS, where the stream warned of joined short-edged paths, and sign-off's routing check finds about 35,000 markers in it (30,573 M2 minimum areas, 4,897 corner spacings on M2 to M7, among them on nets that neither round touched), where it found 6 on the routed top before the rounds; which round brought them and why was not traced, so neither round's database is a candidate for the final top yet. (6) The top's hand-off SDCs fail their read-back: every port path reads 0.8 to 2.1 ps more pessimistic than with the project SDC, register paths agree; the common clock path credited against a reference pin is the likely cause, not checked (runs/route-top-10.rst). (7) The comment on PLACE_DENSITY in flow/sugarbird_eq/config.mk names the density probe place-top-15; its run is place-top-17 (renamed after the build started, and the file is left as built so that its stages stand).
+- sugarbird_eq on the RTL of 9c9cfb0 (records runs/place-top-17.rst, runs/route-top-10.rst and runs/groute-top-17.rst; configuration of d389471): the new sample buffer takes the top's own logic to 53,134 cells, within the size check's bar of 54,000. At a placement density of 0.35 the recursion unit and adder tree spilled east of SRAM column 2 and the global route did not converge (run groute-top-17); at 0.45 it converges after 10 extra iterations and the routed top reads -7.5 ps setup and -9.1 ps hold on extraction (-138.9 and -21.6 ps on the RTL of 07375a8, run route-top-9). Open: (1) the repair round meets setup and hold with 128 cells, but its rerouting leaves 113 router markers over SRAM column 2, where the incremental global route lays the nets it changed over the SRAMs' M6, and the marker round after it (flow/scripts/eco_markers.tcl) leaves 2: one M3 spacing between net12105 and VSS at the east edge and one pin spacing at the die's south edge between cfg_clk and cfg_rst_n on M7, which detailed routing also left and sign-off's routing check did not count in run signoff-top-7. So the flow has no final database; the next step is a repair round whose result sign-off's routing check passes (the 3 M3 spacings to VSS), with a marker limit that counts what sign-off counts, and pins of cfg_clk and cfg_rst_n set further apart. (2) Sign-off of the routed top before the round fails on 6 M3 spacings to VSS and is open on slack and 4 slew pins (run signoff-top-7). (3) Detailed routing peaked at 45.3 GB of the machine's 47 GB with 14 threads. (4) The rows of `signoff/pending` name this build, except flat_timing, which is from the last final top and was not run again. (5) Sign-off of the marker round's rejected database (run signoff-top-8) passes electrical and hold and misses setup by 0.28 ps on one endpoint, but 8 M2 shapes of its database are missing from its GDS, where the stream warned of joined short-edged paths, and sign-off's routing check finds about 35,000 markers in it (30,573 M2 minimum areas, 4,897 corner spacings on M2 to M7, among them on nets that neither round touched), where it found 6 on the routed top before the rounds; the repair round's own database reads only 3 M3 spacings to VSS in that check (probe routing-eco-top-7), so the marker round brought them; it is out of the flow again and flow/scripts/eco_markers.tcl stays in the tree as run at 7022690 and 4c05b27, outside the build and CI. The repair round's database (+5.1 / +4.1 ps, rejected by its own check for router markers that sign-off mostly does not count) is the candidate for the final top; its full sign-off (run signoff-top-9) was started and is not in this record. (6) The top's hand-off SDCs fail their read-back: every port path reads 0.8 to 2.1 ps more pessimistic than with the project SDC, register paths agree; the common clock path credited against a reference pin is the likely cause, not checked (runs/route-top-10.rst). (7) The comment on PLACE_DENSITY in flow/sugarbird_eq/config.mk names the density probe place-top-15; its run is place-top-17 (renamed after the build started, and the file is left as built so that its stages stand).
 
 The items below describe the last final top (runs eco-top-4 and signoff-top-4, RTL of 258238c) and stay open until the top is built again:
 
