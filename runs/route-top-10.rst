@@ -176,5 +176,18 @@ the final database's recipe again (flow/stages.mk); flow/scripts/eco_markers.tcl
 stays in the tree as run, outside the build and CI. The repair round's
 database is the candidate for the final top: its own check rejects it for
 router markers that sign-off's routing check does not count, as at the
-tile (ECO_MARKER_LIMIT). A full sign-off of it (run signoff-top-9) was
-started at 05:20 and had not ended when this record was written.
+tile (ECO_MARKER_LIMIT). A full sign-off of it (run signoff-top-9, ``-D layout=6_eco_rejected -D
+gds=6_eco_rejected -j 14 --out build/signoff-top-9``, the GDS streamed as
+for signoff-top-7) was started at 05:20. At 644 s of it these had ended::
+
+    PASS  parasitics   3 of 3 items passed, 334 s
+    FAIL  electrical   13 of 14 items passed, 335 s
+            fail pending/*: nothing fails under the pending row sugarbird_eq:electrical: remove the row
+    FAIL  slack        36 of 37 items passed, 340 s
+            fail pending/*: nothing fails under the pending row sugarbird_eq:slack: remove the row
+    PASS  gatesim      24 of 24 items passed, 414 s
+    PASS  lvs          7 of 7 items passed, 644 s
+
+with lock, size, placement, design, structure, grid, bench, equiv, macros,
+coverage, crossings, corners and power passing too. Routing, clocks, IR,
+DRC, mutants and the rest had not ended when this record was written.

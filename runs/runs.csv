@@ -160,3 +160,4 @@ signoff-top-7,sugarbird_eq,sign-off,-7.5,,-9.1,,6,10442.9,68060,routed top of ro
 signoff-top-8,sugarbird_eq,sign-off,-0.3,,,,,,,marker round's rejected database (not recorded): SIGNOFF FAIL 24 passed; failed drc (M2.S.6 285; M3.S.6 2195; V1.M2.EN.2 39619) lvs electrical (stale row) record; open routing slack; slack open on 1 endpoint (-0.28 ps setup); clocks ir electrical pass; LVS fails on 8 M2 shapes missing from the stream; routing check about 35000 markers (30573 M2 min area; 4897 corner spacing M2 to M7) against 6 before the rounds
 handoff-sdc-top-1,sugarbird_eq,hand-off SDC,,,,,,,,from the folder of signoff-top-7: 6 files written; all 6 fail the read-back at 0.01 ps (port paths up to 2.10 ps more pessimistic than the project SDC); bad inputs fail as expected
 routing-eco-top-7,sugarbird_eq,partial sign-off,,,,,3,,,signoff --only routing on the repair round's rejected database of eco-top-7: 3 M3 spacings to VSS (6 before the round); the marker round brought the markers of signoff-top-8; marker round taken out of the recipe
+signoff-top-9,sugarbird_eq,partial sign-off,,,,,,,,repair round's rejected database of eco-top-7 (not recorded; read at 644 s of the run): slack and electrical pass (their pending rows then stale); LVS gatesim equiv bench coverage pass; routing clocks ir drc not ended when recorded
