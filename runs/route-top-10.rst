@@ -189,5 +189,6 @@ for signoff-top-7) was started at 05:20. At 644 s of it these had ended::
     PASS  lvs          7 of 7 items passed, 644 s
 
 with lock, size, placement, design, structure, grid, bench, equiv, macros,
-coverage, crossings, corners and power passing too. Routing, clocks, IR,
-DRC, mutants and the rest had not ended when this record was written.
+coverage, crossings, corners and power passing too; IR (739 s) and clocks
+(989 s) passed later. Routing, DRC and mutants had not ended when this
+record was written.

@@ -70,7 +70,7 @@ Closed: the specification (`doc/`), the bit-exact reference model and its genera
 
 Open, with figures in `signoff/pending` where sign-off has judged them:
 
-- sugarbird_eq on the RTL of 9c9cfb0 (records runs/place-top-17.rst, runs/route-top-10.rst and runs/groute-top-17.rst; configuration of d389471): the new sample buffer takes the top's own logic to 53,134 cells, within the size check's bar of 54,000. At a placement density of 0.35 the recursion unit and adder tree spilled east of SRAM column 2 and the global route did not converge (run groute-top-17); at 0.45 it converges after 10 extra iterations and the routed top reads -7.5 ps setup and -9.1 ps hold on extraction (-138.9 and -21.6 ps on the RTL of 07375a8, run route-top-9). Open: (1) the repair round meets setup and hold with 128 cells, but its rerouting leaves 113 router markers over SRAM column 2, where the incremental global route lays the nets it changed over the SRAMs' M6, and the marker round after it (flow/scripts/eco_markers.tcl) leaves 2: one M3 spacing between net12105 and VSS at the east edge and one pin spacing at the die's south edge between cfg_clk and cfg_rst_n on M7, which detailed routing also left and sign-off's routing check did not count in run signoff-top-7. So the flow has no final database; the next step is a repair round whose result sign-off's routing check passes (the 3 M3 spacings to VSS), with a marker limit that counts what sign-off counts, and pins of cfg_clk and cfg_rst_n set further apart. (2) Sign-off of the routed top before the round fails on 6 M3 spacings to VSS and is open on slack and 4 slew pins (run signoff-top-7). (3) Detailed routing peaked at 45.3 GB of the machine's 47 GB with 14 threads. (4) The rows of `signoff/pending` name this build, except flat_timing, which is from the last final top and was not run again. (5) Sign-off of the marker round's rejected database (run signoff-top-8) passes electrical and hold and misses setup by 0.28 ps on one endpoint, but 8 M2 shapes of its database are missing from its GDS, where the stream warned of joined short-edged paths, and sign-off's routing check finds about 35,000 markers in it (30,573 M2 minimum areas, 4,897 corner spacings on M2 to M7, among them on nets that neither round touched), where it found 6 on the routed top before the rounds; the repair round's own database reads only 3 M3 spacings to VSS in that check (probe routing-eco-top-7), so the marker round brought them; it is out of the flow again and flow/scripts/eco_markers.tcl stays in the tree as run at 7022690 and 4c05b27, outside the build and CI. The repair round's database (+5.1 / +4.1 ps, rejected by its own check for router markers that sign-off mostly does not count) is the candidate for the final top. Its sign-off (run signoff-top-9, started at 05:20 with -j 14 on a GDS streamed from it, not recorded) had, when this was written, passed slack at every mode and corner, electrical, LVS, gatesim, equivalence, bench and coverage, and failed slack and electrical only on their pending rows, which then name nothing open; routing, clocks, IR, DRC and the rest had not ended. (6) The top's hand-off SDCs fail their read-back: every port path reads 0.8 to 2.1 ps more pessimistic than with the project SDC, register paths agree; the common clock path credited against a reference pin is the likely cause, not checked (runs/route-top-10.rst). (7) The comment on PLACE_DENSITY in flow/sugarbird_eq/config.mk names the density probe place-top-15; its run is place-top-17 (renamed after the build started, and the file is left as built so that its stages stand).
+- sugarbird_eq on the RTL of 9c9cfb0 (records runs/place-top-17.rst, runs/route-top-10.rst and runs/groute-top-17.rst; configuration of d389471): the new sample buffer takes the top's own logic to 53,134 cells, within the size check's bar of 54,000. At a placement density of 0.35 the recursion unit and adder tree spilled east of SRAM column 2 and the global route did not converge (run groute-top-17); at 0.45 it converges after 10 extra iterations and the routed top reads -7.5 ps setup and -9.1 ps hold on extraction (-138.9 and -21.6 ps on the RTL of 07375a8, run route-top-9). Open: (1) the repair round meets setup and hold with 128 cells, but its rerouting leaves 113 router markers over SRAM column 2, where the incremental global route lays the nets it changed over the SRAMs' M6, and the marker round after it (flow/scripts/eco_markers.tcl) leaves 2: one M3 spacing between net12105 and VSS at the east edge and one pin spacing at the die's south edge between cfg_clk and cfg_rst_n on M7, which detailed routing also left and sign-off's routing check did not count in run signoff-top-7. So the flow has no final database; the next step is a repair round whose result sign-off's routing check passes (the 3 M3 spacings to VSS), with a marker limit that counts what sign-off counts, and pins of cfg_clk and cfg_rst_n set further apart. (2) Sign-off of the routed top before the round fails on 6 M3 spacings to VSS and is open on slack and 4 slew pins (run signoff-top-7). (3) Detailed routing peaked at 45.3 GB of the machine's 47 GB with 14 threads. (4) The rows of `signoff/pending` name this build, except flat_timing, which is from the last final top and was not run again. (5) Sign-off of the marker round's rejected database (run signoff-top-8) passes electrical and hold and misses setup by 0.28 ps on one endpoint, but 8 M2 shapes of its database are missing from its GDS, where the stream warned of joined short-edged paths, and sign-off's routing check finds about 35,000 markers in it (30,573 M2 minimum areas, 4,897 corner spacings on M2 to M7, among them on nets that neither round touched), where it found 6 on the routed top before the rounds; the repair round's own database reads only 3 M3 spacings to VSS in that check (probe routing-eco-top-7), so the marker round brought them; it is out of the flow again and flow/scripts/eco_markers.tcl stays in the tree as run at 7022690 and 4c05b27, outside the build and CI. The repair round's database (+5.1 / +4.1 ps, rejected by its own check for router markers that sign-off mostly does not count) is the candidate for the final top. Its sign-off (run signoff-top-9, started at 05:20 with -j 14 on a GDS streamed from it, not recorded) had, when this was written, passed slack at every mode and corner, electrical, LVS, clocks, IR, gatesim, equivalence, bench and coverage, and failed slack and electrical only on their pending rows, which then name nothing open; routing, DRC and mutants had not ended. (6) The top's hand-off SDCs fail their read-back: every port path reads 0.8 to 2.1 ps more pessimistic than with the project SDC, register paths agree; the common clock path credited against a reference pin is the likely cause, not checked (runs/route-top-10.rst). (7) The comment on PLACE_DENSITY in flow/sugarbird_eq/config.mk names the density probe place-top-15; its run is place-top-17 (renamed after the build started, and the file is left as built so that its stages stand).
 
 The items below describe the last final top (runs eco-top-4 and signoff-top-4, RTL of 258238c) and stay open until the top is built again:
 
