@@ -110,8 +110,10 @@ by::
      - extraction of the routed database
    * - constraints
      - LEVEL_MODE_CORNER.sdc, one for each mode and corner
-     - the committed SDC as sign-off read it, on sign-off's copy of the
-       routed database and its parasitics (flow/scripts/handoff_sdc.tcl)
+     - sign-off's write-out of the constraints that its timer held
+       (timing/MODE/CORNER/effective.sdc in the run's folder), on sign-off's
+       copy of the routed database and its parasitics
+       (flow/scripts/handoff_sdc.tcl)
 
 The Liberty views are written from an SDC without a driving cell on the clock
 port, because that cell's delay would otherwise be counted into every arc.
@@ -130,11 +132,14 @@ they measure while they are read.
 Clocks are propagated, with on-chip variation and derates of 5% early and
 late on cells and nets (10% on the SRAM at the top). The port delays count
 from the mean arrival of the clock at the registers, which sign-off takes at
-the register nearest that mean. Each file adds that register's early
-arrival to every -min delay and its late arrival to every -max delay of an
-input, and takes them from the delays of an output, so a file holds for its
-own corner only. Its first comment lines name the register and give both
-arrivals and the mean.
+the register nearest that mean, chosen in its own timing session. Each file
+adds that register's early arrival to every -min delay and its late arrival
+to every -max delay of an input, and takes them from the delays of an
+output, so a file holds for its own corner only. Its first comment lines
+name the register and give both arrivals. The register is the one that
+sign-off's run chose, read from its write-out of the constraints: a session
+of its own that reads the committed SDC can choose a different register
+whose arrivals differ by about a picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -175,15 +180,11 @@ hand-off files were written with that view.
 ``make -f flow/stages.mk LEVEL=eq_tile check-handoff-sdc`` reads each file in
 plain sta on sign-off's netlist, Liberty views and parasitics, and compares
 the worst setup and hold slack over every endpoint and through every port
-with those of the committed SDC read as sign-off reads it. Every slack must
-agree within 0.01 ps. ``check-handoff-sdc-cases`` runs the same check on the
-bad inputs under ``tests/cases/handoff_sdc``, each of which must fail.
-
-The tile's files pass this check. The top's files, written from the
-routed top before its repair round (run handoff-sdc-top-1), do not: on every
-port path they read 0.8 to 2.1 ps less slack than the committed SDC, while
-register paths agree. They err on the pessimistic side, but they are not
-yet the constraints that sign-off read.
+with those of sign-off's write-out of the same mode and corner, read in a
+second plain sta session. Every slack must agree within 0.01 ps.
+``check-handoff-sdc-cases`` runs the same check on the bad inputs under
+``tests/cases/handoff_sdc``, each of which must fail. The run record of each
+sign-off names the result of this check for its files.
 
 Limits of the abstracts
 -----------------------

@@ -219,8 +219,6 @@ HANDOFF_ODB ?= $(SIGNOFF_OUT)/layout/final.odb
 HANDOFF_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
-MODE_SDC_func = $(SDC_FILE)
-MODE_SDC_shift = $(SDC_SHIFT)
 corner_tag = $(patsubst $(1):%,%,$(filter $(1):%,slow:SS typical:TT fast:FF))
 
 # The corner's Liberty as sign-off reads it: the kit's views of RVT and the
@@ -235,6 +233,9 @@ handoff_liberty = $(foreach file,$(call corner_liberty,$(1)),$(call signoff_view
 handoff_env = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_CORNER_TAG=$(call corner_tag,$(2)) \
   HANDOFF_LIBERTY='$(call handoff_liberty,$(2))' HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$(call corner_tag,$(2)).spef
 
+# what sign-off's timer held for a mode and corner, written out by its run
+signed_sdc = $(SIGNOFF_OUT)/timing/$(1)/$(call corner_tag,$(2))/effective.sdc
+
 HANDOFF_SDC_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-$(mode)-$(corner)))
 .PHONY: handoff-sdc $(HANDOFF_SDC_RUNS)
 handoff-sdc: $(HANDOFF_SDC_RUNS)
@@ -242,18 +243,20 @@ handoff-sdc: $(HANDOFF_SDC_RUNS)
 $(HANDOFF_SDC_RUNS): handoff-sdc-%:
 	test -f $(HANDOFF_ODB) && test -d $(SIGNOFF_OUT)/parasitics
 	mkdir -p $(HANDOFF) $(OUT)/logs
-	$(call handoff_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) HANDOFF_SDC='$(MODE_SDC_$(word 1,$(subst -, ,$*)))' \
+	test -f $(call signed_sdc,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+	$(call handoff_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  HANDOFF_SDC=$(call signed_sdc,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
 	  STAGE_IN=$(HANDOFF_ODB) STAGE_OUT=$(HANDOFF)/$(LEVEL)_$(subst -,_,$*).sdc $(OPENROAD) flow/scripts/handoff_sdc.tcl \
 	  2>&1 | tee $(OUT)/logs/9_handoff_sdc_$*.log
 
-# Each hand-off SDC against the project's SDC read as sign-off reads it,
+# Each hand-off SDC against the constraints that sign-off judged, both read
 # in plain sta on sign-off's netlist: every slack must agree within
 # HANDOFF_TOLERANCE_PS. The same check must fail on each bad input under
 # tests/cases/handoff_sdc.
 HANDOFF_TOLERANCE_PS ?= 0.01
 HANDOFF_CHECKS = $(patsubst handoff-sdc-%,check-handoff-sdc-%,$(HANDOFF_SDC_RUNS))
 HANDOFF_CHECK = $(call handoff_env,$(word 1,$(subst -, ,$(1))),$(word 2,$(subst -, ,$(1)))) \
-  HANDOFF_SDC=$(HANDOFF)/$(LEVEL)_$(subst -,_,$(1)).sdc PROJECT_SDC='$(MODE_SDC_$(word 1,$(subst -, ,$(1))))' \
+  HANDOFF_SDC=$(HANDOFF)/$(LEVEL)_$(subst -,_,$(1)).sdc SIGNED_SDC=$(call signed_sdc,$(word 1,$(subst -, ,$(1))),$(word 2,$(subst -, ,$(1)))) \
   NETLIST=$(HANDOFF_NETLIST) TOP=$(LEVEL) CASE=$(CASE) TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) CHECK_OUT=$(OUT)/handoff_check/$(1) \
   nice sta -no_splash -exit scripts/check_handoff_sdc.tcl
 HANDOFF_CASES = $(wildcard tests/cases/handoff_sdc/$(LEVEL)_*.tcl)
@@ -262,8 +265,8 @@ check-handoff-sdc: $(HANDOFF_CHECKS)
 
 $(HANDOFF_CHECKS): check-handoff-sdc-%:
 	mkdir -p $(OUT)/logs
-	$(call HANDOFF_CHECK,$*) 2>&1 | tee $(OUT)/logs/check_handoff_sdc_$*.log
-	grep -q '^PASS ' $(OUT)/logs/check_handoff_sdc_$*.log
+	$(call HANDOFF_CHECK,$*) 2>&1 | tee $(OUT)/logs/check_handoff_sdc_$*$(if $(CASE),_case).log
+	grep -q '^PASS ' $(OUT)/logs/check_handoff_sdc_$*$(if $(CASE),_case).log
 
 check-handoff-sdc-cases:
 	@test -n "$(HANDOFF_CASES)" || { echo "no hand-off SDC cases for $(LEVEL)"; exit 1; }

@@ -1,13 +1,16 @@
-# The hand-off side runs first and starts the project's side as a second
-# sta, so that the hand-off SDC is read where no project or sign-off Tcl has
-# been loaded.
+# A hand-off SDC against the constraints that sign-off judged (SIGNED_SDC,
+# sign-off's write-out of its timer's constraints for the mode and corner),
+# each read in plain sta on sign-off's netlist and parasitics: every slack
+# must agree within TOLERANCE_PS. The hand-off side runs first and starts
+# the sign-off side as a second sta, so that the hand-off SDC is read where
+# no project or sign-off Tcl has been loaded.
 
 proc stop {message} {
   puts "FAIL hand-off constraints $::env(HANDOFF_MODE) $::env(HANDOFF_CORNER): $message"
   exit 1
 }
 
-foreach name {HANDOFF_MODE HANDOFF_CORNER HANDOFF_CORNER_TAG HANDOFF_SDC PROJECT_SDC NETLIST TOP HANDOFF_LIBERTY HANDOFF_SPEF CHECK_OUT TOLERANCE_PS} {
+foreach name {HANDOFF_MODE HANDOFF_CORNER HANDOFF_CORNER_TAG HANDOFF_SDC SIGNED_SDC NETLIST TOP HANDOFF_LIBERTY HANDOFF_SPEF CHECK_OUT TOLERANCE_PS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "the environment variable $name is not set"
   }
@@ -17,7 +20,7 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(CHECK_OUT)
 file mkdir $out
-foreach file [concat $::env(HANDOFF_LIBERTY) $::env(NETLIST) $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC) $::env(PROJECT_SDC)] {
+foreach file [concat $::env(HANDOFF_LIBERTY) $::env(NETLIST) $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC) $::env(SIGNED_SDC)] {
   if {![file isfile $file] || ![file readable $file]} {
     stop "cannot read '$file'"
   }
@@ -87,13 +90,11 @@ if {$side eq "handoff"} {
   close $channel
   read_sdc $sdc
 } else {
-  set ::clock_tree_built 1
-  foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $::env(HANDOFF_CORNER_TAG) SIGNOFF_ROLE $corner] {
-    set ::$name $value
-    set ::env($name) $value
-  }
-  foreach file $::env(PROJECT_SDC) {
-    source $file
+  # sign-off's write-out of the constraints that its run judged, in ns and fF
+  foreach file $::env(SIGNED_SDC) {
+    set_cmd_units -time ns -capacitance fF
+    read_sdc $file
+    set_cmd_units -time ps -capacitance fF
   }
   set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation
@@ -145,10 +146,10 @@ if {$side eq "project"} {
   exit 0
 }
 
-# the project's side in a session of its own
+# the sign-off side in a session of its own
 set ::env(CHECK_SIDE) project
 if {[catch {exec sta -no_splash -exit [info script] > $out/project.log 2>@1} message]} {
-  stop "the session with the project's SDC failed, see $out/project.log"
+  stop "the session with sign-off's constraints failed, see $out/project.log"
 }
 set channel [open $out/project.figures]
 set project [read $channel]
@@ -162,7 +163,7 @@ set port_worst {}
 set untimed 0
 dict for {label value} $figures {
   if {![dict exists $project $label]} {
-    stop "the project's session has no figure '$label'"
+    stop "the sign-off side's session has no figure '$label'"
   }
   set other [dict get $project $label]
   if {$value eq "none" || $other eq "none"} {
@@ -191,7 +192,7 @@ dict for {label value} $figures {
   }
 }
 
-puts [format "%-28s %14s %14s %12s" "worst slack (ps)" "hand-off" "project" "difference"]
+puts [format "%-28s %14s %14s %12s" "worst slack (ps)" "hand-off" "sign-off" "difference"]
 foreach kind {setup hold} {
   set label "$kind, every endpoint"
   set a [dict get $figures $label]
@@ -215,4 +216,4 @@ if {[llength $differ]} {
   }
   stop "[llength $differ] slacks differ by more than $tolerance ps"
 }
-puts "PASS hand-off constraints $mode $corner: every slack within $tolerance ps of the project's SDC"
+puts "PASS hand-off constraints $mode $corner: every slack within $tolerance ps of sign-off's constraints"
