@@ -120,24 +120,46 @@ $(OUT)/5_3_fill.odb: $(OUT)/5_2_route.odb $(call hashed,flow/scripts/fill.tcl) $
 $(OUT)/%.spef: $(OUT)/%.odb $(call hashed,flow/scripts/extract.tcl)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(OUT)/logs/$*_extract.log
 
-ECO_OUT = $(OUT)/6_final.odb
-
 # The repair round fails where its result is worse than its input: more
 # router markers, or a worst slack more than ECO_SLACK_LOSS (ps) lower or
-# turned into a miss. The top's round must also leave no marker at all.
+# turned into a miss.
 export ECO_SLACK_LOSS ?= 5
 export ECO_ROUTE_ATTEMPTS ?= 6
 # The tile's round of record leaves one marker, M5 spacing between the clk
 # and scan_out[3] pins, which sign-off's routing check and DRC pass (runs
 # eco-tile-5 to eco-tile-7 and signoff-tile-6).
+# At the top the router's own count after the round's incremental route
+# does not describe the layout that it saves: the round of run eco-top-7
+# reported 113 markers, 76 of them shorts, where sign-off's routing check
+# of the saved database found 3 spacings, its DRC none beyond the kit's
+# stock cells and LVS passed (runs routing-eco-top-7 and signoff-top-9). So
+# the top's markers are reported and not judged there; sign-off's routing
+# check and DRC judge the layout.
 ifeq ($(LEVEL),sugarbird_eq)
-export ECO_MARKER_LIMIT ?= 0
+export ECO_MARKER_LIMIT ?= report
 else
 export ECO_MARKER_LIMIT ?= 1
 endif
 
-$(ECO_OUT): $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(call hashed,flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/checks.tcl flow/scripts/port_buffers.tcl) $(STAGE_INPUTS)
-	mkdir -p $(OUT)/logs && STAGE_SPEF=$(OUT)/5_3_fill.spef STAGE_IN=$< STAGE_OUT=$@ $(ROUTE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
+ECO_SCRIPTS = $(call hashed,flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/checks.tcl flow/scripts/port_buffers.tcl)
+ECO_RUN = mkdir -p $(OUT)/logs && STAGE_SPEF=$(OUT)/5_3_fill.spef STAGE_IN=$< STAGE_OUT=$@ $(ROUTE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
+
+ifeq ($(LEVEL),sugarbird_eq)
+# At the top the repair round's database goes through one more stage: each
+# scan-enable pin whose access via the router put under a supply via stack,
+# closer than the M3 spacing, gets its via moved along the pin's M2 shape
+# (flow/scripts/access_vias.py). Sign-off's routing check found three such
+# pins in the round's database (run signoff-top-9).
+$(OUT)/6_1_eco.odb: $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(ECO_SCRIPTS) $(STAGE_INPUTS)
+	$(ECO_RUN)
+
+$(OUT)/6_final.odb: $(OUT)/6_1_eco.odb $(call hashed,flow/scripts/access_vias.py) $(STAGE_INPUTS)
+	mkdir -p $(OUT)/logs && STAGE_IN=$< STAGE_OUT=$@ ACCESS_REPORT=$(REPORTS)/6_2_access_vias.rpt \
+	  nice openroad -python -exit -no_init -no_splash flow/scripts/access_vias.py 2>&1 | tee $(OUT)/logs/6_2_access_vias.log
+else
+$(OUT)/6_final.odb: $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(ECO_SCRIPTS) $(STAGE_INPUTS)
+	$(ECO_RUN)
+endif
 
 # The tree and global-route stages' parasitic estimates against the
 # extraction of the routed level, on the kept databases: the placement

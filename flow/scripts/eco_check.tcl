@@ -2,7 +2,8 @@
 # setup and hold (worst slack in ps). The result fails with more router
 # markers than the limit, or than the input where no limit is given, or with
 # a worst slack that fell by more than the allowed loss or from a pass to a
-# miss.
+# miss. A limit of "report" puts the markers in the table and judges only
+# slack.
 proc check_eco_result {input result slack_loss {marker_limit ""} {report ""}} {
   foreach {name figures} [list input $input result $result] {
     foreach {key type} {markers integer setup double hold double} {
@@ -27,7 +28,10 @@ proc check_eco_result {input result slack_loss {marker_limit ""} {report ""}} {
   if {$marker_limit eq "" && $after > $before} {
     lappend problems "router markers up from $before to $after"
   }
-  if {$marker_limit ne "" && $after > $marker_limit} {
+  if {$marker_limit ne "" && $marker_limit ne "report" && ![string is integer -strict $marker_limit]} {
+    error "the marker limit '$marker_limit' is not a number or report"
+  }
+  if {$marker_limit ne "" && $marker_limit ne "report" && $after > $marker_limit} {
     lappend problems "$after router markers left, more than the limit of $marker_limit"
   }
   foreach key {setup hold} {
