@@ -13,17 +13,17 @@ eq_tile,timed_endpoints,14206
 eq_tile,wire_length_um,158345
 sugarbird_eq,bench_lanes,3
 sugarbird_eq,bench_re_interval_cycles,144
-sugarbird_eq,cell_area_um2,10305.7
+sugarbird_eq,cell_area_um2,10456
 sugarbird_eq,core_area_um2,116751
 sugarbird_eq,die_area_um2,117554
 sugarbird_eq,excepted_endpoints,180
 sugarbird_eq,exceptions,14
-sugarbird_eq,hold_slack_ns,-0.115297
+sugarbird_eq,hold_slack_ns,0.004111
 sugarbird_eq,max_delays_ns,10.943
 sugarbird_eq,period_ns,0.943
-sugarbird_eq,power_mw,178.119
+sugarbird_eq,power_mw,179.554
 sugarbird_eq,re_interval_x_lanes,432
-sugarbird_eq,setup_slack_ns,-1.45481
-sugarbird_eq,synth_cells,50360
-sugarbird_eq,timed_endpoints,58796
-sugarbird_eq,wire_length_um,829010
+sugarbird_eq,setup_slack_ns,0.005111
+sugarbird_eq,synth_cells,53134
+sugarbird_eq,timed_endpoints,60394
+sugarbird_eq,wire_length_um,830894
