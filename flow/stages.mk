@@ -145,7 +145,7 @@ ECO_SCRIPTS = $(call hashed,flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow
 ECO_RUN = mkdir -p $(OUT)/logs && STAGE_SPEF=$(OUT)/5_3_fill.spef STAGE_IN=$< STAGE_OUT=$@ $(ROUTE_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(OUT)/logs/6_eco.log
 
 ifeq ($(LEVEL),sugarbird_eq)
-# At the top the repair round's database goes through one more stage: each
+# At the top the repair round's database goes through two more stages: each
 # scan-enable pin whose access via the router put under a supply via stack,
 # closer than the M3 spacing, gets its via moved along the pin's M2 shape
 # (flow/scripts/access_vias.py). Sign-off's routing check found three such
@@ -153,9 +153,18 @@ ifeq ($(LEVEL),sugarbird_eq)
 $(OUT)/6_1_eco.odb: $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(ECO_SCRIPTS) $(STAGE_INPUTS)
 	$(ECO_RUN)
 
-$(OUT)/6_final.odb: $(OUT)/6_1_eco.odb $(call hashed,flow/scripts/access_vias.py) $(STAGE_INPUTS)
+$(OUT)/6_2_access.odb: $(OUT)/6_1_eco.odb $(call hashed,flow/scripts/access_vias.py) $(STAGE_INPUTS)
 	mkdir -p $(OUT)/logs && STAGE_IN=$< STAGE_OUT=$@ ACCESS_REPORT=$(REPORTS)/6_2_access_vias.rpt \
 	  nice openroad -python -exit -no_init -no_splash flow/scripts/access_vias.py 2>&1 | tee $(OUT)/logs/6_2_access_vias.log
+
+# Then the RVT cells on paths within VT_SWAP_MARGIN of a setup miss take
+# their LVT twins (flow/scripts/vt_swap.tcl): flat timing with the tiles'
+# netlists read 14.1 ps less setup slack out of tile 6 than sign-off's
+# timing with their Liberty views (run signoff-top-10).
+export VT_SWAP_MARGIN ?= 30
+export VT_SWAP_HOLD_MARGIN ?= 10
+$(OUT)/6_final.odb: $(OUT)/6_2_access.odb $(OUT)/6_2_access.spef $(call hashed,flow/scripts/vt_swap.tcl) $(STAGE_INPUTS)
+	export STAGE_SPEF=$(OUT)/6_2_access.spef; $(STAGE) flow/scripts/vt_swap.tcl 2>&1 | tee $(OUT)/logs/6_3_vt_swap.log
 else
 $(OUT)/6_final.odb: $(OUT)/5_3_fill.odb $(OUT)/5_3_fill.spef $(ECO_SCRIPTS) $(STAGE_INPUTS)
 	$(ECO_RUN)

@@ -21,9 +21,9 @@ sugarbird_eq,exceptions,14
 sugarbird_eq,hold_slack_ns,0.004111
 sugarbird_eq,max_delays_ns,10.943
 sugarbird_eq,period_ns,0.943
-sugarbird_eq,power_mw,179.554
+sugarbird_eq,power_mw,179.555
 sugarbird_eq,re_interval_x_lanes,432
-sugarbird_eq,setup_slack_ns,0.005111
+sugarbird_eq,setup_slack_ns,0.018993
 sugarbird_eq,synth_cells,53134
 sugarbird_eq,timed_endpoints,60394
 sugarbird_eq,wire_length_um,830894
