@@ -233,8 +233,8 @@ lie 16R cycles earlier and later, and the same thread's 32R cycles. A core
 reset holds eq_recursion and the tree in reset for at least 16 cycles
 (CORE_HOLD of sugarbird_eq).
 
-Cases C-1 to C-5 and C-7 to C-9 hold at both lane counts, and C-6 stays
-open until the changed top is routed. No case fails.
+Cases C-1 to C-5 and C-7 to C-9 hold at both lane counts, and C-6 holds
+on the routed top at three lanes. No case fails.
 
 Checker and runs
 ~~~~~~~~~~~~~~~~
@@ -490,16 +490,15 @@ Cases
        into the first stage, the second stage's adds, and the p words and
        the flags of q into the operand registers, whose gated clock arrived
        91 ps early in run cts-top-8.
-     - Open. Placed with ideal clocks (run rtl-adder-path-5), the first stage
-       from the hubs reads +154.1 ps (entry_partial), the second stage
-       +144.7 ps (energy_sum), and the p read +273.6 ps and the flags of q
-       +221.9 ps into the operand registers. The worse of the two leaves
-       about 130 ps after an early capture of 91 ps. The path from the product buffer into the
-       first stage is not named in that run, and the buffer's gated launch
-       clock and the wire across the spine are not known before the clock
-       tree and routing of the changed top.
-     - Clock tree, routing and sign-off timing of the changed top, not run
-       yet.
+     - Holds. Sign-off of the routed top on the RTL of 9c9cfb0 (run
+       signoff-top-11) reads a worst setup slack of +19.0 ps at the slow
+       corner over every path of the top, these among them; its worst path
+       runs from tile 7 into column hub 3. Before the layout, placed with
+       ideal clocks (run rtl-adder-path-5), the first stage from the hubs
+       read +154.1 ps, the second stage +144.7 ps, and the p read +273.6 ps
+       and the flags of q +221.9 ps into the operand registers.
+     - Sign-off of the routed top, with the tile of run signoff-tile-12
+       (run signoff-top-11).
    * - C-7
      - The rows of the first stage's data fields hold the second beat while
        no beat arrives, so that tree_data, which loads in every cycle, shows

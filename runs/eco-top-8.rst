@@ -165,3 +165,42 @@ SRAMs and tiles as their LEF pins); IR 1.96% (VDD) and 2.04% (VSS); clock
 skew 76.8 ps, port skew 43.4 ps, clock-pin slew 45.4 ps at TT; power
 179.55 mW (leakage 1.086 mW, 1.085 mW before the swap; estimate, SRAMs at
 their stated 4 mW); 68,188 placed cells, 67.5% of the core's free area.
+
+Hand-off SDCs (runs handoff-sdc-top-2 and handoff-sdc-tile-2)
+-------------------------------------------------------------
+
+``make handoff-sdc`` from the folders of runs signoff-tile-12 and
+signoff-top-11, each file written from sign-off's effective.sdc of its mode
+and corner and read back in plain sta against it. All twelve pass at 0.01
+ps; at the top (largest difference, worst setup and hold over every
+endpoint in ps)::
+
+    func slow      0.0005   18.9929   14.0727
+    func typical   0.0005  155.9715    9.5099
+    func fast      0.0005  221.7197    4.1110
+    shift slow     0.0010 4479.6240   14.0727
+    shift typical  0.0010 4629.5352    9.5099
+    shift fast     0.0010 4690.8257    4.1110
+
+The four bad inputs (the committed SDC handed off as it stands, and every
+-max port delay 50 ps longer, at each level) fail as they should.
+
+Own checks on the final layouts
+-------------------------------
+
+``make -k -j2 -f scripts/checks.mk checks``: flat timing passes in func at
+the slow corner (setup +3.5 ps, hold +6.3 ps), func fast (hold +2.3 ps)
+and shift slow, and misses hold by 0.1 ps in shift at the fast corner on
+output bus_out_hi_data[113], whose budget the flat run takes from a tile
+register (g_tile[1].u_tile/g_lane[2].u_lane/q_negative[0], early arrival
+306.7 ps) that is nearer the mean over all registers than the top's own
+reference; sign-off reads +16.1 ps there (row flat_timing of
+signoff/pending). Skew within each tile 59.7 ps (slow) and 32.6 ps (fast),
+across the tile boundaries 49.3 to 79.8 ps (slow). Outline and cells pass
+(top 23,031 LVT, 45,157 RVT, no SLVT), register file and bump feed points
+pass. ``scripts/sim.mk``: four-state passes at both levels; scan shift
+passes at both levels (top 37 chains of 89 to 3,185 stages) once
+tb/sim/clock_gates.sv also models ICGx1_ASAP7_75t_L, which the threshold
+swap put on one path (its first run stopped on the missing module). The
+floorplan check of 6_final.odb and its damaged case pass and fail as they
+should.

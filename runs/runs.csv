@@ -161,3 +161,11 @@ signoff-top-8,sugarbird_eq,sign-off,-0.3,,,,,,,marker round's rejected database 
 handoff-sdc-top-1,sugarbird_eq,hand-off SDC,,,,,,,,from the folder of signoff-top-7: 6 files written; all 6 fail the read-back at 0.01 ps (port paths up to 2.10 ps more pessimistic than the project SDC); bad inputs fail as expected
 routing-eco-top-7,sugarbird_eq,partial sign-off,,,,,3,,,signoff --only routing on the repair round's rejected database of eco-top-7: 3 M3 spacings to VSS (6 before the round); the marker round brought the markers of signoff-top-8; marker round taken out of the recipe
 signoff-top-9,sugarbird_eq,partial sign-off,,,,,,,,repair round's rejected database of eco-top-7 (not recorded; read at 644 s of the run): slack and electrical pass (their pending rows then stale); LVS gatesim equiv bench coverage pass; routing clocks ir drc not ended when recorded
+eco-top-8,sugarbird_eq,repair round,5.1,,4.1,,113,,,a117132 flow on route-top-10 at 14 threads: 128 cells added; 260 nets routed again; DRT-1231 once; 113 router markers reported and not judged at the top; database byte-equal to eco-top-7's
+access-top-1,sugarbird_eq,access-via stage,5.1,,4.1,,0,,,flow/scripts/access_vias.py on eco-top-8: 3 V2 vias within the M3 spacing of VSS stacks; 2 columns moved; 1 VSS stack narrowed to 5 cuts on V2 and V3; signoff --only routing probes: 1 cut short (first version) then no marker
+signoff-top-10,sugarbird_eq,sign-off,5.1,,4.1,,0,10456.0,68188,a117132 final top before the threshold swap (recorded): SIGNOFF PASS 29 groups; IR 2.04%; skew 76.8 ps; flat timing then read setup -9.0 ps out of tile 6
+vt-top-1,sugarbird_eq,threshold swap,19.0,,4.1,,,,,flow/scripts/vt_swap.tcl: 45 endpoints under 30 ps; 203 RVT cells to LVT; none taken back for hold; first version's own extraction dropped the router's patches (not kept)
+signoff-top-11,sugarbird_eq,sign-off,19.0,,4.1,,0,10456.0,68188,cf5af89 final top (recorded): SIGNOFF PASS 29 groups; hold +14.1/+9.5/+4.1 at SS/TT/FF; IR 2.04%; 179.55 mW; skew 76.8 ps; port skew 43.4 ps
+handoff-sdc-top-2,sugarbird_eq,hand-off SDC,,,,,,,,from sign-off's effective.sdc of signoff-top-11: 6 files; all read back within 0.001 ps; 2 bad inputs fail as expected
+handoff-sdc-tile-2,eq_tile,hand-off SDC,,,,,,,,from sign-off's effective.sdc of signoff-tile-12: 6 files; all read back within 0.01 ps; 2 bad inputs fail as expected
+flat-top-2,sugarbird_eq,flat timing,3.5,,-0.1,,,,,scripts/checks.mk on signoff-top-11 and signoff-tile-12: func passes at slow and fast; shift fast hold -0.1 ps on bus_out_hi_data[113] against a budget from a tile register; boundary skew at most 79.8 ps
